@@ -1,0 +1,240 @@
+Huntsman-WFR arithmetic
+=======================
+
+This document defines every bit that the block computes. The reference model
+(``model/wfr_model.py``) implements it line by line, and the RTL must give the
+same phase words, the same status counts and the same register values. Where
+the RTL computes something in another order (a dot product, a maximum), the
+result is the same because the operation is exact.
+
+Grids and indexing
+------------------
+
+A grid at level ``L`` has ``L x L`` points, indexed ``(y, x)`` with ``y`` the
+row and ``x`` the column, both from 0. Only the first ``n_L`` rows and columns
+are active:
+
+===== ===== ====================================
+level n_L   storage
+===== ===== ====================================
+64    61    x, r, p, z (fine vectors)
+32    31    Cb and Ce, words 0 to 127
+16    16    Cb and Ce, words 128 to 159
+8     8     Cb words 160 to 167, Ce words 160 to 175
+===== ===== ====================================
+
+A point outside the active square, or outside the grid, reads as zero in every
+formula below, and every pass writes zero at inactive points. A stored word
+holds eight points, point ``k`` in bits ``16k+15:16k``, and covers columns
+``8w`` to ``8w+7`` of its row.
+
+Fine vectors use two macros each, even rows in bank 0 and odd rows in bank 1.
+Row ``y``, word ``w`` of a fine vector is at address ``8 (y >> 1) + w`` of bank
+``y & 1``. A coarse level ``L`` row ``y``, word ``w`` is at address
+``base_L + (L / 8) y + w``, with ``base`` 0, 128 and 160 for levels 32, 16 and
+8. Level 8 has two buffers in Ce, at 160 and 168, for its sweeps (sweep ``k``
+writes the buffer ``k & 1`` and reads the other).
+
+Value formats
+-------------
+
+All arithmetic inside a pass is on integers in *internal units*, which are
+1/16 of the least significant bit of x (four fraction bits, written Q4). Every
+stored vector is a 16-bit signed mantissa ``m`` with a shift exponent ``s``,
+and its internal value is ``m * 2^s``:
+
+========== =========== =====================================
+vector     exponent    notes
+========== =========== =====================================
+x          4, fixed    x is a 16-bit integer at the phase LSB
+b (in r)   7, fixed    written by the intake
+r, p, z    per site    0 to 15
+Cb, Ce     per site    0 to 15
+========== =========== =====================================
+
+Narrowing a value ``v`` to exponent ``s`` gives
+
+``narrow(v, s) = sat16(rne(v / 2^s))``
+
+where ``rne`` rounds to the nearest integer with ties to even, and ``sat16``
+clamps to -32768 to 32767. Every narrowing that clamps counts one saturation
+event. The count over a frame is readable in ``SAT_COUNT``.
+
+Intermediate values are exact. The RTL chooses widths so that no intermediate
+wraps; the largest ones are noted below.
+
+Write sites and exponents
+-------------------------
+
+A *write site* is one pass of one frame phase writing one vector. Each site
+keeps its own exponent, and the setup sites (F0 and the setup V-cycle) are kept
+apart from the iteration sites, which are kept per iteration number ``k`` from
+1 to 8:
+
+========================= ========================================
+setup sites (one each)    F0.r, F3.Cb32, D32.Cb16, D16.Cb8,
+                          S8.Ce8 sweeps 1 to 8, U16.Ce16, U32.Ce32,
+                          F4.z
+iteration sites (per k)   F2.r, F3.Cb32, D32.Cb16, D16.Cb8,
+                          S8.Ce8 sweeps 1 to 8, U16.Ce16, U32.Ce32,
+                          F4.z, F5.p
+========================= ========================================
+
+That is 15 setup exponents and 16 x 8 iteration exponents, 143 in all, each 4
+bits. After a core reset every exponent is 15.
+
+A site narrows with the exponent that it holds when it runs. While it runs it
+tracks ``M``, the largest magnitude ``|v|`` of the values it narrows at active
+points. When it ends, its exponent becomes
+
+``s_new = s_old`` if ``M = 0``, else ``clamp(bitlen(M) - 15, 0, 15)``
+
+where ``bitlen(M)`` is the number of bits of ``M`` (``bitlen(1) = 1``). The new
+exponent serves the same site in the next frame, so each iteration number
+learns from the same iteration of the frame before.
+
+Operators
+---------
+
+Shift-and-add Jacobi scaling (weight 3/4 over the diagonal 4.25, which is 3/17):
+
+``S(v) = floor(45 v / 256)``
+
+The stencil ``A`` at level ``L``, on a field ``g`` at an active point ``c``,
+sums over the eight neighbours ``n`` that are active:
+
+``A16(g)(c) = sum over active diagonal n of 16 (g(c) - g(n)) + sum over active axial n of (g(c) - g(n))``
+
+``Ag(c) = floor(A16(g)(c) / 16)``, and ``Ag(c) = 0`` at inactive points.
+
+So the centre weight is the sum of the weights of the active neighbours: 4.25
+inside, less at the edges and corners. This is the Fried normal matrix plus a
+2^-4 axial penalty against waffle, with no pull towards zero at the edge of the
+pupil. The constant vector is in its null space (piston), which the output
+pass removes (see below).
+
+Restriction from level ``L`` to ``L/2`` (full weighting, weights summing to 4),
+at an active coarse point ``(Y, X)``:
+
+``R(t)(Y, X) = floor((sum over dy, dx in -1..1 of w(dy) w(dx) t(2Y+dy, 2X+dx)) / 4)``, with ``w = (1, 2, 1)``
+
+Prolongation from level ``L/2`` to ``L`` (bilinear), at an active fine point
+``(y, x)`` with ``Y = y >> 1`` and ``X = x >> 1``:
+
+========== ========== ===================================================
+y          x          P(e)(y, x)
+========== ========== ===================================================
+even       even       e(Y, X)
+even       odd        floor((e(Y, X) + e(Y, X+1)) / 2)
+odd        even       floor((e(Y, X) + e(Y+1, X)) / 2)
+odd        odd        floor((e(Y, X) + e(Y, X+1) + e(Y+1, X) + e(Y+1, X+1)) / 4)
+========== ========== ===================================================
+
+Inputs to ``S``, ``A``, ``R`` and ``P`` are internal values (mantissa times
+``2^s``) unless stated otherwise.
+
+Slope intake
+------------
+
+Beat ``n`` (0 to 1,799) of a frame carries subapertures ``(Y, X)`` and
+``(Y, X+1)`` with ``Y = n / 30`` and ``X = 2 (n mod 30)``, as ``sx``, ``sy``,
+``sx``, ``sy`` of 16 bits each from the low end. For each subaperture
+``u = sx + sy`` and ``v = sx - sy``. The right-hand side at phase point
+``(y, x)`` is
+
+``G(y, x) = u(y-1, x-1) - u(y, x) + v(y, x-1) - v(y-1, x)``
+
+over the subapertures that exist (indices 0 to 59). ``|G| < 2^19``. The intake
+writes ``b = narrow(G * 16, 7)`` into the r banks for all 64 rows (zeros at
+inactive points). These saturations count too.
+
+Frame
+-----
+
+Let ``N`` be the iteration count copied from ``CONTROL`` when the first beat of
+the frame is accepted. The frame runs:
+
+#. Intake (b into r). After a core reset, the sequencer also writes zeros into
+   both x banks, and the frame skips F0 (r is b at exponent 7).
+#. F0, unless skipped: ``r = narrow(b_int - A16(x), s)`` at site F0.r. With x
+   in internal units ``16 x``, ``A(16 x) = A16(x)`` exactly.
+#. Setup V-cycle on r (setup sites), giving z and ``RZ = sum r_m z_m``.
+#. Iterations ``k = 1`` to ``N``:
+
+   a. F1: if ``k = 1``, ``p_m = z_m`` and ``s_p = s_z`` (the copy is exact and
+      counts no site). Then ``q16 = A16(p_m)`` on mantissas and
+      ``PQ = sum p_m q16``.
+   b. ``(alpha_m, e_alpha) = div(RZ, PQ, s_r + s_z - 2 s_p + 4)``.
+   c. F2: ``x = narrow(16 x + T_x, 4)`` and
+      ``r = narrow(r_m 2^{s_r} - T_q, s)`` at site F2.r[k], where
+      ``T_x = scale(alpha_m p_m, e_alpha + s_p)`` and
+      ``T_q = scale(alpha_m q16, e_alpha + s_p - 4)``. F2 also sums the new x over
+      active points into ``SX`` (used only in the last iteration).
+   d. If ``k = N``, stop.
+   e. V-cycle on r (iteration sites of ``k``), giving z and the new ``RZ'``.
+   f. ``(beta_m, e_beta) = div(RZ', RZ, (s_r' + s_z') - (s_r + s_z))``, where the primed
+      exponents are those of this iteration's r and z, and the others those
+      of the r and z that gave ``RZ``.
+   g. F5: ``p = narrow(z_m 2^{s_z} + scale(beta_m p_m, e_beta + s_p), s)`` at site
+      F5.p[k].
+   h. ``RZ = RZ'``.
+
+#. Output pass (piston removal and the phase stream).
+
+``RZ`` and ``PQ`` are exact (56 bits signed is enough). ``q16`` fits 24 bits.
+
+V-cycle
+-------
+
+On a right-hand side ``r`` at level 64 (internal values), writing Cb and Ce at
+its sites and z at F4.z:
+
+========== ================================================================
+pass       computes
+========== ================================================================
+F3         ``t = r - A(S(r))``; ``Cb32 = narrow(R(t))``
+D32        ``t = Cb32 - A(S(Cb32))``; ``Cb16 = narrow(R(t))``
+D16        ``t = Cb16 - A(S(Cb16))``; ``Cb8 = narrow(R(t))``
+S8 sweep 1 ``Ce8 = narrow(S(Cb8))``
+S8 sweep j ``e = Ce8 (sweep j-1)``; ``Ce8 = narrow(e + S(Cb8 - A(e)))``, j = 2 to 8
+U16        ``g = S(Cb16) + P(Ce8)``; ``Ce16 = narrow(g + S(Cb16 - A(g)))``
+U32        ``g = S(Cb32) + P(Ce16)``; ``Ce32 = narrow(g + S(Cb32 - A(g)))``
+F4         ``g = S(r) + P(Ce32)``; ``z = narrow(g + S(r - A(g)))``; ``RZ = sum r_m z_m``
+========== ================================================================
+
+``A(S(r))`` is the stencil applied to the field ``S(r)``, which the hardware
+recomputes at each neighbour. ``g`` is never stored: it is recomputed at each
+neighbour from the stored Cb or r and the stored coarser Ce. Each narrow uses
+the exponent of its site and updates it.
+
+Scalars
+-------
+
+``div(N, D, e)`` gives an 18-bit signed mantissa ``a`` and an exponent, with
+``a 2^{exp}`` equal to ``N / D * 2^e`` truncated toward zero in the mantissa:
+
+#. If ``N = 0`` or ``D = 0``, the result is ``a = 0`` with exponent 0.
+#. ``ln = bitlen(|N|)``, ``ld = bitlen(|D|)``.
+#. ``Nt = floor(|N| 2^{56-ln} / 2^{32})`` and ``Dt = floor(|D| 2^{56-ld} / 2^{32})``,
+   the top 24 bits of each normalized magnitude.
+#. ``q = floor(Nt 2^{16} / Dt)``, so ``2^{15} < q < 2^{17}``.
+#. ``a = q`` if ``N`` and ``D`` have the same sign, else ``-q``.
+#. ``exp = ln - ld - 16 + e``.
+
+``scale(P, k)`` moves a product into internal units: with ``k`` clamped to
+-40 to 8, it is ``P 2^k`` for ``k >= 0`` and ``floor(P / 2^{-k})`` for ``k < 0``,
+then clamped to the 32-bit signed range.
+
+Output pass and piston
+----------------------
+
+After the last F2, ``xm = floor(SX * 4509 / 2^24)`` (``4509 / 2^24`` is
+``1 / 3721`` to within 0.01%). The output pass reads x row by row, and for each
+active point writes back and sends ``x' = sat16(x - xm)``. These saturations
+count too. Inactive points are sent as zero. Rows 0 to 60 are sent, eight beats
+a row, point ``k`` of a beat in bits ``16k+15:16k``, 488 beats with
+``m_axis_tlast`` on the last.
+
+Because ``A`` does not see piston, CG leaves it free, and the preconditioner
+puts some into x every iteration. Removing the mean each frame keeps the
+warm-started x centred, so piston cannot build up until x saturates.

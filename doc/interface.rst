@@ -1,0 +1,175 @@
+Huntsman-WFR interface
+======================
+
+The block takes one frame of slopes on a 64-bit AXI4-Stream, solves for the
+phase and sends it on a 128-bit AXI4-Stream. An AXI4-Lite port on a divided
+clock sets the iteration count and reads status. Every figure here is what a
+testbench needs to check the block from its ports.
+
+Ports
+-----
+
+=================== ===== ====== ======== =====================================
+port                dir   width  clock    function
+=================== ===== ====== ======== =====================================
+clk                 in    1      (clock)  core clock, 909 ps
+rst_n               in    1      async    core reset, active low
+lite_rst_n          in    1      async    AXI4-Lite reset, active low
+s_axis_tvalid       in    1      core     slope beat valid
+s_axis_tready       out   1      core     slope beat accepted
+s_axis_tdata        in    64     core     four 16-bit slopes
+s_axis_tlast        in    1      core     last beat of a frame (beat 1,800)
+m_axis_tvalid       out   1      core     phase beat valid
+m_axis_tready       in    1      core     consumer ready, also the stall
+m_axis_tdata        out   128    core     eight 16-bit phase points
+m_axis_tlast        out   1      core     last beat of a frame (beat 488)
+s_axil_awvalid      in    1      lite
+s_axil_awready      out   1      lite
+s_axil_awaddr       in    8      lite     byte address, must be a multiple of 4
+s_axil_wvalid       in    1      lite
+s_axil_wready       out   1      lite
+s_axil_wdata        in    32     lite
+s_axil_wstrb        in    4      lite
+s_axil_bvalid       out   1      lite
+s_axil_bready       in    1      lite
+s_axil_bresp        out   2      lite     OKAY (0) or SLVERR (2)
+s_axil_arvalid      in    1      lite
+s_axil_arready      out   1      lite
+s_axil_araddr       in    8      lite
+s_axil_rvalid       out   1      lite
+s_axil_rready       in    1      lite
+s_axil_rdata        out   32     lite
+s_axil_rresp        out   2      lite     OKAY (0) or SLVERR (2)
+lite_phase          out   1      core     high in the core cycle that ends with
+                                          a rising edge of the AXI4-Lite clock
+scan_en             in    1      core     scan shift enable, 0 in function
+scan_in             in    8      core     scan chain inputs
+scan_out            out   8      core     scan chain outputs
+=================== ===== ====== ======== =====================================
+
+The AXI4-Lite port is timed against the divided clock. A master on ``clk``
+enables its registers with ``lite_phase``: it samples the block's outputs and
+changes its own inputs to the block only at core edges where ``lite_phase``
+was high in the cycle before. Equivalently, every AXI4-Lite transfer takes
+place on a core edge that ends a cycle in which ``lite_phase`` is high.
+
+Slope stream
+------------
+
+A frame is 1,800 beats, 30 a subaperture row, rows 0 to 59. Beat ``n``
+carries subapertures ``(Y, X)`` and ``(Y, X+1)``, ``Y = n / 30``,
+``X = 2 (n mod 30)``:
+
+====== ========================
+bits   field
+====== ========================
+15:0   sx of ``(Y, X)``
+31:16  sy of ``(Y, X)``
+47:32  sx of ``(Y, X+1)``
+63:48  sy of ``(Y, X+1)``
+====== ========================
+
+Slopes are 16-bit two's complement. ``s_axis_tlast`` must be high on beat
+1,800 and only there. A beat is taken when ``s_axis_tvalid`` and
+``s_axis_tready`` are both high at a rising edge of ``clk``.
+
+``s_axis_tready`` is high only while the block waits for or receives a frame:
+from the end of the previous frame's output (or from the end of a core reset)
+until beat 1,800 is taken, and only in cycles after ``m_axis_tready`` was
+sampled high (see Stall).
+
+Framing. After a core reset, and after an ``s_axis_tlast`` on any beat but
+the 1,800th or a 1,800th beat without it, the block discards beats up to and
+including the next beat with ``s_axis_tlast``. A misplaced or missing
+``s_axis_tlast`` also sets ``STATUS.framing``; the discard after a reset does not. The
+next frame starts with the beat after that one. A source that starts cleanly
+after a core reset therefore sends one beat with ``s_axis_tlast`` high (a flush
+beat) before its first frame. A frame dropped so produces no phase frame.
+
+Phase stream
+------------
+
+After the solve, the block sends rows 0 to 60 of the phase, eight beats a row,
+beat ``8y + w`` holding columns ``8w`` to ``8w+7`` of row ``y``, point ``k`` in
+bits ``16k+15:16k``. Columns 61 to 63 are zero. ``m_axis_tlast`` is high on
+beat 488. Phase points are 16-bit two's complement at the slope LSB, with the
+frame's mean removed (doc/algorithm.rst, Output pass and piston).
+
+Stall
+-----
+
+``m_axis_tready`` is sampled into two registers on every rising edge of
+``clk``. In the cycle after it is sampled low, every register and memory
+access of the solver is frozen, whatever the block is doing (intake, solve or
+output). The AXI4-Lite port, ``lite_phase`` and the output's two-entry skid
+buffer keep running. The consumer must therefore drive ``m_axis_tready`` high
+whenever it can take a beat, without waiting for ``m_axis_tvalid``; a consumer
+that waits deadlocks the block. A frame stalled for ``k`` cycles in all takes
+exactly ``k`` cycles longer and gives the same phase words.
+
+Registers
+---------
+
+32-bit registers on the AXI4-Lite port. An address that is not a multiple of 4,
+or not in the table, gets SLVERR; a read of it returns 0.
+
+======= ============ ====== ========================================================
+offset  name         access contents
+======= ============ ====== ========================================================
+0x00    ID           RO     0x5746_5231
+0x04    CONTROL      RW     bits 3:0 iteration count, 1 to 8, reset value 4
+0x08    STATUS       RO/W1C bit 0 framing (sticky, write 1 to clear), bit 1 busy,
+                            bit 2 saturated (sticky, write 1 to clear)
+0x0C    SAT_COUNT    RO     saturation events in the last finished frame
+0x10    LATENCY      RO     cycles of the last finished frame, from the last slope
+                            beat taken to the last phase beat taken
+0x14    TURNAROUND   RO     largest scalar turnaround of the last finished frame
+0x18    FRAMES       RO     frames finished since the core reset, modulo 2^32
+======= ============ ====== ========================================================
+
+A write to CONTROL with ``wstrb[0]`` high and a count outside 1 to 8 gets
+SLVERR and leaves the count unchanged. A write with ``wstrb[0]`` low changes
+nothing and gets OKAY. A write to a read-only register changes nothing and gets
+OKAY. The count is copied when the first beat of a frame is taken, so a write
+during a frame takes effect on the next one.
+
+AXI4-Lite transfers
+-------------------
+
+Write address and write data may come in either order or together; the write
+takes effect when both have been taken, and ``s_axil_bvalid`` rises on the next
+lite edge. One write and one read may be outstanding. A read and a write that
+complete on the same lite edge to the same register return the old value. When
+a write of 1 to a sticky STATUS bit meets a new event that sets it, the bit
+stays set. A CONTROL write that completes on the edge at which a frame copies
+the count is seen by the next frame.
+
+Resets
+------
+
+Both resets are asynchronous at the pins and synchronized to ``clk`` inside.
+Hold each low for at least four cycles of ``clk``.
+
+================ ============================================= ==============================================
+item             ``rst_n`` low (core reset)                    ``lite_rst_n`` low (AXI4-Lite reset)
+================ ============================================= ==============================================
+solver           stops; exponents back to 15; x is cleared     runs on; a frame in progress keeps its count
+                 during the next intake, which skips F0
+slope port       ``s_axis_tready`` low; then discards up to    unaffected
+                 the first ``s_axis_tlast``
+phase port       ``m_axis_tvalid`` low; a frame being sent     unaffected
+                 ends without ``m_axis_tlast``
+SAT_COUNT,       cleared to 0                                  unaffected
+LATENCY,
+TURNAROUND,
+FRAMES, STATUS
+CONTROL          unaffected                                    iteration count back to 4
+AXI4-Lite port   unaffected                                    all ready and valid outputs low
+``lite_phase``   unaffected                                    low while the reset is held, then toggles; the
+                                                               port stays in reset for the first two lite
+                                                               edges after release
+================ ============================================= ==============================================
+
+The first AXI4-Lite transfer after a lite reset can complete at the third lite
+edge after ``lite_phase`` starts to toggle. The first slope beat after a core
+reset can be taken in the cycle after ``s_axis_tready`` rises.
