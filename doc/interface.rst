@@ -93,7 +93,7 @@ After the solve, the block sends rows 0 to 60 of the phase, eight beats a row,
 beat ``8y + w`` holding columns ``8w`` to ``8w+7`` of row ``y``, point ``k`` in
 bits ``16k+15:16k``. Columns 61 to 63 are zero. ``m_axis_tlast`` is high on
 beat 488. Phase points are 16-bit two's complement at the slope LSB, with the
-frame's mean removed (doc/algorithm.rst, Output pass and piston).
+frame's mean removed (see Huntsman-WFR arithmetic, section Output pass and piston).
 
 Stall
 -----
