@@ -81,17 +81,21 @@ iteration sites (per k)   F2.r, F3.Cb32, D32.Cb16, D16.Cb8,
 ========================= ========================================
 
 That is 15 setup exponents and 16 x 8 iteration exponents, 143 in all, each 4
-bits. After a core reset every exponent is 15.
+bits. After a core reset every exponent is 7, the exponent of b, so that the
+first frame after a reset keeps its precision.
 
 A site narrows with the exponent that it holds when it runs. While it runs it
 tracks ``M``, the largest magnitude ``|v|`` of the values it narrows at active
 points. When it ends, its exponent becomes
 
-``s_new = s_old`` if ``M = 0``, else ``clamp(bitlen(M) - 15, 0, 15)``
+``s_new = s_old`` if ``M = 0``, else ``clamp(bitlen(M) - 14, 0, 15)``
 
-where ``bitlen(M)`` is the number of bits of ``M`` (``bitlen(1) = 1``). The new
-exponent serves the same site in the next frame, so each iteration number
-learns from the same iteration of the frame before.
+where ``bitlen(M)`` is the number of bits of ``M`` (``bitlen(1) = 1``). This
+leaves a factor of two to four of headroom, so a frame a little larger than
+the one before does not saturate. The new exponent serves the same site in
+the next frame, so each iteration number learns from the same iteration of
+the frame before. The narrowing of x in F2 and in the output pass counts its
+saturations but is not a site.
 
 Operators
 ---------
@@ -199,8 +203,16 @@ S8 sweep 1 ``Ce8 = narrow(S(Cb8))``
 S8 sweep j ``e = Ce8 (sweep j-1)``; ``Ce8 = narrow(e + S(Cb8 - A(e)))``, j = 2 to 8
 U16        ``g = S(Cb16) + P(Ce8)``; ``Ce16 = narrow(g + S(Cb16 - A(g)))``
 U32        ``g = S(Cb32) + P(Ce16)``; ``Ce32 = narrow(g + S(Cb32 - A(g)))``
-F4         ``g = S(r) + P(Ce32)``; ``z = narrow(g + S(r - A(g)))``; ``RZ = sum r_m z_m``
+F4         ``g = S(r) + P(Ce32)``; ``z = narrow(g + S(r - A(g)))``; ``RZ`` as below
 ========== ================================================================
+
+F4 forms the dot product without its piston part:
+
+``RZ = sum r_m z_m - floor(sum r_m * sum z_m * 4509 / 2^24)``
+
+over active points. Rounding leaves a small constant part in r, and the
+coarse sweeps, which cannot see a constant, amplify it into z. Left in RZ,
+it makes alpha overshoot and puts piston into x.
 
 ``A(S(r))`` is the stencil applied to the field ``S(r)``, which the hardware
 recomputes at each neighbour. ``g`` is never stored: it is recomputed at each
@@ -222,13 +234,16 @@ Scalars
 #. ``exp = ln - ld - 16 + e``.
 
 ``scale(P, k)`` moves a product into internal units: with ``k`` clamped to
--40 to 8, it is ``P 2^k`` for ``k >= 0`` and ``floor(P / 2^{-k})`` for ``k < 0``,
-then clamped to the 32-bit signed range.
+-40 to 8, it is ``P 2^k`` for ``k >= 0`` and ``floor((P + 2^{-k-1}) / 2^{-k})``
+(round half up) for ``k < 0``, then clamped to the 32-bit signed range. The
+clamp is not a saturation event. Rounding here rather than truncating keeps
+F2 from adding a constant bias to r every iteration.
 
 Output pass and piston
 ----------------------
 
-After the last F2, ``xm = floor(SX * 4509 / 2^24)`` (``4509 / 2^24`` is
+After the last F2, with ``SX`` the sum of the narrowed x over active points,
+``xm = floor(SX * 4509 / 2^24)`` (``4509 / 2^24`` is
 ``1 / 3721`` to within 0.01%). The output pass reads x row by row, and for each
 active point writes back and sends ``x' = sat16(x - xm)``. These saturations
 count too. Inactive points are sent as zero. Rows 0 to 60 are sent, eight beats

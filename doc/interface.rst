@@ -153,7 +153,7 @@ Hold each low for at least four cycles of ``clk``.
 ================ ============================================= ==============================================
 item             ``rst_n`` low (core reset)                    ``lite_rst_n`` low (AXI4-Lite reset)
 ================ ============================================= ==============================================
-solver           stops; exponents back to 15; x is cleared     runs on; a frame in progress keeps its count
+solver           stops; exponents back to 7; x is cleared      runs on; a frame in progress keeps its count
                  during the next intake, which skips F0
 slope port       ``s_axis_tready`` low; then discards up to    unaffected
                  the first ``s_axis_tlast``

@@ -1,0 +1,139 @@
+# Writes the testbench cases: python3 model/gen_cases.py tests/cases
+"""Slope sequences for the testbench and the expected phase from the model."""
+
+import os
+import random
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import wfr_model  # noqa: E402
+
+POINTS = 61
+SUBAPERTURES = 60
+OCTAVES = ((32, 1000), (16, 561), (8, 315), (4, 177))
+FULL_SCALE = (-32768, 32767)
+
+
+class Screen:
+    """Integer value noise over four octaves, amplitude falling as cell^(5/6)."""
+
+    def __init__(self, seed, amplitude, tilt=(0, 0), drift=(0, 0)):
+        generator = random.Random(seed)
+        self.lattices = []
+        for cell, weight in OCTAVES:
+            size = 64 // cell + 16
+            values = [[generator.getrandbits(16) - 32768 for _ in range(size)] for _ in range(size)]
+            self.lattices.append((cell, weight, np.array(values, dtype=np.int64)))
+        self.tilt = tilt
+        self.drift = drift
+        peak = int(np.max(np.abs(self._raw(0))))
+        self.numerator = 16 * amplitude
+        self.denominator = peak
+
+    def _raw(self, frame):
+        """Sum of the octaves at the 61 x 61 points, shifted by drift / 256 points a frame."""
+        total = np.zeros((POINTS, POINTS), dtype=np.int64)
+        for cell, weight, lattice in self.lattices:
+            axes = []
+            for offset in (self.drift[0] * frame, self.drift[1] * frame):
+                position = np.arange(POINTS, dtype=np.int64) * 256 + offset
+                index = position // (cell * 256)
+                fraction = (position % (cell * 256)) // cell
+                smooth = (fraction * fraction * (768 - 2 * fraction)) >> 16
+                axes.append((index, smooth))
+            (row, weight_y), (col, weight_x) = axes
+            corner = [[lattice[np.ix_(row + dy, col + dx)] for dx in (0, 1)] for dy in (0, 1)]
+            top = corner[0][0] * (256 - weight_x)[None, :] + corner[0][1] * weight_x[None, :]
+            bottom = corner[1][0] * (256 - weight_x)[None, :] + corner[1][1] * weight_x[None, :]
+            total += weight * ((top * (256 - weight_y)[:, None] + bottom * weight_y[:, None]) >> 16)
+        return total
+
+    def phase(self, frame):
+        """Phase in 1/16 LSB at the 61 x 61 points."""
+        phase = self._raw(frame) * self.numerator // self.denominator
+        ramp = np.arange(POINTS, dtype=np.int64) - 30
+        return phase + 16 * (self.tilt[0] * ramp[None, :] + self.tilt[1] * ramp[:, None])
+
+
+def fried_slopes(phase):
+    """Slopes in LSB from a phase in 1/16 LSB, rounded half up."""
+    dx = (phase[:-1, 1:] - phase[:-1, :-1]) + (phase[1:, 1:] - phase[1:, :-1])
+    dy = (phase[1:, :-1] - phase[:-1, :-1]) + (phase[1:, 1:] - phase[:-1, 1:])
+    return np.stack([(dx + 16) >> 5, (dy + 16) >> 5], axis=-1)
+
+
+def add_noise(slopes, seed, spread):
+    """Sum of three uniform draws in -spread to spread, per slope."""
+    generator = random.Random(seed)
+    noise = np.array([sum(generator.randint(-spread, spread) for _ in range(3))
+                      for _ in range(slopes.size)], dtype=np.int64).reshape(slopes.shape)
+    return np.clip(slopes + noise, *FULL_SCALE)
+
+
+def screen_frames(seed, count, amplitude, tilt=(0, 0), drift=(64, 32), noise=2, first=0):
+    screen = Screen(seed, amplitude, tilt, drift)
+    return [add_noise(fried_slopes(screen.phase(first + f)), seed * 1000 + first + f, noise)
+            for f in range(count)]
+
+
+def tilt_frame(sx, sy=0):
+    slopes = np.zeros((SUBAPERTURES, SUBAPERTURES, 2), dtype=np.int64)
+    slopes[:, :, 0] = sx
+    slopes[:, :, 1] = sy
+    return slopes
+
+
+def waffle_frame():
+    """Full-scale slopes alternating by column (sx) and row (sy), which clamp b."""
+    index = np.arange(SUBAPERTURES)
+    slopes = np.zeros((SUBAPERTURES, SUBAPERTURES, 2), dtype=np.int64)
+    slopes[:, :, 0] = np.where(index % 2 == 0, 32767, -32768)[None, :]
+    slopes[:, :, 1] = np.where(index % 2 == 0, 32767, -32768)[:, None]
+    return slopes
+
+
+def sequences():
+    """Each sequence as a list of (slopes, iterations, reset before the frame)."""
+    workload = screen_frames(1, 6, 1700, tilt=(6, -4))
+    iterations = screen_frames(2, 4, 12000, tilt=(-50, 30))
+    large = screen_frames(3, 2, 15000, tilt=(40, 25))
+    small = screen_frames(4, 1, 16)
+    zero = tilt_frame(0)
+    return {
+        "workload": [(slopes, 4, f == 0) for f, slopes in enumerate(workload)],
+        "iters": [(slopes, count, f == 0) for f, (slopes, count) in enumerate(zip(iterations, (1, 8, 4, 2)))],
+        "extremes": [(slopes, 4, f == 0) for f, slopes in
+                     enumerate(large + small + [zero, waffle_frame(), tilt_frame(32767)])],
+        "tilt": [(tilt_frame(100), 8, f == 0) for f in range(6)],
+    }
+
+
+def write_case(directory, name, frames):
+    model = wfr_model.WfrModel()
+    slope_lines, phase_lines, info_lines = [], [], []
+    for slopes, iterations, reset in frames:
+        if reset:
+            model.reset()
+        result = model.run_frame(slopes, iterations)
+        slope_lines += ["%016x" % beat for beat in wfr_model.slope_beats(slopes)]
+        phase_lines += ["%032x" % beat for beat in result.beats]
+        info_lines.append("%016x" % ((iterations << 56) | (int(reset) << 48) | result.saturations))
+    for suffix, lines in (("slopes", slope_lines), ("phase", phase_lines), ("info", info_lines)):
+        with open(os.path.join(directory, "%s_%s.hex" % (name, suffix)), "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+
+
+def main(argv):
+    if len(argv) != 1:
+        sys.stderr.write("usage: python3 model/gen_cases.py DIRECTORY\n")
+        return 2
+    os.makedirs(argv[0], exist_ok=True)
+    for name, frames in sequences().items():
+        write_case(argv[0], name, frames)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
