@@ -165,7 +165,8 @@ TURNAROUND,
 FRAMES, STATUS
 CONTROL          unaffected                                    iteration count back to 4
 AXI4-Lite port   unaffected                                    all ready and valid outputs low
-``lite_phase``   unaffected                                    low while the reset is held, then toggles; the
+``lite_phase``   unaffected                                    one more pulse at most after the reset is seen,
+                                                               then low while it is held, then toggles; the
                                                                port stays in reset for the first two lite
                                                                edges after release
 ================ ============================================= ==============================================

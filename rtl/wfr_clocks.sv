@@ -1,0 +1,114 @@
+// The core clock is gated at the root by the registered m_axis_tready, so the
+// whole core freezes in the cycle after ready was sampled low. The lite clock is
+// the free-running clock gated on alternate cycles by a toggle register. On a
+// lite reset the divider gives one more edge with the reset applied and then
+// stops until release. The lite reset is held for the first two lite edges
+// after release, so the first lite cycle is a full period.
+module wfr_clocks (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic lite_rst_n,
+  input  logic m_axis_tready,
+  input  logic scan_en,
+  output logic core_gclk,
+  output logic core_rst,
+  output logic core_run,
+  output logic core_fresh,
+  output logic ready_west_q,
+  output logic lite_clk,
+  output logic lite_rst,
+  output logic lite_open,
+  output logic lite_enable,
+  output logic lite_phase
+);
+
+  logic ready_q;
+  logic core_reset_pin;
+  logic lite_reset_pin;
+  logic lite_rst_sync;
+  logic lite_hold;
+  logic lite_toggle;
+  logic toggle_next;
+  logic [1:0] stretch;
+
+  // reset synchronizers
+  assign core_reset_pin = ~rst_n;
+  assign lite_reset_pin = ~lite_rst_n;
+
+  wfr_sync u_core_sync (
+    .clk (clk),
+    .d   (core_reset_pin),
+    .q   (core_rst)
+  );
+
+  wfr_sync u_lite_sync (
+    .clk (clk),
+    .d   (lite_reset_pin),
+    .q   (lite_rst_sync)
+  );
+
+  // registered ready, east and west copies
+  always_ff @(posedge clk) begin
+    ready_q <= m_axis_tready;
+    ready_west_q <= m_axis_tready;
+  end
+
+  assign core_run = ready_q | core_rst;
+
+  // high in a cycle that follows an enabled core edge
+  always_ff @(posedge clk) begin
+    core_fresh <= core_run;
+  end
+
+  // stall gate
+  wfr_clock_gate u_stall_gate (
+    .clk         (clk),
+    .enable      (ready_q),
+    .reset       (core_rst),
+    .test_enable (scan_en),
+    .gclk        (core_gclk)
+  );
+
+  // The toggle stops one cycle after the synchronized reset, so the lite
+  // registers always get one edge with their reset applied before it stops.
+  always_ff @(posedge clk) begin
+    lite_hold <= lite_rst_sync;
+  end
+
+  assign toggle_next = ~lite_toggle & ~lite_hold;
+
+  always_ff @(posedge clk) begin
+    lite_toggle <= toggle_next;
+    lite_phase <= toggle_next;
+  end
+
+  assign lite_enable = lite_toggle;
+
+  // two lite edges of reset after release
+  always_ff @(posedge clk) begin
+    if (lite_rst_sync) begin
+      stretch <= 2'd0;
+    end
+    else if (lite_toggle && !stretch[1]) begin
+      stretch <= stretch + 2'd1;
+    end
+  end
+
+  assign lite_rst = lite_rst_sync | ~stretch[1];
+  assign lite_open = ~lite_rst_sync & (stretch == 2'd1);
+
+  wfr_clock_gate u_lite_gate (
+    .clk         (clk),
+    .enable      (lite_toggle),
+    .reset       (1'b0),
+    .test_enable (scan_en),
+    .gclk        (lite_clk)
+  );
+
+  // ready copies agree
+  assert property (@(posedge clk) ready_q === ready_west_q);
+
+  // lite_phase is the divider enable
+  assert property (@(posedge clk) lite_phase === lite_toggle);
+
+endmodule
