@@ -1,0 +1,3 @@
+# Huntsman-WFR clock tree
+
+error "cts stage: not implemented yet"

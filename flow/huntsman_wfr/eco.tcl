@@ -1,0 +1,3 @@
+# Huntsman-WFR ECO on the routed database
+
+error "eco stage: not implemented yet"

@@ -1,0 +1,3 @@
+# Huntsman-WFR routing
+
+error "route stage: not implemented yet"

@@ -1,0 +1,270 @@
+# Scan insertion by database edits
+
+proc scan_twin {master_name} {
+    if {![regexp {^DFFHQN(x[0-9]+)(_ASAP7_75t_[A-Z]+)$} $master_name -> drive suffix]} {
+        return ""
+    }
+    return SDFH$drive$suffix
+}
+
+proc scan_flops {} {
+    set flops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend flops $inst
+        }
+    }
+    return $flops
+}
+
+proc scan_swap_area {} {
+    set db [ord::get_db]
+    set added 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set twin [scan_twin [$master getName]]
+        if {$twin ne ""} {
+            set twin_master [$db findMaster $twin]
+            set added [expr {$added + [$twin_master getArea] - [$master getArea]}]
+        }
+    }
+    return [expr {$added / 1e6}]
+}
+
+proc net_of {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        return "NULL"
+    }
+    return [$iterm getNet]
+}
+
+proc scan_enable_net {} {
+    global scan_enable
+    set port [[ord::get_db_block] findBTerm $scan_enable]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        error "no port $scan_enable"
+    }
+    return [$port getNet]
+}
+
+# Tie cells whose output no longer reaches anything are removed.
+proc remove_idle_ties {} {
+    set block [ord::get_db_block]
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![string match TIE* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set idle 1
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+                    set idle 0
+                }
+            }
+        }
+        if {$idle} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                    odb::dbNet_destroy $net
+                }
+            }
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+    return $removed
+}
+
+# Every DFFHQN becomes the SDFH of the same drive and flavor, keeping its
+# name and nets, with its scan enable on the enable port.
+proc swap_scan_flops {} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set enable [scan_enable_net]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set twin [scan_twin [[$inst getMaster] getName]]
+        if {$twin eq ""} {
+            continue
+        }
+        set name [$inst getName]
+        set pins {}
+        foreach pin {D CLK QN} {
+            dict set pins $pin [net_of $inst $pin]
+        }
+        odb::dbInst_destroy $inst
+        set flop [odb::dbInst_create $block [$db findMaster $twin] $name]
+        dict for {pin net} $pins {
+            if {$net ne "NULL"} {
+                [$flop findITerm $pin] connect $net
+            }
+        }
+        [$flop findITerm SE] connect $enable
+        incr swapped
+    }
+    set others {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isSequential] && ![string match SDFH* [$master getName]] && ![string match ICG* [$master getName]] && ![$master isBlock]} {
+            lappend others [$inst getName]
+        }
+    }
+    if {[llength $others] > 0} {
+        error "registers without a scan twin: [lrange $others 0 9]"
+    }
+    puts "scan: $swapped registers swapped to scan flops"
+    return $swapped
+}
+
+proc connect_test_enables {} {
+    set enable [scan_enable_net]
+    set gates 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set iterm [$inst findITerm SE]
+        if {[$iterm getNet] ne $enable} {
+            $iterm disconnect
+            $iterm connect $enable
+        }
+        incr gates
+    }
+    puts "scan: $gates clock gates with test enable on [$enable getName], [remove_idle_ties] idle tie cells removed"
+}
+
+# Flops whose data comes straight from an asynchronous input, through
+# buffers or inverters at most, are the first stages of synchronizers.
+proc synchronizer_inputs {} {
+    global async_inputs
+    set block [ord::get_db_block]
+    set firsts {}
+    foreach port_name $async_inputs {
+        set port [$block findBTerm $port_name]
+        if {$port eq "NULL"} {
+            error "no port $port_name"
+        }
+        set nets [list [$port getNet]]
+        for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+            set next {}
+            foreach net $nets {
+                foreach iterm [$net getITerms] {
+                    set inst [$iterm getInst]
+                    set master_name [[$inst getMaster] getName]
+                    if {[string match SDFH* $master_name] && [[$iterm getMTerm] getName] eq "D"} {
+                        lappend firsts $inst
+                    } elseif {[regexp {^(BUF|INV|HB)} $master_name] && [$iterm isInputSignal]} {
+                        set out [net_of $inst Y]
+                        if {$out ne "NULL"} {
+                            lappend next $out
+                        }
+                    }
+                }
+            }
+            set nets $next
+        }
+    }
+    return $firsts
+}
+
+proc chain_order {flops} {
+    set points {}
+    foreach flop $flops {
+        set box [$flop getBBox]
+        lappend points [list $flop [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return $points
+}
+
+proc scan_port_net {name index} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm "$name\[$index\]"]
+    if {$port eq "NULL"} {
+        error "no port $name\[$index\]"
+    }
+    set net [$port getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "$name\[$index\]"]
+        $port connect $net
+    }
+    return $net
+}
+
+proc output_net {flop} {
+    set iterm [$flop findITerm QN]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$flop getName]_scan_qn"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Chains are cut by location after global placement: the flops are split
+# into vertical stripes of equal count, and each chain runs up the west
+# half of its stripe and back down the east half, so that both of its
+# ends lie near the scan pins on the south edge.
+proc stitch_scan_chains {} {
+    global scan_chains scan_in_port scan_out_port scan_out_buffer
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set points [lsort -integer -index 1 [chain_order [scan_flops]]]
+    set count [llength $points]
+    if {$count < $scan_chains} {
+        error "only $count scan flops"
+    }
+    set firsts [synchronizer_inputs]
+    set buffer [$db findMaster $scan_out_buffer]
+
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set first [expr {$chain * $count / $scan_chains}]
+        set last [expr {($chain + 1) * $count / $scan_chains - 1}]
+        set stripe [lrange $points $first $last]
+        set half [expr {[llength $stripe] / 2}]
+        set up [lsort -integer -index 2 [lrange $stripe 0 [expr {$half - 1}]]]
+        set down [lsort -integer -decreasing -index 2 [lrange $stripe $half end]]
+        set order {}
+        foreach point [concat $up $down] {
+            lappend order [lindex $point 0]
+        }
+
+        # no chain may end on the first stage of a synchronizer
+        set end [expr {[llength $order] - 1}]
+        while {$end > 0 && [lindex $order $end] in $firsts} {
+            incr end -1
+        }
+        if {$end != [llength $order] - 1} {
+            set keep [lindex $order $end]
+            set order [lreplace $order $end $end]
+            lappend order $keep
+        }
+
+        set previous [scan_port_net $scan_in_port $chain]
+        foreach flop $order {
+            set si [$flop findITerm SI]
+            $si disconnect
+            $si connect $previous
+            set previous [output_net $flop]
+        }
+
+        # the scan output is driven by a buffer from the last flop
+        set out [scan_port_net $scan_out_port $chain]
+        foreach iterm [$out getITerms] {
+            if {[$iterm isOutputSignal]} {
+                $iterm disconnect
+            }
+        }
+        set driver [odb::dbInst_create $block $buffer "scan_out_buffer_$chain"]
+        [$driver findITerm A] connect $previous
+        [$driver findITerm Y] connect $out
+        set box [[lindex $order end] getBBox]
+        $driver setLocation [$box xMin] [$box yMin]
+        $driver setPlacementStatus PLACED
+        puts "scan: chain $chain of [llength $order] flops"
+    }
+    puts "scan: [remove_idle_ties] idle tie cells removed"
+}

@@ -1,0 +1,70 @@
+# Huntsman-WFR layout settings, by stage
+
+set design huntsman_wfr
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set results_dir $::env(RESULTS_DIR)
+set thread_count 4
+
+# libraries
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_tags {R L SL}
+set macro_master fakeram_256x128
+set site asap7sc7p5t
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+
+# Repair would swap most cells to SLVT, and the specification caps SLVT
+# at a quarter of the cells, so repair takes LVT and RVT only.
+set repair_dont_use {*_ASAP7_75t_SL}
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+set supply_layers {M8 M9}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# floorplan
+set target_utilization 53.0
+set aspect_ratio 1.3
+set core_margin 2.16
+set macro_order {r0 r1 z0 z1 cb ce p0 p1 x0 x1}
+set pin_channel 10.0
+set least_pin_channel 8.0
+set macro_halo 1.08
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# pins, from the west end of the south edge
+set clock_pin_x 4.0
+set reset_pins_span {2.0 10.0}
+set scan_pins_span {10.0 30.0}
+set lite_pins_start 30.0
+set async_inputs {rst_n lite_rst_n}
+
+# power grid
+set rail_width 0.018
+set strap_width 1.6
+set strap_spacing 1.6
+set ring_width 0.48
+set ring_spacing 0.5
+set ring_offset 0.25
+set m9_max_pitch 40.0
+set stack_cut_pitch 0.114
+set stack_cuts 4
+
+# scan
+set scan_chains 8
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_out_buffer BUFx2_ASAP7_75t_R
+
+# Functional constraints hold the scan enable at 0. The flow frees it, so
+# that its buffer tree and the scan paths are timed and repaired.
+set free_inputs {scan_en}
+
+# placement
+set placement_density 0.62
+set max_fanout 24
+set setup_margin 0.0

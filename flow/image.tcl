@@ -1,0 +1,18 @@
+# Pictures of a saved stage: the layout and its estimated congestion
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/huntsman_wfr/setup.tcl
+source $flow_dir/common.tcl
+
+set stage $::env(IMAGE_STAGE)
+read_physical_views
+read_def $results_dir/$stage/$design.def
+
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $results_dir/$stage/layout.png
+
+gui::set_heatmap RUDY ShowLegend 1
+gui::set_heatmap RUDY rebuild
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
+    $results_dir/$stage/congestion.png
