@@ -19,23 +19,69 @@
     "rtl/huntsman_wfr.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.909, "target_ns": 0.909}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "lite_rst_n", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "lite_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "huntsman_wfr_tb",
-    "files": ["tb/huntsman_wfr_tb.sv", "tb/models/ICGx2_ASAP7_75t_L.sv", "tb/models/fakeram_256x128.v"],
+    "files": [
+      "tb/huntsman_wfr_tb.sv",
+      "tb/models/ICGx2_ASAP7_75t_L.sv",
+      "tb/models/fakeram_256x128.v"
+    ],
     "inc": [],
-    "data": [],
-    "seconds": null,
-    "plusargs": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=core_reset",
+      "+test=lite_reset",
+      "+test=iterations",
+      "+test=framing",
+      "+test=extremes",
+      "+test=tilt"
+    ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/wfr_model.py",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/huntsman_wfr/setup.tcl", "sdc": ["constraints/huntsman_wfr_func.sdc", "constraints/huntsman_wfr_shift.sdc"]},
-  "goal": {"figure": "bench_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/huntsman_wfr/setup.tcl",
+    "sdc": [
+      "constraints/huntsman_wfr_func.sdc",
+      "constraints/huntsman_wfr_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

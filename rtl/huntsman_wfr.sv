@@ -52,6 +52,7 @@ module huntsman_wfr (
   logic               frame_ready;
   logic               frame_start;
   logic [3:0]         iterations;
+  logic [3:0]         frame_iterations;
   logic               frame_loaded;
   logic               slope_last;
   logic               framing_event;
@@ -148,7 +149,9 @@ module huntsman_wfr (
     .s_axis_tready (s_axis_tready),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tlast  (s_axis_tlast),
+    .iterations    (iterations),
     .frame_start   (frame_start),
+    .frame_iterations (frame_iterations),
     .frame_loaded  (frame_loaded),
     .slope_last    (slope_last),
     .framing_event (framing_event),
@@ -184,7 +187,7 @@ module huntsman_wfr (
     .scan_en        (scan_en),
     .frame_ready    (frame_ready),
     .frame_start    (frame_start),
-    .iterations     (iterations),
+    .iterations     (frame_iterations),
     .frame_loaded   (frame_loaded),
     .b_we           (b_we),
     .b_row          (b_row),

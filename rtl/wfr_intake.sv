@@ -12,7 +12,9 @@ module wfr_intake (
   output logic         s_axis_tready,
   input  logic [63:0]  s_axis_tdata,
   input  logic         s_axis_tlast,
+  input  logic [3:0]   iterations,
   output logic         frame_start,
+  output logic [3:0]   frame_iterations,
   output logic         frame_loaded,
   output logic         slope_last,
   output logic         framing_event,
@@ -223,6 +225,15 @@ module wfr_intake (
       slope_last <= good_last;
       framing_event <= frame_error;
       frame_loaded <= (state == ST_LOADED);
+    end
+  end
+
+  // iteration count, taken with the first beat
+  // A CONTROL write that completes on this edge belongs to the next frame,
+  // so the count is copied here and not on the edge after, with frame_start.
+  always_ff @(posedge clk) begin
+    if (frame_beat && (col == 5'd0) && (row == 6'd0)) begin
+      frame_iterations <= iterations;
     end
   end
 

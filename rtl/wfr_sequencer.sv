@@ -1,0 +1,1261 @@
+// Frame and pass sequencer
+//
+// The sequencer walks a frame pass by pass (F0, the V-cycles, F1 to F5 and
+// the output pass), issues one step a cycle on the fine level or one every
+// three cycles on the coarse levels, and pushes a token per step down a
+// delay line. Reads of the source rows are issued with the step; pointwise
+// reads, writes and the lane strobes are taken from the token at the delay
+// that matches the datapath, so a pointwise read-modify-write always writes
+// exactly one row time after its read. It also keeps the 143 site exponents,
+// the frame counters and the scalar turnaround.
+module wfr_sequencer
+  import wfr_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst,
+
+  // frame hand-off
+  output logic                          frame_ready,
+  input  logic                          frame_start,
+  input  logic [3:0]                    iterations,
+  input  logic                          frame_loaded,
+  input  logic                          b_we,
+  input  logic [3:0]                    b_saturations,
+
+  // status
+  output logic                          busy,
+  output logic [31:0]                   sat_count,
+  output logic [7:0]                    turnaround_max,
+  output logic                          frame_done,
+  output logic                          out_valid,
+  output logic                          out_last,
+
+  // macro commands
+  output logic [9:0]                    cmd_ce,
+  output logic [9:0]                    cmd_we,
+  output logic [9:0][7:0]               cmd_addr,
+  output logic [9:0][1:0]               cmd_wsel,
+
+  // captures, at the edge that takes the read data
+  output logic                          cap_i_en,
+  output logic [3:0]                    cap_i_mem,
+  output logic                          cap_j_en,
+  output logic [3:0]                    cap_j_mem,
+  output logic                          cap_a_en,
+  output logic [3:0]                    cap_a_mem,
+  output logic                          cap_b_en,
+  output logic [3:0]                    cap_b_mem,
+  output logic                          coarse_load,
+  output logic                          coarse_zero,
+  output logic                          coarse_slot,
+  output logic [1:0]                    coarse_word,
+
+  // pass settings
+  output logic [1:0]                    level,
+  output logic [2:0]                    g_mode,
+  output logic [3:0]                    src_shift,
+  output logic [3:0]                    coarse_shift,
+  output logic [1:0]                    a_mode,
+  output logic                          centre_pointwise,
+  output logic [3:0]                    centre_shift,
+  output logic                          restrict_on,
+  output logic [2:0]                    lane_mode,
+  output logic                          dot_rz,
+  output logic [3:0]                    narrow_shift,
+  output logic [3:0]                    value_shift,
+
+  // step and output coordinates along the datapath
+  output logic                          g1_valid,
+  output logic [5:0]                    g1_row,
+  output logic [2:0]                    g1_word,
+  output logic                          g2_valid,
+  output logic [5:0]                    a1_row,
+  output logic [2:0]                    a1_word,
+  output logic [2:0]                    a2_word,
+  output logic                          r1_valid,
+  output logic [5:0]                    r1_row,
+  output logic [2:0]                    r1_word,
+
+  // lane strobes
+  output logic [LANES-1:0]              main_count,
+  output logic [LANES-1:0]              x_count,
+  output logic                          track_clear,
+  output logic                          dot_clear,
+  output logic                          dot_take,
+  output logic                          sum_clear,
+  output logic                          sum_take,
+  output logic                          r_sum_clear,
+  output logic                          r_sum_take,
+  input  logic [28:0]                   track_all,
+  input  logic [4:0]                    sat_events,
+
+  // scalar unit
+  output logic                          start_alpha,
+  output logic                          start_beta,
+  output logic                          store_rz,
+  output logic                          start_mean,
+  output logic [8:0]                    div_shift,
+  output logic [3:0]                    p_shift,
+  input  logic                          coef_ready
+);
+
+  localparam logic [2:0] V_X  = 3'd0;
+  localparam logic [2:0] V_R  = 3'd1;
+  localparam logic [2:0] V_P  = 3'd2;
+  localparam logic [2:0] V_Z  = 3'd3;
+  localparam logic [2:0] V_CB = 3'd4;
+  localparam logic [2:0] V_CE = 3'd5;
+  localparam logic [2:0] V_NONE = 3'd7;
+
+  localparam logic [1:0] WS_MAIN = 2'd0;
+  localparam logic [1:0] WS_X    = 2'd1;
+  localparam logic [1:0] WS_COPY = 2'd2;
+  localparam logic [1:0] WS_ZERO = 2'd3;
+
+  // A pass starts its first read W + 4 cycles after its predecessor's final
+  // step. W covers the last write (16 cycles), the site update, and for F2
+  // and F5 the divider, whose result must meet the first multiply.
+  localparam logic [5:0] WAIT_NORMAL = 6'd19;
+  localparam logic [5:0] WAIT_ALPHA  = 6'd16;
+  localparam logic [5:0] WAIT_BETA   = 6'd25;
+  localparam logic [5:0] SITE_AT     = 6'd18;
+
+  typedef enum logic [2:0] {
+    ST_IDLE  = 3'd0,
+    ST_START = 3'd1,
+    ST_PRE   = 3'd2,
+    ST_RUN   = 3'd3,
+    ST_WAIT  = 3'd4
+  } state_t;
+
+  // frame state
+  state_t     state;
+  pass_t      pass;
+  logic [3:0] iteration;
+  logic [3:0] sweep;
+  logic [3:0] frame_iterations;
+  logic       loaded;
+  logic       skip_f0;
+  logic       clearing;
+  logic [7:0] clear_addr;
+
+  // exponents of the stored vectors
+  logic [3:0] exp_r;
+  logic [3:0] exp_p;
+  logic [3:0] exp_z;
+  logic [3:0] exp_cb32;
+  logic [3:0] exp_cb16;
+  logic [3:0] exp_cb8;
+  logic [3:0] exp_ce8;
+  logic [3:0] exp_ce16;
+  logic [3:0] exp_ce32;
+  logic [4:0] exp_rz;
+
+  // site table
+  logic [3:0] site_exp [0:SITES-1];
+  logic [7:0] site_index;
+  logic       site_on;
+  logic [3:0] site_value;
+
+  // pass settings held for the pass
+  logic       coarse_pass;
+  logic       pointwise_pass;
+  logic [2:0] src_vec;
+  logic [7:0] src_base;
+  logic [7:0] prolong_base;
+  logic       prolong_on;
+  logic [2:0] pa_vec;
+  logic [7:0] pa_base;
+  logic [2:0] pb_vec;
+  logic [2:0] out_vec;
+  logic [7:0] out_base;
+  logic       copy_p;
+
+  // step counters
+  logic [5:0] step_row;
+  logic [2:0] step_word;
+  logic [1:0] step_slot;
+  logic [3:0] pre_count;
+  logic [5:0] drain;
+  logic [5:0] wait_len;
+
+  logic [6:0] active;
+  logic [3:0] words;
+  logic [6:0] coarse_active;
+  logic [3:0] coarse_words;
+
+  assign active = level_active(level);
+  assign words = level_words(level);
+  assign coarse_active = level_active(level + 2'd1);
+  assign coarse_words = level_words(level + 2'd1);
+
+  // address helpers
+  function automatic logic [3:0] fine_mem(input logic [2:0] vec, input logic parity);
+    fine_mem = {vec, parity};
+  endfunction
+
+  function automatic logic [7:0] fine_addr(input logic [4:0] pair, input logic [2:0] word);
+    fine_addr = {pair, word};
+  endfunction
+
+  function automatic logic [7:0] coarse_addr(input logic [7:0] base, input logic [1:0] lvl,
+                                             input logic [5:0] row, input logic [2:0] word);
+    case (lvl)
+      LVL_32:  coarse_addr = base + {row, 2'b00} + 8'(word);
+      LVL_16:  coarse_addr = base + {1'b0, row, 1'b0} + 8'(word);
+      default: coarse_addr = base + {2'b00, row} + 8'(word);
+    endcase
+  endfunction
+
+  function automatic logic [7:0] site_of(input pass_t p, input logic [3:0] k, input logic [3:0] j);
+    logic [7:0] local_site;
+    case (p)
+      PASS_F0:  local_site = 8'd0;
+      PASS_F2:  local_site = 8'd0;
+      PASS_F3:  local_site = 8'd1;
+      PASS_D32: local_site = 8'd2;
+      PASS_D16: local_site = 8'd3;
+      PASS_S8:  local_site = 8'd3 + 8'(j);
+      PASS_U16: local_site = 8'd12;
+      PASS_U32: local_site = 8'd13;
+      PASS_F4:  local_site = 8'd14;
+      default:  local_site = 8'd15;
+    endcase
+    site_of = (k == 4'd0) ? local_site : 8'd15 + {k - 4'd1, 4'd0} + local_site;
+  endfunction
+
+  // token delay line
+  token_t tok_in;
+  token_t tok [0:TOKEN_DEPTH-1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int d = 0; d < TOKEN_DEPTH; d++) begin
+        tok[d] <= '0;
+      end
+    end else begin
+      tok[0] <= tok_in;
+      for (int d = 1; d < TOKEN_DEPTH; d++) begin
+        tok[d] <= tok[d-1];
+      end
+    end
+  end
+
+  assign g1_valid = tok[4].valid;
+  assign g1_row = tok[4].src_row;
+  assign g1_word = tok[4].src_word;
+  assign g2_valid = tok[5].valid;
+  assign a1_row = tok[6].out_row;
+  assign a1_word = tok[6].out_word;
+  assign a2_word = tok[7].out_word;
+  assign r1_valid = tok[8].valid && tok[8].has_out;
+  assign r1_row = tok[8].out_row;
+  assign r1_word = tok[8].out_word;
+
+  // step issue
+  logic       issue;
+  logic       final_step;
+  assign issue = (state == ST_RUN) && (!coarse_pass || step_slot == 2'd2);
+
+  always_comb begin
+    if (pointwise_pass) begin
+      final_step = (step_row == 6'd60) && (step_word == 3'd7) && ((pass != PASS_F5) || step_slot[0]);
+    end else begin
+      final_step = ({1'b0, step_row} == active);
+    end
+  end
+
+  always_comb begin
+    tok_in = '0;
+    if (issue) begin
+      tok_in.valid = 1'b1;
+      tok_in.last = final_step;
+      if (pointwise_pass) begin
+        tok_in.has_out = 1'b1;
+        tok_in.src_row = (pass == PASS_F5) ? {step_row[5:1], step_slot[0]} : step_row;
+        tok_in.src_word = step_word;
+        tok_in.out_row = tok_in.src_row;
+        tok_in.out_word = step_word;
+      end else begin
+        tok_in.has_out = (step_row != 6'd0) || (step_word != 3'd0);
+        tok_in.src_row = step_row;
+        tok_in.src_word = step_word;
+        if (step_word == 3'd0) begin
+          tok_in.out_row = step_row - 6'd1;
+          tok_in.out_word = 3'(words - 4'd1);
+        end else begin
+          tok_in.out_row = step_row;
+          tok_in.out_word = step_word - 3'd1;
+        end
+      end
+    end
+  end
+
+  // output coordinates inside the active square
+  function automatic logic [LANES-1:0] out_mask(input logic valid, input logic has_out, input logic [5:0] row,
+                                                input logic [2:0] word, input logic [6:0] n);
+    for (int k = 0; k < LANES; k++) begin
+      out_mask[k] = valid && has_out && ({1'b0, row} < n) && ({1'b0, word, 3'(k)} < n);
+    end
+  endfunction
+
+  // restriction emits a coarse word on odd rows (or the last row) at odd words
+  function automatic logic emits(input logic valid, input logic has_out, input logic [5:0] row,
+                                 input logic odd_word, input logic [6:0] n);
+    emits = valid && has_out && odd_word && (row[0] || ({1'b0, row} == n - 7'd1));
+  endfunction
+
+  // memory commands
+  logic [15:0]      next_ce;
+  logic [9:0]       next_we;
+  logic [9:0][7:0]  next_addr;
+  logic [9:0][1:0]  next_wsel;
+  logic             tag_i_en;
+  logic [3:0]       tag_i_mem;
+  logic             tag_j_en;
+  logic [3:0]       tag_j_mem;
+  logic             tag_a_en;
+  logic [3:0]       tag_a_mem;
+  logic             tag_b_en;
+  logic [3:0]       tag_b_mem;
+  logic             tag_c_en;
+  logic             tag_c_zero;
+  logic             tag_c_slot;
+  logic [1:0]       tag_c_word;
+  logic             read_issued;
+  logic             conflict;
+
+  function automatic logic [3:0] vec_mem(input logic [2:0] vec, input logic parity);
+    if (vec == V_CB) begin
+      vec_mem = 4'd8;
+    end else if (vec == V_CE) begin
+      vec_mem = 4'd9;
+    end else begin
+      vec_mem = fine_mem(vec, parity);
+    end
+  endfunction
+
+  always_comb begin
+    logic [5:0] prow;
+    logic [5:0] p_row;
+    logic [2:0] p_word;
+    logic       pread;
+    logic [2:0] pword;
+    logic signed [5:0] v;
+    logic [3:0] mem;
+
+    next_ce = '0;
+    next_we = '0;
+    next_addr = '0;
+    next_wsel = '0;
+    tag_i_en = 1'b0;
+    tag_i_mem = '0;
+    tag_j_en = 1'b0;
+    tag_j_mem = '0;
+    tag_a_en = 1'b0;
+    tag_a_mem = '0;
+    tag_b_en = 1'b0;
+    tag_b_mem = '0;
+    tag_c_en = 1'b0;
+    tag_c_zero = 1'b0;
+    tag_c_slot = 1'b0;
+    tag_c_word = '0;
+    read_issued = 1'b0;
+    conflict = 1'b0;
+    prow = '0;
+    p_row = '0;
+    p_word = '0;
+    pread = 1'b0;
+    pword = '0;
+    v = '0;
+    mem = '0;
+
+    // zero fill of x after a core reset
+    if (clearing) begin
+      next_ce[MEM_X0] = 1'b1;
+      next_we[MEM_X0] = 1'b1;
+      next_addr[MEM_X0] = clear_addr;
+      next_wsel[MEM_X0] = WS_ZERO;
+      next_ce[MEM_X1] = 1'b1;
+      next_we[MEM_X1] = 1'b1;
+      next_addr[MEM_X1] = clear_addr;
+      next_wsel[MEM_X1] = WS_ZERO;
+    end
+
+    // source rows of a stencil step, read one cycle after the step is pushed
+    // on the fine level, and in the two slots ending with the push on a
+    // coarse level
+    if (!coarse_pass && !pointwise_pass && src_vec != V_NONE && tok[0].valid) begin
+      if ({1'b0, tok[0].src_row} < active) begin
+        mem = fine_mem(src_vec, tok[0].src_row[0]);
+        next_ce[mem] = 1'b1;
+        next_addr[mem] = fine_addr(tok[0].src_row[5:1], tok[0].src_word);
+        tag_i_en = 1'b1;
+        tag_i_mem = mem;
+        read_issued = 1'b1;
+      end
+      if ({1'b0, tok[0].src_row} + 7'd1 < active) begin
+        mem = fine_mem(src_vec, ~tok[0].src_row[0]);
+        next_ce[mem] = 1'b1;
+        next_addr[mem] = fine_addr(5'((tok[0].src_row + 6'd1) >> 1), tok[0].src_word);
+        tag_j_en = 1'b1;
+        tag_j_mem = mem;
+        read_issued = 1'b1;
+      end
+    end
+    if (state == ST_RUN && coarse_pass && src_vec != V_NONE && !final_step) begin
+      if (step_slot == 2'd1) begin
+        if ({1'b0, step_row} < active) begin
+          mem = vec_mem(src_vec, step_row[0]);
+          next_ce[mem] = 1'b1;
+          next_addr[mem] = coarse_addr(src_base, level, step_row, step_word);
+          tag_i_en = 1'b1;
+          tag_i_mem = mem;
+          read_issued = 1'b1;
+        end
+      end else if (step_slot == 2'd2) begin
+        if ({1'b0, step_row} + 7'd1 < active) begin
+          mem = vec_mem(src_vec, ~step_row[0]);
+          next_ce[mem] = 1'b1;
+          next_addr[mem] = coarse_addr(src_base, level, step_row + 6'd1, step_word);
+          tag_j_en = 1'b1;
+          tag_j_mem = mem;
+          read_issued = 1'b1;
+        end
+      end
+    end
+
+    // coarse rows for the prolongation: preload of rows 0 and 1, then refills
+    if (prolong_on) begin
+      if (state == ST_PRE) begin
+        pread = 1'b1;
+        prow = {5'd0, pre_count[2]};
+        pword = pre_count[2:0] & 3'd3;
+        if (coarse_words == 4'd2) begin
+          prow = {5'd0, pre_count[1]};
+          pword = {2'b00, pre_count[0]};
+        end else if (coarse_words == 4'd1) begin
+          prow = {5'd0, pre_count[0]};
+          pword = '0;
+        end
+      end else if (coarse_pass ? (issue && !final_step) : (tok[0].valid && !tok[0].last)) begin
+        p_row = coarse_pass ? step_row : tok[0].src_row;
+        p_word = coarse_pass ? step_word : tok[0].src_word;
+        if (p_row[0]) begin
+          v = $signed({3'b000, p_word}) - (coarse_pass ? 6'sd2 : 6'sd3);
+          prow = {1'b0, p_row[5:1]} + 6'd2;
+        end else begin
+          v = $signed({3'b000, p_word}) + $signed({2'b00, words}) - (coarse_pass ? 6'sd2 : 6'sd3);
+          prow = {1'b0, p_row[5:1]} + 6'd1;
+        end
+        pword = v[3:1];
+        pread = (v >= 6'sd0) && !v[0] && ({1'b0, v[5:1]} < {2'b00, coarse_words})
+                && (p_row[0] || p_row != 6'd0) && ({1'b0, p_row} < active);
+      end
+      if (pread) begin
+        tag_c_en = 1'b1;
+        tag_c_slot = prow[0];
+        tag_c_word = pword[1:0];
+        if ({1'b0, prow} < coarse_active) begin
+          next_ce[MEM_CE] = 1'b1;
+          next_addr[MEM_CE] = coarse_addr(prolong_base, level + 2'd1, prow, pword);
+        end else begin
+          tag_c_zero = 1'b1;
+        end
+      end
+    end
+
+    // pointwise reads
+    case (pass)
+      PASS_F0: begin
+        if (tok[3].valid && tok[3].has_out && {1'b0, tok[3].out_row} < active) begin
+          mem = fine_mem(pa_vec, tok[3].out_row[0]);
+          next_ce[mem] = 1'b1;
+          next_addr[mem] = fine_addr(tok[3].out_row[5:1], tok[3].out_word);
+          tag_a_en = 1'b1;
+          tag_a_mem = mem;
+        end
+      end
+      PASS_S8: begin
+        if (tok[3].valid && tok[3].has_out) begin
+          next_ce[MEM_CB] = 1'b1;
+          next_addr[MEM_CB] = coarse_addr(pa_base, LVL_8, tok[3].out_row, 3'd0);
+          tag_a_en = 1'b1;
+          tag_a_mem = 4'd8;
+        end
+      end
+      PASS_F2: begin
+        if (tok[7].valid && tok[7].has_out && {1'b0, tok[7].out_row} < active) begin
+          mem = fine_mem(pa_vec, tok[7].out_row[0]);
+          next_ce[mem] = 1'b1;
+          next_addr[mem] = fine_addr(tok[7].out_row[5:1], tok[7].out_word);
+          tag_a_en = 1'b1;
+          tag_a_mem = mem;
+          mem = fine_mem(pb_vec, tok[7].out_row[0]);
+          next_ce[mem] = 1'b1;
+          next_addr[mem] = fine_addr(tok[7].out_row[5:1], tok[7].out_word);
+          tag_b_en = 1'b1;
+          tag_b_mem = mem;
+        end
+      end
+      PASS_F5: begin
+        if (tok[0].valid && {1'b0, tok[0].out_row} < active) begin
+          mem = fine_mem(pb_vec, tok[0].out_row[0]);
+          next_ce[mem] = 1'b1;
+          next_addr[mem] = fine_addr(tok[0].out_row[5:1], tok[0].out_word);
+          tag_b_en = 1'b1;
+          tag_b_mem = mem;
+          read_issued = 1'b1;
+        end
+        if (tok[3].valid && {1'b0, tok[3].out_row} < active) begin
+          mem = fine_mem(pa_vec, tok[3].out_row[0]);
+          next_ce[mem] = 1'b1;
+          next_addr[mem] = fine_addr(tok[3].out_row[5:1], tok[3].out_word);
+          tag_a_en = 1'b1;
+          tag_a_mem = mem;
+        end
+      end
+      PASS_OUT: begin
+        if (tok[0].valid) begin
+          mem = fine_mem(pa_vec, tok[0].out_row[0]);
+          next_ce[mem] = 1'b1;
+          next_addr[mem] = fine_addr(tok[0].out_row[5:1], tok[0].out_word);
+          tag_a_en = 1'b1;
+          tag_a_mem = mem;
+          read_issued = 1'b1;
+        end
+      end
+      default: begin
+      end
+    endcase
+
+    // writes, from the token that reaches the write stage
+    case (pass)
+      PASS_F0: begin
+        if (tok[11].valid && tok[11].has_out && {1'b0, tok[11].out_row} < active) begin
+          mem = fine_mem(out_vec, tok[11].out_row[0]);
+          conflict = conflict | next_ce[mem];
+          next_ce[mem] = 1'b1;
+          next_we[mem] = 1'b1;
+          next_addr[mem] = fine_addr(tok[11].out_row[5:1], tok[11].out_word);
+          next_wsel[mem] = WS_MAIN;
+        end
+      end
+      PASS_F1: begin
+        if (copy_p && tok[4].valid && {1'b0, tok[4].src_row} < active) begin
+          mem = fine_mem(V_P, tok[4].src_row[0]);
+          conflict = conflict | next_ce[mem];
+          next_ce[mem] = 1'b1;
+          next_we[mem] = 1'b1;
+          next_addr[mem] = fine_addr(tok[4].src_row[5:1], tok[4].src_word);
+          next_wsel[mem] = WS_COPY;
+        end
+      end
+      PASS_F2: begin
+        if (tok[15].valid && tok[15].has_out && {1'b0, tok[15].out_row} < active) begin
+          mem = fine_mem(V_X, tok[15].out_row[0]);
+          conflict = conflict | next_ce[mem];
+          next_ce[mem] = 1'b1;
+          next_we[mem] = 1'b1;
+          next_addr[mem] = fine_addr(tok[15].out_row[5:1], tok[15].out_word);
+          next_wsel[mem] = WS_X;
+          mem = fine_mem(V_R, tok[15].out_row[0]);
+          conflict = conflict | next_ce[mem];
+          next_ce[mem] = 1'b1;
+          next_we[mem] = 1'b1;
+          next_addr[mem] = fine_addr(tok[15].out_row[5:1], tok[15].out_word);
+          next_wsel[mem] = WS_MAIN;
+        end
+      end
+      PASS_F3, PASS_D32, PASS_D16: begin
+        if (emits(tok[12].valid, tok[12].has_out, tok[12].out_row, tok[12].out_word[0], active)) begin
+          conflict = conflict | next_ce[MEM_CB];
+          next_ce[MEM_CB] = 1'b1;
+          next_we[MEM_CB] = 1'b1;
+          next_addr[MEM_CB] = coarse_addr(out_base, level + 2'd1, {1'b0, tok[12].out_row[5:1]},
+                                          {1'b0, tok[12].out_word[2:1]});
+          next_wsel[MEM_CB] = WS_MAIN;
+        end
+      end
+      PASS_S8, PASS_U16, PASS_U32: begin
+        if (tok[12].valid && tok[12].has_out) begin
+          conflict = conflict | next_ce[MEM_CE];
+          next_ce[MEM_CE] = 1'b1;
+          next_we[MEM_CE] = 1'b1;
+          next_addr[MEM_CE] = coarse_addr(out_base, level, tok[12].out_row, tok[12].out_word);
+          next_wsel[MEM_CE] = WS_MAIN;
+        end
+      end
+      PASS_F4: begin
+        if (tok[12].valid && tok[12].has_out && {1'b0, tok[12].out_row} < active) begin
+          mem = fine_mem(V_Z, tok[12].out_row[0]);
+          conflict = conflict | next_ce[mem];
+          next_ce[mem] = 1'b1;
+          next_we[mem] = 1'b1;
+          next_addr[mem] = fine_addr(tok[12].out_row[5:1], tok[12].out_word);
+          next_wsel[mem] = WS_MAIN;
+        end
+      end
+      PASS_F5: begin
+        if (tok[11].valid && {1'b0, tok[11].out_row} < active) begin
+          mem = fine_mem(V_P, tok[11].out_row[0]);
+          conflict = conflict | next_ce[mem];
+          next_ce[mem] = 1'b1;
+          next_we[mem] = 1'b1;
+          next_addr[mem] = fine_addr(tok[11].out_row[5:1], tok[11].out_word);
+          next_wsel[mem] = WS_MAIN;
+        end
+      end
+      PASS_OUT: begin
+        if (tok[8].valid) begin
+          mem = fine_mem(V_X, tok[8].out_row[0]);
+          conflict = conflict | next_ce[mem];
+          next_ce[mem] = 1'b1;
+          next_we[mem] = 1'b1;
+          next_addr[mem] = fine_addr(tok[8].out_row[5:1], tok[8].out_word);
+          next_wsel[mem] = WS_MAIN;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cmd_ce <= '0;
+      cmd_we <= '0;
+    end else begin
+      cmd_ce <= next_ce[9:0];
+      cmd_we <= next_we;
+    end
+    cmd_addr <= next_addr;
+    cmd_wsel <= next_wsel;
+  end
+
+  // capture tags; the wrapper holds read data one cycle after the macro samples
+  logic [1:0]       tag_i_en_d;
+  logic [1:0][3:0]  tag_i_mem_d;
+  logic [1:0]       tag_j_en_d;
+  logic [1:0][3:0]  tag_j_mem_d;
+  logic [1:0]       tag_a_en_d;
+  logic [1:0][3:0]  tag_a_mem_d;
+  logic [1:0]       tag_b_en_d;
+  logic [1:0][3:0]  tag_b_mem_d;
+  logic [1:0]       tag_c_en_d;
+  logic [1:0]       tag_c_zero_d;
+  logic [1:0]       tag_c_slot_d;
+  logic [1:0][1:0]  tag_c_word_d;
+  logic             tag_i_en_q;
+  logic [3:0]       tag_i_mem_q;
+  logic             tag_j_en_q;
+  logic [3:0]       tag_j_mem_q;
+  logic             tag_a_en_q;
+  logic [3:0]       tag_a_mem_q;
+  logic             tag_b_en_q;
+  logic [3:0]       tag_b_mem_q;
+  logic             tag_c_en_q;
+  logic             tag_c_zero_q;
+  logic             tag_c_slot_q;
+  logic [1:0]       tag_c_word_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_i_en_q <= 1'b0;
+      tag_j_en_q <= 1'b0;
+      tag_a_en_q <= 1'b0;
+      tag_b_en_q <= 1'b0;
+      tag_c_en_q <= 1'b0;
+      tag_i_en_d <= '0;
+      tag_j_en_d <= '0;
+      tag_a_en_d <= '0;
+      tag_b_en_d <= '0;
+      tag_c_en_d <= '0;
+    end else begin
+      tag_i_en_q <= tag_i_en;
+      tag_j_en_q <= tag_j_en;
+      tag_a_en_q <= tag_a_en;
+      tag_b_en_q <= tag_b_en;
+      tag_c_en_q <= tag_c_en;
+      tag_i_en_d <= {tag_i_en_d[0], tag_i_en_q};
+      tag_j_en_d <= {tag_j_en_d[0], tag_j_en_q};
+      tag_a_en_d <= {tag_a_en_d[0], tag_a_en_q};
+      tag_b_en_d <= {tag_b_en_d[0], tag_b_en_q};
+      tag_c_en_d <= {tag_c_en_d[0], tag_c_en_q};
+    end
+    tag_i_mem_q <= tag_i_mem;
+    tag_j_mem_q <= tag_j_mem;
+    tag_a_mem_q <= tag_a_mem;
+    tag_b_mem_q <= tag_b_mem;
+    tag_c_zero_q <= tag_c_zero;
+    tag_c_slot_q <= tag_c_slot;
+    tag_c_word_q <= tag_c_word;
+    tag_i_mem_d <= {tag_i_mem_d[0], tag_i_mem_q};
+    tag_j_mem_d <= {tag_j_mem_d[0], tag_j_mem_q};
+    tag_a_mem_d <= {tag_a_mem_d[0], tag_a_mem_q};
+    tag_b_mem_d <= {tag_b_mem_d[0], tag_b_mem_q};
+    tag_c_zero_d <= {tag_c_zero_d[0], tag_c_zero_q};
+    tag_c_slot_d <= {tag_c_slot_d[0], tag_c_slot_q};
+    tag_c_word_d <= {tag_c_word_d[0], tag_c_word_q};
+  end
+
+  assign cap_i_en = tag_i_en_d[1];
+  assign cap_i_mem = tag_i_mem_d[1];
+  assign cap_j_en = tag_j_en_d[1];
+  assign cap_j_mem = tag_j_mem_d[1];
+  assign cap_a_en = tag_a_en_d[1];
+  assign cap_a_mem = tag_a_mem_d[1];
+  assign cap_b_en = tag_b_en_d[1];
+  assign cap_b_mem = tag_b_mem_d[1];
+  assign coarse_load = tag_c_en_d[1];
+  assign coarse_zero = tag_c_zero_d[1];
+  assign coarse_slot = tag_c_slot_d[1];
+  assign coarse_word = tag_c_word_d[1];
+
+  // lane strobes from the token at each stage
+  always_comb begin
+    main_count = '0;
+    x_count = '0;
+    dot_take = 1'b0;
+    sum_take = 1'b0;
+    r_sum_take = 1'b0;
+    case (pass)
+      PASS_F0:  main_count = out_mask(tok[8].valid, tok[8].has_out, tok[8].out_row, tok[8].out_word, active);
+      PASS_F2: begin
+        main_count = out_mask(tok[12].valid, tok[12].has_out, tok[12].out_row, tok[12].out_word, active);
+        x_count = out_mask(tok[12].valid, tok[12].has_out, tok[12].out_row, tok[12].out_word, active);
+        sum_take = tok[16].valid && tok[16].has_out;
+      end
+      PASS_F3, PASS_D32, PASS_D16: begin
+        r_sum_take = (pass == PASS_F3) && tok[8].valid && tok[8].has_out;
+        for (int k = 0; k < LANES; k++) begin
+          main_count[k] = emits(tok[9].valid, tok[9].has_out, tok[9].out_row, tok[9].out_word[0], active)
+                          && ({2'b00, tok[9].out_word[2:1], 3'(k)} < coarse_active);
+        end
+      end
+      PASS_S8, PASS_U16, PASS_U32: main_count = out_mask(tok[9].valid, tok[9].has_out, tok[9].out_row, tok[9].out_word, active);
+      PASS_F4: begin
+        main_count = out_mask(tok[9].valid, tok[9].has_out, tok[9].out_row, tok[9].out_word, active);
+        dot_take = tok[15].valid && tok[15].has_out;
+        sum_take = tok[13].valid && tok[13].has_out;
+      end
+      PASS_F1:  dot_take = tok[10].valid && tok[10].has_out;
+      PASS_F5:  main_count = out_mask(tok[8].valid, tok[8].has_out, tok[8].out_row, tok[8].out_word, active);
+      PASS_OUT: main_count = out_mask(tok[5].valid, tok[5].has_out, tok[5].out_row, tok[5].out_word, active);
+      default: begin
+      end
+    endcase
+  end
+
+  // scalar starts
+  assign start_alpha = (pass == PASS_F1) && tok[13].valid && tok[13].last;
+  assign start_beta = (pass == PASS_F4) && (iteration != 4'd0) && tok[18].valid && tok[18].last;
+  assign store_rz = (pass == PASS_F4) && (iteration == 4'd0) && tok[18].valid && tok[18].last;
+  assign start_mean = (pass == PASS_F2) && (iteration == frame_iterations) && tok[18].valid && tok[18].last;
+
+  always_comb begin
+    if (pass == PASS_F1) begin
+      div_shift = 9'(exp_rz) - {4'd0, exp_p, 1'b0} + 9'd4;
+    end else begin
+      div_shift = 9'(exp_r) + 9'(exp_z) - 9'(exp_rz);
+    end
+  end
+
+  assign p_shift = exp_p;
+
+  // pass settings for the next pass
+  pass_t      next_pass;
+  logic [3:0] next_iteration;
+  logic [3:0] next_sweep;
+  logic       frame_end;
+
+  always_comb begin
+    next_pass = pass;
+    next_iteration = iteration;
+    next_sweep = sweep;
+    frame_end = 1'b0;
+    case (pass)
+      PASS_F0:  next_pass = PASS_F3;
+      PASS_F3:  next_pass = PASS_D32;
+      PASS_D32: next_pass = PASS_D16;
+      PASS_D16: begin
+        next_pass = PASS_S8;
+        next_sweep = 4'd1;
+      end
+      PASS_S8: begin
+        if (sweep == 4'd8) begin
+          next_pass = PASS_U16;
+        end else begin
+          next_sweep = sweep + 4'd1;
+        end
+      end
+      PASS_U16: next_pass = PASS_U32;
+      PASS_U32: next_pass = PASS_F4;
+      PASS_F4: begin
+        if (iteration == 4'd0) begin
+          next_pass = PASS_F1;
+          next_iteration = 4'd1;
+        end else begin
+          next_pass = PASS_F5;
+        end
+      end
+      PASS_F1:  next_pass = PASS_F2;
+      PASS_F2: begin
+        if (iteration == frame_iterations) begin
+          next_pass = PASS_OUT;
+        end else begin
+          next_pass = PASS_F3;
+        end
+      end
+      PASS_F5: begin
+        next_pass = PASS_F1;
+        next_iteration = iteration + 4'd1;
+      end
+      default: frame_end = 1'b1;
+    endcase
+  end
+
+  // exponent of the site from its largest magnitude
+  function automatic logic [3:0] site_update(input logic [28:0] largest, input logic [3:0] old);
+    logic [4:0] length;
+    length = '0;
+    for (int b = 0; b < 28; b++) begin
+      if (largest[b]) begin
+        length = 5'(b + 1);
+      end
+    end
+    if (largest == '0) begin
+      site_update = old;
+    end else if (largest[28]) begin
+      site_update = 4'd15;
+    end else if (length <= 5'd14) begin
+      site_update = 4'd0;
+    end else begin
+      site_update = 4'(length - 5'd14);
+    end
+  endfunction
+
+  // turnaround
+  logic       turn_armed;
+  logic       first_read;
+  logic [7:0] turn_count;
+  logic [7:0] turn_frame;
+  logic       dot_pass;
+
+  assign dot_pass = (pass == PASS_F1) || (pass == PASS_F4);
+
+  // frame saturation count
+  logic [31:0] sat_frame;
+
+  // main state machine
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= ST_IDLE;
+      pass <= PASS_NONE;
+      iteration <= '0;
+      sweep <= 4'd1;
+      frame_iterations <= 4'd4;
+      loaded <= 1'b0;
+      skip_f0 <= 1'b1;
+      clearing <= 1'b1;
+      clear_addr <= '0;
+      busy <= 1'b0;
+      step_row <= '0;
+      step_word <= '0;
+      step_slot <= '0;
+      pre_count <= '0;
+      drain <= '0;
+      wait_len <= WAIT_NORMAL;
+      track_clear <= 1'b0;
+      dot_clear <= 1'b0;
+      sum_clear <= 1'b0;
+      r_sum_clear <= 1'b0;
+      for (int s = 0; s < SITES; s++) begin
+        site_exp[s] <= 4'd7;
+      end
+    end else begin
+      track_clear <= 1'b0;
+      dot_clear <= 1'b0;
+      sum_clear <= 1'b0;
+      r_sum_clear <= 1'b0;
+
+      if (clearing) begin
+        clear_addr <= clear_addr + 8'd1;
+        if (clear_addr == 8'd255) begin
+          clearing <= 1'b0;
+        end
+      end
+
+      case (state)
+        ST_IDLE: begin
+          if (frame_start) begin
+            frame_iterations <= iterations;
+          end
+          if (frame_loaded) begin
+            loaded <= 1'b1;
+          end
+          if ((loaded || frame_loaded) && !clearing) begin
+            loaded <= 1'b0;
+            busy <= 1'b1;
+            pass <= skip_f0 ? PASS_F3 : PASS_F0;
+            skip_f0 <= 1'b0;
+            iteration <= '0;
+            sweep <= 4'd1;
+            state <= ST_START;
+          end
+        end
+
+        ST_START: begin
+          step_row <= '0;
+          step_word <= '0;
+          step_slot <= '0;
+          pre_count <= '0;
+          track_clear <= 1'b1;
+          dot_clear <= (pass == PASS_F1) || (pass == PASS_F4);
+          sum_clear <= (pass == PASS_F2) || (pass == PASS_F4);
+          r_sum_clear <= (pass == PASS_F3);
+          state <= (pass == PASS_U16 || pass == PASS_U32 || pass == PASS_F4) ? ST_PRE : ST_RUN;
+        end
+
+        ST_PRE: begin
+          pre_count <= pre_count + 4'd1;
+          if (pre_count == 4'(({1'b0, coarse_words} << 1) - 5'd1)) begin
+            state <= ST_RUN;
+          end
+        end
+
+        ST_RUN: begin
+          if (coarse_pass && step_slot != 2'd2) begin
+            step_slot <= step_slot + 2'd1;
+          end else begin
+            step_slot <= coarse_pass ? 2'd0 : (step_slot ^ 2'd1);
+            if (final_step) begin
+              state <= ST_WAIT;
+              drain <= '0;
+              if (pass == PASS_F1) begin
+                wait_len <= WAIT_ALPHA;
+              end else if (pass == PASS_F4 && iteration != 4'd0) begin
+                wait_len <= WAIT_BETA;
+              end else begin
+                wait_len <= WAIT_NORMAL;
+              end
+            end else if (pass == PASS_F5) begin
+              if (step_slot[0]) begin
+                step_word <= step_word + 3'd1;
+                if (step_word == 3'd7) begin
+                  step_row <= step_row + 6'd2;
+                end
+              end
+            end else if ({1'b0, step_word} == words - 4'd1) begin
+              step_word <= '0;
+              step_row <= step_row + 6'd1;
+            end else begin
+              step_word <= step_word + 3'd1;
+            end
+          end
+        end
+
+        ST_WAIT: begin
+          drain <= drain + 6'd1;
+          if (drain == SITE_AT && site_on) begin
+            site_exp[site_index] <= site_update(track_all, site_value);
+          end
+          if (drain >= wait_len && (!site_on || drain > SITE_AT)) begin
+            if (frame_end) begin
+              state <= ST_IDLE;
+              busy <= 1'b0;
+              pass <= PASS_NONE;
+            end else begin
+              pass <= next_pass;
+              iteration <= next_iteration;
+              sweep <= next_sweep;
+              state <= ST_START;
+            end
+          end
+        end
+
+        default: state <= ST_IDLE;
+      endcase
+    end
+  end
+
+  // pass settings, loaded in ST_START from the exponents of the moment
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      exp_r <= 4'd7;
+      exp_p <= '0;
+      exp_z <= '0;
+      exp_cb32 <= '0;
+      exp_cb16 <= '0;
+      exp_cb8 <= '0;
+      exp_ce8 <= '0;
+      exp_ce16 <= '0;
+      exp_ce32 <= '0;
+      exp_rz <= '0;
+      level <= LVL_64;
+      coarse_pass <= 1'b0;
+      pointwise_pass <= 1'b0;
+      prolong_on <= 1'b0;
+      lane_mode <= L_NONE;
+      dot_rz <= 1'b0;
+      restrict_on <= 1'b0;
+      copy_p <= 1'b0;
+      site_on <= 1'b0;
+    end else begin
+      if (state == ST_IDLE && (loaded || frame_loaded) && !clearing) begin
+        exp_r <= 4'd7;
+      end
+
+      if (store_rz || start_beta) begin
+        exp_rz <= 5'(exp_r) + 5'(exp_z);
+      end
+
+      if (state == ST_START) begin
+        logic [7:0] site;
+        logic [3:0] e;
+        site = site_of(pass, iteration, sweep);
+        e = 4'd7;
+        for (int t = 0; t < SITES; t++) begin
+          if (site == 8'(t)) begin
+            e = site_exp[t];
+          end
+        end
+        site_index <= site;
+        site_value <= e;
+        site_on <= (pass != PASS_F1) && (pass != PASS_OUT);
+
+        level <= LVL_64;
+        coarse_pass <= 1'b0;
+        pointwise_pass <= 1'b0;
+        src_vec <= V_NONE;
+        src_base <= '0;
+        prolong_on <= 1'b0;
+        prolong_base <= '0;
+        g_mode <= G_MANT;
+        src_shift <= '0;
+        coarse_shift <= '0;
+        a_mode <= A_Q16;
+        centre_pointwise <= 1'b0;
+        centre_shift <= '0;
+        restrict_on <= 1'b0;
+        lane_mode <= L_NONE;
+        dot_rz <= 1'b0;
+        narrow_shift <= e;
+        value_shift <= '0;
+        pa_vec <= V_NONE;
+        pa_base <= '0;
+        pb_vec <= V_NONE;
+        out_vec <= V_NONE;
+        out_base <= '0;
+        copy_p <= 1'b0;
+
+        case (pass)
+          PASS_F0: begin
+            src_vec <= V_X;
+            a_mode <= A_RESID;
+            centre_pointwise <= 1'b1;
+            centre_shift <= exp_r;
+            lane_mode <= L_RESID;
+            pa_vec <= V_R;
+            out_vec <= V_R;
+            exp_r <= e;
+          end
+          PASS_F1: begin
+            src_vec <= (iteration == 4'd1) ? V_Z : V_P;
+            lane_mode <= L_DOTQ;
+            copy_p <= (iteration == 4'd1);
+            if (iteration == 4'd1) begin
+              exp_p <= exp_z;
+            end
+          end
+          PASS_F2: begin
+            src_vec <= V_P;
+            lane_mode <= L_F2;
+            value_shift <= exp_r;
+            pa_vec <= V_X;
+            pb_vec <= V_R;
+            exp_r <= e;
+          end
+          PASS_F3: begin
+            src_vec <= V_R;
+            g_mode <= G_S;
+            src_shift <= exp_r;
+            a_mode <= A_SMOOTH;
+            centre_shift <= exp_r;
+            restrict_on <= 1'b1;
+            lane_mode <= L_RESTR;
+            out_base <= 8'd0;
+            exp_cb32 <= e;
+          end
+          PASS_D32: begin
+            level <= LVL_32;
+            coarse_pass <= 1'b1;
+            src_vec <= V_CB;
+            src_base <= 8'd0;
+            g_mode <= G_S;
+            src_shift <= exp_cb32;
+            a_mode <= A_SMOOTH;
+            centre_shift <= exp_cb32;
+            restrict_on <= 1'b1;
+            lane_mode <= L_RESTR;
+            out_base <= 8'd128;
+            exp_cb16 <= e;
+          end
+          PASS_D16: begin
+            level <= LVL_16;
+            coarse_pass <= 1'b1;
+            src_vec <= V_CB;
+            src_base <= 8'd128;
+            g_mode <= G_S;
+            src_shift <= exp_cb16;
+            a_mode <= A_SMOOTH;
+            centre_shift <= exp_cb16;
+            restrict_on <= 1'b1;
+            lane_mode <= L_RESTR;
+            out_base <= 8'd160;
+            exp_cb8 <= e;
+          end
+          PASS_S8: begin
+            level <= LVL_8;
+            coarse_pass <= 1'b1;
+            src_vec <= (sweep == 4'd1) ? V_NONE : V_CE;
+            src_base <= sweep[0] ? 8'd160 : 8'd168;
+            g_mode <= (sweep == 4'd1) ? G_ZERO : G_EXP;
+            src_shift <= exp_ce8;
+            a_mode <= A_SMOOTH;
+            centre_pointwise <= 1'b1;
+            centre_shift <= exp_cb8;
+            lane_mode <= L_SMOOTH;
+            pa_vec <= V_CB;
+            pa_base <= 8'd160;
+            out_base <= sweep[0] ? 8'd168 : 8'd160;
+            exp_ce8 <= e;
+          end
+          PASS_U16: begin
+            level <= LVL_16;
+            coarse_pass <= 1'b1;
+            src_vec <= V_CB;
+            src_base <= 8'd128;
+            g_mode <= G_SP;
+            src_shift <= exp_cb16;
+            coarse_shift <= exp_ce8;
+            prolong_on <= 1'b1;
+            prolong_base <= 8'd160;
+            a_mode <= A_SMOOTH;
+            centre_shift <= exp_cb16;
+            lane_mode <= L_SMOOTH;
+            out_base <= 8'd128;
+            exp_ce16 <= e;
+          end
+          PASS_U32: begin
+            level <= LVL_32;
+            coarse_pass <= 1'b1;
+            src_vec <= V_CB;
+            src_base <= 8'd0;
+            g_mode <= G_SP;
+            src_shift <= exp_cb32;
+            coarse_shift <= exp_ce16;
+            prolong_on <= 1'b1;
+            prolong_base <= 8'd128;
+            a_mode <= A_SMOOTH;
+            centre_shift <= exp_cb32;
+            lane_mode <= L_SMOOTH;
+            out_base <= 8'd0;
+            exp_ce32 <= e;
+          end
+          PASS_F4: begin
+            src_vec <= V_R;
+            g_mode <= G_SP;
+            src_shift <= exp_r;
+            coarse_shift <= exp_ce32;
+            prolong_on <= 1'b1;
+            prolong_base <= 8'd0;
+            a_mode <= A_SMOOTH;
+            centre_shift <= exp_r;
+            lane_mode <= L_SMOOTH;
+            dot_rz <= 1'b1;
+            exp_z <= e;
+          end
+          PASS_F5: begin
+            pointwise_pass <= 1'b1;
+            lane_mode <= L_F5;
+            value_shift <= exp_z;
+            pa_vec <= V_Z;
+            pb_vec <= V_P;
+            exp_p <= e;
+          end
+          PASS_OUT: begin
+            pointwise_pass <= 1'b1;
+            lane_mode <= L_OUT;
+            narrow_shift <= '0;
+            pa_vec <= V_X;
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  // output stream and frame status
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+      out_last <= 1'b0;
+      frame_done <= 1'b0;
+      sat_frame <= '0;
+      sat_count <= '0;
+      turnaround_max <= '0;
+      turn_armed <= 1'b0;
+      first_read <= 1'b0;
+      turn_count <= '0;
+      turn_frame <= '0;
+    end else begin
+      out_valid <= (pass == PASS_OUT) && tok[8].valid;
+      out_last <= (pass == PASS_OUT) && tok[8].valid && tok[8].last;
+      frame_done <= (pass == PASS_OUT) && tok[8].valid && tok[8].last;
+
+      if (frame_done) begin
+        sat_count <= sat_frame + 32'(sat_events);
+        sat_frame <= '0;
+        turnaround_max <= turn_frame;
+        turn_frame <= '0;
+      end else begin
+        sat_frame <= sat_frame + 32'(sat_events) + ((b_we && frame_ready) ? 32'(b_saturations) : 32'd0);
+      end
+
+      if (turn_count != 8'hff) begin
+        turn_count <= turn_count + 8'd1;
+      end
+      if (state == ST_START) begin
+        first_read <= 1'b1;
+      end else if (read_issued) begin
+        first_read <= 1'b0;
+      end
+      if (read_issued) begin
+        if (first_read && turn_armed) begin
+          turn_armed <= 1'b0;
+          if (turn_count + 8'd1 > turn_frame) begin
+            turn_frame <= turn_count + 8'd1;
+          end
+        end
+        if (dot_pass) begin
+          turn_armed <= 1'b1;
+          turn_count <= '0;
+        end
+      end
+    end
+  end
+
+  assign frame_ready = (state == ST_IDLE);
+
+  // checks
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!conflict);
+      assert (!((pass == PASS_F2) && tok[8].valid && tok[8].has_out) || coef_ready);
+      assert (!((pass == PASS_F5) && tok[4].valid) || coef_ready);
+    end
+  end
+
+endmodule
