@@ -72,8 +72,7 @@
   "flow": {
     "config": "flow/huntsman_wfr/setup.tcl",
     "sdc": [
-      "constraints/huntsman_wfr_func.sdc",
-      "constraints/huntsman_wfr_shift.sdc"
+      "constraints/huntsman_wfr_func.sdc"
     ]
   },
   "goal": {

@@ -1,9 +1,10 @@
 // The core clock is gated at the root by the registered m_axis_tready, so the
 // whole core freezes in the cycle after ready was sampled low. The lite clock is
 // the free-running clock gated on alternate cycles by a toggle register. On a
-// lite reset the divider gives one more edge with the reset applied and then
-// stops until release. The lite reset is held for the first two lite edges
-// after release, so the first lite cycle is a full period.
+// lite reset lite_phase stops after at most one more pulse, while the divider
+// gate is held open so that the lite registers take their reset from
+// power-up on. The lite reset is held for the first two lite edges after
+// release, so the first lite cycle is a full period.
 module wfr_clocks (
   input  logic clk,
   input  logic rst_n,
@@ -97,10 +98,13 @@ module wfr_clocks (
   assign lite_rst = lite_rst_sync | ~stretch[1];
   assign lite_open = ~lite_rst_sync & (stretch == 2'd1);
 
+  // Held open during the reset, so that the lite registers are known before
+  // release even from an unknown power-up state. The outside master still
+  // sees lite_phase low, so it never runs at the core rate.
   wfr_clock_gate u_lite_gate (
     .clk         (clk),
     .enable      (lite_toggle),
-    .reset       (1'b0),
+    .reset       (lite_rst_sync),
     .test_enable (scan_en),
     .gclk        (lite_clk)
   );
