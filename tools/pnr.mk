@@ -1,0 +1,7 @@
+# Place-and-route command; included by the Makefile after tools.mk
+
+PNR_THREADS ?= 4
+PNR = $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit
+
+# equivalence of the placed netlist with the RTL, for CI
+PLACED_EQUIVALENCE := eqcheck-placed
