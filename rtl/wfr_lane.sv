@@ -9,6 +9,7 @@ module wfr_lane
   import wfr_pkg::*;
 (
   input  logic                 clk,
+  input  logic                 rst,
 
   // pass settings
   input  logic [2:0]           mode,
@@ -27,6 +28,9 @@ module wfr_lane
   input  logic [15:0]          centre_m,
   input  logic [15:0]          pointwise_a,
   input  logic [15:0]          pointwise_b,
+  input  logic [15:0]          p_first,
+  input  logic [15:0]          p_second,
+  input  logic [1:0]           p_pick,
   input  logic [31:0]          restrict_value,
 
   // strobes into N1
@@ -43,18 +47,15 @@ module wfr_lane
   output logic [33:0]          product_p
 );
 
-  // scale(P, k): k within -40 to 8, rounded half up below the point, then
-  // the 32-bit clamp
-  function automatic logic [31:0] scale(input logic signed [41:0] product, input logic signed [6:0] shift);
-    logic signed [49:0] wide;
+  // scale(P, k), rounded half up below the point, then the 32-bit clamp. The
+  // shift comes as 7 - k (bit 6 for k = 8); its multiple of 8 is taken with
+  // the product, the rest here.
+  function automatic logic [31:0] scale(input logic signed [49:0] wide, input logic exact, input logic [2:0] fine);
     logic signed [49:0] moved;
-    logic [5:0]         right;
-    right = 6'(7'sd8 - shift);
-    wide = 50'(product) <<< 8;
-    if (right == 6'd0) begin
+    if (exact) begin
       moved = wide;
     end else begin
-      moved = ((wide >>> (right - 6'd1)) + 50'sd1) >>> 1;
+      moved = ((wide >>> fine) + 50'sd1) >>> 1;
     end
     scale = clamp32(moved);
   endfunction
@@ -100,9 +101,19 @@ module wfr_lane
     q_low <= q_left * signed'({1'b0, a2_value[11:0]});
   end
 
+  // product, shifted right by the multiple of 8 of the scale shift; the
+  // dot products take it unshifted
+  logic signed [49:0] moved_q;
+
   always_ff @(posedge clk) begin
-    product_q <= (42'(q_high) <<< 12) + 42'(q_low);
+    logic [2:0]         coarse;
+    logic signed [41:0] product;
+    coarse = use_dot_q ? 3'd0 : shift_q[5:3];
+    product = (42'(q_high) <<< 12) + 42'(q_low);
+    moved_q <= (50'(product) <<< 8) >>> {coarse, 3'd0};
   end
+
+  assign product_q = moved_q[49:8];
 
   // product of alpha or beta with p, or r with z for RZ
   logic [15:0]          centre_d1;
@@ -123,15 +134,11 @@ module wfr_lane
     centre_d5 <= centre_d4;
   end
 
+  // one level of selection in front of the multiplier
   always_comb begin
     p_left = use_dot_rz ? PW'(signed'(centre_d5)) : signed'(coef);
-    if (use_dot_rz) begin
-      p_right = main_out;
-    end else if (use_f5) begin
-      p_right = pointwise_b;
-    end else begin
-      p_right = centre_g[15:0];
-    end
+    p_right = ({16{use_dot_rz}} & main_out) | ({16{p_pick[0]}} & p_first) | ({16{p_pick[1]}} & p_second)
+              | ({16{use_f2}} & centre_g[15:0]);
   end
 
   always_ff @(posedge clk) begin
@@ -139,17 +146,25 @@ module wfr_lane
     p_low <= p_left * signed'({1'b0, p_right[7:0]});
   end
 
+  logic signed [41:0] moved_p;
+
   always_ff @(posedge clk) begin
-    product_p <= (34'(p_high) <<< 8) + 34'(p_low);
+    logic [2:0]         coarse;
+    logic signed [33:0] product;
+    coarse = use_dot_rz ? 3'd0 : shift_p[5:3];
+    product = (34'(p_high) <<< 8) + 34'(p_low);
+    moved_p <= (42'(product) <<< 8) >>> {coarse, 3'd0};
   end
+
+  assign product_p = moved_p[41:8];
 
   // scale into internal units
   logic signed [31:0] term_q;
   logic signed [31:0] term_p;
 
   always_ff @(posedge clk) begin
-    term_q <= scale(signed'(product_q), signed'(shift_q));
-    term_p <= scale(42'(signed'(product_p)), signed'(shift_p));
+    term_q <= scale(moved_q, shift_q[6], shift_q[2:0]);
+    term_p <= scale(50'(moved_p), shift_p[6], shift_p[2:0]);
   end
 
   // value before narrowing; anything beyond 32 bits saturates for every
@@ -158,17 +173,27 @@ module wfr_lane
   logic signed [31:0] x_value;
 
   always_ff @(posedge clk) begin
-    logic signed [49:0] smooth;
-    smooth = ((50'(signed'(a2_value)) * 50'sd45) + (50'(signed'(centre_g)) <<< 8)) >>> 8;
+    logic signed [35:0] base;
+    logic signed [35:0] term;
+    logic signed [35:0] addend;
+    logic signed [36:0] sum;
+    logic signed [44:0] smooth;
+    logic               subtract;
+    // gc + floor(45 d / 256) is floor((45 d + 256 gc) / 256): one sum
+    smooth = ((45'(signed'(a2_value)) <<< 5) + (45'(signed'(a2_value)) <<< 3) + (45'(signed'(a2_value)) <<< 2)
+              + 45'(signed'(a2_value)) + (45'(signed'(centre_g)) <<< 8)) >>> 8;
+    // otherwise one adder: base + term, or base - term
     if (use_f2) begin
-      value <= clamp32((50'(signed'(pointwise_b)) <<< value_shift) - 50'(term_q));
-    end else if (use_f5) begin
-      value <= clamp32((50'(signed'(pointwise_a)) <<< value_shift) + 50'(term_p));
-    end else if (use_out) begin
-      value <= 32'(signed'(pointwise_a)) - 32'(signed'(mean));
+      base = 36'(signed'(pointwise_b)) <<< value_shift;
+      term = 36'(term_q);
     end else begin
-      value <= clamp32(smooth);
+      base = 36'(signed'(pointwise_a)) <<< value_shift;
+      term = use_f5 ? 36'(term_p) : 36'(signed'(mean));
     end
+    subtract = !use_f5;
+    addend = subtract ? ~term : term;
+    sum = 37'(base) + 37'(addend) + signed'({36'd0, subtract});
+    value <= (use_f2 || use_f5 || use_out) ? clamp32(50'(sum)) : clamp32(50'(smooth));
     x_value <= clamp32((50'(signed'(pointwise_a)) <<< 4) + 50'(term_p));
   end
 
@@ -221,7 +246,7 @@ module wfr_lane
     parts = round_shift(masked, narrow_shift);
     n1_quot <= parts[17:0];
     n1_round <= parts[19] && (parts[18] || parts[0]);
-    n1_count <= main_count;
+    n1_count <= main_count && !rst;
   end
 
   always_ff @(posedge clk) begin
@@ -245,7 +270,7 @@ module wfr_lane
       x1_quot <= masked[21:4];
     end
     x1_round <= masked[3] && (masked[2:0] != 3'd0 || masked[4]);
-    x1_count <= x_count;
+    x1_count <= x_count && !rst;
   end
 
   // N2: round
@@ -256,9 +281,9 @@ module wfr_lane
 
   always_ff @(posedge clk) begin
     n2_value <= n1_quot + 18'(n1_round);
-    n2_count <= n1_count;
+    n2_count <= n1_count && !rst;
     x2_value <= x1_quot + 18'(x1_round);
-    x2_count <= x1_count;
+    x2_count <= x1_count && !rst;
   end
 
   // N3: saturate
@@ -283,17 +308,17 @@ module wfr_lane
     main_sat_value = saturate(n2_value);
     x_sat_value = saturate(x2_value);
     n3_main <= main_sat_value[15:0];
-    n3_main_sat <= main_sat_value[16] && n2_count;
+    n3_main_sat <= main_sat_value[16] && n2_count && !rst;
     n3_x <= x_sat_value[15:0];
-    n3_x_sat <= x_sat_value[16] && x2_count;
+    n3_x_sat <= x_sat_value[16] && x2_count && !rst;
   end
 
   // N4: write data
   always_ff @(posedge clk) begin
     main_out <= n3_main;
-    main_sat <= n3_main_sat;
+    main_sat <= n3_main_sat && !rst;
     x_out <= n3_x;
-    x_sat <= n3_x_sat;
+    x_sat <= n3_x_sat && !rst;
   end
 
 endmodule

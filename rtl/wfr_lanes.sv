@@ -3,6 +3,7 @@ module wfr_lanes
   import wfr_pkg::*;
 (
   input  logic                          clk,
+  input  logic                          rst,
 
   // pass settings
   input  logic [2:0]                    mode,
@@ -21,6 +22,9 @@ module wfr_lanes
   input  logic [LANES-1:0][15:0]        centre_m,
   input  logic [127:0]                  pointwise_a,
   input  logic [127:0]                  pointwise_b,
+  input  logic                          pa_sub,
+  input  logic                          pb_sub,
+  input  logic [1:0]                    pb_pick,
   input  logic [LANES-1:0][31:0]        restrict_value,
 
   // strobes
@@ -32,6 +36,8 @@ module wfr_lanes
   input  logic                          sum_take,
   input  logic                          r_sum_clear,
   input  logic                          r_sum_take,
+  input  logic                          hold_take,
+  input  logic                          late_word,
 
   // results
   output logic [127:0]                  main_word,
@@ -44,6 +50,8 @@ module wfr_lanes
 
   logic [LANES-1:0]        main_sat;
   logic [LANES-1:0]        x_sat;
+  logic [LANES-1:0][15:0]  main_step;
+  logic [LANES-1:0][15:0]  x_step;
   logic [LANES-1:0][28:0]  track;
   logic [LANES-1:0][41:0]  product_q;
   logic [LANES-1:0][33:0]  product_p;
@@ -51,6 +59,7 @@ module wfr_lanes
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     wfr_lane u_lane (
       .clk            (clk),
+      .rst            (rst),
       .mode           (mode),
       .dot_rz         (dot_rz),
       .narrow_shift   (narrow_shift),
@@ -63,14 +72,17 @@ module wfr_lanes
       .a2_value       (a2_value[k]),
       .centre_g       (centre_g[k]),
       .centre_m       (centre_m[k]),
-      .pointwise_a    (pointwise_a[16*k +: 16]),
-      .pointwise_b    (pointwise_b[16*k +: 16]),
+      .pointwise_a    (pointwise_a[16 * (LANES * int'(pa_sub) + k) +: 16]),
+      .pointwise_b    (pointwise_b[16 * (LANES * int'(pb_sub) + k) +: 16]),
+      .p_first        (pointwise_b[16 * k +: 16]),
+      .p_second       (pointwise_b[16 * (LANES * (SUB - 1) + k) +: 16]),
+      .p_pick         (pb_pick),
       .restrict_value (restrict_value[k]),
       .main_count     (main_count[k]),
       .x_count        (x_count[k]),
-      .main_out       (main_word[16*k +: 16]),
+      .main_out       (main_step[k]),
       .main_sat       (main_sat[k]),
-      .x_out          (x_word[16*k +: 16]),
+      .x_out          (x_step[k]),
       .x_sat          (x_sat[k]),
       .track          (track[k]),
       .product_q      (product_q[k]),
@@ -78,20 +90,52 @@ module wfr_lanes
     );
   end
 
+  // words for the macros: with half words the first half is kept until the
+  // second is narrowed, and F5 and the coarse passes write a cycle later still
+  if (LANES == 8) begin : g_whole
+    logic unused_half_controls;
+
+    assign main_word = main_step;
+    assign x_word = x_step;
+    assign unused_half_controls = hold_take | late_word;
+  end else begin : g_half
+    logic [LANES-1:0][15:0] main_first;
+    logic [LANES-1:0][15:0] x_first;
+    logic [127:0]           main_late;
+
+    always_ff @(posedge clk) begin
+      if (hold_take) begin
+        main_first <= main_step;
+        x_first <= x_step;
+      end
+      main_late <= {main_step, main_first};
+    end
+
+    assign main_word = late_word ? main_late : {main_step, main_first};
+    assign x_word = {x_step, x_first};
+  end
+
+  // RZ (F4) or PQ (F1), decoded here
+  logic from_rz;
+
+  always_ff @(posedge clk) begin
+    from_rz <= dot_rz;
+  end
+
   // reduction tree
   logic signed [DW-1:0] word_dot;
 
   always_ff @(posedge clk) begin
-    logic signed [DW-1:0] total;
+    logic signed [45:0] total;
     total = '0;
     for (int k = 0; k < LANES; k++) begin
-      if (dot_rz) begin
-        total = total + DW'(signed'(product_p[k]));
+      if (from_rz) begin
+        total = total + 46'(signed'(product_p[k]));
       end else begin
-        total = total + DW'(signed'(product_q[k]));
+        total = total + 46'(signed'(product_q[k]));
       end
     end
-    word_dot <= total;
+    word_dot <= DW'(total);
   end
 
   // accumulator
@@ -111,28 +155,20 @@ module wfr_lanes
   end
 
   // sum of the new x (F2) or of z (F4)
-  logic signed [19:0] word_sum;
-  logic               sum_take_d;
-
   always_ff @(posedge clk) begin
     logic signed [19:0] total;
     total = '0;
     for (int k = 0; k < LANES; k++) begin
-      if (dot_rz) begin
-        total = total + 20'(signed'(main_word[16*k +: 16]));
+      if (from_rz) begin
+        total = total + 20'(signed'(main_step[k]));
       end else begin
-        total = total + 20'(signed'(x_word[16*k +: 16]));
+        total = total + 20'(signed'(x_step[k]));
       end
     end
-    word_sum <= total;
-    sum_take_d <= sum_take;
-  end
-
-  always_ff @(posedge clk) begin
     if (sum_clear) begin
       x_sum <= '0;
-    end else if (sum_take_d) begin
-      x_sum <= x_sum + 30'(word_sum);
+    end else if (sum_take) begin
+      x_sum <= x_sum + 30'(total);
     end
   end
 
@@ -161,24 +197,35 @@ module wfr_lanes
     r_scaled <= 41'(r_sum) * 41'sd4509;
   end
 
-  // RZ less floor(sum r * sum z * 4509 / 2^24), in two stages after the z sum
-  logic signed [55:0] piston_high;
-  logic signed [55:0] piston_low;
-  logic signed [69:0] piston_product;
+  // RZ less floor(sum r * sum z * 4509 / 2^24). One multiplier takes the two
+  // halves of the z sum on alternate cycles; both products are of the final
+  // sum two cycles after it settles, and the piston term one cycle later.
+  logic                 piston_phase;
+  logic signed [55:0]   piston_high;
+  logic signed [55:0]   piston_low;
   logic signed [DW-1:0] piston;
 
   always_ff @(posedge clk) begin
-    piston_high <= 56'(r_scaled) * 56'(signed'(x_sum[29:15]));
-    piston_low <= 56'(r_scaled) * 56'(signed'({1'b0, x_sum[14:0]}));
-  end
-
-  always_comb begin
-    piston_product = (70'(piston_high) <<< 15) + 70'(piston_low);
-    piston = DW'(piston_product >>> 24);
+    logic signed [15:0] half;
+    logic signed [55:0] product;
+    half = piston_phase ? 16'(signed'(x_sum[29:15])) : {1'b0, x_sum[14:0]};
+    product = 56'(r_scaled) * 56'(half);
+    piston_phase <= rst ? 1'b0 : !piston_phase;
+    if (piston_phase) begin
+      piston_high <= product;
+    end else begin
+      piston_low <= product;
+    end
   end
 
   always_ff @(posedge clk) begin
-    dot_result <= dot_rz ? (dot_total - piston) : dot_total;
+    logic signed [69:0] piston_product;
+    piston_product = (70'(piston_high) <<< 15) + 70'(piston_low);
+    piston <= DW'(piston_product >>> 24);
+  end
+
+  always_ff @(posedge clk) begin
+    dot_result <= from_rz ? (dot_total - piston) : dot_total;
   end
 
   // saturation events of this cycle

@@ -8,8 +8,10 @@ package wfr_pkg;
   localparam int MEM_CB = 8;
   localparam int MEM_CE = 9;
 
-  // points a step: 8 (one word a cycle) or 4 (half a word a cycle)
-  localparam int LANES = 8;
+  // Points a step: 8 (one word a cycle) or 4 (half a word a cycle). At 8 the
+  // block synthesizes to about 115,000 cells, above the specification's
+  // ceiling; 4 comes nearest the planned size, at about 28,000 cycles a frame.
+  localparam int LANES = 4;
   localparam int SUB = 8 / LANES;
 
   // datapath widths
@@ -88,6 +90,7 @@ package wfr_pkg;
     logic       valid;
     logic       last;
     logic       has_out;
+    logic       writes;
     logic [5:0] src_row;
     logic [2:0] src_word;
     logic       src_sub;
@@ -96,7 +99,7 @@ package wfr_pkg;
     logic       out_sub;
   } token_t;
 
-  localparam int TOKEN_DEPTH = 20;
+  localparam int TOKEN_DEPTH = 19;
 
   // site table
   localparam int SITES = 143;

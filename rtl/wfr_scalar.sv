@@ -146,13 +146,15 @@ module wfr_scalar
   end
 
   // mantissa, exponent and lane shifts
+  // The lanes take scale(P, k) with k clamped to -40 to 8 as a right shift:
+  // bit 6 set for k = 8 (no shift), else 7 - k, the shift before rounding.
   function automatic logic [6:0] clamp_shift(input logic signed [10:0] value);
-    if (value > 11'sd8) begin
-      clamp_shift = 7'sd8;
+    if (value >= 11'sd8) begin
+      clamp_shift = 7'b100_0000;
     end else if (value < -11'sd40) begin
-      clamp_shift = -7'sd40;
+      clamp_shift = 7'd47;
     end else begin
-      clamp_shift = value[6:0];
+      clamp_shift = 7'(11'sd7 - value);
     end
   endfunction
 

@@ -1,13 +1,13 @@
 // Frame and pass sequencer
 //
 // The sequencer walks a frame pass by pass (F0, the V-cycles, F1 to F5 and
-// the output pass), issues one step a cycle on the fine level or one every
-// three cycles on the coarse levels, and pushes a token per step down a
-// delay line. Reads of the source rows are issued with the step; pointwise
-// reads, writes and the lane strobes are taken from the token at the delay
-// that matches the datapath, so a pointwise read-modify-write always writes
-// exactly one row time after its read. It also keeps the 143 site exponents,
-// the frame counters and the scalar turnaround.
+// the output pass). A step covers a word, or half a word when LANES is 4; it
+// is issued every cycle on the fine level and every two or three cycles on
+// the coarse levels, and pushes a token down a delay line. Reads of the
+// source rows go with the step; pointwise reads, writes and the lane strobes
+// are taken from the token at the delay that matches the datapath, so a
+// read-modify-write never meets a read of its own macro. It also keeps the
+// 143 site exponents, the frame counters and the scalar turnaround.
 module wfr_sequencer
   import wfr_pkg::*;
 (
@@ -65,16 +65,28 @@ module wfr_sequencer
   output logic [3:0]                    value_shift,
 
   // step and output coordinates along the datapath
+  output logic [5:0]                    g0_row,
+  output logic [2:0]                    g0_word,
+  output logic                          g0_sub,
   output logic                          g1_valid,
   output logic [5:0]                    g1_row,
   output logic [2:0]                    g1_word,
+  output logic                          g1_sub,
   output logic                          g2_valid,
-  output logic [5:0]                    a1_row,
-  output logic [2:0]                    a1_word,
+  output logic [5:0]                    g2_row,
+  output logic [2:0]                    g2_word,
+  output logic                          g2_sub,
   output logic [2:0]                    a2_word,
+  output logic                          a2_sub,
   output logic                          r1_valid,
   output logic [5:0]                    r1_row,
   output logic [2:0]                    r1_word,
+  output logic                          r1_sub,
+  output logic                          pa_sub,
+  output logic                          pb_sub,
+  output logic [1:0]                    pb_pick,
+  output logic                          hold_take,
+  output logic                          late_word,
 
   // lane strobes
   output logic [LANES-1:0]              main_count,
@@ -112,13 +124,17 @@ module wfr_sequencer
   localparam logic [1:0] WS_COPY = 2'd2;
   localparam logic [1:0] WS_ZERO = 2'd3;
 
-  // A pass starts its first read W + 4 cycles after its predecessor's final
-  // step. W covers the last write (16 cycles), the site update, and for F2
-  // and F5 the divider, whose result must meet the first multiply.
+  // The next pass takes its settings W + 2 cycles after the final step and
+  // reads from W + 4 on. W covers the last token that the pass still uses
+  // (13 on the coarse levels), the site update (once the largest magnitude
+  // has been tracked, 13), and for F2 and F5 the divider, whose result must
+  // meet the first multiply. Before a fine pass every token must be gone
+  // (18), since the fine passes take strobes and scalar starts that late.
   localparam logic [5:0] WAIT_NORMAL = 6'd19;
+  localparam logic [5:0] WAIT_COARSE = 6'd14;
   localparam logic [5:0] WAIT_ALPHA  = 6'd16;
   localparam logic [5:0] WAIT_BETA   = 6'd25;
-  localparam logic [5:0] SITE_AT     = 6'd18;
+  localparam logic [5:0] SITE_AT     = 6'd13;
 
   typedef enum logic [2:0] {
     ST_IDLE  = 3'd0,
@@ -174,6 +190,7 @@ module wfr_sequencer
   // step counters
   logic [5:0] step_row;
   logic [2:0] step_word;
+  logic       step_sub;
   logic [1:0] step_slot;
   logic [3:0] pre_count;
   logic [5:0] drain;
@@ -224,42 +241,103 @@ module wfr_sequencer
     site_of = (k == 4'd0) ? local_site : 8'd15 + {k - 4'd1, 4'd0} + local_site;
   endfunction
 
-  // token delay line
+  // token delay line; each field is kept only as far as it is used
+  localparam int SRC_DEPTH = 5;
+  localparam int OUT_DEPTH = 17;
+
   token_t tok_in;
   token_t tok [0:TOKEN_DEPTH-1];
+  logic [3:0] ctl_line [0:TOKEN_DEPTH-1];
+  logic [9:0] src_line [0:SRC_DEPTH-1];
+  logic [9:0] out_line [0:OUT_DEPTH-1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int d = 0; d < TOKEN_DEPTH; d++) begin
-        tok[d] <= '0;
+        ctl_line[d] <= '0;
       end
     end else begin
-      tok[0] <= tok_in;
+      ctl_line[0] <= {tok_in.valid, tok_in.last, tok_in.has_out, tok_in.writes};
       for (int d = 1; d < TOKEN_DEPTH; d++) begin
-        tok[d] <= tok[d-1];
+        ctl_line[d] <= ctl_line[d-1];
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    src_line[0] <= {tok_in.src_row, tok_in.src_word, tok_in.src_sub};
+    for (int d = 1; d < SRC_DEPTH; d++) begin
+      src_line[d] <= src_line[d-1];
+    end
+    out_line[0] <= {tok_in.out_row, tok_in.out_word, tok_in.out_sub};
+    for (int d = 1; d < OUT_DEPTH; d++) begin
+      out_line[d] <= out_line[d-1];
+    end
+  end
+
+  always_comb begin
+    for (int d = 0; d < TOKEN_DEPTH; d++) begin
+      tok[d] = '0;
+      {tok[d].valid, tok[d].last, tok[d].has_out, tok[d].writes} = ctl_line[d];
+      if (d < SRC_DEPTH) begin
+        {tok[d].src_row, tok[d].src_word, tok[d].src_sub} = src_line[d];
+      end
+      if (d < OUT_DEPTH) begin
+        {tok[d].out_row, tok[d].out_word, tok[d].out_sub} = out_line[d];
+      end
+    end
+  end
+
+  assign g0_row = tok[3].src_row;
+  assign g0_word = tok[3].src_word;
+  assign g0_sub = tok[3].src_sub;
   assign g1_valid = tok[4].valid;
   assign g1_row = tok[4].src_row;
   assign g1_word = tok[4].src_word;
+  assign g1_sub = tok[4].src_sub;
   assign g2_valid = tok[5].valid;
-  assign a1_row = tok[6].out_row;
-  assign a1_word = tok[6].out_word;
+  assign g2_row = tok[5].out_row;
+  assign g2_word = tok[5].out_word;
+  assign g2_sub = tok[5].out_sub;
   assign a2_word = tok[7].out_word;
+  assign a2_sub = tok[7].out_sub;
   assign r1_valid = tok[8].valid && tok[8].has_out;
   assign r1_row = tok[8].out_row;
   assign r1_word = tok[8].out_word;
+  assign r1_sub = tok[8].out_sub;
 
   // step issue
   logic       issue;
   logic       final_step;
-  assign issue = (state == ST_RUN) && (!coarse_pass || step_slot == 2'd2);
+  // a coarse step takes three cycles with whole words, two with half words
+  localparam logic [1:0] LAST_SLOT = (LANES == 8) ? 2'd2 : 2'd1;
+  localparam logic       LAST_SUB = 1'(SUB - 1);
+
+  // F5 takes row pairs alternately when whole words are written, so that a
+  // write, 11 cycles after its read, meets the other bank
+  logic pairs;
+
+  assign pairs = (pass == PASS_F5) && (LANES == 8);
+  assign issue = (state == ST_RUN) && (!coarse_pass || step_slot == LAST_SLOT);
+
+  // coarse refills: at the step itself with whole words; with half words in
+  // the first cycle of the second half (or at the first step of a row when
+  // the coarse row is a single word), clear of the writes
+  logic coarse_refill;
+
+  always_comb begin
+    if (LANES == 8) begin
+      coarse_refill = issue;
+    end else if (coarse_words == 4'd1) begin
+      coarse_refill = issue && !step_sub;
+    end else begin
+      coarse_refill = (state == ST_RUN) && (step_slot == 2'd0) && step_sub;
+    end
+  end
 
   always_comb begin
     if (pointwise_pass) begin
-      final_step = (step_row == 6'd60) && (step_word == 3'd7) && ((pass != PASS_F5) || step_slot[0]);
+      final_step = (step_row == 6'd60) && (step_word == 3'd7) && (step_sub == LAST_SUB) && (!pairs || step_slot[0]);
     end else begin
       final_step = ({1'b0, step_row} == active);
     end
@@ -270,22 +348,33 @@ module wfr_sequencer
     if (issue) begin
       tok_in.valid = 1'b1;
       tok_in.last = final_step;
+      // F1 writes nothing, and F2 starts while its tokens are still on the way
+      tok_in.writes = (pass != PASS_F1);
       if (pointwise_pass) begin
         tok_in.has_out = 1'b1;
-        tok_in.src_row = (pass == PASS_F5) ? {step_row[5:1], step_slot[0]} : step_row;
+        tok_in.src_row = pairs ? {step_row[5:1], step_slot[0]} : step_row;
         tok_in.src_word = step_word;
+        tok_in.src_sub = step_sub;
         tok_in.out_row = tok_in.src_row;
         tok_in.out_word = step_word;
+        tok_in.out_sub = step_sub;
       end else begin
-        tok_in.has_out = (step_row != 6'd0) || (step_word != 3'd0);
+        tok_in.has_out = (step_row != 6'd0) || (step_word != 3'd0) || (step_sub != 1'b0);
         tok_in.src_row = step_row;
         tok_in.src_word = step_word;
-        if (step_word == 3'd0) begin
+        tok_in.src_sub = step_sub;
+        if (step_sub != 1'b0) begin
+          tok_in.out_row = step_row;
+          tok_in.out_word = step_word;
+          tok_in.out_sub = 1'b0;
+        end else if (step_word == 3'd0) begin
           tok_in.out_row = step_row - 6'd1;
           tok_in.out_word = 3'(words - 4'd1);
+          tok_in.out_sub = LAST_SUB;
         end else begin
           tok_in.out_row = step_row;
           tok_in.out_word = step_word - 3'd1;
+          tok_in.out_sub = LAST_SUB;
         end
       end
     end
@@ -293,17 +382,48 @@ module wfr_sequencer
 
   // output coordinates inside the active square
   function automatic logic [LANES-1:0] out_mask(input logic valid, input logic has_out, input logic [5:0] row,
-                                                input logic [2:0] word, input logic [6:0] n);
+                                                input logic [2:0] word, input logic sub, input logic [6:0] n);
     for (int k = 0; k < LANES; k++) begin
-      out_mask[k] = valid && has_out && ({1'b0, row} < n) && ({1'b0, word, 3'(k)} < n);
+      out_mask[k] = valid && has_out && ({1'b0, row} < n)
+                    && ({1'b0, word, 3'd0} + 7'(LANES * int'(sub)) + 7'(k) < n);
     end
   endfunction
 
-  // restriction emits a coarse word on odd rows (or the last row) at odd words
+  // restriction: a coarse row is finished on odd rows (or the last row); a
+  // group of LANES coarse points is narrowed every second step, and a coarse
+  // word is written at odd words
   function automatic logic emits(input logic valid, input logic has_out, input logic [5:0] row,
-                                 input logic odd_word, input logic [6:0] n);
-    emits = valid && has_out && odd_word && (row[0] || ({1'b0, row} == n - 7'd1));
+                                 input logic group_end, input logic [6:0] n);
+    emits = valid && has_out && group_end && (row[0] || ({1'b0, row} == n - 7'd1));
   endfunction
+
+  function automatic logic group_end(input logic odd_word, input logic sub);
+    group_end = (LANES == 8) ? odd_word : sub;
+  endfunction
+
+  // With half words on a coarse level the reads take the first two cycles of
+  // each four, and a write 13 cycles after its step would meet the second.
+  logic       late_valid;
+  logic [5:0] late_row;
+  logic [2:0] late_out_word;
+  logic       late_sub;
+  logic       coarse_valid;
+  logic       coarse_has_out;
+  logic [5:0] coarse_row;
+  logic [2:0] coarse_word_out;
+  logic       coarse_sub;
+  logic       coarse_late;
+
+  assign late_valid = (LANES == 8) ? tok[11].valid : tok[12].valid;
+  assign late_row = (LANES == 8) ? tok[11].out_row : tok[12].out_row;
+  assign late_out_word = (LANES == 8) ? tok[11].out_word : tok[12].out_word;
+  assign late_sub = (LANES == 8) ? tok[11].out_sub : tok[12].out_sub;
+  assign coarse_late = (LANES == 4) && coarse_pass;
+  assign coarse_valid = coarse_late ? tok[13].valid : tok[12].valid;
+  assign coarse_has_out = coarse_late ? tok[13].has_out : tok[12].has_out;
+  assign coarse_row = coarse_late ? tok[13].out_row : tok[12].out_row;
+  assign coarse_word_out = coarse_late ? tok[13].out_word : tok[12].out_word;
+  assign coarse_sub = coarse_late ? tok[13].out_sub : tok[12].out_sub;
 
   // memory commands
   logic [15:0]      next_ce;
@@ -339,6 +459,9 @@ module wfr_sequencer
     logic [5:0] prow;
     logic [5:0] p_row;
     logic [2:0] p_word;
+    logic       p_sub;
+    logic [3:0] p_block;
+    logic signed [5:0] p_lag;
     logic       pread;
     logic [2:0] pword;
     logic signed [5:0] v;
@@ -365,6 +488,9 @@ module wfr_sequencer
     prow = '0;
     p_row = '0;
     p_word = '0;
+    p_sub = 1'b0;
+    p_block = '0;
+    p_lag = '0;
     pread = 1'b0;
     pword = '0;
     v = '0;
@@ -385,7 +511,7 @@ module wfr_sequencer
     // source rows of a stencil step, read one cycle after the step is pushed
     // on the fine level, and in the two slots ending with the push on a
     // coarse level
-    if (!coarse_pass && !pointwise_pass && src_vec != V_NONE && tok[0].valid) begin
+    if (!coarse_pass && !pointwise_pass && src_vec != V_NONE && tok[0].valid && !tok[0].src_sub) begin
       if ({1'b0, tok[0].src_row} < active) begin
         mem = fine_mem(src_vec, tok[0].src_row[0]);
         next_ce[mem] = 1'b1;
@@ -404,7 +530,7 @@ module wfr_sequencer
       end
     end
     if (state == ST_RUN && coarse_pass && src_vec != V_NONE && !final_step) begin
-      if (step_slot == 2'd1) begin
+      if ((LANES == 8) ? (step_slot == 2'd1) : (step_slot == 2'd1 && !step_sub)) begin
         if ({1'b0, step_row} < active) begin
           mem = vec_mem(src_vec, step_row[0]);
           next_ce[mem] = 1'b1;
@@ -413,7 +539,7 @@ module wfr_sequencer
           tag_i_mem = mem;
           read_issued = 1'b1;
         end
-      end else if (step_slot == 2'd2) begin
+      end else if ((LANES == 8) ? (step_slot == 2'd2) : (step_slot == 2'd0 && step_sub)) begin
         if ({1'b0, step_row} + 7'd1 < active) begin
           mem = vec_mem(src_vec, ~step_row[0]);
           next_ce[mem] = 1'b1;
@@ -438,19 +564,37 @@ module wfr_sequencer
           prow = {5'd0, pre_count[0]};
           pword = '0;
         end
-      end else if (coarse_pass ? (issue && !final_step) : (tok[0].valid && !tok[0].last)) begin
+      end else if (coarse_pass ? (coarse_refill && !final_step) : (tok[0].valid && !tok[0].last)) begin
+        // refill a word of the coarse row that the fine rows have passed
         p_row = coarse_pass ? step_row : tok[0].src_row;
         p_word = coarse_pass ? step_word : tok[0].src_word;
+        p_sub = coarse_pass ? step_sub : tok[0].src_sub;
+        p_block = {p_word, 1'b0} + 4'(p_sub);
+        if (SUB == 1) begin
+          p_block = {1'b0, p_word};
+        end
+        p_lag = (LANES == 8 && coarse_pass) ? 6'sd0 : 6'sd1;
         if (p_row[0]) begin
-          v = $signed({3'b000, p_word}) - (coarse_pass ? 6'sd2 : 6'sd3);
+          v = signed'({2'b00, p_block}) - p_lag;
           prow = {1'b0, p_row[5:1]} + 6'd2;
         end else begin
-          v = $signed({3'b000, p_word}) + $signed({2'b00, words}) - (coarse_pass ? 6'sd2 : 6'sd3);
+          v = signed'({2'b00, p_block}) + signed'(6'(words) * 6'(SUB)) - p_lag;
           prow = {1'b0, p_row[5:1]} + 6'd1;
         end
-        pword = v[3:1];
-        pread = (v >= 6'sd0) && !v[0] && ({1'b0, v[5:1]} < {2'b00, coarse_words})
-                && (p_row[0] || p_row != 6'd0) && ({1'b0, p_row} < active);
+        if (LANES == 8) begin
+          pword = v[3:1] - 3'd1;
+          pread = (v >= 6'sd2) && !v[0];
+        end else begin
+          pword = v[4:2] - 3'd1;
+          pread = (v >= 6'sd4) && (v[1:0] == 2'd0);
+          // a single coarse word is needed again from the first step of the row
+          if (coarse_pass && coarse_words == 4'd1) begin
+            pword = '0;
+            pread = !p_row[0] && (p_block == 4'd0);
+          end
+        end
+        pread = pread && ({1'b0, pword} < coarse_words) && (p_row[0] || p_row != 6'd0)
+                && ({1'b0, p_row} < active);
       end
       if (pread) begin
         tag_c_en = 1'b1;
@@ -468,7 +612,7 @@ module wfr_sequencer
     // pointwise reads
     case (pass)
       PASS_F0: begin
-        if (tok[3].valid && tok[3].has_out && {1'b0, tok[3].out_row} < active) begin
+        if (tok[3].valid && tok[3].has_out && !tok[3].out_sub && {1'b0, tok[3].out_row} < active) begin
           mem = fine_mem(pa_vec, tok[3].out_row[0]);
           next_ce[mem] = 1'b1;
           next_addr[mem] = fine_addr(tok[3].out_row[5:1], tok[3].out_word);
@@ -477,7 +621,7 @@ module wfr_sequencer
         end
       end
       PASS_S8: begin
-        if (tok[3].valid && tok[3].has_out) begin
+        if (tok[3].valid && tok[3].has_out && !tok[3].out_sub) begin
           next_ce[MEM_CB] = 1'b1;
           next_addr[MEM_CB] = coarse_addr(pa_base, LVL_8, tok[3].out_row, 3'd0);
           tag_a_en = 1'b1;
@@ -485,7 +629,7 @@ module wfr_sequencer
         end
       end
       PASS_F2: begin
-        if (tok[7].valid && tok[7].has_out && {1'b0, tok[7].out_row} < active) begin
+        if (tok[7].valid && tok[7].has_out && !tok[7].out_sub && {1'b0, tok[7].out_row} < active) begin
           mem = fine_mem(pa_vec, tok[7].out_row[0]);
           next_ce[mem] = 1'b1;
           next_addr[mem] = fine_addr(tok[7].out_row[5:1], tok[7].out_word);
@@ -499,7 +643,7 @@ module wfr_sequencer
         end
       end
       PASS_F5: begin
-        if (tok[0].valid && {1'b0, tok[0].out_row} < active) begin
+        if (tok[0].valid && !tok[0].out_sub && {1'b0, tok[0].out_row} < active) begin
           mem = fine_mem(pb_vec, tok[0].out_row[0]);
           next_ce[mem] = 1'b1;
           next_addr[mem] = fine_addr(tok[0].out_row[5:1], tok[0].out_word);
@@ -507,7 +651,7 @@ module wfr_sequencer
           tag_b_mem = mem;
           read_issued = 1'b1;
         end
-        if (tok[3].valid && {1'b0, tok[3].out_row} < active) begin
+        if (tok[3].valid && !tok[3].out_sub && {1'b0, tok[3].out_row} < active) begin
           mem = fine_mem(pa_vec, tok[3].out_row[0]);
           next_ce[mem] = 1'b1;
           next_addr[mem] = fine_addr(tok[3].out_row[5:1], tok[3].out_word);
@@ -516,7 +660,7 @@ module wfr_sequencer
         end
       end
       PASS_OUT: begin
-        if (tok[0].valid) begin
+        if (tok[0].valid && !tok[0].out_sub) begin
           mem = fine_mem(pa_vec, tok[0].out_row[0]);
           next_ce[mem] = 1'b1;
           next_addr[mem] = fine_addr(tok[0].out_row[5:1], tok[0].out_word);
@@ -532,7 +676,7 @@ module wfr_sequencer
     // writes, from the token that reaches the write stage
     case (pass)
       PASS_F0: begin
-        if (tok[11].valid && tok[11].has_out && {1'b0, tok[11].out_row} < active) begin
+        if (tok[11].valid && tok[11].has_out && tok[11].out_sub == LAST_SUB && {1'b0, tok[11].out_row} < active) begin
           mem = fine_mem(out_vec, tok[11].out_row[0]);
           conflict = conflict | next_ce[mem];
           next_ce[mem] = 1'b1;
@@ -542,17 +686,18 @@ module wfr_sequencer
         end
       end
       PASS_F1: begin
-        if (copy_p && tok[4].valid && {1'b0, tok[4].src_row} < active) begin
-          mem = fine_mem(V_P, tok[4].src_row[0]);
+        if (copy_p && tok[3].valid && !tok[3].src_sub && {1'b0, tok[3].src_row} < active) begin
+          mem = fine_mem(V_P, tok[3].src_row[0]);
           conflict = conflict | next_ce[mem];
           next_ce[mem] = 1'b1;
           next_we[mem] = 1'b1;
-          next_addr[mem] = fine_addr(tok[4].src_row[5:1], tok[4].src_word);
+          next_addr[mem] = fine_addr(tok[3].src_row[5:1], tok[3].src_word);
           next_wsel[mem] = WS_COPY;
         end
       end
       PASS_F2: begin
-        if (tok[15].valid && tok[15].has_out && {1'b0, tok[15].out_row} < active) begin
+        if (tok[15].valid && tok[15].has_out && tok[15].writes && tok[15].out_sub == LAST_SUB
+            && {1'b0, tok[15].out_row} < active) begin
           mem = fine_mem(V_X, tok[15].out_row[0]);
           conflict = conflict | next_ce[mem];
           next_ce[mem] = 1'b1;
@@ -568,26 +713,27 @@ module wfr_sequencer
         end
       end
       PASS_F3, PASS_D32, PASS_D16: begin
-        if (emits(tok[12].valid, tok[12].has_out, tok[12].out_row, tok[12].out_word[0], active)) begin
+        if (emits(coarse_valid, coarse_has_out, coarse_row, group_end(coarse_word_out[0], coarse_sub), active)
+            && coarse_word_out[0]) begin
           conflict = conflict | next_ce[MEM_CB];
           next_ce[MEM_CB] = 1'b1;
           next_we[MEM_CB] = 1'b1;
-          next_addr[MEM_CB] = coarse_addr(out_base, level + 2'd1, {1'b0, tok[12].out_row[5:1]},
-                                          {1'b0, tok[12].out_word[2:1]});
+          next_addr[MEM_CB] = coarse_addr(out_base, level + 2'd1, {1'b0, coarse_row[5:1]},
+                                          {1'b0, coarse_word_out[2:1]});
           next_wsel[MEM_CB] = WS_MAIN;
         end
       end
       PASS_S8, PASS_U16, PASS_U32: begin
-        if (tok[12].valid && tok[12].has_out) begin
+        if (coarse_valid && coarse_has_out && coarse_sub == LAST_SUB) begin
           conflict = conflict | next_ce[MEM_CE];
           next_ce[MEM_CE] = 1'b1;
           next_we[MEM_CE] = 1'b1;
-          next_addr[MEM_CE] = coarse_addr(out_base, level, tok[12].out_row, tok[12].out_word);
+          next_addr[MEM_CE] = coarse_addr(out_base, level, coarse_row, coarse_word_out);
           next_wsel[MEM_CE] = WS_MAIN;
         end
       end
       PASS_F4: begin
-        if (tok[12].valid && tok[12].has_out && {1'b0, tok[12].out_row} < active) begin
+        if (tok[12].valid && tok[12].has_out && tok[12].out_sub == LAST_SUB && {1'b0, tok[12].out_row} < active) begin
           mem = fine_mem(V_Z, tok[12].out_row[0]);
           conflict = conflict | next_ce[mem];
           next_ce[mem] = 1'b1;
@@ -597,17 +743,19 @@ module wfr_sequencer
         end
       end
       PASS_F5: begin
-        if (tok[11].valid && {1'b0, tok[11].out_row} < active) begin
-          mem = fine_mem(V_P, tok[11].out_row[0]);
+        // with half words the write waits one more cycle, to an odd distance
+        // from its read
+        if (late_valid && late_sub == LAST_SUB && {1'b0, late_row} < active) begin
+          mem = fine_mem(V_P, late_row[0]);
           conflict = conflict | next_ce[mem];
           next_ce[mem] = 1'b1;
           next_we[mem] = 1'b1;
-          next_addr[mem] = fine_addr(tok[11].out_row[5:1], tok[11].out_word);
+          next_addr[mem] = fine_addr(late_row[5:1], late_out_word);
           next_wsel[mem] = WS_MAIN;
         end
       end
       PASS_OUT: begin
-        if (tok[8].valid) begin
+        if (tok[8].valid && tok[8].out_sub == LAST_SUB) begin
           mem = fine_mem(V_X, tok[8].out_row[0]);
           conflict = conflict | next_ce[mem];
           next_ce[mem] = 1'b1;
@@ -713,45 +861,110 @@ module wfr_sequencer
   assign coarse_word = tag_c_word_d[1];
 
   // lane strobes from the token at each stage
+  logic [LANES-1:0] main_count_next;
+  logic [LANES-1:0] x_count_next;
+
   always_comb begin
-    main_count = '0;
-    x_count = '0;
+    main_count_next = '0;
+    x_count_next = '0;
     dot_take = 1'b0;
     sum_take = 1'b0;
     r_sum_take = 1'b0;
     case (pass)
-      PASS_F0:  main_count = out_mask(tok[8].valid, tok[8].has_out, tok[8].out_row, tok[8].out_word, active);
+      PASS_F0:  main_count_next = out_mask(tok[7].valid, tok[7].has_out, tok[7].out_row, tok[7].out_word, tok[7].out_sub, active);
       PASS_F2: begin
-        main_count = out_mask(tok[12].valid, tok[12].has_out, tok[12].out_row, tok[12].out_word, active);
-        x_count = out_mask(tok[12].valid, tok[12].has_out, tok[12].out_row, tok[12].out_word, active);
-        sum_take = tok[16].valid && tok[16].has_out;
+        main_count_next = out_mask(tok[11].valid, tok[11].has_out, tok[11].out_row, tok[11].out_word, tok[11].out_sub, active);
+        x_count_next = out_mask(tok[11].valid, tok[11].has_out, tok[11].out_row, tok[11].out_word, tok[11].out_sub, active);
+        sum_take = tok[16].valid && tok[16].has_out && tok[16].writes;
       end
       PASS_F3, PASS_D32, PASS_D16: begin
         r_sum_take = (pass == PASS_F3) && tok[8].valid && tok[8].has_out;
         for (int k = 0; k < LANES; k++) begin
-          main_count[k] = emits(tok[9].valid, tok[9].has_out, tok[9].out_row, tok[9].out_word[0], active)
-                          && ({2'b00, tok[9].out_word[2:1], 3'(k)} < coarse_active);
+          main_count_next[k] = emits(tok[8].valid, tok[8].has_out, tok[8].out_row, group_end(tok[8].out_word[0], tok[8].out_sub), active)
+                          && ({2'b00, tok[8].out_word, 2'b00} + 7'(LANES / 2 * int'(tok[8].out_sub)) - 7'(LANES / 2) + 7'(k)
+                              < coarse_active);
         end
       end
-      PASS_S8, PASS_U16, PASS_U32: main_count = out_mask(tok[9].valid, tok[9].has_out, tok[9].out_row, tok[9].out_word, active);
+      PASS_S8, PASS_U16, PASS_U32: main_count_next = out_mask(tok[8].valid, tok[8].has_out, tok[8].out_row, tok[8].out_word, tok[8].out_sub, active);
       PASS_F4: begin
-        main_count = out_mask(tok[9].valid, tok[9].has_out, tok[9].out_row, tok[9].out_word, active);
+        main_count_next = out_mask(tok[8].valid, tok[8].has_out, tok[8].out_row, tok[8].out_word, tok[8].out_sub, active);
         dot_take = tok[15].valid && tok[15].has_out;
         sum_take = tok[13].valid && tok[13].has_out;
       end
       PASS_F1:  dot_take = tok[10].valid && tok[10].has_out;
-      PASS_F5:  main_count = out_mask(tok[8].valid, tok[8].has_out, tok[8].out_row, tok[8].out_word, active);
-      PASS_OUT: main_count = out_mask(tok[5].valid, tok[5].has_out, tok[5].out_row, tok[5].out_word, active);
+      PASS_F5:  main_count_next = out_mask(tok[7].valid, tok[7].has_out, tok[7].out_row, tok[7].out_word, tok[7].out_sub, active);
+      PASS_OUT: main_count_next = out_mask(tok[4].valid, tok[4].has_out, tok[4].out_row, tok[4].out_word, tok[4].out_sub, active);
       default: begin
       end
     endcase
   end
 
+  // strobes into N1, registered a cycle ahead
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      main_count <= '0;
+      x_count <= '0;
+    end else begin
+      main_count <= main_count_next;
+      x_count <= x_count_next;
+    end
+  end
+
+  // half-word selection at the stages that take the pointwise words, and
+  // the first half of a word kept for its write
+  function automatic logic first_half(input logic valid, input logic has_out, input logic sub);
+    first_half = valid && has_out && !sub;
+  endfunction
+
+  logic pa_sub_next;
+  logic pb_sub_next;
+
+  // F5 takes p into the multiplier; the half is picked one-hot there
+  always_ff @(posedge clk) begin
+    pa_sub <= pa_sub_next;
+    pb_sub <= pb_sub_next;
+    pb_pick[0] <= (pass == PASS_F5) && !tok[3].out_sub;
+    pb_pick[1] <= (pass == PASS_F5) && tok[3].out_sub;
+  end
+
+  always_comb begin
+    pa_sub_next = 1'b0;
+    pb_sub_next = 1'b0;
+    hold_take = 1'b0;
+    case (pass)
+      PASS_F0:  hold_take = first_half(tok[12].valid, tok[12].has_out, tok[12].out_sub);
+      PASS_F2: begin
+        pa_sub_next = tok[10].out_sub;
+        pb_sub_next = tok[10].out_sub;
+        hold_take = first_half(tok[16].valid && tok[16].writes, tok[16].has_out, tok[16].out_sub);
+      end
+      PASS_F3, PASS_D32, PASS_D16: begin
+        hold_take = emits(tok[13].valid, tok[13].has_out, tok[13].out_row, group_end(tok[13].out_word[0], tok[13].out_sub),
+                          active) && !tok[13].out_word[0];
+      end
+      PASS_S8, PASS_U16, PASS_U32, PASS_F4: hold_take = first_half(tok[13].valid, tok[13].has_out, tok[13].out_sub);
+      PASS_F5: begin
+        pa_sub_next = tok[6].out_sub;
+        pb_sub_next = tok[3].out_sub;
+        hold_take = first_half(tok[12].valid, tok[12].has_out, tok[12].out_sub);
+      end
+      PASS_OUT: begin
+        pa_sub_next = tok[3].out_sub;
+        hold_take = first_half(tok[9].valid, tok[9].has_out, tok[9].out_sub);
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign late_word = (LANES == 4) && ((pass == PASS_F5) || coarse_pass);
+
   // scalar starts
   assign start_alpha = (pass == PASS_F1) && tok[13].valid && tok[13].last;
   assign start_beta = (pass == PASS_F4) && (iteration != 4'd0) && tok[18].valid && tok[18].last;
   assign store_rz = (pass == PASS_F4) && (iteration == 4'd0) && tok[18].valid && tok[18].last;
-  assign start_mean = (pass == PASS_F2) && (iteration == frame_iterations) && tok[18].valid && tok[18].last;
+  assign start_mean = (pass == PASS_F2) && (iteration == frame_iterations) && tok[18].valid && tok[18].last
+                      && tok[18].writes;
 
   always_comb begin
     if (pass == PASS_F1) begin
@@ -862,6 +1075,7 @@ module wfr_sequencer
       busy <= 1'b0;
       step_row <= '0;
       step_word <= '0;
+      step_sub <= 1'b0;
       step_slot <= '0;
       pre_count <= '0;
       drain <= '0;
@@ -908,6 +1122,7 @@ module wfr_sequencer
         ST_START: begin
           step_row <= '0;
           step_word <= '0;
+          step_sub <= 1'b0;
           step_slot <= '0;
           pre_count <= '0;
           track_clear <= 1'b1;
@@ -925,7 +1140,7 @@ module wfr_sequencer
         end
 
         ST_RUN: begin
-          if (coarse_pass && step_slot != 2'd2) begin
+          if (coarse_pass && step_slot != LAST_SLOT) begin
             step_slot <= step_slot + 2'd1;
           end else begin
             step_slot <= coarse_pass ? 2'd0 : (step_slot ^ 2'd1);
@@ -936,21 +1151,28 @@ module wfr_sequencer
                 wait_len <= WAIT_ALPHA;
               end else if (pass == PASS_F4 && iteration != 4'd0) begin
                 wait_len <= WAIT_BETA;
+              end else if (coarse_pass && pass != PASS_U32) begin
+                wait_len <= WAIT_COARSE;
               end else begin
                 wait_len <= WAIT_NORMAL;
               end
-            end else if (pass == PASS_F5) begin
+            end else if (pairs) begin
               if (step_slot[0]) begin
                 step_word <= step_word + 3'd1;
                 if (step_word == 3'd7) begin
                   step_row <= step_row + 6'd2;
                 end
               end
-            end else if ({1'b0, step_word} == words - 4'd1) begin
-              step_word <= '0;
-              step_row <= step_row + 6'd1;
+            end else if (step_sub != LAST_SUB) begin
+              step_sub <= 1'b1;
             end else begin
-              step_word <= step_word + 3'd1;
+              step_sub <= 1'b0;
+              if ({1'b0, step_word} == words - 4'd1) begin
+                step_word <= '0;
+                step_row <= step_row + 6'd1;
+              end else begin
+                step_word <= step_word + 3'd1;
+              end
             end
           end
         end
@@ -1211,7 +1433,7 @@ module wfr_sequencer
       turn_count <= '0;
       turn_frame <= '0;
     end else begin
-      out_valid <= (pass == PASS_OUT) && tok[8].valid;
+      out_valid <= (pass == PASS_OUT) && tok[8].valid && (tok[8].out_sub == LAST_SUB);
       out_last <= (pass == PASS_OUT) && tok[8].valid && tok[8].last;
       frame_done <= (pass == PASS_OUT) && tok[8].valid && tok[8].last;
 
@@ -1221,7 +1443,9 @@ module wfr_sequencer
         turnaround_max <= turn_frame;
         turn_frame <= '0;
       end else begin
-        sat_frame <= sat_frame + 32'(sat_events) + ((b_we && frame_ready) ? 32'(b_saturations) : 32'd0);
+        // lane events count only while a frame is solved, so nothing left in
+        // the lanes from before a reset is counted
+        sat_frame <= sat_frame + (busy ? 32'(sat_events) : 32'd0) + ((b_we && frame_ready) ? 32'(b_saturations) : 32'd0);
       end
 
       if (turn_count != 8'hff) begin
@@ -1250,8 +1474,28 @@ module wfr_sequencer
   assign frame_ready = (state == ST_IDLE);
 
   // checks
+  logic tokens_early;
+  logic tokens_late;
+
+  always_comb begin
+    tokens_early = 1'b0;
+    tokens_late = 1'b0;
+    for (int d = 0; d < TOKEN_DEPTH; d++) begin
+      if (d < 15) begin
+        tokens_early = tokens_early | tok[d].valid;
+      end else begin
+        tokens_late = tokens_late | (tok[d].valid && tok[d].writes);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst) begin
+      // a pass takes its settings only when the tokens of the one before can
+      // no longer use them
+      assert (!(state == ST_START) || !tokens_early);
+      assert (!(state == ST_START && !(pass == PASS_D32 || pass == PASS_D16 || pass == PASS_S8 || pass == PASS_U16
+                                       || pass == PASS_U32)) || !tokens_late);
       assert (!conflict);
       assert (!((pass == PASS_F2) && tok[8].valid && tok[8].has_out) || coef_ready);
       assert (!((pass == PASS_F5) && tok[4].valid) || coef_ready);

@@ -120,13 +120,25 @@ module wfr_solver
   logic             dot_rz;
   logic [3:0]       narrow_shift;
   logic [3:0]       value_shift;
+  logic [5:0]       g0_row;
+  logic [2:0]       g0_word;
+  logic             g0_sub;
   logic [5:0]       g1_row;
   logic [2:0]       g1_word;
-  logic [5:0]       a1_row;
-  logic [2:0]       a1_word;
+  logic             g1_sub;
+  logic [5:0]       g2_row;
+  logic [2:0]       g2_word;
+  logic             g2_sub;
   logic [2:0]       a2_word;
+  logic             a2_sub;
   logic [5:0]       r1_row;
   logic [2:0]       r1_word;
+  logic             r1_sub;
+  logic             pa_sub;
+  logic             pb_sub;
+  logic [1:0]       pb_pick;
+  logic             hold_take;
+  logic             late_word;
   logic [LANES-1:0] main_count;
   logic [LANES-1:0] x_count;
   logic             track_clear;
@@ -189,16 +201,28 @@ module wfr_solver
     .dot_rz           (dot_rz),
     .narrow_shift     (narrow_shift),
     .value_shift      (value_shift),
+    .g0_row           (g0_row),
+    .g0_word          (g0_word),
+    .g0_sub           (g0_sub),
     .g1_valid         (g1_valid),
     .g1_row           (g1_row),
     .g1_word          (g1_word),
+    .g1_sub           (g1_sub),
     .g2_valid         (g2_valid),
-    .a1_row           (a1_row),
-    .a1_word          (a1_word),
+    .g2_row           (g2_row),
+    .g2_word          (g2_word),
+    .g2_sub           (g2_sub),
     .a2_word          (a2_word),
+    .a2_sub           (a2_sub),
     .r1_valid         (r1_valid),
     .r1_row           (r1_row),
     .r1_word          (r1_word),
+    .r1_sub           (r1_sub),
+    .pa_sub           (pa_sub),
+    .pb_sub           (pb_sub),
+    .pb_pick          (pb_pick),
+    .hold_take        (hold_take),
+    .late_word        (late_word),
     .main_count       (main_count),
     .x_count          (x_count),
     .track_clear      (track_clear),
@@ -256,7 +280,6 @@ module wfr_solver
   logic [LANES-1:0][GW-1:0] a2_centre_g;
   logic [LANES-1:0][15:0]   a2_centre_m;
   logic [LANES-1:0][31:0]   restrict_value;
-  logic [127:0]             g1_row_i;
 
   wfr_transfer u_transfer (
     .clk            (datapath_clk),
@@ -268,12 +291,14 @@ module wfr_solver
     .coarse_word    (coarse_word),
     .coarse_zero    (coarse_zero),
     .coarse_data    (mem_rdata[MEM_CE]),
-    .g1_row         (g1_row),
-    .g1_word        (g1_word),
+    .g0_row         (g0_row),
+    .g0_word        (g0_word),
+    .g0_sub         (g0_sub),
     .prolong_i      (prolong_i),
     .prolong_j      (prolong_j),
     .r1_row         (r1_row),
     .r1_word        (r1_word),
+    .r1_sub         (r1_sub),
     .a2_value       (a2_value),
     .restrict_value (restrict_value)
   );
@@ -297,13 +322,15 @@ module wfr_solver
     .prolong_j        (prolong_j),
     .g1_row           (g1_row),
     .g1_word          (g1_word),
-    .a1_row           (a1_row),
-    .a1_word          (a1_word),
+    .g1_sub           (g1_sub),
+    .g2_row           (g2_row),
+    .g2_word          (g2_word),
+    .g2_sub           (g2_sub),
     .a2_word          (a2_word),
+    .a2_sub           (a2_sub),
     .a2_value         (a2_value),
     .a2_centre_g      (a2_centre_g),
-    .a2_centre_m      (a2_centre_m),
-    .g1_row_i         (g1_row_i)
+    .a2_centre_m      (a2_centre_m)
   );
 
   // scalar unit
@@ -338,6 +365,7 @@ module wfr_solver
 
   wfr_lanes u_lanes (
     .clk            (datapath_clk),
+    .rst            (rst),
     .mode           (lane_mode),
     .dot_rz         (dot_rz),
     .narrow_shift   (narrow_shift),
@@ -352,6 +380,9 @@ module wfr_solver
     .centre_m       (a2_centre_m),
     .pointwise_a    (pointwise_a),
     .pointwise_b    (pointwise_b),
+    .pa_sub         (pa_sub),
+    .pb_sub         (pb_sub),
+    .pb_pick        (pb_pick),
     .restrict_value (restrict_value),
     .main_count     (main_count),
     .x_count        (x_count),
@@ -361,6 +392,8 @@ module wfr_solver
     .sum_take       (sum_take),
     .r_sum_clear    (r_sum_clear),
     .r_sum_take     (r_sum_take),
+    .hold_take      (hold_take),
+    .late_word      (late_word),
     .main_word      (main_word),
     .x_word         (x_word),
     .dot_result     (dot_result),
@@ -379,7 +412,7 @@ module wfr_solver
       mem_addr[m] = cmd_addr[m];
       case (cmd_wsel[m])
         2'd1:    mem_wdata[m] = x_word;
-        2'd2:    mem_wdata[m] = g1_row_i;
+        2'd2:    mem_wdata[m] = src_row_i;
         2'd3:    mem_wdata[m] = '0;
         default: mem_wdata[m] = main_word;
       endcase
@@ -389,6 +422,13 @@ module wfr_solver
       mem_we[MEM_R0 + {31'd0, b_row[0]}] = 1'b1;
       mem_addr[MEM_R0 + {31'd0, b_row[0]}] = {b_row[5:1], b_word};
       mem_wdata[MEM_R0 + {31'd0, b_row[0]}] = b_data;
+    end
+  end
+
+  // the intake writes only while the solver leaves the r banks alone
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(b_we && (cmd_ce[MEM_R0] || cmd_ce[MEM_R0 + 1])));
     end
   end
 

@@ -1,10 +1,10 @@
-// 3x3 operator on one word of points
+// 3x3 operator on the points of one step
 //
-// Each step brings two source rows (i and i+1) of one word. We turn them into
+// Each step brings two source rows (i and i+1) of LANES points. We turn them into
 // the field g (mantissa, shifted value, S scaling, or S scaling plus the
 // prolongation term from the grid transfer), keep row i in a one-row line
-// buffer that later serves as row i-1, and apply A16 to the word one step
-// behind, so that its right neighbour is already known. Inactive points read
+// buffer that later serves as row i-1, and apply A16 to the points one step
+// behind, so that their right neighbour is already known. Inactive points read
 // as zero and the centre weight counts only the active neighbours. The step
 // registers run on clocks gated by the step strobes.
 module wfr_stencil
@@ -30,13 +30,13 @@ module wfr_stencil
   input  logic [LANES-1:0][PW-1:0]      prolong_i,
   input  logic [LANES-1:0][PW-1:0]      prolong_j,
 
-  // step at G1, output points at A1 and A2
+  // step at G1, output points one cycle ahead of A1, and at A2
   input  logic [5:0]                    g1_row,
   input  logic [2:0]                    g1_word,
   input  logic                          g1_sub,
-  input  logic [5:0]                    a1_row,
-  input  logic [2:0]                    a1_word,
-  input  logic                          a1_sub,
+  input  logic [5:0]                    g2_row,
+  input  logic [2:0]                    g2_word,
+  input  logic                          g2_sub,
   input  logic [2:0]                    a2_word,
   input  logic                          a2_sub,
 
@@ -46,7 +46,7 @@ module wfr_stencil
 );
 
   // column of point k of a step
-  function automatic logic [6:0] column_of(input logic [2:0] word, input logic sub, input int k);
+  function automatic logic [6:0] column_of(input logic [2:0] word, input logic sub, input logic [2:0] k);
     column_of = {1'b0, word, 3'd0} + 7'(LANES * int'(sub)) + 7'(k);
   endfunction
 
@@ -100,7 +100,7 @@ module wfr_stencil
       logic        col_ok;
       logic [15:0] m_i;
       logic [15:0] m_j;
-      col_ok = column_of(g1_word, g1_sub, k) < active;
+      col_ok = column_of(g1_word, g1_sub, 3'(k)) < active;
       m_i = (row_i_ok && col_ok) ? point_of(src_row_i, g1_sub, k) : 16'd0;
       m_j = (row_j_ok && col_ok) ? point_of(src_row_j, g1_sub, k) : 16'd0;
       g1_m_i[k] <= m_i;
@@ -131,9 +131,16 @@ module wfr_stencil
   localparam int DEPTH = 8 * SUB;
 
   logic [LANES-1:0][GW-1:0] line [0:DEPTH];
-  logic [GW-1:0]            line_last;
   logic [LANES-1:0][GW-1:0] cur_j;
   logic [GW-1:0]            prev_j;
+
+  // row i-1 of the window, picked from the line buffer as it shifts, so that
+  // A1 starts from registers
+  localparam int NEXT_AT_8 = (SUB == 1) ? 0 : SUB - 2;
+
+  logic [LANES-1:0][GW-1:0] top_cur;
+  logic [GW-1:0]            top_next;
+  logic [GW-1:0]            top_prev;
 
   always_ff @(posedge g2_clk) begin
     for (int k = 0; k < LANES; k++) begin
@@ -144,9 +151,30 @@ module wfr_stencil
     for (int s = 1; s <= DEPTH; s++) begin
       line[s] <= line[s-1];
     end
-    line_last <= line[DEPTH][LANES-1];
     cur_j <= next_j;
     prev_j <= cur_j[LANES-1];
+    case (tap_level)
+      LVL_64: begin
+        top_cur <= line[8*SUB-1];
+        top_next <= line[8*SUB-2][0];
+        top_prev <= line[8*SUB][LANES-1];
+      end
+      LVL_32: begin
+        top_cur <= line[4*SUB-1];
+        top_next <= line[4*SUB-2][0];
+        top_prev <= line[4*SUB][LANES-1];
+      end
+      LVL_16: begin
+        top_cur <= line[2*SUB-1];
+        top_next <= line[2*SUB-2][0];
+        top_prev <= line[2*SUB][LANES-1];
+      end
+      default: begin
+        top_cur <= line[SUB-1];
+        top_next <= (SUB == 1) ? next_i[0] : line[NEXT_AT_8][0];
+        top_prev <= line[SUB][LANES-1];
+      end
+    endcase
   end
 
   // centre mantissa of the output word, two cycles behind G1
@@ -162,40 +190,24 @@ module wfr_stencil
   logic [GW-1:0] top_col [0:LANES+1];
   logic [GW-1:0] mid_col [0:LANES+1];
   logic [GW-1:0] bot_col [0:LANES+1];
-  logic          top_off;
-  logic          left_off;
-  logic          right_off;
+  logic             top_off;
+  logic             left_off;
+  logic             right_off;
+  logic             edge_y;
+  logic [LANES-1:0] edge_x;
 
-  assign top_off = (a1_row == 6'd0);
-  assign left_off = (a1_word == 3'd0) && (a1_sub == 1'b0);
-  assign right_off = ({1'b0, a1_word} == words - 4'd1) && (a1_sub == 1'(SUB - 1));
+  // edges of the output points, a cycle before A1
+  always_ff @(posedge clk) begin
+    top_off <= (g2_row == 6'd0);
+    left_off <= (g2_word == 3'd0) && (g2_sub == 1'b0);
+    right_off <= ({1'b0, g2_word} == words - 4'd1) && (g2_sub == 1'(SUB - 1));
+    edge_y <= (g2_row == 6'd0) || ({1'b0, g2_row} == active - 7'd1);
+    for (int k = 0; k < LANES; k++) begin
+      edge_x[k] <= (column_of(g2_word, g2_sub, 3'(k)) == 7'd0) || (column_of(g2_word, g2_sub, 3'(k)) == active - 7'd1);
+    end
+  end
 
   always_comb begin
-    logic [LANES-1:0][GW-1:0] top_cur;
-    logic [GW-1:0]            top_next;
-    logic [GW-1:0]            top_prev;
-    case (tap_level)
-      LVL_64: begin
-        top_cur = line[8*SUB];
-        top_next = line[8*SUB-1][0];
-        top_prev = line_last;
-      end
-      LVL_32: begin
-        top_cur = line[4*SUB];
-        top_next = line[4*SUB-1][0];
-        top_prev = line[4*SUB+1][LANES-1];
-      end
-      LVL_16: begin
-        top_cur = line[2*SUB];
-        top_next = line[2*SUB-1][0];
-        top_prev = line[2*SUB+1][LANES-1];
-      end
-      default: begin
-        top_cur = line[SUB];
-        top_next = line[SUB-1][0];
-        top_prev = line[SUB+1][LANES-1];
-      end
-    endcase
     top_col[0] = (top_off || left_off) ? '0 : top_prev;
     mid_col[0] = left_off ? '0 : line[1][LANES-1];
     bot_col[0] = left_off ? '0 : prev_j;
@@ -226,17 +238,11 @@ module wfr_stencil
   always_ff @(posedge clk) begin
     for (int k = 0; k < LANES; k++) begin
       logic signed [GW+2:0] cc;
-      logic [6:0]           column;
-      logic                 edge_y;
-      logic                 edge_x;
       logic signed [GW+2:0] centre_diag;
       logic signed [GW+2:0] centre_axial;
       cc = (GW+3)'(signed'(mid_col[k+1]));
-      column = column_of(a1_word, a1_sub, k);
-      edge_y = (a1_row == 6'd0) || ({1'b0, a1_row} == active - 7'd1);
-      edge_x = (column == 7'd0) || (column == active - 7'd1);
       // active neighbours: 4 diagonal and 4 axial inside, fewer at an edge
-      case ({edge_y, edge_x})
+      case ({edge_y, edge_x[k]})
         2'b00: begin
           centre_diag = cc <<< 2;
           centre_axial = cc <<< 2;
@@ -258,27 +264,34 @@ module wfr_stencil
     end
   end
 
-  // A2: A16 and the pass formula
+  // A2: A16 = 16 diag + axial, and the pass formula. With S scaling we need
+  // c - floor(A16 / 16), which is c - diag - floor(axial / 16), so every
+  // formula is one sum of three terms.
   always_ff @(posedge clk) begin
     for (int k = 0; k < LANES; k++) begin
-      logic signed [AW+3:0] a16;
       logic signed [AW+3:0] centre;
-      logic signed [AW+3:0] taken;
+      logic signed [AW+3:0] diag_term;
+      logic signed [AW+3:0] axial_term;
       logic [6:0]           column;
       logic                 out_ok;
-      a16 = ((AW+4)'(signed'(a1_diag[k])) <<< 4) + (AW+4)'(signed'(a1_axial[k]));
       centre = centre_from_pointwise ? (AW+4)'(signed'(point_of(pointwise, a2_sub, k)))
                                      : (AW+4)'(signed'(a1_centre_m[k]));
-      centre = centre <<< centre_by;
-      taken = smooth ? (a16 >>> 4) : a16;
-      column = column_of(a2_word, a2_sub, k);
+      centre = q16 ? '0 : (centre <<< centre_by);
+      diag_term = (AW+4)'(signed'(a1_diag[k]));
+      axial_term = (AW+4)'(signed'(a1_axial[k]));
+      if (smooth) begin
+        axial_term = axial_term >>> 4;
+      end else begin
+        diag_term = diag_term <<< 4;
+      end
+      column = column_of(a2_word, a2_sub, 3'(k));
       out_ok = column < active;
       if (!out_ok) begin
         a2_value[k] <= '0;
       end else if (q16) begin
-        a2_value[k] <= AW'(taken);
+        a2_value[k] <= AW'(diag_term + axial_term);
       end else begin
-        a2_value[k] <= AW'(centre - taken);
+        a2_value[k] <= AW'(centre - diag_term - axial_term);
       end
       a2_centre_g[k] <= out_ok ? a1_centre_g[k] : '0;
       a2_centre_m[k] <= out_ok ? a1_centre_m[k] : '0;

@@ -3,9 +3,10 @@
 // Prolongation keeps the two coarse rows of the current pair in a coarse-row
 // buffer (slot = coarse row parity) and forms 4 P(e) in mantissa units for
 // the two fine rows of each step; the sequencer refills a slot word by word
-// once the fine rows no longer need it. Restriction filters each output word
+// once the fine rows no longer need it. Restriction filters each output step
 // horizontally (1, 2, 1), adds it into a one-row accumulator with weights
-// (1, 2, 1) down the rows, and assembles a coarse word every second word.
+// (1, 2, 1) down the rows, and hands LANES coarse points to the lanes every
+// second step.
 module wfr_transfer
   import wfr_pkg::*;
 (
@@ -21,10 +22,10 @@ module wfr_transfer
   input  logic                          coarse_zero,
   input  logic [127:0]                  coarse_data,
 
-  // prolongation at G1
-  input  logic [5:0]                    g1_row,
-  input  logic [2:0]                    g1_word,
-  input  logic                          g1_sub,
+  // prolongation: the step a cycle before G1
+  input  logic [5:0]                    g0_row,
+  input  logic [2:0]                    g0_word,
+  input  logic                          g0_sub,
   output logic [LANES-1:0][PW-1:0]      prolong_i,
   output logic [LANES-1:0][PW-1:0]      prolong_j,
 
@@ -40,13 +41,11 @@ module wfr_transfer
   logic [1:0] tap_level;
   logic [6:0] fine_active;
   logic [6:0] coarse_active;
-  logic [3:0] coarse_words;
 
   always_ff @(posedge clk) begin
     tap_level <= level;
     fine_active <= level_active(level);
     coarse_active <= level_active(level + 2'd1);
-    coarse_words <= level_words(level + 2'd1);
   end
 
   // coarse-row buffer
@@ -63,52 +62,48 @@ module wfr_transfer
 
   logic signed [16:0] top_e [0:SPAN-1];
   logic signed [16:0] bot_e [0:SPAN-1];
-  logic               pair_slot;
-  logic [1:0]         word_c;
-  logic [6:0]         first_x;
-  logic [3:0]         offset;
 
-  assign pair_slot = g1_row[1];
-  assign word_c = g1_word[2:1];
-  assign first_x = {2'b00, g1_word, 2'b00} + 7'((LANES / 2) * int'(g1_sub));
-  assign offset = {1'b0, first_x[2:0]};
+  // where the step's points are, registered a cycle before G1
+  logic                   pair_slot;
+  logic                   row_odd;
+  logic                   row_i_ok;
+  logic                   row_j_ok;
+  logic [SPAN-1:0][4:0]   point_x;
+  logic [SPAN-1:0]        point_ok;
+  logic [LANES-1:0]       col_ok;
 
-  always_comb begin
-    logic [127:0] top_hi;
-    logic [127:0] bot_hi;
-    logic [255:0] top_window;
-    logic [255:0] bot_window;
-    top_hi = coarse_row[pair_slot][word_c + 2'd1];
-    bot_hi = coarse_row[~pair_slot][word_c + 2'd1];
-    if ({2'b00, word_c} + 4'd1 >= coarse_words) begin
-      top_hi = '0;
-      bot_hi = '0;
-    end
-    top_window = {top_hi, coarse_row[pair_slot][word_c]};
-    bot_window = {bot_hi, coarse_row[~pair_slot][word_c]};
+  always_ff @(posedge clk) begin
+    logic [6:0] first_x;
+    first_x = {2'b00, g0_word, 2'b00} + 7'((LANES / 2) * int'(g0_sub));
+    pair_slot <= g0_row[1];
+    row_odd <= g0_row[0];
+    row_i_ok <= {1'b0, g0_row} < fine_active;
+    row_j_ok <= {1'b0, g0_row} + 7'd1 < fine_active;
     for (int t = 0; t < SPAN; t++) begin
-      logic [3:0] point;
-      point = offset + 4'(t);
-      if (first_x + 7'(t) < coarse_active) begin
-        top_e[t] = 17'(signed'(top_window[16*point +: 16]));
-        bot_e[t] = 17'(signed'(bot_window[16*point +: 16]));
-      end else begin
-        top_e[t] = '0;
-        bot_e[t] = '0;
-      end
+      point_x[t] <= 5'(first_x + 7'(t));
+      point_ok[t] <= first_x + 7'(t) < coarse_active;
+    end
+    for (int k = 0; k < LANES; k++) begin
+      col_ok[k] <= {1'b0, g0_word, 3'd0} + 7'(LANES * int'(g0_sub)) + 7'(k) < fine_active;
+    end
+  end
+
+  // each point is picked from its coarse row directly; the rows of the pair
+  // are swapped only after the pick
+  always_comb begin
+    for (int t = 0; t < SPAN; t++) begin
+      logic [15:0] from_0;
+      logic [15:0] from_1;
+      from_0 = point_ok[t] ? coarse_row[0][point_x[t][4:3]][16*point_x[t][2:0] +: 16] : 16'd0;
+      from_1 = point_ok[t] ? coarse_row[1][point_x[t][4:3]][16*point_x[t][2:0] +: 16] : 16'd0;
+      top_e[t] = 17'(signed'(pair_slot ? from_1 : from_0));
+      bot_e[t] = 17'(signed'(pair_slot ? from_0 : from_1));
     end
   end
 
   // vertical then horizontal combination, 4 P(e)
   logic signed [17:0] vert_i [0:SPAN-1];
   logic signed [17:0] vert_j [0:SPAN-1];
-  logic               row_odd;
-  logic               row_i_ok;
-  logic               row_j_ok;
-
-  assign row_odd = g1_row[0];
-  assign row_i_ok = {1'b0, g1_row} < fine_active;
-  assign row_j_ok = {1'b0, g1_row} + 7'd1 < fine_active;
 
   always_comb begin
     for (int t = 0; t < SPAN; t++) begin
@@ -124,14 +119,12 @@ module wfr_transfer
 
   always_ff @(posedge g1_clk) begin
     for (int k = 0; k < LANES; k++) begin
-      logic       col_ok;
-      col_ok = {1'b0, g1_word, 3'd0} + 7'(LANES * int'(g1_sub)) + 7'(k) < fine_active;
       if (k % 2 == 0) begin
-        prolong_i[k] <= (row_i_ok && col_ok) ? PW'(vert_i[k/2] <<< 1) : '0;
-        prolong_j[k] <= (row_j_ok && col_ok) ? PW'(vert_j[k/2] <<< 1) : '0;
+        prolong_i[k] <= (row_i_ok && col_ok[k]) ? PW'(vert_i[k/2] <<< 1) : '0;
+        prolong_j[k] <= (row_j_ok && col_ok[k]) ? PW'(vert_j[k/2] <<< 1) : '0;
       end else begin
-        prolong_i[k] <= (row_i_ok && col_ok) ? PW'(vert_i[k/2] + vert_i[k/2+1]) : '0;
-        prolong_j[k] <= (row_j_ok && col_ok) ? PW'(vert_j[k/2] + vert_j[k/2+1]) : '0;
+        prolong_i[k] <= (row_i_ok && col_ok[k]) ? PW'(vert_i[k/2] + vert_i[k/2+1]) : '0;
+        prolong_j[k] <= (row_j_ok && col_ok[k]) ? PW'(vert_j[k/2] + vert_j[k/2+1]) : '0;
       end
     end
   end
@@ -178,11 +171,6 @@ module wfr_transfer
   assign second = (LANES == 8) ? r1_word[0] : r1_sub;
 
   always_comb begin
-    case (tap_level)
-      LVL_64:  acc_old = accumulator[8*SUB-1];
-      LVL_32:  acc_old = accumulator[4*SUB-1];
-      default: acc_old = accumulator[2*SUB-1];
-    endcase
     for (int c = 0; c < HALF; c++) begin
       logic signed [RW-1:0] sum;
       if (r1_row[0]) begin
@@ -196,11 +184,17 @@ module wfr_transfer
     end
   end
 
+  // the group a row back is picked as the accumulator shifts
   always_ff @(posedge restrict_clk) begin
     accumulator[0] <= acc_new;
     for (int s = 1; s < DEPTH; s++) begin
       accumulator[s] <= accumulator[s-1];
     end
+    case (tap_level)
+      LVL_64:  acc_old <= accumulator[8*SUB-2];
+      LVL_32:  acc_old <= accumulator[4*SUB-2];
+      default: acc_old <= accumulator[2*SUB-2];
+    endcase
     t_last <= TW'(a2_value[LANES-1]);
     if (second) begin
       restrict_value <= {coarse_value, half_word};
