@@ -35,8 +35,8 @@ from = ["rst_n", "lite_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each reaching only the first stage of its two-flop synchronizer on the free-running core clock"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "lite_rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer flops load their scan inputs, so neither reset pin reaches a flop; both resets stay inactive during shift"
+# inputs that no register reads
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "every writable field lies in byte 0 (the iteration count and the STATUS clear bits), so the other write data bits and their byte strobes are reserved and ignored, as the interface's register table states"
