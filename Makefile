@@ -21,7 +21,7 @@ FLOORPLAN_DB := $(BUILD)/floorplan/$(DESIGN).odb
 PLACE_DB     := $(BUILD)/place/$(DESIGN).odb
 PLACE_DEF    := $(BUILD)/place/$(DESIGN).def
 
-.PHONY: all floorplan place cts route final ci ci-flow early check-floorplan signoff clean FORCE
+.PHONY: all floorplan place cts route eco final gds views check-clocks ci ci-flow early check-floorplan signoff clean FORCE
 all: place
 
 # Each stage keeps a stamp with the sums of its inputs, written only when
@@ -67,9 +67,11 @@ $(PLACE_DB): $(BUILD)/place/inputs.sha256
 
 $(PLACE_DEF) $(PLACED_NETLIST): $(PLACE_DB)
 
-# clock tree, routing and the final database
+# clock tree, routing, ECO and the final database
 CTS_DB   := $(BUILD)/cts/$(DESIGN).odb
 ROUTE_DB := $(BUILD)/route/$(DESIGN).odb
+ECO_DB   := $(BUILD)/eco/$(DESIGN).odb
+FINAL_DB := $(BUILD)/final/$(DESIGN).odb
 
 cts: $(CTS_DB)
 
@@ -78,6 +80,7 @@ $(BUILD)/cts/inputs.sha256: $(PLACE_DB) $(FLOW_SDC) $(FLOW_LIB) flow/image.tcl f
 
 $(CTS_DB): $(BUILD)/cts/inputs.sha256
 	$(call run_stage,cts)
+	cat $(BUILD)/cts/clocks.rpt $(BUILD)/cts/timing.rpt
 
 route: $(ROUTE_DB)
 
@@ -86,10 +89,83 @@ $(BUILD)/route/inputs.sha256: $(CTS_DB) $(FLOW_SDC) $(FLOW_LIB) flow/image.tcl f
 
 $(ROUTE_DB): $(BUILD)/route/inputs.sha256
 	$(call run_stage,route)
+	cat $(BUILD)/route/clocks.rpt $(BUILD)/route/timing.rpt
 
-final: $(ROUTE_DB)
-	@echo "final: the GDS merge and hand-off views are not implemented yet" >&2
-	@exit 1
+eco: $(ECO_DB)
+
+$(BUILD)/eco/inputs.sha256: $(ROUTE_DB) $(FLOW_SDC) $(FLOW_LIB) flow/image.tcl flow/$(DESIGN)/eco.tcl FORCE
+	$(write_stamp)
+
+$(ECO_DB): $(BUILD)/eco/inputs.sha256
+	$(call run_stage,eco)
+	cat $(BUILD)/eco/clocks.rpt $(BUILD)/eco/timing.rpt
+
+final: $(FINAL_DB)
+
+$(BUILD)/final/inputs.sha256: $(ECO_DB) $(FLOW_SDC) $(FLOW_LIB) flow/image.tcl flow/$(DESIGN)/final.tcl FORCE
+	$(write_stamp)
+
+$(FINAL_DB): $(BUILD)/final/inputs.sha256
+	$(call run_stage,final)
+	cat $(BUILD)/final/clocks.rpt $(BUILD)/final/timing.rpt
+
+# The clock-tree figures of a stage against the specification's limits
+CLOCK_STAGE ?= final
+check-clocks:
+	test -s $(BUILD)/$(CLOCK_STAGE)/clocks.rpt
+	cat $(BUILD)/$(CLOCK_STAGE)/clocks.rpt
+	! grep -q 'FAIL$$' $(BUILD)/$(CLOCK_STAGE)/clocks.rpt
+
+# stream-out
+KLAYOUT   ?= klayout
+FINAL_GDS := $(BUILD)/final/$(DESIGN).gds
+GDS_LEFS   = $(realpath $(SYNTH_LEFS))
+GDS_CELLS  = $(foreach vt,L R SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(FINAL_DB) flow/gds_merge.py
+	rm -f $@
+	$(KLAYOUT) -zz -rd lyt=$(ASAP7_DIR)/KLayout/asap7.lyt -rd def_file=$(BUILD)/final/$(DESIGN).def \
+	    -rd lefs="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" -rd top=$(DESIGN) -rd empty='fakeram_.*' \
+	    -rd out=$@ -r flow/gds_merge.py > $(BUILD)/final/gds.log 2>&1 \
+	    || { tail -20 $(BUILD)/final/gds.log; exit 1; }
+	test -s $@
+	grep '^gds merge' $(BUILD)/final/gds.log
+
+# hand-off views
+#
+# Each timing view is written in a session with its corner alone, from
+# constraints without the port drivers, which would count into every arc.
+HANDOFF     := $(BUILD)/handoff
+MODES       := func shift
+VIEW_SDC    := $(BUILD)/final/$(DESIGN)_func_views.sdc
+VIEW_ENV     = RESULTS_DIR=$(BUILD) DESIGN_NETLIST=$(FLOW_NETLIST)
+LIBERTY     := $(foreach corner,ss ff,$(BUILD)/final/$(DESIGN)_$(corner).lib)
+MODE_SDC    := $(foreach mode,$(MODES),$(BUILD)/final/$(DESIGN)_$(mode).sdc)
+
+$(VIEW_SDC): constraints/$(DESIGN)_func.sdc
+	mkdir -p $(dir $@)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(BUILD)/final/$(DESIGN)_%.lib: $(FINAL_DB) $(VIEW_SDC) $(FLOW_LIB) flow/$(DESIGN)/views.tcl
+	$(VIEW_ENV) VIEW_CORNER=$* VIEW_SDC=$(VIEW_SDC) VIEW_LIBERTY=$@ \
+	    $(PNR) flow/$(DESIGN)/views.tcl > $(BUILD)/final/views_$*.log 2>&1 \
+	    || { tail -20 $(BUILD)/final/views_$*.log; exit 1; }
+	test -s $@
+
+$(BUILD)/final/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(FINAL_DB) $(FLOW_LIB) flow/$(DESIGN)/views.tcl
+	$(VIEW_ENV) VIEW_CORNER=ss VIEW_SDC=$< VIEW_CONSTRAINTS=$@ \
+	    $(PNR) flow/$(DESIGN)/views.tcl > $(BUILD)/final/constraints_$*.log 2>&1 \
+	    || { tail -20 $(BUILD)/final/constraints_$*.log; exit 1; }
+	test -s $@
+
+views: $(FINAL_GDS) $(LIBERTY) $(MODE_SDC)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(FINAL_GDS) $(BUILD)/final/$(DESIGN).lef $(BUILD)/final/$(DESIGN).v $(LIBERTY) $(MODE_SDC) $(HANDOFF)/
+	cp $(foreach corner,ss ff,$(BUILD)/final/$(DESIGN).$(corner).spef) $(HANDOFF)/
+	ls -l $(HANDOFF)
 
 # checks of the placed design
 early: $(PLACE_DEF)
@@ -104,7 +180,7 @@ ci-flow: place early check-floorplan
 ci: ci-flow $(PLACED_EQUIVALENCE)
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench
 
-signoff: final
+signoff: final gds
 	$(SIGNOFF) run signoff/$(DESIGN).toml
 
 clean:

@@ -17,9 +17,18 @@ proc read_timing_views {corners} {
     }
     foreach corner $corners {
         set files {}
+        # The kit holds its RVT SIMPLE library at FF under two names, one a
+        # link to the other, so each group of cells is read once.
         foreach tag $vt_tags {
             set pattern $platform_dir/lib/NLDM/asap7sc7p5t_*_${tag}VT_[string toupper $corner]_nldm_2*
-            lappend files {*}[lsort [glob $pattern]]
+            set groups {}
+            foreach file [lsort [glob $pattern]] {
+                regexp {asap7sc7p5t_([A-Z]+)_} [file tail $file] -> group
+                if {![dict exists $groups $group]} {
+                    dict set groups $group $file
+                }
+            }
+            lappend files {*}[dict values $groups]
         }
         lappend files $platform_dir/lib/NLDM/$macro_master.lib
         foreach file $files {
@@ -57,7 +66,8 @@ proc open_stage {name corners} {
 
 # Every object query in the constraints must match something, so the
 # queries are wrapped while the file is read and an empty answer stops the run.
-proc read_constraints {sdc} {
+# The flow frees some inputs from their case analysis; -as_written keeps it.
+proc read_constraints {sdc args} {
     global platform_dir dont_use free_inputs
     set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     set ::unmatched_queries {}
@@ -86,8 +96,14 @@ proc read_constraints {sdc} {
         error "[llength $::unmatched_queries] constraints in $sdc match nothing"
     }
 
-    foreach port $free_inputs {
-        unset_case_analysis [get_ports $port]
+    if {"-as_written" ni $args} {
+        # A freed enable is constant in function and has 4 ns of a 10 ns
+        # shift cycle, so the flow times it from the clock edge, not at the
+        # functional port budget that would only grow its buffer tree.
+        foreach port $free_inputs {
+            unset_case_analysis [get_ports $port]
+            set_input_delay 0 -clock core_clk [get_ports $port]
+        }
     }
     set_dont_use $dont_use
     source $platform_dir/setRC.tcl
@@ -234,18 +250,129 @@ proc report_stage {name} {
     report_checks -path_delay max -group_path_count 1 -digits 1
     set flavors [dict create L 0 R 0 SL 0]
     set cells 0
+    set area 0.0
     foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] in {CORE_WELLTAP CORE_SPACER}} {
+            continue
+        }
         if {[regexp {_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> flavor] && [dict exists $flavors $flavor]} {
             dict incr flavors $flavor
             incr cells
+            set area [expr {$area + [[$inst getMaster] getArea] / 1e6}]
         }
     }
     set channel [open $report w]
     puts $channel "stage $name"
+    puts $channel [format "cells %d, area %.0f um2 (no taps or fill)" $cells $area]
     dict for {flavor count} $flavors {
         puts $channel [format "cells %s %d (%.1f%%)" $flavor $count [expr {100.0 * $count / max($cells, 1)}]]
     }
     puts $channel "worst slack [sta::format_time [sta::worst_slack_cmd max] 1] ps"
     puts $channel "total negative slack [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
+    foreach scene [sta::scenes] {
+        foreach {check side} {setup max hold min} {
+            lassign [corner_slack [$scene name] $side] worst total count
+            puts $channel [format "%s %s: worst %.1f ps, total %.1f ps, %d endpoints failing" \
+                [$scene name] $check $worst $total $count]
+        }
+    }
     close $channel
+}
+
+# Worst and total negative slack of one corner and side, with the count of
+# failing endpoints.
+proc corner_slack {scene side} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay $side -scene $scene -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    set total 0.0
+    set failing [find_timing_paths -path_delay $side -scene $scene -group_path_count 1000000 \
+        -endpoint_path_count 1 -slack_max 0]
+    foreach path $failing {
+        set total [expr {$total + [get_property $path slack]}]
+    }
+    return [list $worst $total [llength $failing]]
+}
+
+# Insertion delay and skew of each clock at the slow corner: the latest
+# rising arrival at its register clock pins, counted from the clock port,
+# and the spread of those arrivals. Macro clock pins count into both.
+proc report_clock_tree {report} {
+    global clock_insertion_limits clock_skew_limit
+    set macros {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros [$inst getName]
+        }
+    }
+    set channel [open $report w]
+    set faults 0
+    foreach clock [all_clocks] {
+        set name [get_property $clock name]
+        set arrivals {}
+        foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+            set cell [get_property [get_property $pin instance] ref_name]
+            if {![string match ICG* $cell]} {
+                lappend arrivals [get_property $pin arrival_max_rise]
+            }
+        }
+        set macro_arrivals {}
+        foreach macro $macros {
+            set pin [get_pins $macro/clk]
+            if {$name in [lmap pin_clock [get_property $pin clocks] {get_property $pin_clock name}]} {
+                lappend macro_arrivals [get_property $pin arrival_max_rise]
+            }
+        }
+        set all [lsort -real [concat $arrivals $macro_arrivals]]
+        if {[llength $all] == 0} {
+            puts $channel "clock $name: no sinks FAIL"
+            incr faults
+            continue
+        }
+        set insertion [lindex $all end]
+        set skew [expr {$insertion - [lindex $all 0]}]
+        set verdict PASS
+        if {$insertion > [dict get $clock_insertion_limits $name] || $skew > $clock_skew_limit} {
+            set verdict FAIL
+            incr faults
+        }
+        set line [format "clock %s: %d registers, %d macros, insertion %.1f ps (limit %s), skew %.1f ps (limit %s)" \
+            $name [llength $arrivals] [llength $macro_arrivals] $insertion \
+            [dict get $clock_insertion_limits $name] $skew $clock_skew_limit]
+        if {[llength $macro_arrivals] > 0} {
+            set sorted [lsort -real $macro_arrivals]
+            append line [format ", macros at %.1f to %.1f ps" [lindex $sorted 0] [lindex $sorted end]]
+        }
+        append line " $verdict"
+        puts $channel $line
+        puts $line
+    }
+    close $channel
+    return $faults
+}
+
+# Extracted parasitics reach the timer only through a SPEF file, which is
+# read for each corner in turn.
+proc extract_for_timing {spef} {
+    global platform_dir
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    foreach scene [sta::scenes] {
+        read_spef -corner [$scene name] $spef
+    }
+}
+
+# Count of the markers in a report of the router's checker
+proc route_violations {report} {
+    if {![file exists $report]} {
+        error "no checker report $report"
+    }
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    return [regexp -all -line {^\s*violation type:} $text]
 }

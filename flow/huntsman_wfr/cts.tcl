@@ -1,3 +1,232 @@
 # Huntsman-WFR clock tree
 
-error "cts stage: not implemented yet"
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/huntsman_wfr/setup.tcl
+source $flow_dir/common.tcl
+
+open_stage place $timing_corners
+read_constraints $::env(DESIGN_SDC)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# port buffers
+#
+# Every port that switches needs a buffer of its own between the pin and
+# the logic, and placement leaves some ports straight on a gate or register.
+buffer_ports -buffer_cell $port_buffer
+
+# root gates
+#
+# The stall gate and the divider gate stand just inside the core at the
+# clock pin, so that the tree starts at the corner and both branches leave
+# from the same point.
+set clock_port [$block findBTerm [lindex $clock_ports 0]]
+set pin_box [lindex [[lindex [$clock_port getBPins] 0] getBoxes] 0]
+set core [$block getCoreArea]
+set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 + round([lindex $root_gate_offset 0] * 1e3)}]
+set root_y [expr {[$core yMin] + round([lindex $root_gate_offset 1] * 1e3)}]
+foreach name $root_gates {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "root clock gate $name not found"
+    }
+    $inst setLocation $root_x $root_y
+    $inst setPlacementStatus PLACED
+    puts [format "root gate %s at %.2f %.2f" $name [expr {$root_x / 1e3}] [expr {$root_y / 1e3}]]
+    set root_x [expr {$root_x + [[$inst getMaster] getWidth]}]
+}
+
+# unit gates
+#
+# Every other clock gate moves to the centre of the registers that it
+# clocks, which makes it the top of its own subtree.
+proc clock_gate_instances {} {
+    set gates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend gates $inst
+        }
+    }
+    return $gates
+}
+
+proc output_net_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return "NULL"
+}
+
+foreach gate [clock_gate_instances] {
+    if {[$gate getName] in $root_gates} {
+        continue
+    }
+    set net [output_net_of $gate]
+    set sum_x 0
+    set sum_y 0
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            if {$found} {
+                incr sum_x $x
+                incr sum_y $y
+                incr sinks
+            }
+        }
+    }
+    if {$sinks == 0} {
+        continue
+    }
+    $gate setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+    $gate setPlacementStatus PLACED
+    puts [format "clock gate %s: %d sinks, moved to %.1f %.1f" [$gate getName] $sinks \
+        [expr {$sum_x / $sinks / 1e3}] [expr {$sum_y / $sinks / 1e3}]]
+}
+detailed_placement
+
+# macro clock pins
+#
+# The tree builder would give the macros a tree of their own that reaches
+# them well before the registers. Their clock pins leave the net for the
+# build, and join the register tree beside them afterwards.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set iterm [$inst findITerm $macro_clock_pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        error "[$inst getName]/$macro_clock_pin is not connected"
+    }
+    set driver ""
+    foreach net_pin [$net getITerms] {
+        if {[$net_pin isOutputSignal]} {
+            set driver [$net_pin getInst]
+        }
+    }
+    lappend macro_clocks [list $inst $driver $iterm]
+    $iterm disconnect
+}
+
+# build
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_skew $clock_tree_skew -max_slew $clock_max_slew
+set_propagated_clock [all_clocks]
+
+# Each macro clock pin gets a buffer of its own, driven from the same net as
+# the leaf buffer nearest to the pin, so that it sits at the leaves' level.
+proc clock_leaves {root_net} {
+    set leaves {}
+    set nets [list $root_net]
+    set seen {}
+    while {[llength $nets] > 0} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} {
+                    continue
+                }
+                set out [output_net_of $inst]
+                if {$out eq "NULL" || [dict exists $seen [$out getName]]} {
+                    continue
+                }
+                dict set seen [$out getName] 1
+                set registers 0
+                foreach load [$out getITerms] {
+                    set load_master [[$load getInst] getMaster]
+                    if {[$load_master isSequential] && ![$load_master isBlock] && [$load isInputSignal]} {
+                        incr registers
+                    }
+                }
+                if {$registers > 0} {
+                    lappend leaves [list $inst $net]
+                }
+                lappend next $out
+            }
+        }
+        set nets $next
+    }
+    return $leaves
+}
+
+set leaves_of {}
+foreach entry $macro_clocks {
+    set driver [lindex $entry 1]
+    if {![dict exists $leaves_of [$driver getName]]} {
+        dict set leaves_of [$driver getName] [clock_leaves [output_net_of $driver]]
+    }
+}
+foreach entry $macro_clocks {
+    lassign $entry macro driver iterm
+    set leaves [dict get $leaves_of [$driver getName]]
+    if {[llength $leaves] == 0} {
+        error "no leaf buffer under [$driver getName] for [$macro getName]"
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+        lassign [[lindex $leaf 0] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    lassign $best leaf_buffer feed_net
+    set tag [regsub {\..*$} [$macro getName] {}]
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clock_macro_${tag}"]
+    set net [odb::dbNet_create $block "clock_macro_${tag}_net"]
+    $net setSigType CLOCK
+    foreach buffer_pin [$buffer getITerms] {
+        if {[$buffer_pin isInputSignal]} {
+            $buffer_pin connect $feed_net
+        } elseif {[$buffer_pin isOutputSignal]} {
+            $buffer_pin connect $net
+        }
+    }
+    $iterm connect $net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "macro clock %s: buffer beside leaf %s, %.1f um away" [$macro getName] \
+        [$leaf_buffer getName] [expr {$best_distance / 1e3}]]
+}
+global_connect
+detailed_placement
+
+# timing repair
+#
+# The constraints are read again behind the tree, so that the port budgets
+# count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_constraints $::env(DESIGN_SDC)
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $clock_wire_layer
+set_max_fanout $max_fanout [current_design]
+set_dont_use $repair_dont_use
+estimate_parasitics -placement
+report_clock_tree $results_dir/cts/clock_tree_built.rpt
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# checks
+estimate_parasitics -placement
+check_macros {R180 MX}
+check_supplies
+report_clock_tree $results_dir/cts/clocks.rpt
+report_stage cts
+save_stage cts

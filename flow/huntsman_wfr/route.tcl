@@ -1,3 +1,74 @@
 # Huntsman-WFR routing
 
-error "route stage: not implemented yet"
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/huntsman_wfr/setup.tcl
+source $flow_dir/common.tcl
+
+open_stage cts $timing_corners
+set ::clock_tree_built 1
+read_constraints $::env(DESIGN_SDC)
+set_propagated_clock [all_clocks]
+set_max_fanout $max_fanout [current_design]
+set_dont_use $repair_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# global route
+#
+# The route stops here with an error while any global cell overflows.
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_iterations $route_congestion_rounds -verbose \
+    -congestion_report_file $results_dir/route/congestion.rpt
+estimate_parasitics -global_routing
+report_clock_tree $results_dir/route/clocks_global.rpt
+
+# repair on global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $results_dir/route/congestion_repaired.rpt
+estimate_parasitics -global_routing
+check_placement -verbose
+
+# Detailed routing starts only once the global routes come near timing.
+# Otherwise the global routes are kept for a look, and the stage fails.
+set late_slack [lindex [corner_slack [lindex $timing_corners 0] max] 0]
+set early_slack [lindex [corner_slack [lindex $timing_corners end] min] 0]
+puts [format "global routes: setup slack %.1f ps, hold slack %.1f ps" $late_slack $early_slack]
+if {$late_slack < $route_least_slack || $early_slack < $route_least_slack} {
+    write_db $results_dir/route/$design.global.odb
+    report_stage route
+    error [format "global routes miss timing (setup %.1f ps, hold %.1f ps, least %.1f ps): no detailed routing" \
+        $late_slack $early_slack $route_least_slack]
+}
+
+# antennas
+#
+# The kit's technology LEF has no antenna rules, so the check is expected
+# to find nothing, and bridges are the only cure since it has no diode.
+set antennas [check_antennas]
+if {$antennas > 0} {
+    repair_antennas -jumper_only
+}
+
+# detailed route
+detailed_route -output_drc $results_dir/route/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer $top_signal_layer -verbose 1
+set violations [route_violations $results_dir/route/drc.rpt]
+set antennas [check_antennas -report_file $results_dir/route/antenna.rpt]
+puts "route: $violations routing violations, $antennas antenna violations"
+
+# The database and DEF are written before extraction, which drops the
+# router's patches from the database.
+save_stage route
+
+# checks
+check_macros {R180 MX}
+check_supplies
+extract_for_timing $results_dir/route/$design.spef
+report_clock_tree $results_dir/route/clocks.rpt
+report_stage route
+if {$violations > 0 || $antennas > 0} {
+    error "route: $violations routing and $antennas antenna violations left"
+}

@@ -209,7 +209,7 @@ proc output_net {flop} {
 # half of its stripe and back down the east half, so that both of its
 # ends lie near the scan pins on the south edge.
 proc stitch_scan_chains {} {
-    global scan_chains scan_in_port scan_out_port scan_out_buffer
+    global scan_chains scan_in_port scan_out_port scan_out_gate
     set block [ord::get_db_block]
     set db [ord::get_db]
     set points [lsort -integer -index 1 [chain_order [scan_flops]]]
@@ -218,7 +218,7 @@ proc stitch_scan_chains {} {
         error "only $count scan flops"
     }
     set firsts [synchronizer_inputs]
-    set buffer [$db findMaster $scan_out_buffer]
+    set buffer [$db findMaster $scan_out_gate]
 
     for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set first [expr {$chain * $count / $scan_chains}]
@@ -251,15 +251,17 @@ proc stitch_scan_chains {} {
             set previous [output_net $flop]
         }
 
-        # the scan output is driven by a buffer from the last flop
+        # The scan output is the last flop ANDed with the scan enable, so it
+        # is 0 in function as in the RTL and never unknown after reset.
         set out [scan_port_net $scan_out_port $chain]
         foreach iterm [$out getITerms] {
             if {[$iterm isOutputSignal]} {
                 $iterm disconnect
             }
         }
-        set driver [odb::dbInst_create $block $buffer "scan_out_buffer_$chain"]
+        set driver [odb::dbInst_create $block $buffer "scan_out_gate_$chain"]
         [$driver findITerm A] connect $previous
+        [$driver findITerm B] connect [scan_enable_net]
         [$driver findITerm Y] connect $out
         set box [[lindex $order end] getBBox]
         $driver setLocation [$box xMin] [$box yMin]

@@ -58,7 +58,7 @@ set scan_chains 8
 set scan_enable scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
-set scan_out_buffer BUFx2_ASAP7_75t_R
+set scan_out_gate AND2x2_ASAP7_75t_R
 
 # Functional constraints hold the scan enable at 0. The flow frees it, so
 # that its buffer tree and the scan paths are timed and repaired.
@@ -68,3 +68,41 @@ set free_inputs {scan_en}
 set placement_density 0.62
 set max_fanout 24
 set setup_margin 0.0
+
+# timing corners from the clock tree on
+set timing_corners {ss ff}
+set hold_margin 10.0
+
+# port buffers
+set port_buffer BUFx4f_ASAP7_75t_L
+
+# clock tree
+set clock_ports {clk}
+set root_gates {u_clocks.u_stall_gate.u_cell u_clocks.u_lite_gate.u_cell}
+set root_gate_offset {1.0 1.0}
+set macro_clock_pin clk
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_tree_skew 40
+set clock_max_slew 60
+set clock_insertion_limits {core_clk 350 lite_clk 420}
+set clock_skew_limit 80
+
+# routing
+set route_adjustment 0.25
+set route_congestion_rounds 100
+set route_least_slack -20.0
+
+# ECO
+set eco_vt_rounds 4
+set eco_slvt_cap 20.0
+
+# final database
+#
+# A gap takes filler of the flavour beside it, so every flavour is listed.
+set fill_cells {}
+foreach tag $vt_tags {
+    lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+set physical_cells [concat $tap_master $fill_cells]
