@@ -5,9 +5,12 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it and recomputing its budgets. A second
 review followed the changes to the operator, the exponents and the lite
 reset. Rows R1 to R13 are the findings of the first review and cases 1 to 3
-those of the second. Each row gives the failing case, its severity, what was
-done and what covers it. Runs of the testbench are named by their ``+test=``
-argument, and entries marked planned are not built yet.
+those of the second. Rows 1a, 1b, 2a and 2b are changes to the arithmetic
+that followed from cases 1 and 2 when the model's tests ran. Each row gives
+the failing case, its severity, what was done and what covers it. Runs of the
+testbench are named by their ``+test=`` argument and model tests by their name
+in tests/model/test_model.py. Every testbench run and model test named here
+passes.
 
 .. list-table::
    :header-rows: 1
@@ -37,8 +40,9 @@ argument, and entries marked planned are not built yet.
        fixed exponent 7, pre-smoothed coarse corrections recomputed and never
        stored, the first F1 keeps z's exponent, a zero maximum keeps the old
        exponent and a zero divisor gives zero.
-     - tests/model/test_model.py saturation count over large, small and
-       zero frames (planned), SAT_COUNT in ``workload``
+     - model test ``test_exponents`` (no saturation in the steady frames of
+       a sequence of large, small and zero frames, and the residual falls in
+       every iteration), SAT_COUNT against the model in every bench run
    * - R3
      - The sequencer idles at the first reset edge and closes the unit
        clock gates, so the intake, lanes, grid transfer and scalar unit
@@ -46,14 +50,19 @@ argument, and entries marked planned are not built yet.
      - serious
      - ``wfr_clock_gate`` ORs its domain's synchronized reset into its
        enable.
-     - four-state reset simulation (planned), sign-off gatesim
+     - scripts/reset_x_sim (four-state reset of the RTL and of the
+       synthesized and final netlists), sign-off gatesim
    * - R4
      - Power straps on M5 to M7 take layers that the requirements give to
        signals and crowd the only layers that leave the pin channels.
      - serious
-     - Straps on M8 and M9 only, via stacks to the M1 and M2 followpins and
-       to the macros' M4 rails, an M9 pair over every macro and channel.
-     - scripts/check_floorplan.py (planned), sign-off grid and ir
+     - Supply only on M8 and M9 above the M1 and M2 followpins, via stacks
+       to the rails and to the macros' M4 rails, an M9 pair over every
+       macro and channel. As built M8 carries only the north and south
+       sides of a ring in the die margin (Huntsman-WFR plan, section Power
+       grid).
+     - scripts/check_floorplan.py (no strap below M8), sign-off grid and
+       ir
    * - R5
      - ``s_axis_tready`` driven from ``ready_q`` at the east edge misses its
        364 ps budget by about 60 ps when counted from the clock pin.
@@ -83,8 +92,10 @@ argument, and entries marked planned are not built yet.
      - A frame in progress followed the live iteration count, so a write or
        a lite reset in mid-frame changed it under the sequencer.
      - moderate
-     - The count is copied when a frame starts, and writes outside 1 to 8
-       get SLVERR and change nothing.
+     - The count is copied on the edge that takes the first beat of a
+       frame, and writes outside 1 to 8 get SLVERR and change nothing. The
+       ``iterations`` run found the copy one edge late at first, which gave
+       a CONTROL write on that edge to the wrong frame.
      - ``iterations`` (1 and 8, a change in mid-frame, a refused write),
        ``lite_reset``
    * - R9
@@ -92,9 +103,13 @@ argument, and entries marked planned are not built yet.
        derate against 350 ps.
      - moderate
      - Macros flipped so their clock pins face the logic, no gate on macro
-       clocks, unit gates at subtree tops, SLVT clock buffers allowed, a
-       per-stage budget in the plan (section Clock tree).
-     - clock-tree script for insertion and skew (planned), sign-off clocks
+       clocks, a per-stage budget in the plan (section Clock tree). As
+       built, the root gates stand at the clock pin, each unit gate at the
+       centre of its registers, and each macro clock pin gets its own buffer
+       at leaf level after the tree is built. The final layout's flow report
+       gives 311.3 ps of insertion and 38.7 ps of skew for ``core_clk``.
+     - scripts/clock_report.tcl (insertion and skew from extracted
+       parasitics), sign-off clocks
    * - R10
      - ``scan_en`` timed at the 455 ps functional budget leaves 10 to 40 ps
        at the root gates' test enables.
@@ -102,8 +117,8 @@ argument, and entries marked planned are not built yet.
      - None needed. ``scan_en`` is held by case analysis in both modes, so
        no functional budget binds it. It gets its own buffer tree, and the
        root gates take it from the first buffer.
-     - sign-off slack in ``shift``, scan shift simulation through every
-       chain (planned)
+     - sign-off slack in ``shift``, scripts/scan_shift_sim through all
+       eight chains
    * - R11
      - A consumer that waits for ``m_axis_tvalid`` before raising
        ``m_axis_tready`` deadlocks the block, because a low ready freezes
@@ -122,8 +137,9 @@ argument, and entries marked planned are not built yet.
      - The turnaround table credited more reads ahead than the read
        latency allows.
      - minor
-     - Credit corrected to 2 cycles. beta takes 25 cycles and alpha about
-       20, against 33.
+     - Credit corrected to 2 cycles. The plan estimated 25 cycles for beta
+       and 21 for alpha. The workload run measures 30 for beta and 19 to 20
+       for alpha at LANES = 4, against 33.
      - ``workload`` (``FIGURE turnaround_cycles``), sign-off goals
    * - case 1
      - With a fixed centre weight of 4.25 and zeros outside the pupil, a
@@ -134,8 +150,25 @@ argument, and entries marked planned are not built yet.
      - The centre weight is the sum of the active neighbours' weights. The
        output pass removes the frame's mean from x and writes it back. The
        smoother keeps D = 4.25.
-     - ``tilt``, ``workload`` against the model, tests/model/test_model.py
-       tilt case (planned)
+     - ``tilt``, ``workload`` against the model, model tests ``test_tilt``
+       and ``test_piston``
+   * - 1a
+     - Truncation in ``scale()`` added a constant bias to r in every F2.
+       The operator cannot see a constant, so it built up as piston in x.
+     - serious
+     - ``scale()`` rounds half up (Huntsman-WFR arithmetic, section
+       Scalars).
+     - model test ``test_piston`` (piston added per frame within 1% of full
+       scale), ``tilt``
+   * - 1b
+     - Rounding leaves a small constant part in r, which the coarse sweeps
+       amplify into z. Left in r.z, it makes alpha overshoot and puts
+       piston into x.
+     - serious
+     - F4 leaves the piston part out of r.z, the sum of r times the sum of z
+       times 4,509 / 2^24 (Huntsman-WFR arithmetic, section V-cycle).
+     - model tests ``test_tilt`` and ``test_piston``, every bench run
+       against the model
    * - case 2
      - With one exponent per site, a residual that falls as 100,000,
        20,000, 4,000 and 800 over iterations 1 to 4 leaves exponent 0, and
@@ -143,15 +176,38 @@ argument, and entries marked planned are not built yet.
      - serious
      - Exponents per write site and per iteration number 1 to 8, each from
        the same site and iteration of the previous frame, 143 of 4 bits.
-     - ``extremes``, ``iterations``, tests/model/test_model.py frame
-       sequence with a falling residual (planned)
+     - ``extremes``, ``iterations``, model tests ``test_exponents`` and
+       ``test_shared_exponents_saturate`` (one exponent per pass saturates
+       on the same sequence)
+   * - 2a
+     - With the new exponent taken as bitlen(M) - 15, a site's largest
+       mantissa lies between 2^14 and 2^15, so a frame only a little larger
+       than the one before can saturate.
+     - moderate
+     - The new exponent is bitlen(M) - 14, which leaves a factor of two to
+       four of headroom.
+     - model test ``test_exponents``, ``extremes``
+   * - 2b
+     - With every exponent at its largest, 15, after a core reset, every
+       value below 2^14 internal units narrows to zero, and the first two
+       frames after a reset came out zero.
+     - moderate
+     - Every exponent is 7, the exponent of b, after a core reset.
+     - model test ``test_reset``, ``core_reset``, ``workload`` (frame 0
+       follows a reset)
    * - case 3
      - With the divider gate forced open and ``lite_phase`` high during a
        lite reset, a master that enables its registers with ``lite_phase``
        runs at 1.1 GHz on paths timed for 1,818 ps.
      - moderate
-     - ``lite_phase`` stays low and the divider gate closed during the
-       reset, and the internal lite reset is stretched over the first two
-       ``lite_clk`` edges after release.
+     - ``lite_phase`` stops after at most one more pulse and stays low
+       while the reset is held. The divider gate is held open during the
+       synchronized lite reset, so the lite registers take their reset even
+       from an unknown power-up state (with the gate closed, the four-state
+       reset run found them unknown until five cycles after release). The
+       lite logic stays in reset for the first two ``lite_clk`` edges after
+       release.
      - ``lite_reset`` (``lite_phase`` low through the reset, first
-       transfer at the third lite edge)
+       transfer at the third lite edge), scripts/reset_x_sim, the
+       assertion in ``wfr_clocks`` that ``lite_phase`` equals the divider
+       enable

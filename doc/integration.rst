@@ -14,14 +14,19 @@ Streams and the stall
 ---------------------
 
 The slope source drives 1,800 beats a frame on ``s_axis_*``, and the consumer
-takes 488 beats on ``m_axis_*``. ``m_axis_tready`` is also the block's stall.
-One cycle after it is sampled low, every register and memory of the solver
-holds, the intake included. The consumer must therefore hold ``m_axis_tready``
-high whenever it can take a beat, without waiting for ``m_axis_tvalid``. A
-consumer that raises ready only after it sees valid deadlocks the block,
-because a held block cannot produce the beat that would raise valid. While the
-consumer holds ready low, ``s_axis_tready`` is low as well, so the slope source
-has to tolerate back-pressure that starts at the phase side.
+takes 488 beats on ``m_axis_*``. At four iterations the last phase beat follows
+the last slope beat by about 28,000 cycles (27,966 in the testbench's workload
+run, 25.4 us), against a limit of 33,000 cycles (30 us). Each further
+iteration adds about 6,800 cycles, so only counts up to four fit in 30 us.
+
+``m_axis_tready`` is also the block's stall. One cycle after it is sampled low,
+every register and memory of the solver holds, the intake included. The
+consumer must therefore hold ``m_axis_tready`` high whenever it can take a
+beat, without waiting for ``m_axis_tvalid``. A consumer that raises ready only
+after it sees valid deadlocks the block, because a held block cannot produce
+the beat that would raise valid. While the consumer holds ready low,
+``s_axis_tready`` is low as well, so the slope source has to tolerate
+back-pressure that starts at the phase side.
 
 After a core reset the intake discards beats up to and including the next beat
 with ``s_axis_tlast``. A source that starts cleanly after a core reset should
@@ -41,7 +46,8 @@ lite period outside the block. ``lite_phase`` itself is an output on ``clk``
 with a 455 ps budget outside.
 
 A master enabled by ``lite_phase`` holds during a lite reset, because
-``lite_phase`` stays low. The first transfer after a lite reset can complete at
+``lite_phase`` gives at most one more pulse after the reset is seen and then
+stays low until release. The first transfer after a lite reset can complete at
 the third lite edge after ``lite_phase`` starts to toggle again.
 
 Clock and resets
@@ -50,11 +56,13 @@ Clock and resets
 ``clk`` enters at the south-west corner of the south edge, next to the top's
 clock tile. The block's insertion delay from that pin is budgeted at 350 ps at
 most for ``core_clk`` and 420 ps for ``lite_clk``, with at most 80 ps of skew,
-and the top should balance the west and east neighbours' clocks to it. The
-actual figure is to be measured by the project's clock-tree script on the
-routed layout and is recorded in runs/. The block's port budgets count from its
-mean clock arrival, and a neighbour clocked at that arrival sees the budgets in
-the table below.
+and the top should balance the west and east neighbours' clocks to it. In the
+final layout the flow reports 311.3 ps of insertion and 38.7 ps of skew for
+``core_clk`` and 282.2 ps of insertion for ``lite_clk``. The project's clock
+report measures them again from extracted parasitics, and the first whole
+sign-off run records the figures. The block's port budgets count from its mean
+clock arrival, and a neighbour clocked at that arrival sees the budgets in the
+table below.
 
 .. list-table::
    :header-rows: 1
@@ -127,13 +135,17 @@ Power
 -----
 
 The supply pins ``VDD`` and ``VSS`` are the block's vertical M9 straps, which
-run the full height of the core in pairs. The top should connect to them along
-their length from its own grid above, with V9 vias from the Pad layer, rather
-than at their ends only. The block's static drop is held to 3% of the supply on
-each net at the slow corner, measured from these pins with each memory taken at
-3 mW (to be measured by the sign-off ir check). The top's own drop to the pins
-adds to that, and the top's budget is what the chip allows less the block's
-figure.
+run the full height of the die in pairs about 17.8 um apart, and the east and
+west sides of a ring in the die margin. The ring's north and south sides are
+on M8, which carries no straps over the core. The top should connect to the
+straps along their length from its own grid above, with V9 vias from the Pad
+layer, rather than at their ends only. The block's static drop is held to 3%
+of the supply on each net at the slow corner, measured from these pins with
+each memory taken at 3 mW. The sign-off ir check will give the figure. The
+hand estimate is about 1%, but 2.9% for VSS at the south-west edge, where one
+VSS strap is missing (Huntsman-WFR plan, section Power grid). The top's own
+drop to the pins adds to that, and the top's budget is what the chip allows
+less the block's figure.
 
 Scan
 ----
@@ -151,40 +163,43 @@ needed before the block is used again.
 Deliverables
 ------------
 
-.. Target and folder names are to be confirmed against the Makefile.
-
-``make handoff`` rebuilds the views below from a clean checkout and puts them
-in build/huntsman_wfr/final/. The constraints and the model are taken from the
-checkout as they stand.
+``make views`` builds the layout as far as it has to and collects the views
+below in build/huntsman_wfr/handoff/. ``make signoff`` rebuilds everything
+from a clean checkout through synthesis, the layout, the GDS and the views,
+then runs the sign-off command and the project's own checks. It fails if any
+of them fails.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 44 28
+   :widths: 22 34 44
 
    * - View
+     - File
      - Contents
-     - Where
    * - GDS
-     - final layout, memories merged in
-     - build/huntsman_wfr/final/
+     - ``huntsman_wfr.gds``
+     - final layout with the kit's cells merged in. fakeram_256x128 has no
+       layout in the kit and stays an empty cell.
    * - LEF
+     - ``huntsman_wfr.lef``
      - outline, pins, M9 supply straps, obstructions
-     - build/huntsman_wfr/final/
    * - Liberty, SS and FF
-     - timing views of the block at both corners, from the routed layout
-     - build/huntsman_wfr/final/
+     - ``huntsman_wfr_ss.lib``, ``huntsman_wfr_ff.lib``
+     - timing views of the block at both corners, from the final layout
+       and its parasitics
    * - netlist
-     - routed Verilog netlist with the scan chains stitched
-     - build/huntsman_wfr/final/
-   * - SPEF
-     - parasitics extracted from the final layout
-     - build/huntsman_wfr/final/
+     - ``huntsman_wfr.v``
+     - final Verilog netlist with the scan chains stitched
+   * - SPEF, SS and FF
+     - ``huntsman_wfr.ss.spef``, ``huntsman_wfr.ff.spef``
+     - parasitics extracted from the final layout (the kit has one set of
+       RC rules, so both files are the same)
    * - SDC, ``func`` and ``shift``
-     - constraints by mode
-     - constraints/
+     - ``huntsman_wfr_func.sdc``, ``huntsman_wfr_shift.sdc``
+     - constraints by mode, written out against the final netlist
    * - bit-exact model
+     - ``wfr_model.py``
      - Python model of every bit the block computes
-     - model/wfr_model.py
 
 The memories are the kit's abstract fakeram_256x128, whose timing view is
 typical only. Every timing figure that involves them, in the Liberty views

@@ -127,11 +127,19 @@ offset  name         access contents
 0x18    FRAMES       RO     frames finished since the core reset, modulo 2^32
 ======= ============ ====== ========================================================
 
-A write to CONTROL with ``wstrb[0]`` high and a count outside 1 to 8 gets
-SLVERR and leaves the count unchanged. A write with ``wstrb[0]`` low changes
-nothing and gets OKAY. A write to a read-only register changes nothing and gets
-OKAY. The count is copied when the first beat of a frame is taken, so a write
-during a frame takes effect on the next one.
+Every writable field lies in byte 0, so only byte 0 of a write is used.
+``wstrb[3:1]`` and ``wdata[31:8]`` are ignored, and so are the bits of byte 0
+outside the fields. A write to CONTROL with ``wstrb[0]`` high and a count
+outside 1 to 8 gets SLVERR and leaves the count unchanged. A write with
+``wstrb[0]`` low changes nothing and gets OKAY. A write to a read-only register
+changes nothing and gets OKAY. The count is copied on the edge that takes the
+first beat of a frame, so a write during a frame takes effect on the next one.
+
+STATUS.busy is high from the start of the solve to the end of the output
+pass. It is low while the block waits for or takes in a frame. SAT_COUNT is
+loaded when the last phase word of a frame is handed to the output buffer, and
+it counts the saturations of the intake as well as those of the solve and the
+output pass.
 
 AXI4-Lite transfers
 -------------------

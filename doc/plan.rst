@@ -14,7 +14,8 @@ Every bit that the block computes is defined in Huntsman-WFR arithmetic, and
 everything seen at the ports and registers in Huntsman-WFR interface. This
 document describes how the hardware is built, placed and clocked, and derives
 its main sizes and margins. Figures marked as estimates are planning numbers.
-Where a figure has to come from a run, the table says which check measures it.
+Figures from runs name the run or report that gave them, and where a figure is
+still to come, the text names the check that will give it.
 
 Units
 -----
@@ -41,10 +42,10 @@ Units
      - west edge, under the r pair
    * - Solver
      - ``u_solver``, ``wfr_solver``
-     - sequencer and address generation, stencil engine with its one-row
-       line buffer, grid transfer, LANES vector lanes with the dot-product
-       reduction and the 56-bit accumulator, scalar unit with the divider
-       and the exponent table
+     - sequencer with the address generation and the 143 site exponents,
+       stencil engine with its one-row line buffer, grid transfer, LANES
+       vector lanes with the dot-product reduction and the 56-bit
+       accumulator, scalar unit with the divider and the piston mean
      - middle, under the z, Cb and Ce, and p macros, with the sequencer
        and scalar unit toward the south-west
    * - Registers
@@ -63,18 +64,29 @@ Units
 
 Three wrappers hold everything that is not plain logic. ``wfr_sram`` wraps the
 macro, ``wfr_clock_gate`` wraps ICGx2_ASAP7_75t_L with ``scan_en`` on its test
-enable, and ``wfr_sync`` is a two-flop synchronizer. LANES is 8 as planned. It
-may be set from 4 to 8 after the first synthesis, to come nearest to 50,000
-placed cells, and most of the area it controls is in the lane multipliers (18 x
-24 bits for alpha q, 18 x 16 for alpha p and beta p, 16 x 24 for p.q).
+enable, and ``wfr_sync`` is a two-flop synchronizer.
+
+LANES is 4, the smallest count the specification accepts. The architecture
+planned 8, but the first synthesis at 8 lanes gave 131,904 cells, above the
+specification's ceiling of 100,000. Most of the cells follow the number of
+points handled in a cycle (the lanes, the stencil's neighbour terms and the
+grid transfer), since the exact arithmetic keeps 32- to 40-bit values at every
+point. At 4 lanes synthesis gave 78,349 cells (run record First syntheses and
+the lane count), and the netlist of the final layout has 79,476. About half of
+them are the 15,300 registers, so the block stays well above the planned 50,000
+cells but within the ceiling. LANES is one parameter of ``wfr_pkg``, and the
+testbench passes at both values.
 
 Passes
 ------
 
 Each vector holds a 64 x 64 grid, eight 16-bit points to a 128-bit word and
-eight words to a row. A fine pass streams every word of its vectors once, so it
-takes 512 cycles at LANES = 8. One iteration of preconditioned conjugate
-gradient is five fine passes, two scalar steps and the coarse work:
+eight words to a row. With LANES = 4 the sequencer handles a word in two steps
+of four points, one step a cycle on the fine level. A fine pass over rows 0 to
+60 therefore takes 976 steps (992 for a stencil pass, which steps one row
+further), about 1,000 cycles with the pass boundary. One iteration of
+preconditioned conjugate gradient is five fine passes, two scalar steps and
+the coarse work:
 
 .. list-table::
    :header-rows: 1
@@ -139,12 +151,16 @@ Memories
 
 Each fine vector (x, r, p, z) takes two macros, even rows in bank 0 and odd
 rows in bank 1. A bank then holds 32 rows of eight words, which is all 256
-words. The stencil reads rows i and i+1 in the same cycle, one from each bank,
-and keeps row i-1 in its line buffer. A stencil pass therefore occupies both
-banks of its source. A pointwise pass reads row i from one bank while it writes
-row i-1 into the other, exactly one row time after reading it. No macro is ever
-asked for two accesses in one cycle. Cb holds the coarse right-hand sides and
-Ce the corrections (168 and 176 words, addresses as in Huntsman-WFR arithmetic,
+words. A fine pass reads each word of a macro once, in one of the two cycles of
+its word, so every macro has a cycle free of reads in every word. The stencil
+reads rows i and i+1 of a word in the same cycle, one from each bank, and keeps
+row i-1 in its line buffer. A read-modify-write pass writes each word back into
+the macro it came from, 9 or 13 cycles after reading it. Both distances are
+odd, so the write falls in a cycle that the reads of that macro leave free. No
+macro is ever asked for two accesses in one cycle, and every macro stays
+single-ported. An assertion in the sequencer stops any testbench run in which a
+read and a write meet on one macro. Cb holds the coarse right-hand sides and Ce
+the corrections (168 and 176 words, addresses as in Huntsman-WFR arithmetic,
 section Grids and indexing).
 
 .. list-table:: Bank use by pass
@@ -229,11 +245,12 @@ section Grids and indexing).
      -
      -
 
-S is a stencil read of both banks in every cycle. M reads row i from one bank
-and writes row i-1 into the other. R and W are plain reads and writes, one bank
-per row. A coarse pass shares one macro between its reads and writes and so
-runs at about two cycles a word. The line buffer holds two coarse rows of up to
-32 points, which lets every coarse word be read once per pass.
+S is a stencil read of both banks once a word. M reads a word from the bank
+of its row and writes it back 9 or 13 cycles later. R and W are plain reads and
+writes, one bank per row. A coarse pass shares one macro between its reads and
+writes and takes four cycles a word (two steps of two cycles). The line buffer
+holds two coarse rows of up to 32 points, which lets every coarse word be read
+once per pass.
 
 The solver loads a macro's address register at one edge, the macro reads at the
 next, and ``wfr_sram`` registers ``rd_out`` in the channel at the edge after
@@ -247,7 +264,9 @@ Arithmetic
 
 Number formats, rounding and saturation follow Huntsman-WFR arithmetic,
 sections Value formats, Operators and Scalars. Two points differ from the
-architecture, and each answers a case of the second design review.
+architecture, and each answers a case of the second design review. Four
+smaller changes followed from them once the model's tests ran, and they are
+described at the end of this section.
 
 Operator at the pupil edge. The stencil's centre weight is the sum of the
 weights of the active neighbours (1 for each diagonal, 2^-4 for each axial
@@ -270,10 +289,23 @@ the exponent left by the last iteration of the previous one. For a residual
 whose largest magnitude falls as 100,000, 20,000, 4,000 and 800 over iterations
 1 to 4, the exponent after iteration 4 is 0, and the next frame's first F2
 narrows values near 100,000 at that exponent and saturates. Kept per iteration,
-that site narrows at exponent 2 (100,000 has 17 bits), and the largest mantissa
-is 25,000. The table holds 15 setup and 128 iteration exponents, 143 of 4 bits,
-in the scalar unit. Because every exponent is known when its frame starts, none
-is computed inside a scalar turnaround.
+that site narrows at exponent 3 (100,000 has 17 bits, less 14), and the largest
+mantissa is 12,500. The table holds 15 setup and 128 iteration exponents, 143
+of 4 bits, in the sequencer. Because every exponent is known when its frame
+starts, none is computed inside a scalar turnaround.
+
+Follow-on changes. Piston is now free, so anything that adds a constant to r
+builds up in x. ``scale()`` therefore rounds half up, because truncation added
+a constant bias to r in every F2. F4 leaves the piston part out of r.z (the
+sum of r times the sum of z times 4,509 / 2^24), because the coarse sweeps
+amplify the small constant that rounding leaves in r, and an r.z that includes
+it makes alpha overshoot and puts piston into x. A site's new exponent is
+bitlen(M) - 14, which leaves a factor of two to four of headroom. With the
+earlier bitlen(M) - 15, a frame only a little larger than the one before could
+saturate. After a core reset every exponent is 7, the exponent of b. The
+architecture reset them to the largest, 15, at which every value below 2^14
+internal units narrows to zero, and the first two frames after a reset came
+out zero.
 
 Clocks, resets and stall
 ------------------------
@@ -309,34 +341,43 @@ The free-running cells are the reset synchronizers, ``ready_q``,
 ``ready_west_q``, the toggle register of the divider and the output skid
 buffer. The divider gate passes the high half of every second core cycle, so
 ``lite_clk`` is a generated clock with edges 1, 2 and 5 of ``clk`` and a 454.5
-ps high pulse. ``lite_phase`` is the gate's enable, high in the core cycle that
-ends with a rising ``lite_clk`` edge. Because both clocks come from one pin,
-paths between them are timed as one core period and need no exception. The only
-exceptions are the reset bounds below and the case analysis on ``scan_en``.
+ps high pulse. ``lite_phase`` is a register copy of the divider's enable, high
+in the core cycle that ends with a rising ``lite_clk`` edge, and an assertion
+in ``wfr_clocks`` checks in every testbench run that the two are equal. Because
+both clocks come from one pin, paths between them are timed as one core period
+and need no exception. The only exceptions are the reset bounds below and the
+case analysis on ``scan_en``.
 
 Resets. ``rst_n`` and ``lite_rst_n`` are asynchronous at their pins and pass
 through ``wfr_sync`` on the free-running clock, with a 909 ps maximum delay and
 no hold check from each pin into its synchronizer. Inside, every reset is
 synchronous, because the kit's scan flop has no asynchronous reset. A register
 with a synchronous reset needs clock edges while the reset is held, and for
-that reason every unit clock gate and the stall gate OR their own domain's
-synchronized reset into the enable. The divider gate is the exception (see the
-lite reset below). A core reset leaves the macros as they are, which is why x
-is cleared during the next intake. It leaves the divider, ``lite_phase`` and
-the AXI4-Lite registers running.
+that reason every clock gate, the stall gate and the divider gate included, ORs
+its own domain's synchronized reset into its enable. A core reset leaves the
+macros as they are, which is why x is cleared during the next intake. It
+leaves the divider, ``lite_phase`` and the AXI4-Lite registers running.
 
-The lite reset works differently from the architecture. The divider keeps its
-rhythm for one more ``lite_clk`` edge, which applies the reset to every lite
-register, and then ``lite_phase`` stays low and the divider gate stays closed
-until release. The architecture forced the gate open with ``lite_phase`` high
-instead, and a master that enables its registers with ``lite_phase`` would then
-run at 1.1 GHz through the reset on paths timed for 1,818 ps. After release the
-toggle starts at the value that blocks the first core edge, and the first
-``lite_clk`` cycle is a full 1,818 ps. The internal lite reset is held over the
-first two ``lite_clk`` edges, in which every lite register again sees edges
-with its reset applied, and the first transfer can complete at the third edge.
-A lite reset alone leaves a frame running, because the sequencer copied the
-iteration count when the frame started.
+The lite reset differs from the architecture in ``lite_phase``. The
+architecture held the divider gate open with ``lite_phase`` high through the
+reset, and a master that enables its registers with ``lite_phase`` would then
+run at 1.1 GHz on paths timed for 1,818 ps. In the block as built the toggle
+stops one core cycle after the synchronized lite reset rises. ``lite_phase``
+then gives at most one more pulse and stays low while the reset is held, so
+the master holds. The divider gate is still held open for as long as the
+synchronized reset lasts, so ``lite_clk`` has an edge in every core cycle and
+every lite register takes its reset, even from an unknown power-up state. No
+path with changing data runs at the faster rate, because every lite register
+is held by its reset. A version that closed the gate during the reset left the
+lite registers unknown until five cycles after release in the four-state reset
+run.
+
+After release the toggle restarts at the value that blocks the first core
+edge, so the first ``lite_clk`` cycle is a full 1,818 ps. The lite logic stays
+in reset for the first two ``lite_clk`` edges after release, and the first
+transfer can complete at the third. A lite reset alone leaves a frame running,
+because the intake copied the iteration count on the edge that took the
+frame's first beat.
 
 Stall. ``m_axis_tready`` is loaded into ``ready_q`` and ``ready_west_q`` at
 every edge of the free-running clock. ``ready_q`` enables the stall gate at the
@@ -352,46 +393,47 @@ testbench run that the two ready registers are equal.
 Cycle budget
 ------------
 
-A fine pass costs 512 cycles of reads at LANES = 8. Between two passes where
-the second reads what the first wrote, the pipeline drains for about 15 cycles
-(two of read latency, the stencil and narrowing, and the one-row write delay).
-Where a pass ends in a dot product, the scalar turnaround (at most 33 cycles,
-derived below) replaces the drain.
+A fine pass takes about 1,000 cycles at LANES = 4 (976 or 992 steps, see
+Passes). Between two passes the sequencer waits a fixed number of cycles after
+the final step, long enough for the last token of the pass to leave the
+pipeline and for its site exponent to be updated, and the next pass reads from
+four cycles after that. The boundary is about 23 cycles before a fine pass and
+about 18 between coarse passes. Where a pass ends in a dot product, the scalar
+turnaround (at most 33 cycles, see below) takes the place of the boundary.
 
-.. list-table:: Coarse work per V-cycle, estimate
+The coarse passes are stencil passes on levels 32, 16 and 8. Each steps over
+its active rows and one more, at four cycles a word.
+
+.. list-table:: Coarse work per V-cycle, LANES = 4, from the schedule
    :header-rows: 1
    :widths: 18 52 12
 
    * - Pass
-     - Accesses on the busier macro
+     - Steps
      - Cycles
    * - D32
-     - Cb, 128 reads and 32 writes
-     - 160
+     - 32 rows of four words
+     - 512
    * - D16
-     - Cb, 32 reads and 8 writes
-     - 40
+     - 17 rows of two words
+     - 136
    * - S8, 8 sweeps
-     - Ce, 8 reads and 8 writes each
-     - 128
+     - 9 rows of one word each
+     - 288
    * - U16
-     - Ce, 8 reads and 32 writes (Cb reads in parallel)
-     - 40
+     - 17 rows of two words
+     - 136
    * - U32
-     - Ce, 32 reads and 128 writes (Cb reads in parallel)
-     - 160
-   * - drains
-     - 12 pass boundaries at 15 cycles
-     - 180
+     - 32 rows of four words
+     - 512
+   * - boundaries
+     - 13, from the end of F3 to the first read of F4
+     - about 250
    * - total
      -
-     - 708
+     - about 1,830
 
-The level-8 sweeps are short and mostly pipeline latency, and each coarse pass
-has to fill its line buffer before its first result. We therefore budget 950
-cycles until the sequencer's schedule has been simulated.
-
-.. list-table:: Frame at four iterations, LANES = 8, estimate
+.. list-table:: Frame at four iterations, LANES = 4, from the schedule
    :header-rows: 1
    :widths: 50 30 20
 
@@ -402,40 +444,46 @@ cycles until the sequencer's schedule has been simulated.
      - two rows of eight words and the pipeline
      - 30
    * - F0 and the setup V-cycle
-     - 3 x 527 + 950
-     - 2,531
+     - 3 x 1,000 + 1,830
+     - 4,830
    * - iterations 1 to 3
-     - 3 x (2 x 512 + 3 x 527 + 950 + 2 x 33)
-     - 10,863
+     - 3 x (5 x 1,000 + 1,830)
+     - 20,490
    * - iteration 4
-     - 512 + 33 + 527
-     - 1,072
-   * - mean and output pass
-     - 488 beats, read latency, the mean
-     - 500
+     - F1 and F2, 2 x 1,000
+     - 2,000
+   * - output pass
+     - 976 steps, with the mean and the read latency
+     - 1,000
    * - total
      -
-     - 14,996
+     - about 28,350
+   * - measured, workload run
+     - worst of three frames (``FIGURE latency_cycles``)
+     - 27,966
 
-A frame therefore takes about 15,000 cycles (13.6 us) from the last slope to
-the last phase word, against 33,000 cycles (30 us). At LANES = 4 the fine
-passes take 1,024 cycles and the total comes to about 26,000 cycles, still
-inside the limit. At the largest count of eight iterations and LANES = 8 the
-frame is about 29,500 cycles. The workload run of the testbench measures the
-figure (``FIGURE latency_cycles``, to be measured), and the sign-off goals
-check holds it to 33,000.
+A frame thus takes about 28,000 cycles (25.4 us) from the last slope to the
+last phase word, which leaves 15% of margin against 33,000 cycles (30 us). The
+sign-off goals check holds the workload run's figure to 33,000. Each further
+iteration adds about 6,800 cycles, so the 30 us budget holds up to four
+iterations, and eight take about 55,700 cycles (51 us). At LANES = 8 the
+workload run measured 16,506 cycles.
 
 Scalar turnaround
 -----------------
 
 The turnaround runs from the cycle in which the last word of a dot-product pass
 is read to the cycle in which the next pass reads its first word. The sequencer
-issues no read of the next pass before its scalar can meet the data, and
-nothing waits in a buffer. The divider is radix 4 on normalized operands and
-gives the 17-bit quotient of Huntsman-WFR arithmetic, section Scalars, in nine
-cycles.
+does not track the data through the steps below. It waits a fixed count after
+the final step of F1 (16 cycles) and of F4 in an iteration (25 cycles), chosen
+so that alpha or beta reaches the lanes' broadcast registers before the first
+multiply of F2 or F5, and nothing waits in a buffer. An assertion in the
+sequencer checks this in every testbench run. The divider is radix 4 on the top
+24 bits of each normalized operand and gives the 17-bit quotient of
+Huntsman-WFR arithmetic, section Scalars, in nine steps. It loads the
+broadcast registers 14 cycles after its start.
 
-.. list-table:: Turnaround, estimate in cycles
+.. list-table:: Turnaround in cycles, planning estimate and measured
    :header-rows: 1
    :widths: 60 20 20
 
@@ -466,14 +514,20 @@ cycles.
    * - reads of the next pass issued ahead by the read latency
      - -2
      - -2
-   * - total
+   * - planning estimate
      - 25
      - 21
+   * - measured, workload run (TURNAROUND)
+     - 30
+     - 19 to 20
 
-Beta is the longer one because z is narrowed before r.z is formed. Both stay 8
-or more cycles inside the 33-cycle bound. The workload run prints the largest
-turnaround (``FIGURE turnaround_cycles``, to be measured), the sign-off goals
-check holds it to 33, and the TURNAROUND register shows it per frame.
+Beta is the longer one because z is narrowed before r.z is formed. The
+measured beta is 5 cycles over the estimate, because its fixed wait also
+covers the last tokens of F4 and the update of z's site exponent, which the
+estimate left out. It is still 3 cycles inside the 33-cycle bound. The
+workload run prints the largest turnaround (``FIGURE turnaround_cycles``, 30 at
+LANES = 4 and 29 at LANES = 8), the sign-off goals check holds it to 33, and
+the TURNAROUND register shows it per frame.
 
 Port budgets
 ------------
@@ -548,7 +602,7 @@ off the mean.
 All figures are in picoseconds, and every row has 180 ps or more to spare. With
 a minimum outside delay of zero, input registers clocked later than the mean
 need hold delay at the fast corner, which the repair adds. The sign-off slack
-check measures every row (to be measured).
+check measures every row (to be measured in the first whole sign-off run).
 
 ``ready_west_q`` exists so that the slope port does not depend on a route
 across the die that starts after a register. From ``ready_q`` at the east edge,
@@ -576,46 +630,51 @@ um margin included, has an aspect ratio of 1.3. The floorplan script takes the
 cell area of the synthesized netlist, adds the growth from the scan-flop swap,
 the macros and the taps, and divides the sum by 0.53 to get the core area.
 
-.. list-table::
+.. list-table:: Outline, estimate and as built (floorplan log of the final layout)
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 40 30 30
 
    * - Item
      - Estimate
-     - Synthesized
+     - As built
    * - LANES
      - 8
-     - see runs/, first synthesis
+     - 4
    * - standard cells
      - 8,000 um2 (about 10,000 scan flops at 0.36 um2 and 40,000 other
        cells at about 0.11 um2)
-     - see runs/, first synthesis
+     - 11,369 um2 synthesized (79,476 cells)
+   * - growth from the scan-flop swap
+     - in the line above
+     - 1,116 um2 (15,312 flops)
    * - taps and end caps
      - 220 um2
-     - see runs/, first synthesis
+     - about 261 um2
    * - ten macros, 16.72 x 84 um
      - 14,045 um2
      - 14,045 um2
    * - core area at 53%
      - 42,010 um2
-     - see runs/, first synthesis
+     - 50,545 um2
    * - core
      - 234.3 x 179.3 um
-     - see runs/, first synthesis
+     - 257.148 x 196.560 um
    * - die
      - 238.6 x 183.6 um
-     - see runs/, first synthesis
+     - 261.468 x 200.880 um, aspect 1.302
 
 Each macro input has 50 ps of hold in the macro's view, while a register drives
 it in about 30 ps at the fast corner. The hold repair therefore adds two or
 three buffers at each of the 1,390 macro input pins whose driver is close by,
-up to about 4,000 cells, which count in the placed total.
+up to about 4,000 cells. These count in the final layout's 93,137 cells (run
+record First pass through the layout flow).
 
 The macro row sets the narrowest core that works. Ten macros and five 10 um
 channels take 217.2 um, and a core that wide needs about 4,900 um2 of cells at
-53% and the aspect ratio, well below the estimate. With less, the floorplan
-script narrows the channels, down to the 8 um at which it stops with an error
-(about 3,200 um2 of cells).
+53% and the aspect ratio. With less, the floorplan script narrows the
+channels, down to the 8 um at which it stops with an error (about 3,200 um2 of
+cells). The core as built is 257.1 um wide, so the channels keep their 10 um
+and the gaps between pairs take the rest.
 
 Floorplan
 ---------
@@ -628,7 +687,7 @@ channel between them, and their ``clk``, ``ce_in``, ``we_in`` and address pins
 at the south end, 84 um nearer the logic and the clock than in the macro's own
 orientation. The row spans the full core width, with the west and east macros
 on the core edges and the gaps between pairs taking what the channels leave
-(about 4.3 um at the estimate). Macros are kept 1.08 um clear of rows.
+(9.99 um as built). Macros are kept 1.08 um clear of rows.
 
 .. list-table:: Macro row, west to east
    :header-rows: 1
@@ -659,7 +718,7 @@ pins in about a quarter of their area. The 534 signal pins of a pair face the
 channel on M4, and their nets leave upward to M5 and M7, which may also run
 over the macros, since the macros block only M1 to M4. The stock tap placement
 leaves rows that short without a tap, and the floorplan script puts one at the
-west end of every row that lacks one.
+west end of every row that lacks one. The final floorplan needed none.
 
 Logic. Below the row, the intake is against the west edge and the output
 against the east edge, each beside its pins. The lanes stand side by side in
@@ -667,7 +726,7 @@ point order under the z, Cb and Ce, and p macros. The stencil's neighbour terms
 then run between adjacent lanes and every channel is within about 120 um of the
 lanes. The sequencer, the scalar unit, the registers and the clock cells are in
 the south-west by the clock and AXI4-Lite pins. Placement follows connectivity,
-and no region constraint is planned.
+and no region constraint is used.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -703,22 +762,32 @@ and no region constraint is planned.
      - below the macro row, M4
 
 The north edge carries no pins, and the west and east edges none beside the
-macro row. The tightest edge is the east one, with 131 pins in about 94 um (0.7
-um apart against an M4 pitch of 48 nm). The scripts/check_floorplan.py check
-holds the placed design to these sides, to the macro orientations and to the
-keep-outs.
+macro row. The tightest edge is the east one, with 131 pins in the 111 um below
+the row (0.85 um apart against an M4 pitch of 48 nm). The
+scripts/check_floorplan.py check holds the placed design to these sides, to
+the macro order and orientations, to the keep-outs and to a supply grid with
+no strap below M8.
 
 Clock tree
 ----------
 
-The clock enters at the south-west corner. The stall gate and the divider gate
-sit at the root, next to the pin, and a buffered trunk on M4 to M7 carries the
-gated clock north and east to the macro row and the lanes. Unit clock gates
-stand at the top of each unit's subtree, never at the leaves, and turn idle
-units off. The macros' clock pins and the read registers in the channels are on
-the gated clock with no unit gate of their own, since ``ce_in`` already stops
-an idle macro. The free-running branch serves the ready registers, the skid
-buffer, the toggle and the synchronizers.
+The clock enters at the south-west corner. Before the tree is built, the flow
+places the stall gate and the divider gate just inside the core beside the
+clock pin, so that both branches leave from one point, and moves every unit
+clock gate to the centre of the registers that it clocks, which makes it the
+top of its own subtree. The tree builder then buffers the gated clocks north
+and east on M4 to M7 with LVT buffers, and it estimates clock wires with the
+resistance and capacitance of M5. The macros' clock pins and the read
+registers in the channels are on the gated clock with no unit gate of their
+own, since ``ce_in`` already stops an idle macro. The free-running branch
+serves the ready registers, the skid buffer, the toggle and the synchronizers.
+
+The macros' clock pins leave their nets while the tree is built, because the
+builder would otherwise give them a tree of their own that reaches them well
+before the registers. Afterwards each gets a buffer of its own, driven from
+the net that feeds the leaf buffer nearest to the pin, so that it sits at the
+leaves' level. In the final layout the macro clocks arrive at 282.6 to 299.8
+ps.
 
 The farthest sinks are the read registers at the north end of the x channel,
 about 390 um of Manhattan distance from the clock pin. The x macros' own clock
@@ -778,35 +847,74 @@ two clocks see little skew. That leaves about 40 ps against 350 ps for
 ``core_clk`` and about 110 ps against 420 ps for ``lite_clk``. We ask the tree
 for 40 ps of skew and keep the other half of the 80 ps for routing and
 extraction. The architecture's budget put a unit gate on the farthest branch
-and came to 335 ps before derate, which would have been 352 ps with it. Because
-the farthest sinks have no unit gate, that branch is 40 ps shorter. Two
-fallbacks are held in reserve. Clock buffers may be SLVT within the 25% share,
-and the x and p read registers can be kept at the south end of their channels,
-which shortens the farthest branch by up to 80 um at the cost of a longer
-``rd_out`` route in a path with more than 500 ps to spare. The project's
-clock-tree script measures insertion delay and skew per clock on every
-clock-tree run (to be measured), and the sign-off reports the same figures from
-the routed layout.
+and came to 335 ps before the 5% derate and 352 ps with it, over the 350 ps
+limit. Because the farthest sinks have no unit gate, that branch is 40 ps
+shorter. The budget was drawn for the planned die. The die as built is 261 x
+201 um, which puts the north end of the x channel about 430 um from the clock
+pin and adds about 20 ps to the longest branch (315 ps before derate).
+
+.. list-table:: Clock tree of the final layout, flow report at the slow corner
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Clock
+     - Insertion
+     - Skew
+     - Limits
+   * - ``core_clk``
+     - 311.3 ps
+     - 38.7 ps
+     - 350 ps, 80 ps
+   * - ``lite_clk``
+     - 282.2 ps
+     - 1.1 ps
+     - 420 ps, 80 ps
+
+The figures are the flow's own report on the final database (run record First
+pass through the layout flow). Two fallbacks were held in reserve and were not
+needed (SLVT clock buffers, and the x and p read registers kept at the south
+end of their channels). scripts/clock_report.tcl measures insertion and skew
+again from the extracted parasitics of the final layout, and the sign-off
+clocks check judges the clocks (both to be recorded in the first whole sign-off
+run).
 
 Power grid
 ----------
 
 Signals use M2 to M7, and M8 and M9 carry only power. The rows have followpins
 on M1 and M2. M9 carries vertical VDD and VSS straps (1.6 um wide, 1.6 um
-apart) in pairs, and M8 horizontal straps every 30 um. Because only M9 crosses
-the macros' horizontal M4 rails, every macro and every channel gets an M9 pair
-over its middle, as does every gap between pairs wider than 4 um. The pairs run
-the full height of the core, and below the row they stand at most about 13.4 um
-apart, well inside the architecture's 40 um, and extra pairs are added wherever
-two would be farther apart than that. Via stacks join M2 to M9, M8 to M9, and
-the macros' M4 rails to M9. The M9 straps are the block's supply pins.
+apart) in pairs that run the full height of the die. Because only M9 crosses
+the macros' horizontal M4 rails, the pitch of the pairs is one third of the
+step between macro pairs, with one pair centred on each pin channel, and so
+every macro and every channel has a pair over it. As built the pairs stand
+every 17.809 um from 3.671 um (floorplan log), below the row as well, well
+inside the architecture's 40 um. A ring in the die margin has its east and
+west sides on M9 and its north and south sides on M8, and it joins the ends of
+every strap. Via stacks join M2 to M9, M8 to M9, and the macros' M4 rails to
+M9. The M9 straps are the block's supply pins. scripts/check_floorplan.py
+fails any supply wire below M8 other than the rails.
+
+One strap is missing from the final grid. The westmost pair has no VSS strap
+(it would stand next to the ring's VSS side), and the grid generator added a
+shorter VSS strap over ``u_sram_r0``, from 97 um up, instead. Below that, the
+VSS rails at the west edge run 18.5 um to their first strap, and the followpins
+end at the core edge without reaching the ring.
+
+M8 carries no straps over the rows, unlike the architecture's horizontal M8
+straps. M8 runs along the rows, and the grid generator could not join a rail to
+M9 within about 1 um of an M8 strap above it, so such straps cut rails off from
+the grid. The M9 pairs at 17.8 um carry the rails' current on their own, and
+the M8 ring sides only tie the straps together at the north and south
+edges.
 
 The static drop was estimated by hand, with resistances from the kit's RC
 settings for the flow and single-cut vias throughout, and it is an estimate
 only. The logic is taken at 40 mW, about three times a rough count from its
 switched capacitance (every clock pin in every cycle, other nets at 15%
-activity), and its current is doubled again for hot spots. The sign-off ir
-check measures the real figure at the workload's power (to be measured).
+activity), and its current is doubled again for hot spots. The current density
+is that of the planned core, which is on the safe side for the larger core as
+built. The sign-off ir check measures the real figure at the workload's power
+(to be measured in the first whole sign-off run).
 
 .. list-table:: Static IR drop estimate, slow corner, per supply net
    :header-rows: 1
@@ -822,21 +930,30 @@ check measures the real figure at the workload's power (to be measured).
      - 2.6 uA/um
    * - M1 and M2 rails in parallel
      - 28 ohm/um
-   * - rail drop between straps 13.4 um apart (i r S^2 / 8)
-     - 1.6 mV
-   * - rail drop at the core edge, 8.4 um from the last strap (i r L^2 / 2)
-     - 2.6 mV
-   * - via stack M2 to M9, single cuts, 81 ohm
-     - 3.2 mV at the edge strap
-   * - worst logic drop
-     - 5.8 mV (0.9%)
+   * - rail drop between straps 17.8 um apart (i r S^2 / 8)
+     - 2.9 mV
+   * - via stack M2 to M9, single cuts, 81 ohm, 17.8 um of rail per stack
+     - 3.7 mV
+   * - logic drop midway between straps
+     - 6.6 mV (1.0%)
+   * - VSS rail at the west edge below 97 um, 18.5 um from its first strap
+       (i r L^2 / 2)
+     - 12.5 mV
+   * - via stack at that strap, 27.4 um of rail
+     - 5.8 mV
+   * - worst logic drop, VSS at the south-west edge
+     - 18.3 mV (2.9%)
    * - macro, 3 mW, 4.8 mA over 109 rail stacks of 46 ohm
      - 2.0 mV (0.3%)
 
-With straps at the full 40 um pitch the same hot spot would come to about 3.7%.
-The pairs over the macros and channels are what keeps the margin. The drop is
-measured from the block's own pins, and the top's drop to those pins adds to
-it.
+The missing VSS strap leaves the south-west edge within 0.6 mV of the limit in
+this estimate, in the corner that holds the sequencer, the scalar unit and the
+clock cells. Everywhere else the drop is about 1%, and with the westmost VSS
+strap in place the edge would be too. The sign-off ir check will give the
+real figure. With straps at the full 40 um pitch the hot spot between straps
+would come to about 3.7%, so the pairs over the macros and channels are what
+keeps the margin. The drop is measured from the block's own pins, and the
+top's drop to those pins adds to it.
 
 Scan
 ----
@@ -844,8 +961,9 @@ Scan
 Every flop is a scan flop. Synthesis maps to DFFHQN, and after the floorplan
 each is swapped for the SDFH of the same drive, whose only output is QN, so
 every chain inverts at each stage. The scan shift simulation therefore expects
-each chain's polarity from its length. Eight chains of equal length (within one
-flop) are stitched by location after global placement. The flops are split into
+each chain's polarity from its length. Eight chains of equal length are
+stitched by location after global placement, 1,914 flops each in the final
+layout (15,312 flops in all). The flops are split into
 eight vertical stripes of equal count, and each chain runs up one half of its
 stripe and back down the other, which puts both of its ends near the scan pins
 on the south edge. The macros are not in the chains.
@@ -856,65 +974,93 @@ and the test enable of every clock gate. In shift every gate is then open and
 first buffer of that tree. ``scan_en`` is held by case analysis in both modes
 (0 in ``func``, 1 in ``shift``), so no functional budget binds it and the shift
 paths are timed at 10 ns. A load takes one shift per flop of the longest chain,
-about 1,250 cycles (12.5 us) at the estimated 10,000 flops (to be measured
-after stitching).
+1,914 cycles (19.1 us at 100 MHz). scripts/scan_shift_sim traces every chain
+in the final netlist and shifts a pattern through all eight.
 
 Vt mix
 ------
 
 Synthesis maps registers and clock gates to LVT and may pick any of RVT, LVT
-and SLVT for the rest. The repair after placement may swap cells to SLVT on
-failing paths, and clock buffers may be SLVT. SLVT may be at most 25% of the
-standard cells, taps and fill not counted. Synthesis reports the mix, and the
-project's Vt script checks the routed netlist (to be measured).
+and SLVT for the rest. The repair after placement and after the clock tree
+takes LVT and RVT only, because it would otherwise swap most cells to SLVT. The
+ECO stage after routing may swap cells on failing paths to SLVT, round by
+round, while the share stays under 20%. Clock buffers are LVT. SLVT may be at
+most 25% of the standard cells, taps and fill not counted. The final layout
+has 0.6% (flow report), and scripts/design_figures.py measures the share for
+sign-off.
 
 Targets and where they are measured
 -----------------------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 16 24 30
+   :widths: 24 13 17 22 24
 
    * - Target
      - Limit
      - Plan estimate
+     - As built
      - Measured by
+   * - synthesized cells
+     - 100,000
+     - 50,000
+     - 79,476
+     - sign-off size
    * - last slope to last phase word, four iterations
      - 33,000 cycles
-     - 15,000 cycles
+     - 28,350 cycles
+     - 27,966 cycles, workload run
      - workload run, sign-off goals
    * - scalar turnaround
      - 33 cycles
      - 25 cycles
+     - 30 cycles, workload run
      - workload run, sign-off goals
    * - insertion delay, ``core_clk``
      - 350 ps
      - 310 ps
-     - clock-tree script
+     - 311.3 ps, flow report
+     - scripts/clock_report.tcl, sign-off clocks
    * - insertion delay, ``lite_clk``
      - 420 ps
      - 310 ps after padding
-     - clock-tree script
+     - 282.2 ps, flow report
+     - scripts/clock_report.tcl, sign-off clocks
    * - clock skew
      - 80 ps
      - 40 ps from the tree
-     - clock-tree script, sign-off clocks
+     - 38.7 ps, flow report
+     - scripts/clock_report.tcl, sign-off clocks
    * - static IR drop per net
      - 3%
-     - 0.9%
+     - 1.0%, 2.9% at the south-west edge
+     - to be measured
      - sign-off ir
    * - SLVT share
      - 25% of cells
-     - to be measured
-     - Vt script
-   * - utilization, aspect ratio, pin sides, macro orientation
+     - not estimated
+     - 0.6%, flow report
+     - scripts/design_figures.py
+   * - utilization, aspect ratio
      - 53%, 1.3
      - as planned
-     - scripts/check_floorplan.py
-   * - port budgets
+     - 53%, 1.302
+     - scripts/check_floorplan.py, scripts/design_figures.py
+   * - pin sides, macro order and orientation, no strap below M8
      - as above
-     - 180 ps or more to spare
+     - as planned
+     - as planned
+     - scripts/check_floorplan.py
+   * - setup at SS, hold at FF, port budgets
+     - no negative slack
+     - 180 ps or more to spare on the ports
+     - +14.8 ps setup, +12.8 ps hold, flow report
      - sign-off slack
+   * - routing
+     - no violation
+     -
+     - 0 violations
+     - sign-off routing
 
 Differences from the architecture
 ---------------------------------
@@ -926,30 +1072,47 @@ Differences from the architecture
    * - Item
      - Change
      - Reason
+   * - LANES
+     - 4 instead of 8
+     - 131,904 cells at 8 lanes, above the 100,000-cell ceiling
    * - stencil centre weight
      - sum of the active neighbours' weights, mean removed in the output
        pass and written back
      - the fixed centre erased most of a tilt (second review, case 1)
+   * - rounding in ``scale()``, r.z
+     - round half up, piston part left out of r.z
+     - constant parts of r built up piston in x (follows case 1)
    * - exponents
      - per write site and per iteration number, 143 in all, each from the
        previous frame
      - the first iteration saturated on the last iteration's exponent
        (second review, case 2)
+   * - exponent rule and reset
+     - bitlen(M) - 14, and 7 after a core reset instead of the largest
+     - headroom for a larger frame, and at 15 the first two frames after a
+       reset came out zero (follows case 2)
    * - lite reset
-     - ``lite_phase`` low and the divider gate closed during the reset,
-       internal reset stretched over two ``lite_clk`` edges
+     - ``lite_phase`` stops after at most one more pulse and stays low,
+       the divider gate is held open during the synchronized reset, and
+       the lite logic stays in reset for two ``lite_clk`` edges after
+       release
      - a master enabled by ``lite_phase`` ran at 1.1 GHz during the reset
-       (second review, case 3)
+       (second review, case 3), and a closed gate left the lite registers
+       unknown after power-up
    * - output pass
      - reads and rewrites x
      - piston removal
    * - insertion budget
      - farthest branch without a unit gate, 295 ps before derate
      - the architecture's 335 ps came to 352 ps with the derate
+   * - M8 straps
+     - none over the rows, M8 only in the north and south sides of a ring
+       in the die margin
+     - the grid generator could not join rails near an M8 strap along the
+       rows
    * - M9 strap spacing below the row
-     - pairs over macros and channels run the full core height, about
-       13.4 um apart
+     - pairs over macros and channels run the full height, 17.8 um apart
      - 40 um alone would exceed 3% at a hot spot
    * - coarse work
-     - counted at 708 cycles, budgeted at 950
-     - the architecture gave 950 without a count
+     - four cycles a word at LANES = 4, about 1,830 cycles a V-cycle
+     - the architecture gave 950 cycles without a count
