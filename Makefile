@@ -21,7 +21,7 @@ FLOORPLAN_DB := $(BUILD)/floorplan/$(DESIGN).odb
 PLACE_DB     := $(BUILD)/place/$(DESIGN).odb
 PLACE_DEF    := $(BUILD)/place/$(DESIGN).def
 
-.PHONY: all floorplan place cts route eco final gds views check-clocks ci ci-flow early check-floorplan signoff clean FORCE
+.PHONY: all floorplan place cts route eco final gds views check-clocks ci ci-flow early check-floorplan model-test signoff clean FORCE
 all: place
 
 # Each stage keeps a stamp with the sums of its inputs, written only when
@@ -165,11 +165,14 @@ views: $(FINAL_GDS) $(LIBERTY) $(MODE_SDC)
 	mkdir -p $(HANDOFF)
 	cp $(FINAL_GDS) $(BUILD)/final/$(DESIGN).lef $(BUILD)/final/$(DESIGN).v $(LIBERTY) $(MODE_SDC) $(HANDOFF)/
 	cp $(foreach corner,ss ff,$(BUILD)/final/$(DESIGN).$(corner).spef) $(HANDOFF)/
+	cp model/wfr_model.py $(HANDOFF)/
 	ls -l $(HANDOFF)
 
 # checks of the placed design
+EARLY_OUT := build/signoff/$(DESIGN).early
+
 early: $(PLACE_DEF)
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACE_DEF)
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACE_DEF) --out $(EARLY_OUT)
 
 check-floorplan: $(PLACE_DEF)
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(BUILD)/floorplan/$(DESIGN).def \
@@ -177,11 +180,35 @@ check-floorplan: $(PLACE_DEF)
 
 ci-flow: place early check-floorplan
 
-ci: ci-flow $(PLACED_EQUIVALENCE)
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench
+# the model, its tests and the committed cases
+model-test:
+	$(PYTHON) tests/model/test_model.py
 
-signoff: final gds
-	$(SIGNOFF) run signoff/$(DESIGN).toml
+# The sign-off command's function checks on the sources, then the flow
+# through placement, its checks and the equivalence of the placed netlist.
+ci: model-test
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN).ci
+	$(MAKE) ci-flow
+	$(MAKE) $(PLACED_EQUIVALENCE)
+
+# the project's own checks
+FINAL_SPEF := $(BUILD)/final/$(DESIGN).ss.spef
+include mk/checks.mk
+
+# The whole sign-off from a clean checkout: the layout to GDS and the views,
+# the sign-off command and the project's own checks. Every part runs, and
+# the target fails if any of them failed.
+signoff: final gds views
+	status=0; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)
+
+# The README's layout picture, from the final database
+picture: $(FINAL_DB)
+	$(IMAGE_ENV) IMAGE_STAGE=final IMAGE_FILE=doc/layout.png IMAGE_WIDTH=640 \
+	    $(OPENROAD) -no_init -no_splash -exit flow/image.tcl > $(BUILD)/final/picture.log 2>&1 \
+	    || { tail -10 $(BUILD)/final/picture.log; exit 1; }

@@ -8,6 +8,13 @@ set stage $::env(IMAGE_STAGE)
 read_physical_views
 read_def $results_dir/$stage/$design.def
 
+# one small layout picture for the documents
+if {[info exists ::env(IMAGE_FILE)]} {
+    save_image -width $::env(IMAGE_WIDTH) -display_option {Nets/Power false} \
+        -display_option {Nets/Ground false} $::env(IMAGE_FILE)
+    exit
+}
+
 save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $results_dir/$stage/layout.png
 
