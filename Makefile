@@ -21,7 +21,7 @@ FLOORPLAN_DB := $(BUILD)/floorplan/$(DESIGN).odb
 PLACE_DB     := $(BUILD)/place/$(DESIGN).odb
 PLACE_DEF    := $(BUILD)/place/$(DESIGN).def
 
-.PHONY: all floorplan place cts route eco final gds views check-clocks ci ci-flow early check-floorplan model-test signoff clean FORCE
+.PHONY: all floorplan place cts route eco final gds views check-clocks ci ci-flow early check-floorplan check-floorplan-fails model-test signoff picture clean FORCE
 all: place
 
 # Each stage keeps a stamp with the sums of its inputs, written only when
@@ -180,6 +180,17 @@ check-floorplan: $(PLACE_DEF)
 
 ci-flow: place early check-floorplan
 
+# the floorplan check on copies broken in memory, each of which must fail
+PERTURBATIONS := orientation pin-side strap utilization keep-out chain layer
+check-floorplan-fails: $(PLACE_DEF)
+	for fault in $(PERTURBATIONS); do \
+	    if $(PYTHON) scripts/check_floorplan.py --floorplan $(BUILD)/floorplan/$(DESIGN).def \
+	        --placed $(PLACE_DEF) --settings flow/$(DESIGN)/setup.tcl --perturb $$fault > /dev/null; then \
+	        echo "check_floorplan: a copy with a broken $$fault passed" >&2; exit 1; \
+	    fi; \
+	    echo "check_floorplan: broken $$fault fails as it should"; \
+	done
+
 # the model, its tests and the committed cases
 model-test:
 	$(PYTHON) tests/model/test_model.py
@@ -200,7 +211,7 @@ include mk/checks.mk
 # the target fails if any of them failed.
 signoff: final gds views
 	status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 

@@ -34,6 +34,8 @@ PIN_SIDES = [
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 ORIENT_NAMES = {"N": "R0", "S": "R180", "FS": "MX", "FN": "MY", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
+# the scan output gate passes the chain on its A input, ANDed with the scan enable
+SCAN_OUT_GATE = re.compile(r"^AND2")
 
 
 def layer_index(name):
@@ -458,7 +460,9 @@ def check_scan(report, design, masters, settings):
             for inst, pin in nets[name]["terminals"]:
                 if direction(inst, pin) != "INPUT":
                     continue
-                if inst != "PIN" and PASS_THROUGH.match(components[inst]["master"]):
+                master_name = components[inst]["master"] if inst != "PIN" else ""
+                gate = SCAN_OUT_GATE.match(master_name) and pin == "A"
+                if inst != "PIN" and (PASS_THROUGH.match(master_name) or gate):
                     for other_pin, other_direction in masters[components[inst]["master"]]["pins"].items():
                         if other_direction == "OUTPUT" and (inst, other_pin) in net_of:
                             stack.append(net_of[(inst, other_pin)])
