@@ -1,0 +1,23 @@
+Runs
+====
+
+One row per run that decided something; each has a record in this folder.
+Slack is at SS for setup and at FF for hold, in ps. Area is standard cells
+without taps and fill, in um2.
+
+================================= ============ ====== ====== ====== ========== ===== ======== ========
+run                               stage        WNS    TNS    hold   overflow   DRC   area     cells
+================================= ============ ====== ====== ====== ========== ===== ======== ========
+synth-1, 8 lanes                  synthesis    -40    n/a    n/a    n/a        n/a   18,174   131,904
+synth-2, 4 lanes                  synthesis    +2     0      n/a    n/a        n/a   11,175   78,349
+layout-1, place 1                 placement    -57.6  -6,023 ideal  0          n/a   13,037   89,189
+layout-1, place 2 (9db4ab8)       placement    +39.4  0      ideal  0          n/a   13,330   88,580
+layout-1, final 2 (9db4ab8)       final        +14.8  0      +12.8  0          0     13,768   93,137
+signoff-1, whole run on final 2   sign-off     +21.8  0      +13.6  0          0     13,768   93,137
+signoff-2, release (857540c)      sign-off     +21.8  0      +13.6  0          0     13,768   93,137
+================================= ============ ====== ====== ====== ========== ===== ======== ========
+
+Records: synth-1-lanes.rst (the lane count), layout-1-first-pass.rst (the
+first placements, clock tree and routing), signoff-1-first-whole-run.rst
+(the first whole sign-off), signoff-2-release.rst (the release run, SIGNOFF
+PASS). Synthesis slack is the synthesis estimate.
