@@ -48,9 +48,11 @@ comma := ,
 
 # eqcheck refuses a path through a symbolic link and inputs in its working
 # folder, so each job runs in the real folder with its inputs in in/.
-EQCHECK_LIBERTY  := $(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS),'$(lib)'))
+# The placed netlist also holds the scan flops that the flow swapped in at RVT.
+EQCHECK_LIBS     := $(SYNTH_LIBS) $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
+EQCHECK_LIBERTY  := $(subst $(space),$(comma) ,$(foreach lib,$(EQCHECK_LIBS),'$(lib)'))
 EQCHECK_PHYSICAL := $(subst $(space),$(comma) ,$(foreach vt,L R SL,$(foreach cell,TAPCELL FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,'$(cell)_ASAP7_75t_$(vt)')))
-EQCHECK_REF      = $(GATESYN) ref --top huntsman_wfr $(addprefix --lib ,$(SYNTH_LIBS)) --threads 4
+EQCHECK_REF      = $(GATESYN) ref --top huntsman_wfr $(addprefix --lib ,$(EQCHECK_LIBS)) --threads 4
 
 .PHONY: eqcheck-synth eqcheck-placed
 eqcheck-synth: $(SYNTH_NETLIST)
