@@ -59,7 +59,8 @@
       "+test=iterations",
       "+test=framing",
       "+test=extremes",
-      "+test=tilt"
+      "+test=tilt",
+      "+test=tiny"
     ],
     "timescale": "1ns/1ps"
   },

@@ -42,7 +42,8 @@ passes.
        exponent and a zero divisor gives zero.
      - model test ``test_exponents`` (no saturation in the steady frames of
        a sequence of large, small and zero frames, and the residual falls in
-       every iteration), SAT_COUNT against the model in every bench run
+       every iteration), ``tiny`` (a zero frame keeps every exponent for the
+       large frame after it), SAT_COUNT against the model in every bench run
    * - R3
      - The sequencer idles at the first reset edge and closes the unit
        clock gates, so the intake, lanes, grid transfer and scalar unit

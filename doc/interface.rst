@@ -146,8 +146,12 @@ AXI4-Lite transfers
 
 Write address and write data may come in either order or together; the write
 takes effect when both have been taken, and ``s_axil_bvalid`` rises on the next
-lite edge. One write and one read may be outstanding. A read and a write that
-complete on the same lite edge to the same register return the old value. When
+lite edge. One write and one read may be outstanding. While a response waits
+to be taken, the port takes no new address in its direction, so
+``s_axil_arready`` is low whenever ``s_axil_rvalid`` is high, and
+``s_axil_awready`` and ``s_axil_wready`` are low whenever ``s_axil_bvalid`` is
+high. A read and a write that complete on the same lite edge to the same
+register return the old value. When
 a write of 1 to a sticky STATUS bit meets a new event that sets it, the bit
 stays set. A CONTROL write that completes on the edge at which a frame copies
 the count is seen by the next frame.

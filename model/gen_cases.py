@@ -94,6 +94,22 @@ def waffle_frame():
     return slopes
 
 
+def staircase_frame():
+    """sx = sy stepping through 2, 4, 6 and 0 LSB along the diagonals.
+
+    Right after a core reset this leaves r nearly constant at exponent 7, so
+    the piston term outweighs the rest of the dot product and RZ' is negative
+    and small.
+    """
+    index = np.arange(SUBAPERTURES)
+    row, col = index[:, None], index[None, :]
+    step = (np.minimum(row, col) + 7 * (col - row) + 1) % 4
+    slopes = np.zeros((SUBAPERTURES, SUBAPERTURES, 2), dtype=np.int64)
+    slopes[:, :, 0] = np.array([2, 4, 6, 0])[step]
+    slopes[:, :, 1] = slopes[:, :, 0]
+    return slopes
+
+
 def sequences():
     """Each sequence as a list of (slopes, iterations, reset before the frame)."""
     workload = screen_frames(1, 6, 1700, tilt=(6, -4))
@@ -107,6 +123,7 @@ def sequences():
         "extremes": [(slopes, 4, f == 0) for f, slopes in
                      enumerate(large + small + [zero, waffle_frame(), tilt_frame(32767)])],
         "tilt": [(tilt_frame(100), 8, f == 0) for f in range(6)],
+        "tiny": [(staircase_frame(), 2, True), (zero, 8, True), (large[0], 4, False)],
     }
 
 

@@ -6,7 +6,7 @@ module huntsman_wfr_tb;
   localparam int BEATS_IN = 1800;
   localparam int BEATS_OUT = 488;
   localparam int MAX_FRAMES = 16;
-  localparam int SEQUENCES = 4;
+  localparam int SEQUENCES = 5;
   localparam logic [31:0] ID_VALUE = 32'h5746_5231;
 
   localparam logic [7:0] REG_ID = 8'h00;
@@ -24,6 +24,7 @@ module huntsman_wfr_tb;
   localparam int SEQ_ITERS = 1;
   localparam int SEQ_EXTREMES = 2;
   localparam int SEQ_TILT = 3;
+  localparam int SEQ_TINY = 4;
 
   localparam int KIND_GOOD = 0;
   localparam int KIND_EARLY_LAST = 1;
@@ -132,7 +133,8 @@ module huntsman_wfr_tb;
       SEQ_WORKLOAD: return "workload";
       SEQ_ITERS: return "iters";
       SEQ_EXTREMES: return "extremes";
-      default: return "tilt";
+      SEQ_TILT: return "tilt";
+      default: return "tiny";
     endcase
   endfunction
 
@@ -242,6 +244,8 @@ module huntsman_wfr_tb;
   bit b_take_q = 0;
   bit ar_take_q = 0;
   bit r_take_q = 0;
+  int aw_takes = 0;
+  int w_takes = 0;
   logic [1:0] bresp_q;
   logic [1:0] rresp_q;
   logic [31:0] rdata_q;
@@ -427,6 +431,12 @@ module huntsman_wfr_tb;
         prev_r_waiting = 0;
       end
 
+      // No new address while a response of the same direction waits
+      if (s_axil_rvalid && s_axil_arready)
+        fail("s_axil_arready high while s_axil_rvalid is high");
+      if (s_axil_bvalid && (s_axil_awready || s_axil_wready))
+        fail("s_axil_awready or s_axil_wready high while s_axil_bvalid is high");
+
       // Phase stream held until taken
       if (prev_m_waiting && rst_n && core_low == 0) begin
         if (!m_axis_tvalid)
@@ -456,6 +466,8 @@ module huntsman_wfr_tb;
     rdata_q = s_axil_rdata;
     if (ar_take_q && first_ar_index == 0)
       first_ar_index = lite_edge_index;
+    aw_takes += int'(aw_take_q);
+    w_takes += int'(w_take_q);
 
     // Slope beats
     if (s_take_q && started) begin
@@ -1294,6 +1306,172 @@ module huntsman_wfr_tb;
     expect_register(REG_CONTROL, new_count);
   endtask
 
+  // A second read offered while the first response waits for rready
+  task automatic read_backpressure(input logic [7:0] first, input logic [31:0] first_want,
+                                   input logic [7:0] second, input logic [31:0] second_want);
+    int epoch;
+    int steps;
+    int held;
+    bit alive;
+    epoch = lite_epoch;
+    while (read_busy)
+      @(negedge clk);
+    read_busy = 1;
+    s_axil_rready = 1'b0;
+    lite_step(epoch, alive);
+    s_axil_arvalid = 1'b1;
+    s_axil_araddr = first;
+    steps = 0;
+    do begin
+      lite_step(epoch, alive);
+      if (++steps > lite_timeout)
+        fail($sformatf("read of %h: address not taken", first));
+    end while (!ar_take_q);
+
+    // the second address stays offered from the next lite cycle on
+    s_axil_araddr = second;
+    held = 0;
+    steps = 0;
+    while (held < 6) begin
+      lite_step(epoch, alive);
+      if (ar_take_q)
+        fail($sformatf("read of %h taken while the response to %h waited", second, first));
+      if (s_axil_rvalid)
+        held++;
+      if (++steps > lite_timeout)
+        fail($sformatf("read of %h: no data", first));
+    end
+
+    // the first response goes, and the second address is not taken on the same edge
+    s_axil_rready = 1'b1;
+    lite_step(epoch, alive);
+    if (!r_take_q)
+      fail($sformatf("read of %h: response not taken with rready high", first));
+    if (ar_take_q)
+      fail($sformatf("read of %h taken on the edge that took the response to %h", second, first));
+    if (rdata_q !== first_want || rresp_q !== OKAY)
+      fail($sformatf("read of %h under back-pressure: data %h response %0d, want %h and OKAY", first, rdata_q,
+                     rresp_q, first_want));
+    s_axil_rready = 1'b0;
+    steps = 0;
+    do begin
+      lite_step(epoch, alive);
+      if (++steps > lite_timeout)
+        fail($sformatf("read of %h: address not taken after the response to %h", second, first));
+    end while (!ar_take_q);
+    s_axil_arvalid = 1'b0;
+
+    // the second response waits too, then must carry its own register
+    repeat (3)
+      lite_step(epoch, alive);
+    s_axil_rready = 1'b1;
+    steps = 0;
+    do begin
+      lite_step(epoch, alive);
+      if (++steps > lite_timeout)
+        fail($sformatf("read of %h: no data", second));
+    end while (!r_take_q);
+    s_axil_rready = 1'b0;
+    read_busy = 0;
+    if (rdata_q !== second_want || rresp_q !== OKAY)
+      fail($sformatf("read of %h after back-pressure: data %h response %0d, want %h and OKAY", second, rdata_q,
+                     rresp_q, second_want));
+  endtask
+
+  // A second CONTROL write offered while the first response waits for bready
+  task automatic write_backpressure(input int first_count, input int second_count);
+    int epoch;
+    int steps;
+    int held;
+    int takes;
+    bit alive;
+    bit aw_done;
+    bit w_done;
+    epoch = lite_epoch;
+    while (write_busy)
+      @(negedge clk);
+    write_busy = 1;
+    s_axil_bready = 1'b0;
+    lite_step(epoch, alive);
+    s_axil_awvalid = 1'b1;
+    s_axil_awaddr = REG_CONTROL;
+    s_axil_wvalid = 1'b1;
+    s_axil_wdata = first_count;
+    s_axil_wstrb = 4'hF;
+    aw_done = 0;
+    w_done = 0;
+    steps = 0;
+    while (!(aw_done && w_done)) begin
+      lite_step(epoch, alive);
+      if (aw_take_q) begin
+        aw_done = 1;
+        s_axil_awvalid = 1'b0;
+      end
+      if (w_take_q) begin
+        w_done = 1;
+        s_axil_wvalid = 1'b0;
+      end
+      if (++steps > lite_timeout)
+        fail("first CONTROL write: address or data not taken");
+    end
+
+    // the second write stays offered while the response waits
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    s_axil_wdata = second_count;
+    takes = aw_takes + w_takes;
+    held = 0;
+    steps = 0;
+    while (held < 6) begin
+      lite_step(epoch, alive);
+      if (s_axil_bvalid)
+        held++;
+      if (++steps > lite_timeout)
+        fail("first CONTROL write: no response");
+    end
+    expect_register(REG_CONTROL, first_count);
+    if (aw_takes + w_takes != takes)
+      fail("second CONTROL write taken while the first response waited");
+
+    // the first response goes, then the second write completes
+    s_axil_bready = 1'b1;
+    lite_step(epoch, alive);
+    if (!b_take_q || bresp_q !== OKAY)
+      fail("first CONTROL write under back-pressure: response not taken as OKAY");
+    if (aw_take_q || w_take_q)
+      fail("second CONTROL write taken on the edge that took the first response");
+    s_axil_bready = 1'b0;
+    aw_done = 0;
+    w_done = 0;
+    steps = 0;
+    while (!(aw_done && w_done)) begin
+      lite_step(epoch, alive);
+      if (aw_take_q) begin
+        aw_done = 1;
+        s_axil_awvalid = 1'b0;
+      end
+      if (w_take_q) begin
+        w_done = 1;
+        s_axil_wvalid = 1'b0;
+      end
+      if (++steps > lite_timeout)
+        fail("second CONTROL write: address or data not taken after the first response");
+    end
+    s_axil_bready = 1'b1;
+    steps = 0;
+    do begin
+      lite_step(epoch, alive);
+      if (++steps > lite_timeout)
+        fail("second CONTROL write: no response");
+    end while (!b_take_q);
+    s_axil_bready = 1'b0;
+    write_busy = 0;
+    if (bresp_q !== OKAY)
+      fail("second CONTROL write refused");
+    control_shadow = 4'(second_count);
+    expect_register(REG_CONTROL, second_count);
+  endtask
+
   task automatic test_iterations();
     int seq;
     int frames;
@@ -1325,6 +1503,9 @@ module huntsman_wfr_tb;
     expect_read_error(8'hFC);
     read_write_collision(4, 8);
     read_write_collision(8, 4);
+    read_backpressure(REG_ID, ID_VALUE, REG_CONTROL, 4);
+    read_backpressure(REG_CONTROL, 4, REG_ID, ID_VALUE);
+    write_backpressure(6, 3);
 
     // frames with their counts, the change written during the frame before
     set_iterations(frame_iterations(seq, 0));
@@ -1459,6 +1640,7 @@ module huntsman_wfr_tb;
       "framing": test_framing();
       "extremes": test_sequence(SEQ_EXTREMES);
       "tilt": test_sequence(SEQ_TILT);
+      "tiny": test_sequence(SEQ_TINY);
       default: fail({"unknown test ", test_name});
     endcase
 

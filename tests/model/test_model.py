@@ -223,11 +223,12 @@ def test_cases():
     with tempfile.TemporaryDirectory() as directory:
         assert gen_cases.main([directory]) == 0
         names = sorted(n for n in os.listdir(directory) if n.endswith(".hex"))
-        assert len(names) == 12, names
+        assert len(names) == 3 * len(gen_cases.sequences()), names
+        assert names == sorted(n for n in os.listdir(CASES) if n.endswith(".hex")), "stray or missing case files"
         for name in names:
             assert filecmp.cmp(os.path.join(directory, name), os.path.join(CASES, name), shallow=False), \
                 "%s differs from the generator's output" % name
-    for sequence in ("workload", "iters", "extremes", "tilt"):
+    for sequence in gen_cases.sequences():
         stem = os.path.join(CASES, sequence)
         frames = len(open(stem + "_info.hex").read().split())
         assert 1 <= frames <= 6
