@@ -111,13 +111,13 @@ Closed, with the commits that landed them:
 
 Open, or known weaknesses:
 
-- Nine mutants survive (86.7% of all, 75% of control mutants caught, above
-  the command's bar): a numerator bit in the scalar unit, a bit of a lane's
-  magnitude tracker, the read-pending chip enable of one SRAM wrapper, the
-  16-level constant of the transfer, bit 27 of the frame counter (needs
-  2^27 frames), the restriction clock-gate enable, the intake's zero-row
-  step, a sequencer idle copy and AXI4-Lite `arready` under read
-  back-pressure. Better tests for them are still to come.
+- Six mutants survive in the testbench's own mutant run after the tests of
+  0e76b96 (93.3% of all, 80% of control mutants caught there; the release
+  run on 857540c had 86.7% and 75%): bit 27 of the frame counter (needs 2^27
+  frames), the read-pending chip enable of one SRAM wrapper, the 16-level
+  constant of the transfer, the restriction clock-gate enable, the intake's
+  zero-row restart value and a sequencer idle copy. `tb/README.rst` gives
+  the reason each is not reached by any test.
 - The macro's timing, power and IR figures are estimates from its
   typical-only view. LVS on this kit is a trace of metal to cell pins, with
   no device extraction.
