@@ -2,7 +2,7 @@
 kind = "block"
 kit = "asap7"
 
-# planned size about 50,000 cells; this is a ceiling at twice that
+# the specification estimates about 50,000 cells; this is a ceiling at twice that
 cells = 100000
 
 [limits]
@@ -95,3 +95,9 @@ max = 33000
 [[goal]]
 figure = "bench_turnaround_cycles"
 max = 33
+
+# outline frozen with the RTL: 53% starting utilization at 1.3:1,
+# die 261.468 x 200.880 um
+[[goal]]
+figure = "die_area_um2"
+max = 52524

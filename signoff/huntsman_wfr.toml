@@ -38,5 +38,8 @@ reason = "asynchronous reset pins, each reaching only the first stage of its two
 # inputs that no register reads
 [[allow]]
 what = "unread_input"
-names = ["s_axil_wdata", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
-reason = "every writable field lies in byte 0 (the iteration count and the STATUS clear bits), so the other write data bits and their byte strobes are reserved and ignored, as the interface's register table states"
+names = [
+    "s_axil_wdata[4]", "s_axil_wdata[5]", "s_axil_wdata[6]", "s_axil_wdata[7]", "s_axil_wdata[8]", "s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]",
+    "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]",
+]
+reason = "every writable field lies in bits 3:0 (the iteration count of CONTROL and the clear bits of STATUS), so write data bits 31:4 and the strobes of bytes 1 to 3 are reserved and ignored, as the interface's register table states"
