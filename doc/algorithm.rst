@@ -47,7 +47,7 @@ and its internal value is ``m * 2^s``:
 vector     exponent    notes
 ========== =========== =====================================
 x          4, fixed    x is a 16-bit integer at the phase LSB
-b (in r)   7, fixed    written by the intake
+b (in r)   per site    0 to 9, written by the intake
 r, p, z    per site    0 to 15
 Cb, Ce     per site    0 to 15
 ========== =========== =====================================
@@ -67,35 +67,66 @@ Write sites and exponents
 -------------------------
 
 A *write site* is one pass of one frame phase writing one vector. Each site
-keeps its own exponent, and the setup sites (F0 and the setup V-cycle) are kept
-apart from the iteration sites, which are kept per iteration number ``k`` from
-1 to 8:
+keeps its own exponent, and the setup sites (the intake, F0 and the setup
+V-cycle) are kept apart from the iteration sites, which are kept per iteration
+number ``k``:
 
 ========================= ========================================
-setup sites (one each)    F0.r, F3.Cb32, D32.Cb16, D16.Cb8,
+setup sites (one each)    intake.b, F0.r, F3.Cb32, D32.Cb16, D16.Cb8,
                           S8.Ce8 sweeps 1 to 8, U16.Ce16, U32.Ce32,
                           F4.z
-iteration sites (per k)   F2.r, F3.Cb32, D32.Cb16, D16.Cb8,
-                          S8.Ce8 sweeps 1 to 8, U16.Ce16, U32.Ce32,
+iteration sites (per k,   F2.r, F3.Cb32, D32.Cb16, D16.Cb8,
+k = 1 to 7)               S8.Ce8 sweeps 1 to 8, U16.Ce16, U32.Ce32,
                           F4.z, F5.p
+iteration 8               F2.r
 ========================= ========================================
 
-That is 15 setup exponents and 16 x 8 iteration exponents, 143 in all, each 4
-bits. After a core reset every exponent is 7, the exponent of b, so that the
-first frame after a reset keeps its precision.
+The last iteration of a frame stops after F2, so iteration 8 never runs the
+rest of its sites and keeps no exponent for them. That is 16 setup exponents
+and 16 x 7 + 1 iteration exponents, 129 in all, each 4 bits. The intake holds
+the exponent of b and the sequencer the other 128.
 
 A site narrows with the exponent that it holds when it runs. While it runs it
 tracks ``M``, the largest magnitude ``|v|`` of the values it narrows at active
 points. When it ends, its exponent becomes
 
-``s_new = s_old`` if ``M = 0``, else ``clamp(bitlen(M) - 14, 0, 15)``
+``s_new = s_old`` if ``M = 0``, else ``clamp(bitlen(M) - h, 0, 15)``
 
-where ``bitlen(M)`` is the number of bits of ``M`` (``bitlen(1) = 1``). This
-leaves a factor of two to four of headroom, so a frame a little larger than
-the one before does not saturate. The new exponent serves the same site in
-the next frame, so each iteration number learns from the same iteration of
-the frame before. The narrowing of x in F2 and in the output pass counts its
-saturations but is not a site.
+where ``bitlen(M)`` is the number of bits of ``M`` (``bitlen(1) = 1``). The
+headroom ``h`` is 14, which leaves a factor of two to four, so a frame a little
+larger than the one before does not saturate. It is 11 (a factor of 16 to 32)
+when a narrowing of an earlier pass of the same frame has saturated, the
+intake's included. The narrowings of the site's own pass do not count here, so
+F2.r does not see the x narrowing of its own F2. A site's own ``M`` is taken
+before the clamp and is exact, but the sites below a clamped one see clamped
+values, and without the wider headroom they would learn exponents that are too
+small and saturate again in the next frame.
+
+The new exponent serves the same site in the next frame, so each iteration
+number learns from the same iteration of the frame before. The narrowing of x
+in F2 and in the output pass counts its saturations but is not a site.
+
+After a core reset every exponent is 7. Values of magnitude 64 or less then
+narrow to zero, so the first frame after a reset converges more slowly than
+later ones, and a very small input can come out flat for the first few frames.
+F0 is skipped in that frame, so F0.r still narrows at 7 in the second frame. In
+the model test ``test_frames_after_reset`` (workload frames 0 to 2 from a
+reset), the residual of frame 0 falls from 102,250 to 14,718 internal units
+over four iterations, against 1,724 with exponents learned from the same frame,
+and its phase differs from that solve by up to 166 LSB. Frame 1 differs by up
+to 40 LSB, and from frame 2 on the phase must lie within 8 LSB of it. A uniform
+tilt of sx = 2 comes out flat in frames 0 to 2 after a reset and within 4 LSB
+of its ramp from frame 4 (``test_small_tilt``).
+
+Recovery from a step. A frame whose values are up to 16 times those its
+exponents were learned from saturates, because the headroom is only two to
+four. The block must recover from such a step within two frames: the next
+frame must have no saturation event, and from the second frame after the step
+on every phase point must lie within 32 LSB of the same arithmetic solved
+without the clamp of ``sat16``. Iterations that a frame does not run keep the
+exponents of the last frame that ran them, and the same bound holds when the
+count goes from 8 to 4 and back. The model test ``test_step_recovery`` checks
+this on a step of 16 at 4 and at 8 iterations and on the count change.
 
 Operators
 ---------
@@ -149,8 +180,18 @@ Beat ``n`` (0 to 1,799) of a frame carries subapertures ``(Y, X)`` and
 ``G(y, x) = u(y-1, x-1) - u(y, x) + v(y, x-1) - v(y-1, x)``
 
 over the subapertures that exist (indices 0 to 59). ``|G| < 2^19``. The intake
-writes ``b = narrow(G * 16, 7)`` into the r banks for all 64 rows (zeros at
-inactive points). These saturations count too.
+writes ``b = narrow(G * 16, s_b)`` into the r banks for all 64 rows (zeros at
+inactive points), where ``s_b`` is the exponent of the site intake.b. These
+saturations count too. The site learns from ``M``, the largest ``|16 G|`` of the
+frame, like the others, and only a frame that the intake completes updates it.
+Because ``|G| < 2^19``, ``s_b`` is at most 9, and at 9 no b can saturate. A
+frame dropped for its framing changes neither ``s_b`` nor the count of the next
+frame.
+
+b has a site of its own because small inputs are the normal case in closed
+loop. A fixed exponent of 7 would keep only multiples of 8 of G. A uniform tilt
+of sx = 2 gives ``G = 0`` inside and at most 4 at the edge, which would all
+round to zero and leave the phase flat where its ramp spans 120 LSB.
 
 Frame
 -----
@@ -159,9 +200,9 @@ Let ``N`` be the iteration count copied from ``CONTROL`` when the first beat of
 the frame is accepted. The frame runs:
 
 #. Intake (b into r). After a core reset, the sequencer also writes zeros into
-   both x banks, and the frame skips F0 (r is b at exponent 7).
-#. F0, unless skipped: ``r = narrow(b_int - A16(x), s)`` at site F0.r. With x
-   in internal units ``16 x``, ``A(16 x) = A16(x)`` exactly.
+   both x banks, and the frame skips F0 (r is b, at exponent ``s_b``).
+#. F0, unless skipped: ``r = narrow(b_m 2^{s_b} - A16(x), s)`` at site F0.r.
+   With x in internal units ``16 x``, ``A(16 x) = A16(x)`` exactly.
 #. Setup V-cycle on r (setup sites), giving z and ``RZ = sum r_m z_m``.
 #. Iterations ``k = 1`` to ``N``:
 

@@ -211,4 +211,115 @@ passes.
      - ``lite_reset`` (``lite_phase`` low through the reset, first
        transfer at the third lite edge), scripts/reset_x_sim, the
        assertion in ``wfr_clocks`` that ``lite_phase`` equals the divider
-       enable
+       toggle
+   * - L1
+     - b was stored at the fixed exponent 7, so only multiples of 8 of G
+       survived. A uniform tilt of sx = 2 gives G = 0 inside and at most 4
+       at the edge, all of which rounded to zero, and the block returned a
+       flat phase where the ramp spans 120 LSB. A tilt of sx = 3 came out
+       with a slope of 3.82.
+     - serious
+     - b has a write site of its own in the intake, learned from the
+       largest 16 G of the previous complete frame like the other sites, 7
+       after a core reset. The sequencer copies the exponent at the frame's
+       first beat and starts r at it, in F0 and when F0 is skipped
+       (Huntsman-WFR arithmetic, sections Slope intake and Frame).
+     - model test ``test_small_tilt`` (sx = 2, sx = 3 and sy = 2, six
+       frames from a reset at 4 iterations, the last frame 60, 26 and 60
+       LSB off its ramp before the fix and 4, 4 and 4 after, fitted slopes
+       1.93, 2.91 and 1.93), every bench run against the model
+   * - L2
+     - After a step of 16, the sites below a clamped site learned their
+       exponents from clamped values and saturated again in the next
+       frame. Against the unsaturated solve of the same arithmetic, the
+       frame after the step had 14 saturations and differed by up to 169
+       LSB at 4 iterations, and 118 and 3,360 LSB at 8. Iterations that
+       earlier frames did not run keep older exponents, but going from 8
+       to 4 iterations and back caused no saturation (2 saturations came
+       only from the step in the same sequence).
+     - moderate
+     - A site learns bitlen(M) - 11 instead of bitlen(M) - 14 when an
+       earlier pass of its frame saturated. The sequencer samples whether
+       the frame's count is non-zero when each pass starts. The exponents
+       of iterations not run are left as they are. The specification
+       requires recovery within two frames (Huntsman-WFR arithmetic,
+       section Write sites and exponents).
+     - model test ``test_step_recovery`` (a step of 16 at 4 and at 8
+       iterations, and 8, 4 and 8 iterations over a step: no saturation
+       after the step frame, within 148, 25 and 155 LSB of the unsaturated
+       solve in the next frame and 18, 13 and 17 LSB in the one after,
+       back within 32 LSB after 2, 1 and 2 frames), ``extremes``
+   * - L3
+     - With every exponent at 7 after a core reset, values of magnitude 64
+       or less narrow to zero in the first frame, and F0.r still narrows at
+       7 in the second. The documents claimed that the first frame keeps
+       its precision, but workload frame 0 differs from a solve with
+       learned exponents by up to 166 LSB.
+     - minor
+     - The claim is corrected with the measured figures, and the reset
+       values are kept (Huntsman-WFR arithmetic, section Write sites and
+       exponents).
+     - model test ``test_frames_after_reset`` (workload frames 0 to 2 from
+       a reset, 166, 40 and 4 LSB from the solve with learned exponents,
+       the residual of frame 0 at 14,718 internal units against 1,724),
+       ``core_reset``, ``workload``
+   * - L4
+     - On entry to a lite reset the divider can give a lite edge before the
+       synchronized reset reaches the AXI4-Lite registers, and also at the
+       edge where it does, with the readies still high. A master enabled by
+       ``lite_phase`` then completes an AW and W or AR handshake that the
+       reset clears with no response. On the RTL before the fix,
+       tb/lite_reset_entry_tb.sv saw a transfer taken at the first, second
+       or third core edge after the fall in 20 of its 24 trials, and a ready
+       high at the reset edge in the other 4.
+     - minor
+     - The three readies also take ``lite_rst_n`` through an AND gate in
+       ``wfr_csr``, so they fall with the pin, and ``port_open`` keeps them
+       low from the first reset edge until the port reopens. Nothing changes
+       outside a reset. The pin now reaches the AXI4-Lite registers without
+       a clock, so a fall inside a setup window can leave them unknown for
+       the two cycles before the reset clears them (Huntsman-WFR plan,
+       section Clocks, resets and stall). The interface states what a master
+       sees at entry, during and after the reset (Huntsman-WFR interface,
+       section AXI4-Lite reset).
+     - tb/lite_reset_entry_tb.sv (AW, W and AR offered in every cycle, the
+       fall swept over 12 cycle offsets at two points in the cycle),
+       ``lite_reset``, scripts/reset_x_sim
+   * - L5
+     - SAT_COUNT took the intake saturations of a frame dropped for a
+       misplaced ``s_axis_tlast``, because the frame's count was cleared
+       only when a frame finished. The next good frame reported its own
+       count plus the dropped one's.
+     - minor
+     - The count restarts at the first beat of every frame. The intake
+       drops the beats still in its pipeline at the faulty beat, so no word
+       of the dropped frame is counted after the next frame starts, and a
+       dropped frame leaves b's exponent alone (Huntsman-WFR interface,
+       section Registers).
+     - ``framing`` (the full-scale alternating frame cut at beat 1,000, a
+       flush beat and a good frame, whose SAT_COUNT must equal the model's
+       count for that frame alone)
+   * - L6
+     - At 8 iterations the frame stops after F2, so the F3 to F5 sites of
+       iteration 8 were never read or written, and 15 of the 143
+       exponents served nothing.
+     - minor
+     - Iteration 8 keeps only F2.r. The sequencer holds 128 exponents and
+       the intake b's, 129 in all.
+     - model test ``test_sites_used`` (frames at 1 to 8 iterations use
+       every exponent kept: 143 kept and 128 used before, 129 and 129
+       after), ``tilt``, ``iterations``
+   * - L7
+     - During a lite reset ``lite_clk`` rises at every core edge while
+       ``lite_phase`` is low, so the interface's definition of
+       ``lite_phase`` holds only outside a lite reset. Case 3 cited an
+       assertion that ``lite_phase`` equals the divider enable, but it
+       compares ``lite_phase`` with the toggle, and the gate's enable also
+       takes the synchronized reset.
+     - documents
+     - The interface defines ``lite_phase`` outside a lite reset and states
+       that the AXI4-Lite clock rises at every core edge during one. Case 3,
+       the plan and the assertion's comment in ``wfr_clocks`` name the
+       toggle. The assertion is unchanged and passes.
+     - the assertion in ``wfr_clocks`` that ``lite_phase`` equals the
+       toggle (every run)

@@ -40,8 +40,8 @@ s_axil_rvalid       out   1      lite
 s_axil_rready       in    1      lite
 s_axil_rdata        out   32     lite
 s_axil_rresp        out   2      lite     OKAY (0) or SLVERR (2)
-lite_phase          out   1      core     high in the core cycle that ends with
-                                          a rising edge of the AXI4-Lite clock
+lite_phase          out   1      core     outside a lite reset, high in the
+                                          core cycle before each lite edge
 scan_en             in    1      core     scan shift enable, 0 in function
 scan_in             in    8      core     scan chain inputs
 scan_out            out   8      core     scan chain outputs
@@ -50,8 +50,11 @@ scan_out            out   8      core     scan chain outputs
 The AXI4-Lite port is timed against the divided clock. A master on ``clk``
 enables its registers with ``lite_phase``: it samples the block's outputs and
 changes its own inputs to the block only at core edges where ``lite_phase``
-was high in the cycle before. Equivalently, every AXI4-Lite transfer takes
-place on a core edge that ends a cycle in which ``lite_phase`` is high.
+was high in the cycle before. Such an edge is a lite edge, and every AXI4-Lite
+transfer takes place on one. Outside a lite reset the block's AXI4-Lite clock
+rises exactly at the lite edges, and the AXI4-Lite outputs change only there.
+During a lite reset that clock rises at every core edge, so that the AXI4-Lite
+registers take the reset, while ``lite_phase`` stays low (see Resets).
 
 Slope stream
 ------------
@@ -139,7 +142,9 @@ STATUS.busy is high from the start of the solve to the end of the output
 pass. It is low while the block waits for or takes in a frame. SAT_COUNT is
 loaded when the last phase word of a frame is handed to the output buffer, and
 it counts the saturations of the intake as well as those of the solve and the
-output pass.
+output pass. The saturations of a frame dropped for its framing are not
+counted, in that frame or the next, so they never reach SAT_COUNT or
+STATUS.saturated.
 
 AXI4-Lite transfers
 -------------------
@@ -176,13 +181,50 @@ LATENCY,
 TURNAROUND,
 FRAMES, STATUS
 CONTROL          unaffected                                    iteration count back to 4
-AXI4-Lite port   unaffected                                    all ready and valid outputs low
-``lite_phase``   unaffected                                    one more pulse at most after the reset is seen,
-                                                               then low while it is held, then toggles; the
-                                                               port stays in reset for the first two lite
-                                                               edges after release
+AXI4-Lite port   unaffected                                    readies low from the fall of ``lite_rst_n``,
+                                                               pending responses discarded
+``lite_phase``   unaffected                                    two more pulses, then low while the reset is
+                                                               held
 ================ ============================================= ==============================================
 
-The first AXI4-Lite transfer after a lite reset can complete at the third lite
-edge after ``lite_phase`` starts to toggle. The first slope beat after a core
-reset can be taken in the cycle after ``s_axis_tready`` rises.
+The first slope beat after a core reset can be taken in the cycle after
+``s_axis_tready`` rises.
+
+AXI4-Lite reset
+~~~~~~~~~~~~~~~
+
+The three readies (``s_axil_awready``, ``s_axil_wready`` and
+``s_axil_arready``) follow ``lite_rst_n`` through gates, with no clock edge in
+between, so no transfer is taken at a lite edge after ``lite_rst_n`` falls. The
+rest of the port takes the reset through the synchronizer. In the table, edge
+n is the n-th rising edge of ``clk`` after ``lite_rst_n`` falls or rises. A
+change that lands close to an edge can be taken one edge later, which delays
+every later step by one edge.
+
+========================== =======================================================
+time                       what the master sees
+========================== =======================================================
+from the fall              ``s_axil_awready``, ``s_axil_wready`` and
+                           ``s_axil_arready`` low
+up to edge 3               ``s_axil_bvalid`` and ``s_axil_rvalid`` with their
+                           responses as before; a response can still be taken at
+                           a lite edge up to and including edge 3
+up to edge 4               ``lite_phase`` marks two more lite edges, edges 1 and
+                           3 or edges 2 and 4, as it would without the reset
+after edge 4, to the rise  ``lite_phase`` and every AXI4-Lite ready and valid low
+from the rise              ``lite_phase`` marks edge 5 and every second edge after
+                           it; readies and valids low at edges 5 and 7
+edge 9 after the rise      first lite edge at which a transfer can be taken
+========================== =======================================================
+
+A response that is not taken by edge 3 is discarded, and so is one that has
+not yet risen. The write it belongs to has taken effect, but CONTROL returns to
+4 at edge 3, where the AXI4-Lite registers take the reset. During the reset
+the AXI4-Lite clock rises at every core edge while ``lite_phase`` is low, and
+no transfer takes place at these edges. A master that keeps a valid high
+through the reset has that transfer taken at edge 9 after the rise.
+
+Because the readies follow the pin without a clock, a fall that reaches the
+master within its setup time of a lite edge may or may not stop a transfer at
+that edge. A transfer taken there is discarded like one taken just before the
+fall.

@@ -22,19 +22,24 @@ SUBAPERTURES = 60
 SLOPE_BEATS = 1800
 PHASE_BEATS = 488
 X_EXPONENT = 4
-B_EXPONENT = 7
 RESET_EXPONENT = 7
 MAX_ITERATIONS = 8
+# A new exponent leaves bitlen(M) - HEADROOM bits, or two bits more once the
+# frame has saturated before the pass.
+HEADROOM = 14
+SATURATED_HEADROOM = 11
 SWEEPS = 8
 PISTON_NUMERATOR = 4509
 COARSE_BASE = {32: 0, 16: 128, 8: 160}
 
-SETUP_SITES = (["F0.r", "F3.Cb32", "D32.Cb16", "D16.Cb8"]
+SETUP_SITES = (["intake.b", "F0.r", "F3.Cb32", "D32.Cb16", "D16.Cb8"]
                + ["S8.Ce8.%d" % j for j in range(1, SWEEPS + 1)]
                + ["U16.Ce16", "U32.Ce32", "F4.z"])
 ITERATION_SITES = (["F2.r", "F3.Cb32", "D32.Cb16", "D16.Cb8"]
                    + ["S8.Ce8.%d" % j for j in range(1, SWEEPS + 1)]
                    + ["U16.Ce16", "U32.Ce32", "F4.z", "F5.p"])
+# The last iteration ends after F2, so iteration 8 keeps only F2.r.
+LAST_ITERATION_SITES = ["F2.r"]
 
 # (dy, dx, weight of A16): diagonal neighbours 16, axial neighbours 1
 NEIGHBOURS = [(-1, -1, 16), (-1, 1, 16), (1, -1, 16), (1, 1, 16),
@@ -248,12 +253,15 @@ class FrameResult:
 
 
 class WfrModel:
-    """Solver state across frames: x, the 143 exponents and the F0 skip."""
+    """Solver state across frames: x, the 129 exponents and the F0 skip."""
 
-    def __init__(self, shared_exponents=False):
+    def __init__(self, shared_exponents=False, clamp=True):
         # Test only: one exponent per pass and vector, updated at every run,
         # which is the rule that saturated in the first iteration of each frame.
         self.shared_exponents = shared_exponents
+        # Test only: without the clamp, mantissas keep every bit, which gives
+        # the unsaturated solve that a saturating frame is measured against.
+        self.clamp = clamp
         self.reset()
 
     def reset(self):
@@ -262,21 +270,31 @@ class WfrModel:
         for name in SETUP_SITES:
             self.exponents[self._key(name, 0)] = RESET_EXPONENT
         for k in range(1, MAX_ITERATIONS + 1):
-            for name in ITERATION_SITES:
+            for name in ITERATION_SITES if k < MAX_ITERATIONS else LAST_ITERATION_SITES:
                 self.exponents[self._key(name, k)] = RESET_EXPONENT
         self.skip_f0 = True
 
     def _key(self, name, k):
         return name if self.shared_exponents else (name, k)
 
-    def _site(self, name, k, level, value, vector, buffer=0):
+    def _sat16(self, value):
+        clamped, saturated = sat16(value)
+        return (clamped if self.clamp else value.copy()), saturated
+
+    def _narrow(self, value, shift):
+        return self._sat16(rne_shift(value, shift))
+
+    def _site(self, name, k, level, value, vector, buffer=0, saturated_before=None):
         key = self._key(name, k)
         exponent = self.exponents[key]
         value = np.where(MASK[level], value, 0)
         largest = int(np.max(np.abs(value)))
-        mantissa, saturated = narrow(value, exponent)
+        if saturated_before is None:
+            saturated_before = self.result.saturations > 0
+        mantissa, saturated = self._narrow(value, exponent)
         if largest:
-            self.exponents[key] = min(max(largest.bit_length() - 14, 0), 15)
+            headroom = SATURATED_HEADROOM if saturated_before else HEADROOM
+            self.exponents[key] = min(max(largest.bit_length() - headroom, 0), 15)
         self.result.saturations += saturated
         self.result.passes.append({
             "site": name, "k": k, "level": level, "vector": vector, "buffer": buffer,
@@ -311,7 +329,7 @@ class WfrModel:
         return z, dot(r.mantissa, z.mantissa) - piston
 
     def intake(self, slopes):
-        """b mantissas at exponent 7 and the intake's saturation count."""
+        """b narrowed at its site, from 16 G, and the intake's saturation count."""
         sx = np.asarray(slopes[:, :, 0], dtype=np.int64)
         sy = np.asarray(slopes[:, :, 1], dtype=np.int64)
         u = sx + sy
@@ -322,7 +340,8 @@ class WfrModel:
         g[0:60, 1:61] += v
         g[1:61, 0:60] -= v
         assert np.max(np.abs(g)) < 1 << 19
-        return narrow(g * 16, B_EXPONENT)
+        b = self._site("intake.b", 0, 64, g * 16, "r")
+        return b, self.result.passes[-1]["saturations"]
 
     def run_frame(self, slopes, iterations):
         assert 1 <= iterations <= MAX_ITERATIONS
@@ -331,17 +350,16 @@ class WfrModel:
 
         # intake
         b, saturated = self.intake(slopes)
-        result.saturations += saturated
         result.intake_saturations = saturated
-        result.b = b
+        result.b = b.mantissa
 
         # F0, or r = b after a core reset (x cleared during the intake)
         if self.skip_f0:
             self.x[:] = 0
-            r = Vector(b.copy(), B_EXPONENT)
+            r = Vector(b.mantissa.copy(), b.exponent)
             result.skipped_f0 = True
         else:
-            r = self._site("F0.r", 0, 64, (b << B_EXPONENT) - stencil16(self.x, 64), "r")
+            r = self._site("F0.r", 0, 64, b.internal() - stencil16(self.x, 64), "r")
         self.skip_f0 = False
 
         # The report follows r as stored, which is not b - A x once x rounds.
@@ -365,14 +383,15 @@ class WfrModel:
             step.update(pq=pq, alpha=alpha, alpha_exponent=alpha_exponent, p_exponent=p.exponent)
 
             # F2, whose x narrowing has no site but counts its saturations
+            saturated_before = result.saturations > 0
             tx = scale(alpha * p.mantissa, alpha_exponent + p.exponent)
             tq = scale(alpha * q16, alpha_exponent + p.exponent - 4)
-            x, saturated = narrow(np.where(mask, (self.x << X_EXPONENT) + tx, 0), X_EXPONENT)
+            x, saturated = self._narrow(np.where(mask, (self.x << X_EXPONENT) + tx, 0), X_EXPONENT)
             self.x = np.where(mask, x, 0)
             result.saturations += saturated
             step["x_saturations"] = saturated
             result.sum_x = int(np.sum(self.x))
-            r = self._site("F2.r", k, 64, r.internal() - tq, "r")
+            r = self._site("F2.r", k, 64, r.internal() - tq, "r", saturated_before=saturated_before)
             result.residual_norms.append(norm(r.mantissa, r.exponent))
             result.iterations.append(step)
             if k == iterations:
@@ -388,7 +407,7 @@ class WfrModel:
 
         # output pass with piston removal
         result.mean_x = (result.sum_x * PISTON_NUMERATOR) >> 24
-        phase, saturated = sat16(self.x - result.mean_x)
+        phase, saturated = self._sat16(self.x - result.mean_x)
         self.x = np.where(mask, phase, 0)
         result.saturations += saturated
         result.output_saturations = saturated

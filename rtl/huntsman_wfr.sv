@@ -61,6 +61,7 @@ module huntsman_wfr (
   logic [2:0]         b_word;
   logic [127:0]       b_data;
   logic [3:0]         b_saturations;
+  logic [3:0]         b_exponent;
   logic               out_valid;
   logic [127:0]       out_data;
   logic               out_last;
@@ -107,6 +108,7 @@ module huntsman_wfr (
   wfr_csr u_csr (
     .lite_clk       (lite_clk),
     .lite_rst       (lite_rst),
+    .lite_rst_n     (lite_rst_n),
     .lite_open      (lite_open),
     .lite_enable    (lite_enable),
     .core_clk       (clk),
@@ -159,7 +161,8 @@ module huntsman_wfr (
     .b_row         (b_row),
     .b_word        (b_word),
     .b_data        (b_data),
-    .b_saturations (b_saturations)
+    .b_saturations (b_saturations),
+    .b_exponent    (b_exponent)
   );
 
   // phase output
@@ -194,6 +197,7 @@ module huntsman_wfr (
     .b_word         (b_word),
     .b_data         (b_data),
     .b_saturations  (b_saturations),
+    .b_exponent     (b_exponent),
     .out_valid      (out_valid),
     .out_data       (out_data),
     .out_last       (out_last),

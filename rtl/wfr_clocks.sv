@@ -112,7 +112,7 @@ module wfr_clocks (
   // ready copies agree
   assert property (@(posedge clk) ready_q === ready_west_q);
 
-  // lite_phase is the divider enable
+  // lite_phase copies the toggle, while the gate enable also takes the reset
   assert property (@(posedge clk) lite_phase === lite_toggle);
 
 endmodule

@@ -7,6 +7,7 @@
 module wfr_csr (
   input  logic        lite_clk,
   input  logic        lite_rst,
+  input  logic        lite_rst_n,
   input  logic        lite_open,
   input  logic        lite_enable,
   input  logic        core_clk,
@@ -54,6 +55,7 @@ module wfr_csr (
   localparam logic [3:0]  COUNT_RESET = 4'd4;
 
   logic        port_open;
+  logic        port_ready;
   logic        aw_full;
   logic [7:0]  aw_addr_q;
   logic        w_full;
@@ -98,10 +100,16 @@ module wfr_csr (
   assign wdata_unused = s_axil_wdata[31:4];
   assign wstrb_unused = s_axil_wstrb[3:1];
 
+  // The readies also fall with the reset pin itself, without a clock. The
+  // synchronized reset reaches these registers only at the third core edge
+  // after the fall, and a transfer taken at a lite edge before that would be
+  // cleared with no response. port_open is low before the pin can rise again.
+  assign port_ready = port_open & lite_rst_n;
+
   // write channels
   assign write_busy = resp_pending | bvalid_q;
-  assign s_axil_awready = port_open & ~aw_full & ~write_busy;
-  assign s_axil_wready = port_open & ~w_full & ~write_busy;
+  assign s_axil_awready = port_ready & ~aw_full & ~write_busy;
+  assign s_axil_wready = port_ready & ~w_full & ~write_busy;
   assign aw_take = s_axil_awvalid & s_axil_awready;
   assign w_take = s_axil_wvalid & s_axil_wready;
   assign write_go = (aw_full | aw_take) & (w_full | w_take);
@@ -200,7 +208,7 @@ module wfr_csr (
   end
 
   // read channel
-  assign s_axil_arready = port_open & ~rvalid_q;
+  assign s_axil_arready = port_ready & ~rvalid_q;
   assign ar_take = s_axil_arvalid & s_axil_arready;
 
   always_comb begin

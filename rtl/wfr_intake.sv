@@ -3,6 +3,8 @@
 // wait one row in a shift register. Finished points are narrowed to b, packed
 // eight to a word and written into the r banks as each word completes. After
 // the last beat, row 60 is flushed and rows 61 to 63 are written as zeros.
+// The intake is b's write site: it narrows at b_exponent and learns the next
+// frame's exponent from the largest |G| of each frame it completes.
 module wfr_intake (
   input  logic         clk,
   input  logic         rst,
@@ -22,7 +24,8 @@ module wfr_intake (
   output logic [5:0]   b_row,
   output logic [2:0]   b_word,
   output logic [127:0] b_data,
-  output logic [3:0]   b_saturations
+  output logic [3:0]   b_saturations,
+  output logic [3:0]   b_exponent
 );
 
   typedef enum logic [2:0] {
@@ -96,31 +99,43 @@ module wfr_intake (
   logic [16:0]  narrow0;
   logic [16:0]  narrow1;
   logic [16:0]  narrow_edge;
+  logic [19:0]  largest;
+  logic [4:0]   largest_length;
   logic [95:0]  word_q;
   logic [3:0]   word_saturations;
   logic [3:0]   pair_saturations;
   logic         word_end;
   logic         row_end;
 
-  // b = narrow(16 G, 7), with bit 16 set on a clamp
-  function automatic logic [16:0] narrow_b(input logic signed [19:0] g);
-    logic signed [16:0] floor_q;
-    logic               round_up;
-    logic signed [17:0] rounded;
+  // b = narrow(16 G, s), with bit 16 set on a clamp
+  function automatic logic [16:0] narrow_b(input logic signed [19:0] g, input logic [3:0] s);
+    logic signed [23:0] wide;
+    logic signed [23:0] floor_q;
+    logic [23:0]        below;
+    logic               guard;
+    logic               sticky;
+    logic signed [24:0] rounded;
     logic [16:0]        result;
-    floor_q = g[19:3];
-    round_up = g[2] & (g[1] | g[0] | g[3]);
-    rounded = {floor_q[16], floor_q} + {17'd0, round_up};
-    if (rounded > 18'sd32767) begin
+    wide = {g, 4'd0};
+    floor_q = wide >>> s;
+    below = wide & ((24'd1 << s) - 24'd1);
+    guard = (s != 4'd0) && ((below & (24'd1 << (s - 4'd1))) != '0);
+    sticky = (s > 4'd1) && ((below & ((24'd1 << (s - 4'd1)) - 24'd1)) != '0);
+    rounded = 25'(floor_q) + 25'(guard && (sticky || floor_q[0]));
+    if (rounded > 25'sd32767) begin
       result = {1'b1, 16'h7FFF};
     end
-    else if (rounded < -18'sd32768) begin
+    else if (rounded < -25'sd32768) begin
       result = {1'b1, 16'h8000};
     end
     else begin
       result = {1'b0, rounded[15:0]};
     end
     return result;
+  endfunction
+
+  function automatic logic [19:0] magnitude(input logic signed [19:0] g);
+    magnitude = g[19] ? 20'(-g) : 20'(g);
   endfunction
 
   // framing
@@ -238,12 +253,14 @@ module wfr_intake (
   end
 
   // beat register
+  // A dropped frame stops at the beat that shows the fault, so none of its
+  // words or saturations reach the solver once the next frame has started.
   always_ff @(posedge clk) begin
     if (rst) begin
       s0_valid <= 1'b0;
     end
     else begin
-      s0_valid <= frame_beat | flushing;
+      s0_valid <= (frame_beat && !frame_error) || flushing;
     end
   end
 
@@ -266,7 +283,7 @@ module wfr_intake (
       s1_valid <= 1'b0;
     end
     else begin
-      s1_valid <= s0_valid;
+      s1_valid <= s0_valid && !frame_error;
     end
   end
 
@@ -319,17 +336,16 @@ module wfr_intake (
       s2_valid <= 1'b0;
     end
     else begin
-      s2_valid <= s1_valid;
+      s2_valid <= s1_valid && !frame_error;
     end
   end
 
   // narrow and pack
-  assign narrow0 = narrow_b(s2_g0);
-  assign narrow1 = narrow_b(s2_g1);
-  assign narrow_edge = narrow_b(s2_g_edge);
+  assign narrow0 = narrow_b(s2_g0, b_exponent);
+  assign narrow1 = narrow_b(s2_g1, b_exponent);
+  assign narrow_edge = narrow_b(s2_g_edge, b_exponent);
   assign row_end = (s2_col == LAST_COL);
   assign word_end = row_end || (s2_col[1:0] == 2'd3);
-  // Column 60 sums two slope terms and cannot clamp, so its flag is not counted.
   assign pair_saturations = {3'd0, narrow0[16]} + {3'd0, narrow1[16]};
 
   always_ff @(posedge clk) begin
@@ -369,7 +385,7 @@ module wfr_intake (
       b_row <= s2_row;
       b_word <= 3'd7;
       b_data <= {48'd0, narrow_edge[15:0], narrow1[15:0], narrow0[15:0], word_q[31:0]};
-      b_saturations <= word_saturations + pair_saturations;
+      b_saturations <= word_saturations + pair_saturations + {3'd0, narrow_edge[16]};
     end
     else if (s2_valid && word_end) begin
       b_row <= s2_row;
@@ -379,8 +395,34 @@ module wfr_intake (
     end
   end
 
-  // column 60 never clamps
-  assert property (@(posedge clk) !(s2_valid === 1'b1 && row_end === 1'b1 && narrow_edge[16] === 1'b1));
+  // largest |G| of the frame, as the OR of the magnitudes
+  always_ff @(posedge clk) begin
+    if (frame_beat && (col == 5'd0) && (row == 6'd0)) begin
+      largest <= '0;
+    end
+    else if (s2_valid) begin
+      largest <= largest | magnitude(s2_g0) | magnitude(s2_g1) | (row_end ? magnitude(s2_g_edge) : '0);
+    end
+  end
+
+  // b's exponent for the next frame: bitlen(16 G) - 14, kept when G is all zero
+  always_comb begin
+    largest_length = '0;
+    for (int b = 0; b < 20; b++) begin
+      if (largest[b]) begin
+        largest_length = 5'(b + 1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      b_exponent <= 4'd7;
+    end
+    else if ((state == ST_LOADED) && (largest != '0)) begin
+      b_exponent <= (largest_length > 5'd10) ? 4'(largest_length - 5'd10) : 4'd0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -101,7 +101,8 @@ package wfr_pkg;
 
   localparam int TOKEN_DEPTH = 19;
 
-  // site table
-  localparam int SITES = 143;
+  // site table: 15 setup sites, 16 for each of iterations 1 to 7, and F2.r of
+  // iteration 8, which ends the frame
+  localparam int SITES = 128;
 
 endpackage

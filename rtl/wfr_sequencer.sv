@@ -7,7 +7,7 @@
 // source rows go with the step; pointwise reads, writes and the lane strobes
 // are taken from the token at the delay that matches the datapath, so a
 // read-modify-write never meets a read of its own macro. It also keeps the
-// 143 site exponents, the frame counters and the scalar turnaround.
+// 128 site exponents, the frame counters and the scalar turnaround.
 module wfr_sequencer
   import wfr_pkg::*;
 (
@@ -21,6 +21,7 @@ module wfr_sequencer
   input  logic                          frame_loaded,
   input  logic                          b_we,
   input  logic [3:0]                    b_saturations,
+  input  logic [3:0]                    b_exponent,
 
   // status
   output logic                          busy,
@@ -166,12 +167,14 @@ module wfr_sequencer
   logic [3:0] exp_ce16;
   logic [3:0] exp_ce32;
   logic [4:0] exp_rz;
+  logic [3:0] exp_b;
 
   // site table
   logic [3:0] site_exp [0:SITES-1];
   logic [7:0] site_index;
   logic       site_on;
   logic [3:0] site_value;
+  logic       saturated_before;
 
   // pass settings held for the pass
   logic       coarse_pass;
@@ -1028,23 +1031,27 @@ module wfr_sequencer
     endcase
   end
 
-  // exponent of the site from its largest magnitude
-  function automatic logic [3:0] site_update(input logic [28:0] largest, input logic [3:0] old);
+  // exponent of the site from its largest magnitude, with three more bits of
+  // headroom once the frame has saturated
+  function automatic logic [3:0] site_update(input logic [28:0] largest, input logic [3:0] old,
+                                             input logic saturated);
     logic [4:0] length;
+    logic [4:0] headroom;
     length = '0;
     for (int b = 0; b < 28; b++) begin
       if (largest[b]) begin
         length = 5'(b + 1);
       end
     end
+    headroom = saturated ? 5'd11 : 5'd14;
     if (largest == '0) begin
       site_update = old;
-    end else if (largest[28]) begin
+    end else if (largest[28] || (length > headroom + 5'd15)) begin
       site_update = 4'd15;
-    end else if (length <= 5'd14) begin
+    end else if (length <= headroom) begin
       site_update = 4'd0;
     end else begin
-      site_update = 4'(length - 5'd14);
+      site_update = 4'(length - headroom);
     end
   endfunction
 
@@ -1068,6 +1075,7 @@ module wfr_sequencer
       iteration <= '0;
       sweep <= 4'd1;
       frame_iterations <= 4'd4;
+      exp_b <= 4'd7;
       loaded <= 1'b0;
       skip_f0 <= 1'b1;
       clearing <= 1'b1;
@@ -1104,6 +1112,7 @@ module wfr_sequencer
         ST_IDLE: begin
           if (frame_start) begin
             frame_iterations <= iterations;
+            exp_b <= b_exponent;
           end
           if (frame_loaded) begin
             loaded <= 1'b1;
@@ -1180,7 +1189,11 @@ module wfr_sequencer
         ST_WAIT: begin
           drain <= drain + 6'd1;
           if (drain == SITE_AT && site_on) begin
-            site_exp[site_index] <= site_update(track_all, site_value);
+            for (int t = 0; t < SITES; t++) begin
+              if (site_index == 8'(t)) begin
+                site_exp[t] <= site_update(track_all, site_value, saturated_before);
+              end
+            end
           end
           if (drain >= wait_len && (!site_on || drain > SITE_AT)) begin
             if (frame_end) begin
@@ -1225,7 +1238,7 @@ module wfr_sequencer
       site_on <= 1'b0;
     end else begin
       if (state == ST_IDLE && (loaded || frame_loaded) && !clearing) begin
-        exp_r <= 4'd7;
+        exp_r <= exp_b;
       end
 
       if (store_rz || start_beta) begin
@@ -1245,6 +1258,9 @@ module wfr_sequencer
         site_index <= site;
         site_value <= e;
         site_on <= (pass != PASS_F1) && (pass != PASS_OUT);
+        // Every saturation of the passes before has reached sat_frame by now,
+        // because their tokens are past the narrowing (see the token checks).
+        saturated_before <= (sat_frame != '0);
 
         level <= LVL_64;
         coarse_pass <= 1'b0;
@@ -1437,15 +1453,20 @@ module wfr_sequencer
       out_last <= (pass == PASS_OUT) && tok[8].valid && tok[8].last;
       frame_done <= (pass == PASS_OUT) && tok[8].valid && tok[8].last;
 
-      if (frame_done) begin
-        sat_count <= sat_frame + 32'(sat_events);
+      // A frame's count starts with its first beat, so the intake events of a
+      // frame dropped for its framing are never counted.
+      if (frame_start) begin
         sat_frame <= '0;
-        turnaround_max <= turn_frame;
-        turn_frame <= '0;
       end else begin
         // lane events count only while a frame is solved, so nothing left in
         // the lanes from before a reset is counted
         sat_frame <= sat_frame + (busy ? 32'(sat_events) : 32'd0) + ((b_we && frame_ready) ? 32'(b_saturations) : 32'd0);
+      end
+
+      if (frame_done) begin
+        sat_count <= sat_frame + 32'(sat_events);
+        turnaround_max <= turn_frame;
+        turn_frame <= '0;
       end
 
       if (turn_count != 8'hff) begin

@@ -19,6 +19,7 @@ module wfr_solver
   input  logic [2:0]          b_word,
   input  logic [127:0]        b_data,
   input  logic [3:0]          b_saturations,
+  input  logic [3:0]          b_exponent,
 
   // phase words
   output logic                out_valid,
@@ -167,6 +168,7 @@ module wfr_solver
     .frame_loaded     (frame_loaded),
     .b_we             (b_we),
     .b_saturations    (b_saturations),
+    .b_exponent       (b_exponent),
     .busy             (busy),
     .sat_count        (sat_count),
     .turnaround_max   (turnaround_max),

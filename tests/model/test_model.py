@@ -27,6 +27,22 @@ RESIDUAL_FLOOR = 2 * 16 * 61
 # full scale, so that a large screen does not clamp in F2.
 PISTON_LIMIT = 328
 
+# the intake's exponent and the 128 of the sequencer
+SITE_COUNT = 129
+
+# small uniform tilts, (sx, sy), and the largest error of the last frame
+SMALL_TILTS = ((2, 0), (3, 0), (0, 2))
+SMALL_TILT_FRAMES = 6
+SMALL_TILT_TOLERANCE = 6
+
+# After a frame that saturates, the next frame must not, and from the one
+# after it the phase must lie within this of the unsaturated solve.
+RECOVERY_TOLERANCE = 32
+
+# From the third frame after a core reset the phase must lie within this of a
+# solve whose exponents were learned from the same frame.
+RESET_TOLERANCE = 8
+
 TILT_FRAMES = 12
 TILT_ITERATIONS = 8
 TILT_TOLERANCE = 120
@@ -107,11 +123,18 @@ def test_transfer():
 
 
 def test_intake():
+    model = wm.WfrModel()
+    model.result = wm.FrameResult()
     slopes = np.zeros((60, 60, 2), dtype=np.int64)
     slopes[10, 20, 0] = 8
-    b, saturated = wm.WfrModel().intake(slopes)
+    b, saturated = model.intake(slopes)
     expected = {(11, 21): 1, (10, 20): -1, (10, 21): 1, (11, 20): -1}
-    assert saturated == 0 and {tuple(p): int(b[tuple(p)]) for p in np.argwhere(b)} == expected
+    assert saturated == 0 and b.exponent == 7
+    assert {tuple(p): int(b.mantissa[tuple(p)]) for p in np.argwhere(b.mantissa)} == expected
+    # 16 G is at most 128, so the next frame takes b at exponent 0
+    assert model.exponents[("intake.b", 0)] == 0
+    b, saturated = model.intake(slopes)
+    assert b.exponent == 0 and int(b.mantissa[11, 21]) == 128
 
     slopes = gen_cases.screen_frames(5, 1, 3000, tilt=(20, -30))[0]
     beats = wm.slope_beats(slopes)
@@ -119,13 +142,15 @@ def test_intake():
     assert beats[31] == ((int(slopes[1, 2, 0]) & 0xFFFF) | (int(slopes[1, 2, 1]) & 0xFFFF) << 16
                          | (int(slopes[1, 3, 0]) & 0xFFFF) << 32 | (int(slopes[1, 3, 1]) & 0xFFFF) << 48)
 
-    b, saturated = wm.WfrModel().intake(gen_cases.waffle_frame())
+    model = wm.WfrModel()
+    model.result = wm.FrameResult()
+    b, saturated = model.intake(gen_cases.waffle_frame())
     assert saturated == 900, saturated
 
 
 def test_reset():
     model = wm.WfrModel()
-    assert len(model.exponents) == 143 and set(model.exponents.values()) == {wm.RESET_EXPONENT}
+    assert len(model.exponents) == SITE_COUNT and set(model.exponents.values()) == {wm.RESET_EXPONENT}
     frames = gen_cases.screen_frames(6, 4, 1700, tilt=(6, -4))
     results = fresh_frames(model, frames[:3], 4)
     sites = [[p["site"] for p in result.passes] for result in results]
@@ -217,6 +242,104 @@ def test_shared_exponents_saturate():
     assert min(counts) > 0
 
 
+# Review case L1: small tilts
+
+def test_small_tilt():
+    centred = np.arange(61) - 30
+    misses = []
+    for sx, sy in SMALL_TILTS:
+        model = wm.WfrModel()
+        ramp = sx * centred[None, :] + sy * centred[:, None]
+        errors = []
+        for frame in range(SMALL_TILT_FRAMES):
+            result = model.run_frame(gen_cases.tilt_frame(sx, sy), 4)
+            errors.append(int(np.max(np.abs(result.phase[:61, :61] - ramp))))
+        phase = result.phase[:61, :61]
+        slope = np.polyfit(np.arange(61), phase.mean(axis=0) if sx else phase.mean(axis=1), 1)[0]
+        print("    sx %d sy %d: max |x - ramp| per frame %s LSB, fitted slope %.2f" % (sx, sy, errors, slope))
+        if errors[-1] > SMALL_TILT_TOLERANCE:
+            misses.append("sx %d sy %d ends %d LSB off the ramp" % (sx, sy, errors[-1]))
+    assert not misses, "; ".join(misses)
+
+
+# Review case L2: saturation after a step, and iterations that did not run
+
+def step_sequences():
+    """Each as a list of (slopes, iterations)."""
+    screen = gen_cases.screen_frames(3, 12, 1000, tilt=(3, 2), drift=(512, 256))
+    stepped = screen[:6] + [16 * slopes for slopes in screen[6:]]
+    small = gen_cases.screen_frames(4, 6, 16, drift=(512, 256))
+    large = gen_cases.screen_frames(3, 12, 15000, tilt=(40, 25), drift=(512, 256))
+    return {
+        "step at 4": [(slopes, 4) for slopes in stepped],
+        "step at 8": [(slopes, 8) for slopes in stepped],
+        "8, 4, 8": [(slopes, 8) for slopes in small] + [(slopes, 4) for slopes in large[:6]]
+                   + [(slopes, 8) for slopes in large[6:]],
+    }
+
+
+def recovery(frames):
+    """SAT_COUNT and the largest difference from the unsaturated solve, per frame."""
+    clamped = wm.WfrModel()
+    wide = wm.WfrModel(clamp=False)
+    rows = []
+    for slopes, iterations in frames:
+        first = clamped.run_frame(slopes, iterations)
+        second = wide.run_frame(slopes, iterations)
+        rows.append((first.saturations, int(np.max(np.abs(first.phase - second.phase)))))
+    return rows
+
+
+def test_step_recovery():
+    misses = []
+    for name, frames in step_sequences().items():
+        rows = recovery(frames)
+        step = next(f for f, (saturations, difference) in enumerate(rows) if saturations)
+        after = rows[step + 1:]
+        good = [saturations == 0 and difference <= RECOVERY_TOLERANCE for saturations, difference in after]
+        recovered = next((f + 1 for f in range(len(good)) if all(good[f:])), None)
+        print("    %s: from the step frame %d, SAT_COUNT/max |x - unsaturated x| %s, back after %s frames"
+              % (name, step, " ".join("%d/%d" % row for row in rows[step:]), recovered))
+        if any(saturations for saturations, difference in after):
+            misses.append("%s saturates after the step frame" % name)
+        if recovered is None or recovered > 2:
+            misses.append("%s is not back within two frames" % name)
+    assert not misses, "; ".join(misses)
+
+
+# Review case L3: the first frames after a core reset
+
+def test_frames_after_reset():
+    frames = gen_cases.screen_frames(1, 3, 1700, tilt=(6, -4))
+    primed = wm.WfrModel()
+    primed.run_frame(frames[0], 4)
+    primed.x[:] = 0
+    primed.skip_f0 = True
+    fresh = wm.WfrModel()
+    differences = []
+    for slopes in frames:
+        first = fresh.run_frame(slopes, 4)
+        second = primed.run_frame(slopes, 4)
+        differences.append(int(np.max(np.abs(first.phase - second.phase))))
+        print("    residual after reset %s, with learned exponents %s" % (first.residual_norms, second.residual_norms))
+    print("    max |x - x with learned exponents| per frame %s LSB" % differences)
+    assert differences[2] <= RESET_TOLERANCE, differences
+
+
+# Review case L6: every exponent is used
+
+def test_sites_used():
+    used = set()
+    slopes = gen_cases.screen_frames(1, 1, 1700, tilt=(6, -4))[0]
+    for iterations in range(1, wm.MAX_ITERATIONS + 1):
+        model = wm.WfrModel()
+        for result in fresh_frames(model, [slopes, slopes], iterations):
+            used |= {(p["site"], p["k"]) for p in result.passes}
+    kept = set(wm.WfrModel().exponents)
+    print("    %d exponents kept, %d used" % (len(kept), len(used)))
+    assert kept == used and len(kept) == SITE_COUNT, sorted(kept ^ used)
+
+
 # Case files
 
 def test_cases():
@@ -239,7 +362,8 @@ def test_cases():
 
 
 TESTS = [test_narrow, test_divide_and_scale, test_stencil, test_transfer, test_intake, test_reset,
-         test_tilt, test_piston, test_exponents, test_shared_exponents_saturate, test_cases]
+         test_tilt, test_piston, test_exponents, test_shared_exponents_saturate, test_small_tilt,
+         test_step_recovery, test_frames_after_reset, test_sites_used, test_cases]
 
 
 def main():
