@@ -60,7 +60,9 @@
       "+test=framing",
       "+test=extremes",
       "+test=tilt",
-      "+test=tiny"
+      "+test=tiny",
+      "+test=small_tilt",
+      "+test=steps"
     ],
     "timescale": "1ns/1ps"
   },

@@ -117,6 +117,13 @@ def sequences():
     large = screen_frames(3, 2, 15000, tilt=(40, 25))
     small = screen_frames(4, 1, 16)
     zero = tilt_frame(0)
+    # The diagonal tilt first lets every site learn its exponent. From the reset
+    # value 7 a tilt of 2 LSB alone rounds to nothing for the first frames.
+    small_tilts = [(3, 3), (2, 0), (2, 0), (3, 0), (0, 2), (0, 2)]
+
+    # a still screen, then exactly 16 times its slopes
+    quiet = screen_frames(7, 1, 300, drift=(0, 0))[0]
+    loud = 16 * quiet
     return {
         "workload": [(slopes, 4, f == 0) for f, slopes in enumerate(workload)],
         "iters": [(slopes, count, f == 0) for f, (slopes, count) in enumerate(zip(iterations, (1, 8, 4, 2)))],
@@ -124,6 +131,9 @@ def sequences():
                      enumerate(large + small + [zero, waffle_frame(), tilt_frame(32767)])],
         "tilt": [(tilt_frame(100), 8, f == 0) for f in range(6)],
         "tiny": [(staircase_frame(), 2, True), (zero, 8, True), (large[0], 4, False)],
+        "small_tilt": [(tilt_frame(*tilt), 4, f == 0) for f, tilt in enumerate(small_tilts)],
+        "steps": [(quiet, 8, True), (quiet, 8, False), (loud, 4, False), (loud, 4, False),
+                  (loud, 8, False), (loud, 8, False)],
     }
 
 

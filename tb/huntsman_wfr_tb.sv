@@ -6,7 +6,7 @@ module huntsman_wfr_tb;
   localparam int BEATS_IN = 1800;
   localparam int BEATS_OUT = 488;
   localparam int MAX_FRAMES = 16;
-  localparam int SEQUENCES = 5;
+  localparam int SEQUENCES = 7;
   localparam logic [31:0] ID_VALUE = 32'h5746_5231;
 
   localparam logic [7:0] REG_ID = 8'h00;
@@ -25,6 +25,8 @@ module huntsman_wfr_tb;
   localparam int SEQ_EXTREMES = 2;
   localparam int SEQ_TILT = 3;
   localparam int SEQ_TINY = 4;
+  localparam int SEQ_SMALL_TILT = 5;
+  localparam int SEQ_STEPS = 6;
 
   localparam int KIND_GOOD = 0;
   localparam int KIND_EARLY_LAST = 1;
@@ -33,6 +35,7 @@ module huntsman_wfr_tb;
 
   // Run options
   string test_name;
+  string case_folder;
   int seed;
   real period_ns;
   int watchdog_cycles;
@@ -134,7 +137,9 @@ module huntsman_wfr_tb;
       SEQ_ITERS: return "iters";
       SEQ_EXTREMES: return "extremes";
       SEQ_TILT: return "tilt";
-      default: return "tiny";
+      SEQ_TINY: return "tiny";
+      SEQ_SMALL_TILT: return "small_tilt";
+      default: return "steps";
     endcase
   endfunction
 
@@ -143,7 +148,7 @@ module huntsman_wfr_tb;
     int count;
     if (loaded[seq])
       return;
-    base = {"tests/cases/", sequence_name(seq)};
+    base = {case_folder, "/", sequence_name(seq)};
     for (int i = 0; i < MAX_FRAMES; i++)
       info_mem[seq * MAX_FRAMES + i] = '1;
     for (int i = 0; i < MAX_FRAMES * BEATS_OUT; i++)
@@ -296,12 +301,16 @@ module huntsman_wfr_tb;
     int sat;
     int sat_sticky;
     int epoch;
+    int span_x;
+    int span_y;
   } done_t;
 
   flight_t in_flight[$];
   done_t to_check[$];
   done_t finished[$];
   int out_beat = 0;
+  int span_x = 0;
+  int span_y = 0;
   int start_edge = 0;
   int start_low = 0;
   int frames_since_reset = 0;
@@ -510,6 +519,18 @@ module huntsman_wfr_tb;
           fail($sformatf("beat %0d: columns 61 to 63 are not zero", out_beat));
         if (m_axis_tlast != (out_beat == BEATS_OUT - 1))
           fail($sformatf("m_axis_tlast is %0d on beat %0d", m_axis_tlast, out_beat + 1));
+
+        // ramp across the returned phase, column 60 less column 0 and row 60 less row 0
+        if (out_beat % 8 == 0)
+          span_x -= int'($signed(m_axis_tdata[15:0]));
+        if (out_beat % 8 == 7)
+          span_x += int'($signed(m_axis_tdata[79:64]));
+        for (int k = 0; k < 8; k++) begin
+          if (out_beat < 8)
+            span_y -= int'($signed(m_axis_tdata[16 * k +: 16]));
+          if (out_beat >= BEATS_OUT - 8)
+            span_y += int'($signed(m_axis_tdata[16 * k +: 16]));
+        end
         out_beat++;
         if (out_beat == BEATS_OUT) begin
           done_t entry;
@@ -521,7 +542,9 @@ module huntsman_wfr_tb;
           entry = '{seq: head.seq, frame: head.frame, latency: cycle - head.last_edge,
                     duration: cycle - head.first_edge, stalls: low_count - head.low_start, end_edge: cycle,
                     frames_expected: frames_since_reset, sat: head.sat, sat_sticky: int'(sat_sticky),
-                    epoch: core_epoch};
+                    epoch: core_epoch, span_x: span_x, span_y: span_y};
+          span_x = 0;
+          span_y = 0;
           to_check.push_back(entry);
           finished.push_back(entry);
           if (entry.latency > max_latency)
@@ -554,6 +577,8 @@ module huntsman_wfr_tb;
         $display("phase frame cut by the core reset after %0d beats", out_beat);
       end
       out_beat = 0;
+      span_x = 0;
+      span_y = 0;
       in_flight.delete();
       frames_since_reset = 0;
       sat_sticky = 0;
@@ -875,6 +900,7 @@ module huntsman_wfr_tb;
       wait_cycles(4);
       if (entry.epoch == core_epoch) begin
         read_register(REG_SAT_COUNT, data);
+        $display("frame %s %0d: SAT_COUNT %0d, model %0d", sequence_name(entry.seq), entry.frame, data, entry.sat);
         if (data != entry.sat)
           fail($sformatf("%s frame %0d: SAT_COUNT %0d, model %0d", sequence_name(entry.seq), entry.frame,
                          data, entry.sat));
@@ -1543,6 +1569,7 @@ module huntsman_wfr_tb;
 
   task automatic test_framing();
     int seq;
+    logic [31:0] data;
     seq = SEQ_WORKLOAD;
     load_sequence(seq);
     if (frame_total[seq] < 3)
@@ -1577,8 +1604,105 @@ module huntsman_wfr_tb;
     write_register(REG_STATUS, 32'h1, OKAY);
     framing_expected = 0;
     expect_framing(0);
-    if (finished.size() != 3)
-      fail($sformatf("%0d frames finished, want 3", finished.size()));
+
+    // a saturating frame dropped at beat 1,000, then a good frame that must count only its own saturations
+    load_sequence(SEQ_EXTREMES);
+    if (frame_total[seq] < 5 || frame_total[SEQ_EXTREMES] < 5 || frame_saturations(SEQ_EXTREMES, 4) == 0)
+      fail("the framing run needs five workload frames and the saturating extremes frame 4");
+    if (sat_sticky)
+      fail("workload frames 0 to 2 saturate, so the drop cannot be judged by STATUS.saturated");
+    send_frame(SEQ_EXTREMES, 4, KIND_EARLY_LAST, 1000);
+    send_flush();
+    wait_cycles(4);
+    read_register(REG_STATUS, data);
+    if (data[0] != 1 || data[2] != 0)
+      fail($sformatf("after the saturating frame was dropped STATUS.framing is %0d and STATUS.saturated %0d, want 1 and 0",
+                     data[0], data[2]));
+    expect_register(REG_FRAMES, 3);
+    expect_register(REG_SAT_COUNT, frame_saturations(seq, 2));
+    write_register(REG_STATUS, 32'h1, OKAY);
+    framing_expected = 0;
+
+    // frame 4 too, since the exponents that frame 3 leaves behind show only in the next frame
+    send_frame(seq, 3, KIND_GOOD, 0);
+    send_frame(seq, 4, KIND_GOOD, 0);
+    wait_quiet();
+    if (finished.size() != 5)
+      fail($sformatf("%0d frames finished, want 5", finished.size()));
+  endtask
+
+  // Uniform small tilts: the phase must hold the ramp that the slopes ask for
+  int ramp_percent = 10;
+
+  task automatic test_small_tilt();
+    int seq;
+    int failures;
+    seq = SEQ_SMALL_TILT;
+    test_sequence(seq);
+    failures = 0;
+    foreach (finished[i]) begin
+      done_t entry;
+      real ideal_x, ideal_y, got_x, got_y, allowed;
+      bit settled;
+      string held;
+      entry = finished[i];
+      ideal_x = 60.0 * mean_slope(seq, entry.frame, 0);
+      ideal_y = 60.0 * mean_slope(seq, entry.frame, 1);
+      got_x = entry.span_x / 61.0;
+      got_y = entry.span_y / 61.0;
+      allowed = (ideal_x * ideal_x > ideal_y * ideal_y ? ideal_x : ideal_y);
+      allowed = (allowed < 0 ? -allowed : allowed) * ramp_percent / 100.0;
+      // frame 0 is the one that the exponents learn from after the reset
+      settled = entry.frame > 0;
+      held = settled ? "held to the bound" : "not held";
+      $display("small_tilt frame %0d: ramp in x %.1f (ideal %.1f), in y %.1f (ideal %.1f), %s", entry.frame, got_x,
+               ideal_x, got_y, ideal_y, held);
+      if (settled && (got_x - ideal_x > allowed || ideal_x - got_x > allowed ||
+                      got_y - ideal_y > allowed || ideal_y - got_y > allowed)) begin
+        $display("small_tilt frame %0d: ramp off its ideal by more than %0d%%", entry.frame, ramp_percent);
+        failures++;
+      end
+    end
+    if (failures > 0)
+      fail($sformatf("%0d small_tilt frames lose the tilt", failures));
+  endtask
+
+  function automatic real mean_slope(input int seq, input int f, input int axis);
+    real total;
+    total = 0.0;
+    for (int b = 0; b < BEATS_IN; b++) begin
+      logic [63:0] beat;
+      logic signed [15:0] left, right;
+      beat = slope_mem[(seq * MAX_FRAMES + f) * BEATS_IN + b];
+      left = beat[16 * axis +: 16];
+      right = beat[32 + 16 * axis +: 16];
+      total += left;
+      total += right;
+    end
+    return total / (2.0 * BEATS_IN);
+  endfunction
+
+  // A 16 times larger input and a change of count; the log shows how many frames SAT_COUNT needs to return to 0
+  task automatic test_steps();
+    int seq;
+    int jump;
+    int recovered;
+    seq = SEQ_STEPS;
+    test_sequence(seq);
+    jump = -1;
+    recovered = -1;
+    foreach (finished[i]) begin
+      if (jump < 0 && finished[i].sat > 0)
+        jump = i;
+      if (jump >= 0 && recovered < 0 && finished[i].sat == 0)
+        recovered = i;
+    end
+    if (jump < 0)
+      $display("steps: no frame saturates");
+    else if (recovered < 0)
+      $display("steps: SAT_COUNT still above 0 at the last frame, from frame %0d", jump);
+    else
+      $display("steps: SAT_COUNT above 0 from frame %0d, back to 0 at frame %0d", jump, recovered);
   endtask
 
   task automatic test_sequence(input int seq);
@@ -1602,6 +1726,8 @@ module huntsman_wfr_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("cases=%s", case_folder))
+      case_folder = "tests/cases";
     report_all = $test$plusargs("report_all");
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
     void'(next_random());
@@ -1641,6 +1767,8 @@ module huntsman_wfr_tb;
       "extremes": test_sequence(SEQ_EXTREMES);
       "tilt": test_sequence(SEQ_TILT);
       "tiny": test_sequence(SEQ_TINY);
+      "small_tilt": test_small_tilt();
+      "steps": test_steps();
       default: fail({"unknown test ", test_name});
     endcase
 
