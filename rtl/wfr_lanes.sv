@@ -155,21 +155,32 @@ module wfr_lanes
   end
 
   // sum of the new x (F2) or of z (F4)
-  always_ff @(posedge clk) begin
-    logic signed [19:0] total;
-    total = '0;
+  logic signed [19:0] step_sum;
+  logic [29:0]        x_sum_next;
+
+  always_comb begin
+    step_sum = '0;
     for (int k = 0; k < LANES; k++) begin
       if (from_rz) begin
-        total = total + 20'(signed'(main_step[k]));
+        step_sum = step_sum + 20'(signed'(main_step[k]));
       end else begin
-        total = total + 20'(signed'(x_step[k]));
+        step_sum = step_sum + 20'(signed'(x_step[k]));
       end
     end
+  end
+
+  always_comb begin
     if (sum_clear) begin
-      x_sum <= '0;
+      x_sum_next = '0;
     end else if (sum_take) begin
-      x_sum <= x_sum + 30'(total);
+      x_sum_next = x_sum + 30'(step_sum);
+    end else begin
+      x_sum_next = x_sum;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    x_sum <= x_sum_next;
   end
 
   // sum of r (F3), scaled by 4509 for the piston part of RZ
@@ -200,17 +211,25 @@ module wfr_lanes
   // RZ less floor(sum r * sum z * 4509 / 2^24). One multiplier takes the two
   // halves of the z sum on alternate cycles; both products are of the final
   // sum two cycles after it settles, and the piston term one cycle later.
+  // The half is selected from the next sum and phase and registered, so the
+  // multiplier starts from flops rather than from the phase's select tree.
   logic                 piston_phase;
+  logic                 piston_phase_next;
+  logic signed [15:0]   piston_half;
   logic signed [55:0]   piston_high;
   logic signed [55:0]   piston_low;
   logic signed [DW-1:0] piston;
 
+  assign piston_phase_next = rst ? 1'b0 : !piston_phase;
+
   always_ff @(posedge clk) begin
-    logic signed [15:0] half;
+    piston_phase <= piston_phase_next;
+    piston_half <= piston_phase_next ? 16'(signed'(x_sum_next[29:15])) : {1'b0, x_sum_next[14:0]};
+  end
+
+  always_ff @(posedge clk) begin
     logic signed [55:0] product;
-    half = piston_phase ? 16'(signed'(x_sum[29:15])) : {1'b0, x_sum[14:0]};
-    product = 56'(r_scaled) * 56'(half);
-    piston_phase <= rst ? 1'b0 : !piston_phase;
+    product = 56'(r_scaled) * 56'(piston_half);
     if (piston_phase) begin
       piston_high <= product;
     end else begin
