@@ -120,11 +120,16 @@ set_propagated_clock [all_clocks]
 
 # Each macro clock pin gets a buffer of its own, driven from the same net as
 # the leaf buffer nearest to the pin, so that it sits at the leaves' level.
+# Leaves above the depth that holds most of them are left out: the builder
+# also hangs a few registers on buffers near the root, and a macro fed there
+# was clocked 100 ps before the others.
 proc clock_leaves {root_net} {
     set leaves {}
     set nets [list $root_net]
     set seen {}
+    set depth 0
     while {[llength $nets] > 0} {
+        incr depth
         set next {}
         foreach net $nets {
             foreach iterm [$net getITerms] {
@@ -149,14 +154,25 @@ proc clock_leaves {root_net} {
                     }
                 }
                 if {$registers > 0} {
-                    lappend leaves [list $inst $net]
+                    lappend leaves [list $inst $net $depth]
                 }
                 lappend next $out
             }
         }
         set nets $next
     }
-    return $leaves
+    set counts {}
+    foreach leaf $leaves {
+        dict incr counts [lindex $leaf 2]
+    }
+    set common_depth [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
+    set deep {}
+    foreach leaf $leaves {
+        if {[lindex $leaf 2] >= $common_depth} {
+            lappend deep $leaf
+        }
+    }
+    return $deep
 }
 
 set leaves_of {}
@@ -183,7 +199,7 @@ foreach entry $macro_clocks {
             set best_distance $distance
         }
     }
-    lassign $best leaf_buffer feed_net
+    lassign $best leaf_buffer feed_net depth
     set tag [regsub {\..*$} [$macro getName] {}]
     set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clock_macro_${tag}"]
     set net [odb::dbNet_create $block "clock_macro_${tag}_net"]
@@ -198,8 +214,8 @@ foreach entry $macro_clocks {
     $iterm connect $net
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
-    puts [format "macro clock %s: buffer beside leaf %s, %.1f um away" [$macro getName] \
-        [$leaf_buffer getName] [expr {$best_distance / 1e3}]]
+    puts [format "macro clock %s: buffer beside leaf %s at depth %d, %.1f um away" [$macro getName] \
+        [$leaf_buffer getName] $depth [expr {$best_distance / 1e3}]]
 }
 global_connect
 detailed_placement
