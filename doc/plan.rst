@@ -42,7 +42,8 @@ Units
      - west edge, under the r pair
    * - Solver
      - ``u_solver``, ``wfr_solver``
-     - sequencer with the address generation and the 143 site exponents,
+     - sequencer with the address generation and 128 of the 129 site
+       exponents,
        stencil engine with its one-row line buffer, grid transfer, LANES
        vector lanes with the dot-product reduction and the 56-bit
        accumulator, scalar unit with the divider and the piston mean
@@ -265,8 +266,9 @@ Arithmetic
 Number formats, rounding and saturation follow Huntsman-WFR arithmetic,
 sections Value formats, Operators and Scalars. Two points differ from the
 architecture, and each answers a case of the second design review. Four
-smaller changes followed from them once the model's tests ran, and they are
-described at the end of this section.
+smaller changes followed from them once the model's tests ran, and three more
+from the review of small inputs and steps. They are described at the end of
+this section.
 
 Operator at the pupil edge. The stencil's centre weight is the sum of the
 weights of the active neighbours (1 for each diagonal, 2^-4 for each axial
@@ -290,9 +292,11 @@ whose largest magnitude falls as 100,000, 20,000, 4,000 and 800 over iterations
 1 to 4, the exponent after iteration 4 is 0, and the next frame's first F2
 narrows values near 100,000 at that exponent and saturates. Kept per iteration,
 that site narrows at exponent 3 (100,000 has 17 bits, less 14), and the largest
-mantissa is 12,500. The table holds 15 setup and 128 iteration exponents, 143
-of 4 bits, in the sequencer. Because every exponent is known when its frame
-starts, none is computed inside a scalar turnaround.
+mantissa is 12,500. The last iteration stops after F2, so iteration 8 keeps
+only the exponent of F2.r. The sequencer's table holds 15 setup and 113
+iteration exponents, 128 of 4 bits, and the intake holds the exponent of b.
+Because every exponent is known when its frame starts, none is computed inside
+a scalar turnaround.
 
 Follow-on changes. Piston is now free, so anything that adds a constant to r
 builds up in x. ``scale()`` therefore rounds half up, because truncation added
@@ -302,10 +306,24 @@ amplify the small constant that rounding leaves in r, and an r.z that includes
 it makes alpha overshoot and puts piston into x. A site's new exponent is
 bitlen(M) - 14, which leaves a factor of two to four of headroom. With the
 earlier bitlen(M) - 15, a frame only a little larger than the one before could
-saturate. After a core reset every exponent is 7, the exponent of b. The
-architecture reset them to the largest, 15, at which every value below 2^14
-internal units narrows to zero, and the first two frames after a reset came
-out zero.
+saturate. After a core reset every exponent is 7. The architecture reset them
+to the largest, 15, at which every value below 2^14 internal units narrows to
+zero, and the first two frames after a reset came out zero. At 7 the first
+frame after a reset still converges more slowly than later ones (Huntsman-WFR
+arithmetic, section Write sites and exponents, gives the figures), and we
+accept that rather than add reset logic.
+
+Small inputs and steps. b is written at its own site's exponent, learned from
+the largest 16 G of the previous frame like every other site. At the fixed
+exponent 7 that b had before, only multiples of 8 of G survived, and a tilt of
+sx = 2 came out flat. In hardware this is a shifter in front of the intake's
+three narrowings and a 20-bit OR of their magnitudes, off the lanes' datapath.
+A site learns with bitlen(M) - 11 instead of bitlen(M) - 14 when an earlier
+pass of its frame saturated. A site's own M is exact, but the sites below a
+clamped one see clamped values, and after a step of 16 they learned exponents
+that saturated again in the next frame. The sequencer samples whether the
+frame's saturation count is non-zero when a pass starts, by which time every
+event of the passes before has been counted.
 
 Clocks, resets and stall
 ------------------------
@@ -341,12 +359,15 @@ The free-running cells are the reset synchronizers, ``ready_q``,
 ``ready_west_q``, the toggle register of the divider and the output skid
 buffer. The divider gate passes the high half of every second core cycle, so
 ``lite_clk`` is a generated clock with edges 1, 2 and 5 of ``clk`` and a 454.5
-ps high pulse. ``lite_phase`` is a register copy of the divider's enable, high
-in the core cycle that ends with a rising ``lite_clk`` edge, and an assertion
-in ``wfr_clocks`` checks in every testbench run that the two are equal. Because
-both clocks come from one pin, paths between them are timed as one core period
-and need no exception. The only exceptions are the reset bounds below and the
-case analysis on ``scan_en``.
+ps high pulse. ``lite_phase`` is a register copy of the divider's toggle. The
+gate's enable is the toggle or the synchronized lite reset, so outside a lite
+reset ``lite_phase`` is high in exactly the core cycles that end with a rising
+``lite_clk`` edge, and during one ``lite_clk`` rises at every core edge while
+``lite_phase`` is low. An assertion in ``wfr_clocks`` checks in every testbench
+run that ``lite_phase`` equals the toggle. Because both clocks come from one
+pin, paths between them are timed as one core period and need no exception.
+The only exceptions are the reset bounds below and the case analysis on
+``scan_en``.
 
 Resets. ``rst_n`` and ``lite_rst_n`` are asynchronous at their pins and pass
 through ``wfr_sync`` on the free-running clock, with a 909 ps maximum delay and
@@ -371,6 +392,20 @@ path with changing data runs at the faster rate, because every lite register
 is held by its reset. A version that closed the gate during the reset left the
 lite registers unknown until five cycles after release in the four-state reset
 run.
+
+The synchronized reset reaches the lite registers only at the third core edge
+after ``lite_rst_n`` falls, and the divider still gives a lite edge before
+then. The three AXI4-Lite readies therefore also take ``lite_rst_n`` itself
+through an AND gate, so they fall with the pin and no transfer is taken that
+the reset would clear without a response. ``port_open`` keeps them low from
+the first reset edge until the port reopens, which is before the pin can rise
+again if it is held low for four cycles. This is the one path from a reset pin
+that does not end in a synchronizer. It has no clock, and it reaches only the
+ready ports and the AXI4-Lite registers, which the synchronized reset clears
+two core cycles later. A fall inside a register's setup window at a lite edge
+can leave those registers unknown until then, as with any asynchronous
+assertion. A frame whose first beat is taken in those two cycles could copy an
+unknown count, and we accept that risk.
 
 After release the toggle restarts at the value that blocks the first core
 edge, so the first ``lite_clk`` cycle is a full 1,818 ps. The lite logic stays
@@ -625,18 +660,28 @@ about 50 um from it, with no change in function.
 Area and outline
 ----------------
 
-The core holds cells, taps and macros at 53% utilization, and the die, a 2.16
-um margin included, has an aspect ratio of 1.3. The floorplan script takes the
-cell area of the synthesized netlist, adds the growth from the scan-flop swap,
-the macros and the taps, and divides the sum by 0.53 to get the core area.
+The outline is frozen with the RTL. It was sized once, from the synthesized
+netlist of the release layout, so that the core held cells, taps and macros at
+53% utilization and the die, with a 2.16 um margin, had an aspect ratio of
+1.3. The flow settings now give the die and the core as fixed figures, and a
+later change of cells moves the utilization but never the outline.
 
-.. list-table:: Outline, estimate and as built (floorplan log of the final layout)
+The sizing went as follows. The cell area of the synthesized netlist, the
+growth from the scan-flop swap, the macros and an estimate of the taps add up
+to the area the core must hold, and dividing by 0.53 gives the core area. The
+die height H then follows from (1.3 H - 4.32)(H - 4.32) = core area, which
+gives 201.01 um. The core height is rounded to whole rows of 0.27 um (728
+rows, 196.560 um), and the core width is the core area over that height,
+rounded to whole sites of 0.054 um (4,762 sites, 257.148 um). The margin is
+then added back on each side.
+
+.. list-table:: Outline, estimate and sizing (floorplan log of the release layout)
    :header-rows: 1
    :widths: 40 30 30
 
    * - Item
      - Estimate
-     - As built
+     - Sizing
    * - LANES
      - 8
      - 4
@@ -655,13 +700,28 @@ the macros and the taps, and divides the sum by 0.53 to get the core area.
      - 14,045 um2
    * - core area at 53%
      - 42,010 um2
-     - 50,545 um2
+     - 50,549 um2 asked, 50,545 um2 after rounding
    * - core
      - 234.3 x 179.3 um
      - 257.148 x 196.560 um
    * - die
      - 238.6 x 183.6 um
-     - 261.468 x 200.880 um, aspect 1.302
+     - 261.468 x 200.880 um (52,524 um2), aspect 1.302
+
+The settings hold the die as 0 0 261.468 200.880 and the core as 2.16 2.16
+259.308 198.720, in um. The floorplan script places them as they are and
+prints the utilization that the netlist gives in them, taps included. For the
+netlist of the release layout that is 53.0% (cells 12,486 um2 with the scan
+swap, macros 14,045 um2, taps 250 um2, run record Power grid fix and M8
+trial). A change of a few hundred cells moves it by well under a tenth of a
+point.
+
+The floorplan check holds the floorplan and placed DEFs to the frozen outline
+exactly, to the DEF unit of 1 nm, and the die to the specification's goal of
+at most 52,524 um2. It reports the utilization of the floorplan against 53%
+and fails beyond one point either way, which is about 500 um2 of cells. A
+netlist that grows that much needs a decision on the outline, not a quiet
+change of it.
 
 Each macro input has 50 ps of hold in the macro's view, while a register drives
 it in about 30 ps at the fast corner. The hold repair therefore adds two or
@@ -670,11 +730,10 @@ up to about 4,000 cells. These count in the final layout's 93,137 cells (run
 record First pass through the layout flow).
 
 The macro row sets the narrowest core that works. Ten macros and five 10 um
-channels take 217.2 um, and a core that wide needs about 4,900 um2 of cells at
-53% and the aspect ratio. With less, the floorplan script narrows the
-channels, down to the 8 um at which it stops with an error (about 3,200 um2 of
-cells). The core as built is 257.1 um wide, so the channels keep their 10 um
-and the gaps between pairs take the rest.
+channels take 217.2 um, and the floorplan script narrows the channels, down to
+the 8 um at which it stops with an error, only if the core is narrower than
+that. The frozen core is 257.1 um wide, so the channels keep their 10 um and
+the gaps between pairs take the rest.
 
 Floorplan
 ---------
@@ -764,9 +823,66 @@ and no region constraint is used.
 The north edge carries no pins, and the west and east edges none beside the
 macro row. The tightest edge is the east one, with 131 pins in the 111 um below
 the row (0.85 um apart against an M4 pitch of 48 nm). The
-scripts/check_floorplan.py check holds the placed design to these sides, to
-the macro order and orientations, to the keep-outs and to a supply grid with
-no strap below M8.
+scripts/check_floorplan.py check holds the placed design to the frozen
+outline, to these sides, to the macro order and orientations, to the
+keep-outs and to the supply grid described under Power grid.
+
+.. figure:: placement.png
+   :width: 640
+
+   Final placement by unit, with routing and supplies hidden. Macros are
+   outlined and named by their tag, and the white marks on the edges are the
+   signal pins (``make picture``).
+
+The picture colours every standard cell by the unit it belongs to. Synthesis
+keeps the RTL hierarchy in the names of registers only (for example
+``u_solver.u_lanes.g_lane[2].u_lane...``), so those cells are coloured by
+name. The other cells have flat names, the gates of synthesis as well as the
+repair and port buffers that the flow adds. Each of them takes the unit that
+most of its neighbours have, over nets of up to 40 pins, in a few rounds. The
+clock tree buffers go with the registers and clocks by name. In the final
+layout of the run record Power grid fix and M8 trial, 15,687 cells were
+coloured by name and 77,013 by their nets.
+
+.. list-table:: Colours of the placement picture
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - Colour
+     - Unit
+     - Cells
+   * - green
+     - intake
+     - ``u_intake``
+   * - cyan
+     - stencil
+     - ``u_solver.u_stencil``
+   * - magenta
+     - grid transfer
+     - ``u_solver.u_transfer``
+   * - yellow
+     - lanes
+     - ``u_solver.u_lanes``
+   * - dark green
+     - scalar unit and sequencer
+     - ``u_solver.u_scalar``, ``u_solver.u_sequencer``
+   * - dark magenta
+     - registers and clocks
+     - ``u_csr``, ``u_clocks``, the solver's clock gates, clock tree buffers
+   * - red
+     - output
+     - ``u_output``
+   * - blue
+     - memory read path
+     - read registers of the ``wfr_sram`` wrappers, the solver's read
+       captures ``src_row_*`` and ``pointwise_*``
+
+As placed, the intake sits in the north-west below the r pair, with most of
+the scalar unit and sequencer below it and a smaller part beside the lanes in
+the east. The stencil fills the middle of the south half, the lanes lie east
+of it under the Ce, p and x macros, and the grid transfer is split between the
+z macros and the south edge. The output is in the north-east corner below the
+x pair, and the read registers fill the pin channels.
 
 Clock tree
 ----------
@@ -886,74 +1002,71 @@ on M1 and M2. M9 carries vertical VDD and VSS straps (1.6 um wide, 1.6 um
 apart) in pairs that run the full height of the die. Because only M9 crosses
 the macros' horizontal M4 rails, the pitch of the pairs is one third of the
 step between macro pairs, with one pair centred on each pin channel, and so
-every macro and every channel has a pair over it. As built the pairs stand
-every 17.809 um from 3.671 um (floorplan log), below the row as well, well
-inside the architecture's 40 um. A ring in the die margin has its east and
-west sides on M9 and its north and south sides on M8, and it joins the ends of
-every strap. Via stacks join M2 to M9, M8 to M9, and the macros' M4 rails to
-M9. The M9 straps are the block's supply pins. scripts/check_floorplan.py
-fails any supply wire below M8 other than the rails.
+every macro and every channel has a pair over it. The pairs stand every 17.809
+um, well inside the architecture's 40 um, and the VSS strap of the westmost
+pair is centred at 4.471 um (floorplan log, run record Power grid fix and M8
+trial). The grid generator adds a shorter pair over each of the four gaps
+between macro pairs, from the bottom of the macro row up, for the short rows
+there. A ring in the die margin has its east and west sides on M9 and its north
+and south sides on M8, and it joins the ends of every strap. Via stacks join M2
+to M9, M8 to M9, and the macros' M4 rails to M9. The M9 straps are the block's
+supply pins.
 
-One strap is missing from the final grid. The westmost pair has no VSS strap
-(it would stand next to the ring's VSS side), and the grid generator added a
-shorter VSS strap over ``u_sram_r0``, from 97 um up, instead. Below that, the
-VSS rails at the west edge run 18.5 um to their first strap, and the followpins
-end at the core edge without reaching the ring.
+The grid generator starts the pattern with VSS, and its strap offset places
+the centre line of the first strap. The power grid script therefore takes the
+channel's centre less half a strap step (1.6 um) as the centre of the VSS
+strap of each pair, and folds that offset back to the west end of the core.
+The script stops with an error if the westmost strap would come within 1.04
+um of the ring's inner side, which is the VSS side. That is the M9 spacing for
+wide metal (1.0 um) plus one minimum width, and closer than that the grid
+generator drops the strap without a message. As built the gap is 1.761 um.
 
-M8 carries no straps over the rows, unlike the architecture's horizontal M8
-straps. M8 runs along the rows, and the grid generator could not join a rail to
-M9 within about 1 um of an M8 strap above it, so such straps cut rails off from
-the grid. The M9 pairs at 17.8 um carry the rails' current on their own, and
-the M8 ring sides only tie the straps together at the north and south
-edges.
+This was the cause of a missing strap in the release layout. Its script took
+the channel's centre less half the pair's width as the offset, as if the
+offset gave the strap's edge. Every pair then stood 0.8 um west of its
+channel, and the fold put the westmost VSS strap 0.96 um from the ring, so
+the grid generator left it out. The VSS rails at the west edge ran 18.5 um to
+their first strap, and the west VSS rails carried the worst drop of the block
+(run record Power grid fix and M8 trial).
 
-The static drop was estimated by hand, with resistances from the kit's RC
-settings for the flow and single-cut vias throughout, and it is an estimate
-only. The logic is taken at 40 mW, about three times a rough count from its
-switched capacitance (every clock pin in every cycle, other nets at 15%
-activity), and its current is doubled again for hot spots. The current density
-is that of the planned core, which is on the safe side for the larger core as
-built. The sign-off ir check measures the real figure at the workload's power
-(to be measured in the first whole sign-off run).
+scripts/check_floorplan.py holds the grid to these rules. It fails any supply
+wire below M8 other than the rails, a macro or pin channel without a strap
+of each net over it, and any M1 or M2 rail with a point farther from an M9
+strap of its own net, along the rail, than the M9 pitch. With the fixed grid
+no rail point of either net is more than 8.1 um from its nearest strap. On the
+release layout the check fails, with 352 VSS rails up to 18.5 um from a strap.
 
-.. list-table:: Static IR drop estimate, slow corner, per supply net
+M8 runs along the rows, and the grid generator does not join a rail to M9
+within about 0.6 um of an M8 strap above it, even a narrow one over a rail of
+its own net. An M8 strap over the rows or across the macro row's channels
+therefore cuts rails off, and the grid generator reports such rails as
+channels it cannot repair. Over the macros there are no rows, and we tried
+narrow M8 straps there, each over an M4 rail of its own net, ten pairs to a
+macro, joined to every M9 strap that crosses the macro. They cut nothing off,
+but they left the drop unchanged and were not kept (run record Power grid fix
+and M8 trial). Sign-off feeds every M9 strap over its whole length, so a tie
+between M9 straps carries no current. M8 would help only if the top fed the
+block at a few points, and it stays as the ring's north and south sides.
+
+.. list-table:: Static IR drop at the workload's power (sign-off ir check)
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 30 30
 
-   * - Item
-     - Value
-   * - supply and limit
-     - 0.63 V, 3% is 18.9 mV
-   * - logic current, 40 mW
-     - 63 mA over about 26,000 um2 of rows
-   * - hot-spot current per um of VDD rail (rails 0.54 um apart)
-     - 2.6 uA/um
-   * - M1 and M2 rails in parallel
-     - 28 ohm/um
-   * - rail drop between straps 17.8 um apart (i r S^2 / 8)
-     - 2.9 mV
-   * - via stack M2 to M9, single cuts, 81 ohm, 17.8 um of rail per stack
-     - 3.7 mV
-   * - logic drop midway between straps
-     - 6.6 mV (1.0%)
-   * - VSS rail at the west edge below 97 um, 18.5 um from its first strap
-       (i r L^2 / 2)
-     - 12.5 mV
-   * - via stack at that strap, 27.4 um of rail
-     - 5.8 mV
-   * - worst logic drop, VSS at the south-west edge
-     - 18.3 mV (2.9%)
-   * - macro, 3 mW, 4.8 mA over 109 rail stacks of 46 ohm
-     - 2.0 mV (0.3%)
+   * - Grid
+     - VDD
+     - VSS
+   * - release layout, west VSS strap missing
+     - 1.26% (7.94 mV)
+     - 1.77% (11.2 mV)
+   * - fixed grid, as built
+     - 1.05% (6.62 mV)
+     - 1.06% (6.67 mV)
+   * - fixed grid with M8 straps over the macros (not kept)
+     - 1.12% (7.08 mV)
+     - 1.20% (7.54 mV)
 
-The missing VSS strap leaves the south-west edge within 0.6 mV of the limit in
-this estimate, in the corner that holds the sequencer, the scalar unit and the
-clock cells. Everywhere else the drop is about 1%, and with the westmost VSS
-strap in place the edge would be too. The sign-off ir check will give the
-real figure. With straps at the full 40 um pitch the hot spot between straps
-would come to about 3.7%, so the pairs over the macros and channels are what
-keeps the margin. The drop is measured from the block's own pins, and the
-top's drop to those pins adds to it.
+The limit is 3% of 0.63 V, 18.9 mV. The drop is measured from the block's own
+pins, and the top's drop to those pins adds to it.
 
 Scan
 ----
@@ -1083,8 +1196,8 @@ Differences from the architecture
      - round half up, piston part left out of r.z
      - constant parts of r built up piston in x (follows case 1)
    * - exponents
-     - per write site and per iteration number, 143 in all, each from the
-       previous frame
+     - per write site and per iteration number, b's included and iteration
+       8's F3 to F5 left out, 129 in all, each from the previous frame
      - the first iteration saturated on the last iteration's exponent
        (second review, case 2)
    * - exponent rule and reset

@@ -250,17 +250,36 @@ def core_box(design, masters):
             max(box[2] for box in boxes), max(box[3] for box in boxes) + height)
 
 
-def check_outline(report, design, masters, settings, stage):
+def check_outline(report, design, masters, settings, limits, stage):
     units = design["units"]
     die = design["die"]
     core = core_box(design, masters)
     if die is None or core is None:
         report.item(f"outline ({stage})", False, "no die area or rows in the DEF")
         return
+
+    # the frozen outline, to the DEF unit
+    try:
+        frozen_die = tuple(round(float(value) * units) for value in settings["die_area"])
+        frozen_core = tuple(round(float(value) * units) for value in settings["core_area"])
+    except (KeyError, ValueError):
+        report.item(f"outline ({stage})", False, "no die_area or core_area in the settings")
+        return
+    core = tuple(round(value) for value in core)
+    die_area = (die[2] - die[0]) * (die[3] - die[1]) / units / units
+    goal = next((entry["max"] for entry in limits.get("goal", []) if entry.get("figure") == "die_area_um2"), None)
+    ok = die == frozen_die and core == frozen_core and goal is not None and die_area <= goal
+    report.item(f"outline ({stage})", ok,
+                f"die {(die[2] - die[0]) / units:.3f} x {(die[3] - die[1]) / units:.3f} um ({die_area:,.0f} um2, goal {goal}), "
+                f"core {(core[2] - core[0]) / units:.3f} x {(core[3] - core[1]) / units:.3f} um"
+                + ("" if die == frozen_die and core == frozen_core else
+                   f", frozen die {' '.join(settings['die_area'])} and core {' '.join(settings['core_area'])}"))
+
     aspect = (die[2] - die[0]) / (die[3] - die[1])
     target = TARGETS["aspect_ratio"]
     report.item(f"aspect ratio ({stage})", abs(aspect / target - 1) <= TARGETS["aspect_tolerance"],
-                f"die {(die[2] - die[0]) / units:.2f} x {(die[3] - die[1]) / units:.2f} um, {aspect:.3f} against {target}")
+                f"die {aspect:.3f} against {target}")
+
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = 0.0
     for component in design["components"].values():
@@ -270,7 +289,7 @@ def check_outline(report, design, masters, settings, stage):
     if stage == "floorplan":
         ok = abs(utilization - TARGETS["utilization_pct"]) <= TARGETS["utilization_tolerance_pct"]
         report.item("start utilization", ok, f"{utilization:.1f}% against {TARGETS['utilization_pct']}% "
-                    f"(core {(core[2] - core[0]) / units:.2f} x {(core[3] - core[1]) / units:.2f} um)")
+                    f"(within {TARGETS['utilization_tolerance_pct']} points)")
     else:
         print(f"note  placed utilization     {utilization:.1f}%")
 
@@ -425,6 +444,62 @@ def check_grid(report, design, masters, settings):
     report.item("M9 pitch", bool(m9) and widest <= limit, f"widest {widest:.1f} um against {limit} um")
 
 
+def farthest_from(left, right, covers):
+    """The largest x distance from a point of [left, right] to the nearest of the covers."""
+    def distance(x):
+        return min(max(low - x, x - high, 0) for low, high in covers)
+    points = [left, right]
+    covers = sorted(covers)
+    for (_, high), (low, _) in zip(covers, covers[1:]):
+        middle = (high + low) / 2
+        if left < middle < right:
+            points.append(middle)
+    return max(distance(x) for x in points)
+
+
+def check_rails(report, design):
+    units = design["units"]
+    rails = {}
+    straps = {}
+    for wire in design["special"]:
+        if len(wire["points"]) < 2:
+            continue
+        (x0, y0), (x1, y1) = wire["points"][0], wire["points"][-1]
+        if wire["shape"] == "FOLLOWPIN" and wire["layer"] in ("M1", "M2") and y0 == y1:
+            rails.setdefault(wire["net"], []).append((min(x0, x1), max(x0, x1), y0, wire["layer"]))
+        elif wire["shape"] == "STRIPE" and wire["layer"] == "M9" and x0 == x1:
+            half = wire["width"] / 2
+            straps.setdefault(wire["net"], []).append((x0 - half, x0 + half, min(y0, y1), max(y0, y1)))
+
+    # the pitch is the commonest step between neighbouring straps of a net
+    steps = {}
+    for net_straps in straps.values():
+        centres = sorted({round((strap[0] + strap[1]) / 2) for strap in net_straps})
+        for step in (after - before for before, after in zip(centres, centres[1:])):
+            steps[step] = steps.get(step, 0) + 1
+    if not steps or set(rails) != {"VDD", "VSS"}:
+        report.item("rails to M9 straps", False, f"rails on {' '.join(sorted(rails)) or 'no net'}, "
+                    f"M9 straps on {' '.join(sorted(straps)) or 'no net'}")
+        return
+    pitch = max(steps, key=steps.get)
+
+    details = []
+    far = []
+    for net in ("VDD", "VSS"):
+        worst = 0.0
+        for left, right, y, layer in rails[net]:
+            covers = [(strap[0], strap[1]) for strap in straps.get(net, []) if strap[2] <= y <= strap[3]]
+            distance = farthest_from(left, right, covers) if covers else float("inf")
+            worst = max(worst, distance)
+            if distance > pitch:
+                far.append(f"{net} {layer} rail at y {y / units:.3f} um, {left / units:.1f}-{right / units:.1f} um, "
+                           f"{distance / units:.1f} um from a strap")
+        details.append(f"{net} {len(rails[net])} rails, farthest {worst / units:.1f} um")
+    report.item("rails to M9 straps", not far,
+                f"{'; '.join(details)}; M9 pitch {pitch / units:.3f} um"
+                + (f"; {len(far)} rails too far, such as {far[0]}" if far else ""))
+
+
 def check_scan(report, design, masters, settings):
     components = design["components"]
     nets = design["nets"]
@@ -552,6 +627,14 @@ def perturb(kind, floorplan, placed, masters):
             if len(terminals) != len(net["terminals"]):
                 net["terminals"] = terminals
                 break
+    elif kind == "outline":
+        for design in (floorplan, placed):
+            die = design["die"]
+            design["die"] = (die[0], die[1], die[2] + 1, die[3])
+    elif kind == "missing-strap":
+        straps = [wire for wire in placed["special"] if wire["layer"] == "M9" and wire["shape"] == "STRIPE"
+                  and wire["net"] == "VDD" and len(wire["points"]) > 1]
+        placed["special"].remove(min(straps, key=lambda wire: wire["points"][0][0]))
     elif kind == "layer":
         next(pin for pin in placed["pins"].values() if pin["use"] == "SIGNAL")["layers"] = ["M8"]
     else:
@@ -565,7 +648,7 @@ def main():
     parser.add_argument("--settings", required=True, help="the flow's settings")
     parser.add_argument("--limits", default="signoff/huntsman_wfr.limits.toml")
     parser.add_argument("--perturb", help="break a copy in memory: orientation, pin-side, strap, utilization, "
-                        "keep-out, chain or layer")
+                        "keep-out, chain, layer, outline or missing-strap")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
@@ -599,12 +682,13 @@ def main():
     report.item("floorplan settings", settings_ok,
                 f"utilization {settings.get('target_utilization')}%, aspect {settings.get('aspect_ratio')}, "
                 f"{settings.get('scan_chains')} chains")
-    check_outline(report, floorplan, masters, settings, "floorplan")
-    check_outline(report, placed, masters, settings, "placed")
+    check_outline(report, floorplan, masters, settings, limits, "floorplan")
+    check_outline(report, placed, masters, settings, limits, "placed")
     check_macros(report, placed, masters, settings)
     check_pins(report, placed, masters)
     check_layers(report, placed, settings, limits)
     check_grid(report, placed, masters, settings)
+    check_rails(report, placed)
     check_scan(report, placed, masters, settings)
     print(f"{report.faults} faults")
     return 1 if report.faults else 0

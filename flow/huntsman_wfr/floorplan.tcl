@@ -11,51 +11,19 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # outline
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    set area [expr {[[$inst getMaster] getArea] / 1e6}]
-    if {[[$inst getMaster] isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-    }
-}
-set scan_area [scan_swap_area]
-
-# The core holds cells after the scan swap, taps and macros at the
-# starting utilization. Taps depend on the core, so the size is found in a
-# few rounds, and the die keeps the aspect ratio with the margin included.
-foreach library [$db getLibs] {
-    set row_site [$library findSite $site]
-    if {$row_site ne "NULL"} {
-        break
-    }
-}
-set row_height [expr {[$row_site getHeight] / 1e3}]
-set site_width [expr {[$row_site getWidth] / 1e3}]
-set tap_area 0.0
-set tap_cell_area [expr {[[$db findMaster $tap_master] getArea] / 1e6}]
-for {set round 0} {$round < 4} {incr round} {
-    set core_area [expr {($cell_area + $scan_area + $macro_area + $tap_area) * 100.0 / $target_utilization}]
-    set m $core_margin
-    set a $aspect_ratio
-    set die_height [expr {(2*$m*($a + 1) + sqrt(4*$m*$m*($a + 1)*($a + 1) - 4*$a*(4*$m*$m - $core_area))) / (2*$a)}]
-    set core_height [expr {round(($die_height - 2*$m) / $row_height) * $row_height}]
-    set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
-    set rows [expr {round($core_height / $row_height)}]
-    set tap_area [expr {$rows * (2 + $core_width / $tap_distance) * $tap_cell_area}]
-}
-set die_width [expr {$core_width + 2*$m}]
-set die_height [expr {$core_height + 2*$m}]
-puts [format "outline: cells %.0f um2 (scan %.0f), macros %.0f um2, taps about %.0f um2" \
-    $cell_area $scan_area $macro_area $tap_area]
-puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um, aspect %.3f" \
+#
+# The die and core are the frozen figures of the settings, so the
+# utilization follows the netlist. It is reported once the taps are in.
+initialize_floorplan -site $site -die_area $die_area -core_area $core_area
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [expr {[$die dx] / 1e3}]
+set die_height [expr {[$die dy] / 1e3}]
+set core_width [expr {[$core dx] / 1e3}]
+set core_height [expr {[$core dy] / 1e3}]
+puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um, aspect %.3f (frozen)" \
     $die_width $die_height $core_width $core_height [expr {$die_width / $die_height}]]
 
-initialize_floorplan -site $site \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $m $m [expr {$m + $core_width}] [expr {$m + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -64,7 +32,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Pairs stand west to east in the order of macro_order. The west macro of
 # a pair is turned R180 and the east one mirrored MX, so both put their pins
 # on the shared channel, and clock, enable and address at the south end.
-set core [$block getCoreArea]
 set macro_width [expr {[[$db findMaster $macro_master] getWidth] / 1e3}]
 set macro_height [expr {[[$db findMaster $macro_master] getHeight] / 1e3}]
 set core_left [expr {[$core xMin] / 1e3}]
@@ -119,6 +86,7 @@ foreach inst [$block getInsts] {
 }
 
 # scan flops
+set scan_area [scan_swap_area]
 swap_scan_flops
 connect_test_enables
 
@@ -158,6 +126,24 @@ foreach row [$block getRows] {
 }
 puts "taps: $added added in short rows"
 
+# utilization
+set areas [dict create cells 0.0 macros 0.0 taps 0.0]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set kind macros
+    } elseif {[$master getName] eq $tap_master} {
+        set kind taps
+    } else {
+        set kind cells
+    }
+    dict set areas $kind [expr {[dict get $areas $kind] + [$master getArea] / 1e6}]
+}
+set used [expr {[dict get $areas cells] + [dict get $areas macros] + [dict get $areas taps]}]
+puts [format "utilization: %.1f%% of the core against %.1f%%: cells %.0f um2 (scan %.0f), macros %.0f um2, taps %.0f um2" \
+    [expr {100.0 * $used / ($core_width * $core_height)}] $target_utilization \
+    [dict get $areas cells] $scan_area [dict get $areas macros] [dict get $areas taps]]
+
 # power grid
 source $flow_dir/huntsman_wfr/pdn.tcl
 
@@ -165,7 +151,7 @@ source $flow_dir/huntsman_wfr/pdn.tcl
 #
 # The clock pin is fixed near the south-west corner; the other ports go by
 # interface to their edges, below the macro row on the west and east.
-set logic_top [expr {$macro_y - $macro_halo - $core_margin}]
+set logic_top [expr {$macro_y - $macro_halo - [$core yMin] / 1e3}]
 set lite_end [expr {$die_width / 2}]
 place_pin -pin_name clk -layer $pin_layer_vertical -location [list $clock_pin_x 0] -force_to_die_boundary
 

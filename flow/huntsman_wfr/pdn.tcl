@@ -39,11 +39,27 @@ if {$m9_pitch > $m9_max_pitch} {
 }
 set first_channel [expr {([lindex $boxes 0 1] + [lindex $boxes 1 0]) / 2}]
 set core_left [expr {[[[ord::get_db_block] getCoreArea] xMin] / 1e3}]
-set pair_width [expr {2 * $strap_width + $strap_spacing}]
-set m9_offset [expr {fmod($first_channel - $core_left - $pair_width / 2, $m9_pitch)}]
+
+# The grid starts with ground, and -offset places the centre line of the
+# first strap. The VSS strap of a channel's pair is centred half a strap
+# step west of the channel's centre, and the offset is folded to the west.
+set first_strap [expr {$first_channel - ($strap_width + $strap_spacing) / 2}]
+set m9_offset [expr {fmod($first_strap - $core_left, $m9_pitch)}]
+
+# pdngen silently drops a strap that comes within M9's wide-metal spacing
+# of the ring's inner side, which is the VSS side, and the west rails then
+# run a whole pitch further to their first strap. Stop here instead.
+set m9 [[ord::get_db_tech] findLayer M9]
+set die_height_dbu [[[ord::get_db_block] getDieArea] dy]
+set ring_clearance [expr {([$m9 getSpacing [expr {round($strap_width * 1e3)}] $die_height_dbu] + [$m9 getWidth]) / 1e3}]
+set west_gap [expr {$m9_offset - $strap_width / 2 + $ring_offset}]
+if {$west_gap < $ring_clearance} {
+    error [format "west M9 strap %.3f um from the ring, under %.3f um" $west_gap $ring_clearance]
+}
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing \
     -pitch $m9_pitch -offset $m9_offset -extend_to_core_ring
-puts [format "power grid: M9 pairs every %.3f um from %.3f um" $m9_pitch [expr {$core_left + $m9_offset}]]
+puts [format "power grid: M9 pairs every %.3f um, VSS centre lines from %.3f um, %.3f um clear of the ring" \
+    $m9_pitch [expr {$core_left + $m9_offset}] $west_gap]
 
 # via stacks
 #

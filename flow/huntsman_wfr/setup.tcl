@@ -25,9 +25,14 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
 # floorplan
+#
+# The outline is frozen. It was sized at 53% utilization and 1.3:1 from
+# the netlist of the release run, so a later change of cells moves the
+# utilization and never the outline.
+set die_area {0 0 261.468 200.880}
+set core_area {2.16 2.16 259.308 198.720}
 set target_utilization 53.0
 set aspect_ratio 1.3
-set core_margin 2.16
 set macro_order {r0 r1 z0 z1 cb ce p0 p1 x0 x1}
 set pin_channel 10.0
 set least_pin_channel 8.0
