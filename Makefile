@@ -134,39 +134,7 @@ $(FINAL_GDS): $(FINAL_DB) flow/gds_merge.py
 	grep '^gds merge' $(BUILD)/final/gds.log
 
 # hand-off views
-#
-# Each timing view is written in a session with its corner alone, from
-# constraints without the port drivers, which would count into every arc.
-HANDOFF     := $(BUILD)/handoff
-MODES       := func shift
-VIEW_SDC    := $(BUILD)/final/$(DESIGN)_func_views.sdc
-VIEW_ENV     = RESULTS_DIR=$(BUILD) DESIGN_NETLIST=$(FLOW_NETLIST)
-LIBERTY     := $(foreach corner,ss ff,$(BUILD)/final/$(DESIGN)_$(corner).lib)
-MODE_SDC    := $(foreach mode,$(MODES),$(BUILD)/final/$(DESIGN)_$(mode).sdc)
-
-$(VIEW_SDC): constraints/$(DESIGN)_func.sdc
-	mkdir -p $(dir $@)
-	grep -v '^ *set_driving_cell' $< > $@
-
-$(BUILD)/final/$(DESIGN)_%.lib: $(FINAL_DB) $(VIEW_SDC) $(FLOW_LIB) flow/$(DESIGN)/views.tcl
-	$(VIEW_ENV) VIEW_CORNER=$* VIEW_SDC=$(VIEW_SDC) VIEW_LIBERTY=$@ \
-	    $(PNR) flow/$(DESIGN)/views.tcl > $(BUILD)/final/views_$*.log 2>&1 \
-	    || { tail -20 $(BUILD)/final/views_$*.log; exit 1; }
-	test -s $@
-
-$(BUILD)/final/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(FINAL_DB) $(FLOW_LIB) flow/$(DESIGN)/views.tcl
-	$(VIEW_ENV) VIEW_CORNER=ss VIEW_SDC=$< VIEW_CONSTRAINTS=$@ \
-	    $(PNR) flow/$(DESIGN)/views.tcl > $(BUILD)/final/constraints_$*.log 2>&1 \
-	    || { tail -20 $(BUILD)/final/constraints_$*.log; exit 1; }
-	test -s $@
-
-views: $(FINAL_GDS) $(LIBERTY) $(MODE_SDC)
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	cp $(FINAL_GDS) $(BUILD)/final/$(DESIGN).lef $(BUILD)/final/$(DESIGN).v $(LIBERTY) $(MODE_SDC) $(HANDOFF)/
-	cp $(foreach corner,ss ff,$(BUILD)/final/$(DESIGN).$(corner).spef) $(HANDOFF)/
-	cp model/wfr_model.py $(HANDOFF)/
-	ls -l $(HANDOFF)
+include mk/views.mk
 
 # checks of the placed design
 EARLY_OUT := build/signoff/$(DESIGN).early
@@ -181,7 +149,7 @@ check-floorplan: $(PLACE_DEF)
 ci-flow: place early check-floorplan
 
 # the floorplan check on copies broken in memory, each of which must fail
-PERTURBATIONS := orientation pin-side strap utilization keep-out chain layer
+PERTURBATIONS := orientation pin-side strap utilization keep-out chain layer outline missing-strap
 check-floorplan-fails: $(PLACE_DEF)
 	for fault in $(PERTURBATIONS); do \
 	    if $(PYTHON) scripts/check_floorplan.py --floorplan $(BUILD)/floorplan/$(DESIGN).def \
@@ -199,6 +167,7 @@ model-test:
 # through placement, its checks and the equivalence of the placed netlist.
 ci: model-test
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN).ci
+	$(MAKE) lite-reset-entry
 	$(MAKE) ci-flow
 	$(MAKE) $(PLACED_EQUIVALENCE)
 
@@ -218,8 +187,13 @@ signoff: final gds views
 clean:
 	rm -rf $(BUILD)
 
-# The README's layout picture, from the final database
+# The README's layout picture and the placement by unit, from the final
+# database. Highlight groups need the GUI, which runs offscreen.
 picture: $(FINAL_DB)
 	$(IMAGE_ENV) IMAGE_STAGE=final IMAGE_FILE=doc/layout.png IMAGE_WIDTH=640 \
 	    $(OPENROAD) -no_init -no_splash -exit flow/image.tcl > $(BUILD)/final/picture.log 2>&1 \
 	    || { tail -10 $(BUILD)/final/picture.log; exit 1; }
+	$(IMAGE_ENV) IMAGE_STAGE=final IMAGE_PLACEMENT=1 IMAGE_FILE=doc/placement.png IMAGE_WIDTH=640 \
+	    $(OPENROAD) -gui -no_init -no_splash flow/image.tcl > $(BUILD)/final/placement.log 2>&1 \
+	    || { tail -10 $(BUILD)/final/placement.log; exit 1; }
+	grep '^picture:' $(BUILD)/final/placement.log

@@ -2,205 +2,441 @@ Huntsman-WFR integration notes
 ==============================
 
 Huntsman-WFR is a hard macro that turns one frame of wavefront-sensor slopes
-into one frame of phase. The sensor's front end feeds it on the west edge, the
-phase leaves on the east edge, and the controller reaches its registers over
+into one frame of phase. The slope source feeds it on the west edge, the phase
+leaves on the east edge, and the controller reaches its registers over
 AXI4-Lite on the south edge. It runs from one clock, ``clk``, at 909 ps, and
 divides the AXI4-Lite clock from it inside. The ports, registers, resets and
 stall are specified in Huntsman-WFR interface, and the arithmetic in
-Huntsman-WFR arithmetic. These notes cover what the top level has to provide
-and what it gets.
+Huntsman-WFR arithmetic. These notes are written for the top level, which
+places six copies of the block, and cover what it has to provide and what it
+gets.
 
-Streams and the stall
----------------------
+Figures from the layout come from the views run in ``build/views``, the
+layout of 48b4160 with the outline and grid changes in progress, until the
+hand-off is built again from a clean checkout. Figures of the flow's own
+reports say so.
 
-The slope source drives 1,800 beats a frame on ``s_axis_*``, and the consumer
-takes 488 beats on ``m_axis_*``. At four iterations the last phase beat follows
-the last slope beat by about 28,000 cycles (27,966 in the testbench's workload
-run, 25.4 us), against a limit of 33,000 cycles (30 us). Each further
-iteration adds about 6,800 cycles, so only counts up to four fit in 30 us.
+Views
+-----
 
-``m_axis_tready`` is also the block's stall. One cycle after it is sampled low,
-every register and memory of the solver holds, the intake included. The
-consumer must therefore hold ``m_axis_tready`` high whenever it can take a
-beat, without waiting for ``m_axis_tvalid``. A consumer that raises ready only
-after it sees valid deadlocks the block, because a held block cannot produce
-the beat that would raise valid. While the consumer holds ready low,
-``s_axis_tready`` is low as well, so the slope source has to tolerate
-back-pressure that starts at the phase side.
+``make views`` builds the layout as far as it has to and collects the views in
+``build/huntsman_wfr/handoff/``, with a ``MANIFEST.rst`` that names each
+file's corner or mode, the commit and the log of the session that wrote it.
+``make signoff`` rebuilds everything from a clean checkout, runs the sign-off
+command and the project's own checks, the view checks among them, and fails if
+any of them fails.
 
-After a core reset the intake discards beats up to and including the next beat
-with ``s_axis_tlast``. A source that starts cleanly after a core reset should
-send one flush beat with ``s_axis_tlast`` high before its first frame. A core
-reset during output ends the phase frame without ``m_axis_tlast``, so the
-consumer should drop a partial frame when the block is reset.
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - File
+     - Corner or mode
+     - Contents
+   * - ``huntsman_wfr.gds``
+     - all
+     - final layout with the kit's cells merged. fakeram_256x128 has no layout
+       in the kit and stays an empty cell.
+   * - ``huntsman_wfr.lef``
+     - all
+     - outline, signal pins, supply pins on the M9 straps, and obstructions on
+       M1 to M8 over the whole block
+   * - ``huntsman_wfr.v``
+     - all
+     - netlist without taps and fill, with the scan chains stitched
+   * - ``huntsman_wfr_physical.v``
+     - all
+     - the same netlist with taps and fill and every supply connection, for
+       LVS. The layout has no decap cells.
+   * - ``huntsman_wfr.ss.spef``, ``huntsman_wfr.ff.spef``
+     - SS, FF
+     - parasitics of the final layout. The kit has one set of extraction
+       rules, so the two files hold the same values.
+   * - ``huntsman_wfr_ss.lib``, ``huntsman_wfr_ff.lib``
+     - SS, FF
+     - timing models of the block, each written in a session with its own
+       corner alone
+   * - ``huntsman_wfr_func.sdc``, ``huntsman_wfr_shift.sdc``
+     - ``func``, ``shift``
+     - constraints by mode as the timer read them from the layout, with
+       every value written out
+   * - ``model/``, ``tests/cases/``
+     - all
+     - bit-exact model and its cases
+   * - ``integration.rst``
+     - all
+     - these notes
+
+The written SDC needs no sign-off installation. Each port delay is a number
+counted from the clock arrival at one named register, the register nearest
+the mean arrival at both corners (``-reference_pin``), so a plain timer gives
+the right port timing at either corner. Read it with the flat netlist and a
+SPEF of the same corner.
+
+The Liberty views were written from constraints without port drivers,
+because the model would otherwise count the clock port's driver into every
+arc. Their setup and hold arcs carry the block's 5% on-chip variation, and
+their clock-to-output arcs do not, so the top should apply its usual cell
+derate to the block's instance. With that derate, the views' setup,
+clock-to-output and most hold times agree with flat OpenSTA timing of the same
+ports within 5 ps.
+
+Hold is larger in the views at the inputs whose early paths cross a gate with
+two inputs on the same net. The slope inputs, for example, reach their first
+register through an AO32x1 whose A2 and A3 both take the data bit. The router,
+which writes the views, times such inputs as switching together, and the gate
+then passes a falling edge about 14 ps sooner at SS than OpenSTA finds for one
+input alone. The views therefore ask for 5 to 17.4 ps more hold than flat
+timing at 45 of the 101 timed inputs at SS, and 5 to 9.9 ps more at 44 inputs
+at FF (liberty_views check, views run). This errs on the safe side. At the top
+it costs at most one hold buffer on each of these inputs, since a BUFx2 adds
+about 25 ps at SS and 14 ps at FF, and none where the top's path has that much
+hold slack already. The check allows this extra hold, up to 20 ps, only at
+inputs where it finds such a gate, and it fails any input whose view asks for
+less hold than flat timing by more than 5 ps.
+
+The AXI4-Lite arcs are related to ``clk``, and the top must time the AXI4-Lite
+ports over two core periods (see AXI4-Lite below).
+
+In mode ``shift`` the scan enable holds every clock gate open. The kit's clock
+gates give their only conditional timing arc to the falling edge of ``GCLK``,
+and with ``SE`` held at 1 that condition is always true. A plain OpenSTA
+session (sta or openroad with the kit's Liberty) then drops the unconditional
+arc that carries the rising edge, so ``lite_clk`` loses the latency up to its
+gate and the written shift SDC shows hold violations of up to 174 ps between
+the two clocks. To time shift mode, read a copy of the kit's sequential
+libraries in which that condition is left out of the ``GCLK`` timing of the
+ICG cells (``when : "(ENA) + (!ENA * SE)"``). The sdc_views check makes such
+a copy at run time, outside the repository, and with it the written shift SDC
+gives 29.9 ps of hold at SS and 12.5 ps at FF, against 30.2 and 12.4 ps from
+the sign-off command (views run).
+
+Pins
+----
+
+The table is generated from the routed DEF by the LEF view check, which writes
+every pin with its layer, edge and centre to
+``build/checks/lef_views/pins.txt``. Positions are the pin centres along the
+edge, counted from the south-west corner of the 261.468 x 200.880 um die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 8 8 22 22
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Along the edge (um)
+     - Clock
+   * - south
+     - ``clk``
+     - 1
+     - M5
+     - 3.996
+     - (clock)
+   * - south
+     - ``rst_n``, ``lite_rst_n``
+     - 2
+     - M5
+     - 9.900 and 9.996
+     - asynchronous
+   * - south
+     - ``scan_in[7:0]``, ``scan_en``, ``scan_out[7:0]``
+     - 17
+     - M5
+     - 10.092 to 29.964
+     - ``clk``
+   * - south
+     - ``s_axil_*``, ``lite_phase``
+     - 99
+     - M5
+     - 30.060 to 130.668
+     - ``lite_clk``, ``lite_phase`` on ``clk``
+   * - west
+     - ``s_axis_*``
+     - 67
+     - M4
+     - 88.428 to 98.892
+     - ``clk``
+   * - east
+     - ``m_axis_*``
+     - 131
+     - M4
+     - 61.644 to 111.372
+     - ``clk``
+
+The north edge carries no pins. ``s_axil_wdata[31:4]`` and
+``s_axil_wstrb[3:1]`` are reserved. They have pins but no logic behind them,
+and the Liberty views give them no arcs.
+
+Clock
+-----
+
+``clk`` enters on the south edge, 4 um from the south-west corner. The top
+should balance the west and east neighbours' clocks to the block's insertion
+delay, because the port budgets below count from the mean arrival at the
+block's registers.
+
+.. list-table:: Clock insertion delay from the ``clk`` pin, views run
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Clock
+     - Earliest sink
+     - Mean of registers
+     - Latest sink
+     - Skew
+   * - ``core_clk``, SS
+     - 301.0 ps
+     - 317.6 ps
+     - 347.7 ps (``u_sram_z1``)
+     - 46.7 ps
+   * - ``lite_clk``, SS
+     - 316.1 ps
+     - 316.8 ps
+     - 317.2 ps
+     - 1.1 ps
+   * - ``core_clk``, FF
+     - 158.6 ps
+     - 179.4 ps
+     - 187.1 ps
+     - 28.5 ps
+
+The SS rows come from scripts/clock_report.tcl on the extracted parasitics,
+with the 5% late derate of the constraints. The latest sinks are the macros'
+clock pins, which arrive 324.4 to 347.7 ps after the pin, against a limit of
+350 ps. The clock report runs at SS only, so the FF row takes the earliest and
+latest register from the FF Liberty view's clock tree paths (rising edge, no
+derate, macros not included) and the mean from the reference register below.
+
+Port budgets
+------------
+
+Every budget is the time outside the block, counted from the block's mean
+clock arrival. A neighbour whose clock arrives at the block's mean sees
+exactly the budget, and a neighbour clocked earlier loses the difference. The
+minimum outside delay is zero for every port.
+
+.. list-table:: Port budgets, mode ``func``
+   :header-rows: 1
+   :widths: 34 14 16 36
+
+   * - Ports
+     - Clock
+     - Period
+     - Outside the block, in and out
+   * - ``s_axis_*``
+     - ``clk``
+     - 909 ps
+     - 364 ps
+   * - ``m_axis_*``
+     - ``clk``
+     - 909 ps
+     - 455 ps
+   * - ``lite_phase``, ``scan_*``
+     - ``clk``
+     - 909 ps
+     - 455 ps
+   * - ``s_axil_*``
+     - ``lite_clk``
+     - 1,818 ps
+     - 1,000 ps
+
+The budgets count from the arrival at one reference register of each clock,
+named in the written SDC, midway between its early and late arrival. In the
+views run these are the figures below, from flat timing with the extracted
+parasitics and the constraints' derates. In mode ``shift`` every port has 4 ns
+of the 10 ns period outside.
+
+.. list-table:: Clock arrival that the budgets count from, views run
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Clock and corner
+     - Early
+     - Late
+     - Midway
+   * - ``core_clk``, SS
+     - 269.7 ps
+     - 318.3 ps
+     - 294.0 ps
+   * - ``core_clk``, FF
+     - 165.6 ps
+     - 193.2 ps
+     - 179.4 ps
+   * - ``lite_clk``, SS
+     - 274.4 ps
+     - 316.6 ps
+     - 295.5 ps
+   * - ``lite_clk``, FF
+     - 164.4 ps
+     - 189.1 ps
+     - 176.8 ps
+
+With the Liberty views in a wrapper, these budgets leave 20.6 ps of setup and
+41.7 ps of hold slack at SS, and 204.0 ps of setup and 9.8 ps of hold slack at
+FF (liberty_views check, views run).
+
+The block is timed with a BUFx4_ASAP7_75t_L driving every input, ``clk``
+included, and 5 fF on every output. A weaker driver or a larger load must be
+timed again with the Liberty views. The resets are bounded by a maximum delay
+of 909 ps from the pin into the first stage of their synchronizers, with no
+hold check.
 
 AXI4-Lite
 ---------
 
 The AXI4-Lite port is clocked inside the block by ``lite_clk``, which is
-``clk`` divided by two. The master must be clocked by ``clk`` and enable its
-registers with ``lite_phase``, sampling the block's outputs and changing its
+``clk`` divided by two. The master is clocked by ``clk`` and enables its
+registers with ``lite_phase``. It samples the block's outputs and changes its
 own outputs only at the ``clk`` edge that ends a cycle in which ``lite_phase``
-is high. Paths between the master and the block have 1,000 ps of the 1,818 ps
-lite period outside the block. ``lite_phase`` itself is an output on ``clk``
-with a 455 ps budget outside.
+is high, so every transfer takes place on a rising edge of ``lite_clk``. In
+the top's constraints the paths between the master and the block therefore
+take two core periods for setup and keep the hold check on the same edge::
 
-A master enabled by ``lite_phase`` holds during a lite reset, because
-``lite_phase`` gives at most one more pulse after the reset is seen and then
-stays low until release. The first transfer after a lite reset can complete at
-the third lite edge after ``lite_phase`` starts to toggle again.
+    set lite_ports [get_pins {u_wfr0/s_axil_*}]
+    set_multicycle_path 2 -setup -through $lite_ports
+    set_multicycle_path 1 -hold -through $lite_ports
 
-Clock and resets
-----------------
+``lite_phase`` itself is a plain output on ``clk`` with 455 ps outside.
 
-``clk`` enters at the south-west corner of the south edge, next to the top's
-clock tile. The block's insertion delay from that pin is budgeted at 350 ps at
-most for ``core_clk`` and 420 ps for ``lite_clk``, with at most 80 ps of skew,
-and the top should balance the west and east neighbours' clocks to it. In the
-final layout the flow reports 311.3 ps of insertion and 38.7 ps of skew for
-``core_clk`` and 282.2 ps of insertion for ``lite_clk``. The project's clock
-report measures them again from extracted parasitics, and the first whole
-sign-off run records the figures. The block's port budgets count from its mean
-clock arrival, and a neighbour clocked at that arrival sees the budgets in the
-table below.
+For example, a write of 8 iterations to CONTROL (offset 0x04) drives
+``awaddr = 0x04``, ``wdata = 8``, ``wstrb = 0x1`` and both valids after a
+``clk`` edge that ends a ``lite_phase`` cycle, holds them through the next two
+core cycles, and sees ``awready`` and ``wready`` at an edge that ends a
+``lite_phase`` cycle. ``bvalid`` follows at the next such edge.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 28 14 58
+Resets
+------
 
-   * - Ports
-     - Clock
-     - Outside the block
-   * - ``s_axis_*``
-     - ``clk``
-     - 364 ps, in and out
-   * - ``m_axis_*``
-     - ``clk``
-     - 455 ps, in and out
-   * - ``s_axil_*``
-     - ``lite_clk``
-     - 1,000 ps of 1,818 ps, in and out
-   * - ``lite_phase``, ``scan_*``
-     - ``clk``
-     - 455 ps, in and out
-
-In scan shift every port has 4 ns of the 10 ns period outside. The block is
-timed with every input driven by a BUFx4_ASAP7_75t_L and 5 fF on every output,
-so a stronger load or a weaker driver needs the Liberty views to be checked
-again.
-
-``rst_n`` resets the core and ``lite_rst_n`` the AXI4-Lite side. Both are
-asynchronous at the pins and may be asserted and released at any time, because
-each passes through a synchronizer on ``clk``. Hold each low for at least four
-cycles of ``clk``, with ``clk`` running, because every reset inside is
-synchronous. Either reset may be used alone, and at power-up both should be
-asserted. After a core reset the block clears its phase memory during the next
-intake, so that frame starts from zero phase. No port takes a transfer while
-the logic behind it is in reset.
-
-Pins
-----
+Both resets are asynchronous at the pins and synchronized to ``clk`` inside.
+Hold each low for at least four cycles of ``clk`` with ``clk`` running, since
+every reset inside is synchronous. Either reset may be used alone. At
+power-up both should be asserted.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 46 40
+   :widths: 18 41 41
 
-   * - Edge
-     - Ports
-     - Place
-   * - south
-     - ``clk``
-     - 4 um from the south-west corner
-   * - south
-     - ``rst_n``, ``lite_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
-     - beside ``clk``, within 30 um of the corner
-   * - south
-     - ``s_axil_*``, ``lite_phase``
-     - from 30 um to the middle of the edge
-   * - west
-     - ``s_axis_*``
-     - below the memory row
-   * - east
-     - ``m_axis_*``
-     - below the memory row
-   * - north
-     - none
-     -
+   * - Reset
+     - What it does
+     - First access allowed after release
+   * - ``rst_n`` (core)
+     - stops the solver and the phase port (``m_axis_tvalid`` low, a frame
+       being sent ends without ``m_axis_tlast``), holds ``s_axis_tready``
+       low, clears SAT_COUNT, LATENCY, TURNAROUND, FRAMES and STATUS. The
+       next intake clears the phase memory, so that frame starts from zero.
+       CONTROL and the AXI4-Lite port are unaffected.
+     - the first slope beat can be taken in the cycle after
+       ``s_axis_tready`` rises. The intake discards beats up to and including
+       the next beat with ``s_axis_tlast``, so the source sends one flush beat
+       with ``s_axis_tlast`` high before its first frame.
+   * - ``lite_rst_n`` (AXI4-Lite)
+     - sets the iteration count back to 4 and drives every ready and valid
+       output of the port low, the readies at once and the valids after the
+       pending responses. ``lite_phase`` gives two more pulses and stays low
+       while the reset is held, so a master enabled by it holds. A frame in
+       progress keeps its count.
+     - the lite edge at the ninth ``clk`` edge after the release, see below
 
-Signal pins are on M4 on the west and east edges and on M5 on the south edge.
-The block routes its signals on M2 to M7 and uses M8 and M9 for its supply
-grid, and the LEF gives every pin's exact place and every obstruction.
+The readies ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` fall
+with ``lite_rst_n`` itself, through gates and without a clock edge, so the
+block takes no new transfer at any lite edge after the fall. Responses that
+are already pending stay valid, and the master can still take them at a lite
+edge up to and including the third rising edge of ``clk`` after the fall. A
+response that is not taken by then, or has not yet risen, is discarded. Its
+write has taken effect all the same, and CONTROL returns to 4 at that third
+edge. ``lite_phase`` marks two more lite edges (edges 1 and 3, or 2 and 4,
+after the fall) and then stays low until the release. Counting the rising
+edges of ``clk`` after ``lite_rst_n`` rises, ``lite_phase`` marks edge 5 and
+every second edge after it, the readies and valids are still low at edges 5
+and 7, and edge 9 is the first lite edge at which a transfer can be taken. A
+master that keeps a valid high through the reset therefore has that transfer
+taken at edge 9. A change of ``lite_rst_n`` close to a ``clk`` edge can be
+taken one edge later, which moves every later step by one edge.
+
+Because the readies follow the pin without a clock, a fall that reaches the
+master within its setup time of a lite edge may or may not stop a transfer at
+that edge. A transfer taken there is discarded like one taken just before the
+fall, so the top need not time ``lite_rst_n`` to the master. The full timing
+is in Huntsman-WFR interface, section Resets.
+
+Stall
+-----
+
+``m_axis_tready`` is also the block's stall. In the cycle after it is sampled
+low, every register and memory access of the solver holds, the intake
+included, whatever the block is doing. The AXI4-Lite port, ``lite_phase`` and
+the output's two-entry skid buffer keep running. The consumer must therefore
+drive ``m_axis_tready`` high whenever it can take a beat, without waiting for
+``m_axis_tvalid``. A consumer that raises ready only after it sees valid
+deadlocks the block, because a held block cannot produce the beat that would
+raise valid. While ready is low, ``s_axis_tready`` is low as well, so the
+slope source must accept back-pressure that starts at the phase side. A frame
+stalled for k cycles in all takes exactly k cycles longer and gives the same
+phase words.
+
+At four iterations the last phase beat follows the last slope beat by 27,966
+cycles (25.4 us) in the testbench's workload run, against a limit of 33,000
+cycles. Each further iteration adds about 6,800 cycles.
 
 Power
 -----
 
-The supply pins ``VDD`` and ``VSS`` are the block's vertical M9 straps, which
-run the full height of the die in pairs about 17.8 um apart, and the east and
-west sides of a ring in the die margin. The ring's north and south sides are
-on M8, which carries no straps over the core. The top should connect to the
-straps along their length from its own grid above, with V9 vias from the Pad
-layer, rather than at their ends only. The block's static drop is held to 3%
-of the supply on each net at the slow corner, measured from these pins with
-each memory taken at 3 mW. The sign-off ir check will give the figure. The
-hand estimate is about 1%, but 2.9% for VSS at the south-west edge, where one
-VSS strap is missing (Huntsman-WFR plan, section Power grid). The top's own
-drop to the pins adds to that, and the top's budget is what the chip allows
-less the block's figure.
+The supply pins ``VDD`` and ``VSS`` are the block's vertical M9 straps. They
+run the full height of the die in pairs 1.6 um wide and 1.6 um apart, one pair
+every 17.809 um, plus shorter pairs over the macros from 113 um up and the
+east and west sides of the ring in the die margin. The LEF lists 21 VDD and
+21 VSS shapes. The top should connect to the straps along their length from
+its own grid above, with V9 vias from the Pad layer, rather than at their ends
+only. M8 holds the ring's north and south sides and the strap vias, and it is
+obstructed over the whole block like M1 to M7.
+
+The block's own static drop is limited to 3% of the supply on each net at the
+slow corner, measured from these pins with each memory taken at 3 mW. The
+plan's hand estimate is about 1%, and the sign-off ir check measures the
+figure (not run in the views run). The top's drop to the pins adds to the
+block's, so the top's budget is what the chip allows less the block's share.
+
+Estimates
+---------
+
+The memories are the kit's abstract fakeram_256x128, whose timing view is
+typical only. The constraints derate them by 10% both ways, and every timing
+figure that involves them is an estimate, in the Liberty views too. The
+macros' clock pins are the block's latest clock sinks, so the insertion delay
+above is an estimate as well. The IR drop figure is an estimate until the
+sign-off ir check has run on the hand-off layout.
 
 Scan
 ----
 
 The block has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``,
-shifted at up to 100 MHz with ``scan_en`` high. Every flop is a scan flop whose
-only output is inverted. Each chain therefore inverts the data once per flop,
-and the pattern generator must take each chain's length and polarity from the
-netlist. The memories are not in the chains. ``scan_en`` is held constant in
-both timing modes, so it should change only with ``clk`` stopped or at the
-shift period, and ``rst_n`` and ``lite_rst_n`` must stay high while the chains
-shift. Shifting can write random data into the memories, and a core reset is
-needed before the block is used again.
+1,914 flops each, shifted at up to 100 MHz with ``scan_en`` high. Every flop is
+a scan flop whose only output is inverted, so each chain inverts the data once
+per flop and the pattern generator must take each chain's length and polarity
+from the netlist. The memories are not in the chains. ``scan_en`` should
+change only with ``clk`` stopped or at the shift period, and ``rst_n`` and
+``lite_rst_n`` must stay high while the chains shift. Shifting can write
+random data into the memories, so a core reset is needed before the block is
+used again.
 
-Deliverables
-------------
+Model and testbench
+-------------------
 
-``make views`` builds the layout as far as it has to and collects the views
-below in build/huntsman_wfr/handoff/. ``make signoff`` rebuilds everything
-from a clean checkout through synthesis, the layout, the GDS and the views,
-then runs the sign-off command and the project's own checks. It fails if any
-of them fails.
+The bit-exact model needs Python 3 with numpy. From the hand-off folder (or
+the project's root), ::
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 34 44
+    python3 model/wfr_model.py tests/cases/workload --report
 
-   * - View
-     - File
-     - Contents
-   * - GDS
-     - ``huntsman_wfr.gds``
-     - final layout with the kit's cells merged in. fakeram_256x128 has no
-       layout in the kit and stays an empty cell.
-   * - LEF
-     - ``huntsman_wfr.lef``
-     - outline, pins, M9 supply straps, obstructions
-   * - Liberty, SS and FF
-     - ``huntsman_wfr_ss.lib``, ``huntsman_wfr_ff.lib``
-     - timing views of the block at both corners, from the final layout
-       and its parasitics
-   * - netlist
-     - ``huntsman_wfr.v``
-     - final Verilog netlist with the scan chains stitched
-   * - SPEF, SS and FF
-     - ``huntsman_wfr.ss.spef``, ``huntsman_wfr.ff.spef``
-     - parasitics extracted from the final layout (the kit has one set of
-       RC rules, so both files are the same)
-   * - SDC, ``func`` and ``shift``
-     - ``huntsman_wfr_func.sdc``, ``huntsman_wfr_shift.sdc``
-     - constraints by mode, written out against the final netlist
-   * - bit-exact model
-     - ``wfr_model.py``
-     - Python model of every bit the block computes
+runs every frame of the workload case and compares each phase beat and
+saturation count with the case files. It prints the count of frames that
+differ and exits with 1 if any does. ``--trace`` adds every pass and scalar.
+Each case is three files in ``tests/cases`` (slopes, expected phase and frame
+information), described in that folder's README.
 
-The memories are the kit's abstract fakeram_256x128, whose timing view is
-typical only. Every timing figure that involves them, in the Liberty views
-too, is therefore an estimate.
+The testbench drives the block through its ports and checks every phase word
+against the case files. From the project's root it is built and run as
+described in Huntsman-WFR testbench, section Running, for example with
+``+test=workload``. A run ends with ``BENCH PASS`` as its last line.

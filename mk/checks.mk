@@ -31,9 +31,9 @@ $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).v $(BUILD)/final/ss.spef: 
 .PHONY: own-checks own-checks-fail scan-shift-sim reset-x-sim clock-report design-figures \
         scan-shift-sim-fails reset-x-sim-fails clock-report-fails design-figures-fails
 
-own-checks: scan-shift-sim reset-x-sim clock-report design-figures
+own-checks: scan-shift-sim reset-x-sim clock-report design-figures lite-reset-entry
 
-own-checks-fail: scan-shift-sim-fails reset-x-sim-fails clock-report-fails design-figures-fails
+own-checks-fail: scan-shift-sim-fails reset-x-sim-fails clock-report-fails design-figures-fails lite-reset-entry-fails
 
 # Runs a check that must fail: it passes only when the check exits non-zero
 # and prints its FAIL line. $(call expect_fail,COMMAND,LOG)
@@ -62,6 +62,32 @@ scan-shift-sim-fails: $(CELL_MODELS) $(SCAN_NETLIST)
 	$(call expect_fail,$(SCAN_SHIFT) --work $(CHECKS_DIR)/faults/scan_cut $(CHECKS_DIR)/faults/scan_cut.v,$(CHECKS_DIR)/faults/scan_cut.log)
 	$(PYTHON) tests/faults/break_scan_chain.py --fault hold $(SCAN_NETLIST) $(CHECKS_DIR)/faults/scan_hold.v
 	$(call expect_fail,$(SCAN_SHIFT) --work $(CHECKS_DIR)/faults/scan_hold $(CHECKS_DIR)/faults/scan_hold.v,$(CHECKS_DIR)/faults/scan_hold.log)
+
+# AXI4-Lite transfers offered in every cycle around the entry of a lite reset
+LITE_ENTRY_DIR   := $(CHECKS_DIR)/lite_reset_entry
+LITE_ENTRY_FILES := $(shell $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["files"])') \
+                    tb/lite_reset_entry_tb.sv tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x128.v
+
+.PHONY: lite-reset-entry
+lite-reset-entry:
+	@mkdir -p $(LITE_ENTRY_DIR)
+	@printf '%s\n' $(LITE_ENTRY_FILES) > $(LITE_ENTRY_DIR)/files.f
+	$(SIM_RUN) lite_reset_entry_tb $(LITE_ENTRY_DIR)/files.f > $(LITE_ENTRY_DIR)/sim.log 2>&1; \
+	    status=$$?; tail -3 $(LITE_ENTRY_DIR)/sim.log; \
+	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(LITE_ENTRY_DIR)/sim.log; then \
+	        echo "lite_reset_entry: PASS no AXI4-Lite transfer taken while lite_rst_n is low"; \
+	    else echo "lite_reset_entry: FAIL see $(LITE_ENTRY_DIR)/sim.log"; exit 1; fi
+
+# The same run on a copy of the AXI4-Lite registers whose readies ignore the pin
+LITE_ENTRY_FAULT := $(CHECKS_DIR)/faults/lite_reset_entry
+
+.PHONY: lite-reset-entry-fails
+lite-reset-entry-fails:
+	@mkdir -p $(LITE_ENTRY_FAULT)
+	sed 's/^  assign port_ready = port_open & lite_rst_n;/  assign port_ready = port_open;/' rtl/wfr_csr.sv > $(LITE_ENTRY_FAULT)/wfr_csr.sv
+	! cmp -s rtl/wfr_csr.sv $(LITE_ENTRY_FAULT)/wfr_csr.sv
+	$(call expect_fail,$(MAKE) --no-print-directory lite-reset-entry CHECKS_DIR=$(LITE_ENTRY_FAULT) \
+	    LITE_ENTRY_FILES="$(subst rtl/wfr_csr.sv,$(LITE_ENTRY_FAULT)/wfr_csr.sv,$(LITE_ENTRY_FILES))",$(LITE_ENTRY_FAULT)/check.log)
 
 # four-state reset of the RTL and the netlists
 RESET_X_NETLISTS ?= synth=$(SYNTH_NETLIST) layout=$(FINAL_NETLIST)
@@ -102,3 +128,71 @@ design-figures-fails: $(FLOORPLAN_DEF) $(FINAL_DEF)
 	$(PYTHON) tests/faults/slvt_def.py --square $(FINAL_DEF) $(CHECKS_DIR)/faults/slvt_square.def
 	$(call expect_fail,$(DESIGN_FIGURES) --floorplan $(FLOORPLAN_DEF) --final $(CHECKS_DIR)/faults/slvt_square.def,$(CHECKS_DIR)/faults/design_figures_slvt.log)
 	$(call expect_fail,$(DESIGN_FIGURES) --floorplan $(FINAL_DEF) --final $(FINAL_DEF),$(CHECKS_DIR)/faults/design_figures_start.log)
+
+# hand-off views
+#
+# The abstract against the routed DEF and the GDS, the timing models in a
+# wrapper against flat timing and the port budgets, and the written
+# constraints in a plain timer against the sign-off report's slack.
+HANDOFF_DIR    ?= $(BUILD)/handoff
+SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
+VIEW_CORNERS   := ss ff
+VIEW_MODES     := func shift
+VIEW_PARASITICS = $(foreach corner,$(VIEW_CORNERS),--spef $(corner)=$(HANDOFF_DIR)/$(DESIGN).$(corner).spef)
+LEF_VIEWS       = $(PYTHON) scripts/check_lef_views.py --def $(FINAL_DEF) --gds $(HANDOFF_DIR)/$(DESIGN).gds
+LIBERTY_VIEWS   = $(PYTHON) scripts/check_liberty_views.py --netlist $(HANDOFF_DIR)/$(DESIGN).v \
+                      --sdc $(HANDOFF_DIR)/$(DESIGN)_func.sdc
+SDC_VIEWS       = $(PYTHON) scripts/check_sdc_views.py --netlist $(HANDOFF_DIR)/$(DESIGN).v
+BREAK_VIEW      = $(PYTHON) tests/faults/break_views.py
+
+.PHONY: lef-views liberty-views sdc-views lef-views-fails liberty-views-fails sdc-views-fails
+own-checks: lef-views liberty-views sdc-views
+own-checks-fail: lef-views-fails liberty-views-fails sdc-views-fails
+
+lef-views:
+	$(LEF_VIEWS) --lef $(HANDOFF_DIR)/$(DESIGN).lef --work $(CHECKS_DIR)/lef_views
+
+liberty-views:
+	$(LIBERTY_VIEWS) $(foreach corner,$(VIEW_CORNERS),--model $(corner)=$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib) \
+	    $(VIEW_PARASITICS) --work $(CHECKS_DIR)/liberty_views
+
+sdc-views:
+	$(SDC_VIEWS) $(foreach mode,$(VIEW_MODES),--sdc $(mode)=$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc) \
+	    $(VIEW_PARASITICS) --report $(SIGNOFF_REPORT) --work $(CHECKS_DIR)/sdc_views
+
+# A pin moved by 0.5 um, the width grown by one site, and M9 obstructed over the supply pins
+lef-views-fails:
+	@mkdir -p $(CHECKS_DIR)/faults
+	for fault in lef-pin lef-size lef-supply; do \
+	    $(BREAK_VIEW) --fault $$fault $(HANDOFF_DIR)/$(DESIGN).lef $(CHECKS_DIR)/faults/$$fault.lef || exit 1; \
+	done
+	$(call expect_fail,$(LEF_VIEWS) --lef $(CHECKS_DIR)/faults/lef-pin.lef --work $(CHECKS_DIR)/faults/lef_pin,$(CHECKS_DIR)/faults/lef_pin.log)
+	$(call expect_fail,$(LEF_VIEWS) --lef $(CHECKS_DIR)/faults/lef-size.lef --work $(CHECKS_DIR)/faults/lef_size,$(CHECKS_DIR)/faults/lef_size.log)
+	$(call expect_fail,$(LEF_VIEWS) --lef $(CHECKS_DIR)/faults/lef-supply.lef --work $(CHECKS_DIR)/faults/lef_supply,$(CHECKS_DIR)/faults/lef_supply.log)
+
+# One output's delay tables 20 ps late in the slow view, and one input's hold
+# 25 ps short, where the extra hold allowed behind joint inputs must not hide it
+liberty-views-fails:
+	@mkdir -p $(CHECKS_DIR)/faults
+	$(BREAK_VIEW) --fault liberty-arc $(HANDOFF_DIR)/$(DESIGN)_ss.lib $(CHECKS_DIR)/faults/liberty_arc.lib
+	$(BREAK_VIEW) --fault liberty-hold $(HANDOFF_DIR)/$(DESIGN)_ss.lib $(CHECKS_DIR)/faults/liberty_hold.lib
+	$(call expect_fail,$(LIBERTY_VIEWS) --model ss=$(CHECKS_DIR)/faults/liberty_arc.lib \
+	    --spef ss=$(HANDOFF_DIR)/$(DESIGN).ss.spef --work $(CHECKS_DIR)/faults/liberty_arc,$(CHECKS_DIR)/faults/liberty_arc.log)
+	$(call expect_fail,$(LIBERTY_VIEWS) --model ss=$(CHECKS_DIR)/faults/liberty_hold.lib \
+	    --spef ss=$(HANDOFF_DIR)/$(DESIGN).ss.spef --work $(CHECKS_DIR)/faults/liberty_hold,$(CHECKS_DIR)/faults/liberty_hold.log)
+
+# The sign-off's helper sourced, the core period cut to 880 ps, 20 ps more
+# hold uncertainty in shift mode, and no report
+sdc-views-fails:
+	@mkdir -p $(CHECKS_DIR)/faults
+	$(BREAK_VIEW) --fault sdc-source $(HANDOFF_DIR)/$(DESIGN)_func.sdc $(CHECKS_DIR)/faults/sdc_source.sdc
+	$(BREAK_VIEW) --fault sdc-period $(HANDOFF_DIR)/$(DESIGN)_func.sdc $(CHECKS_DIR)/faults/sdc_period.sdc
+	$(BREAK_VIEW) --fault sdc-hold $(HANDOFF_DIR)/$(DESIGN)_shift.sdc $(CHECKS_DIR)/faults/sdc_hold.sdc
+	$(call expect_fail,$(SDC_VIEWS) --sdc func=$(CHECKS_DIR)/faults/sdc_source.sdc --spef ss=$(HANDOFF_DIR)/$(DESIGN).ss.spef \
+	    --report $(SIGNOFF_REPORT) --work $(CHECKS_DIR)/faults/sdc_source,$(CHECKS_DIR)/faults/sdc_source.log)
+	$(call expect_fail,$(SDC_VIEWS) --sdc func=$(CHECKS_DIR)/faults/sdc_period.sdc --spef ss=$(HANDOFF_DIR)/$(DESIGN).ss.spef \
+	    --report $(SIGNOFF_REPORT) --work $(CHECKS_DIR)/faults/sdc_period,$(CHECKS_DIR)/faults/sdc_period.log)
+	$(call expect_fail,$(SDC_VIEWS) --sdc shift=$(CHECKS_DIR)/faults/sdc_hold.sdc --spef ss=$(HANDOFF_DIR)/$(DESIGN).ss.spef \
+	    --report $(SIGNOFF_REPORT) --work $(CHECKS_DIR)/faults/sdc_hold,$(CHECKS_DIR)/faults/sdc_hold.log)
+	$(call expect_fail,$(SDC_VIEWS) $(foreach mode,$(VIEW_MODES),--sdc $(mode)=$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc) \
+	    $(VIEW_PARASITICS) --report $(CHECKS_DIR)/faults/missing.json --work $(CHECKS_DIR)/faults/sdc_report,$(CHECKS_DIR)/faults/sdc_report.log)
