@@ -21,12 +21,26 @@ sdc = ["constraints/huntsman_wfr_shift.sdc"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
+# AXI4-Lite transfers offered in every cycle around the entry of a lite reset
+[[extra_bench]]
+top = "lite_reset_entry_tb"
+files = ["tb/lite_reset_entry_tb.sv", "tb/models/ICGx2_ASAP7_75t_L.sv", "tb/models/fakeram_256x128.v"]
+timescale = "1ns/1ps"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and stitched into eight chains after global placement"
+
+# The AXI4-Lite readies take the lite reset pin without a clock
+[[crossing]]
+scheme = "other"
+from = ["lite_rst_n"]
+to = ["u_csr.*"]
+modes = ["func"]
+reason = "lite_rst_n also forces the three AXI4-Lite readies low through one AND gate, so that no transfer is taken once the pin falls; the registers behind the readies take the synchronized reset at the second or third core edge after the fall, so a value that a fall inside their setup window leaves unknown lasts at most two cycles before it is cleared, as the plan's section on clocks, resets and stall states"
 
 # reset synchronizers
 [[crossing]]
@@ -43,3 +57,41 @@ names = [
     "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]",
 ]
 reason = "every writable field lies in bits 3:0 (the iteration count of CONTROL and the clear bits of STATUS), so write data bits 31:4 and the strobes of bytes 1 to 3 are reserved and ignored, as the interface's register table states"
+
+# faults of this block
+[[fault]]
+patch = "tests/faults/stall_gate_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/datapath_gate_no_reset.patch"
+build = "make synth"
+fails = "gatesim"
+release = true
+
+[[fault]]
+patch = "tests/faults/lite_phase_through_reset.patch"
+fails = "bench"
+
+# The own checks run with the layout databases marked old (make -o), so that
+# a copy whose sources look newer than its build never redoes a stage.
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/cut_scan_def.py build/huntsman_wfr/place/huntsman_wfr.def build/huntsman_wfr/place/huntsman_wfr.def"
+command = "make -o build/huntsman_wfr/place/huntsman_wfr.odb check-floorplan"
+says = "FAIL  scan chains"
+needs = ["build/huntsman_wfr/floorplan/huntsman_wfr.def", "build/huntsman_wfr/place/huntsman_wfr.def"]
+
+[[fault]]
+name = "missing_m9_strap"
+build = "python3 tests/faults/drop_m9_strap.py --x 113.7 build/huntsman_wfr/floorplan/huntsman_wfr.def build/huntsman_wfr/floorplan/huntsman_wfr.def && python3 tests/faults/drop_m9_strap.py --x 113.7 build/huntsman_wfr/place/huntsman_wfr.def build/huntsman_wfr/place/huntsman_wfr.def"
+command = "make -o build/huntsman_wfr/place/huntsman_wfr.odb check-floorplan"
+says = "FAIL  M9 over macros"
+needs = ["build/huntsman_wfr/floorplan/huntsman_wfr.def", "build/huntsman_wfr/place/huntsman_wfr.def"]
+
+[[fault]]
+name = "slvt_share"
+build = "python3 tests/faults/slvt_def.py build/huntsman_wfr/final/huntsman_wfr.def build/huntsman_wfr/final/huntsman_wfr.def"
+command = "make -o build/huntsman_wfr/floorplan/huntsman_wfr.odb -o build/huntsman_wfr/place/huntsman_wfr.odb -o build/huntsman_wfr/final/huntsman_wfr.odb design-figures"
+says = "design_figures: FAIL"
+needs = ["build/huntsman_wfr/floorplan/huntsman_wfr.def", "build/huntsman_wfr/place/huntsman_wfr.def", "build/huntsman_wfr/final/huntsman_wfr.def"]
