@@ -4,7 +4,7 @@ HANDOFF      := $(BUILD)/handoff
 VIEWS        := $(BUILD)/final/views
 CORNERS      := ss ff
 MODES        := func shift
-VIEW_ENV      = RESULTS_DIR=$(BUILD) DESIGN_NETLIST=$(FLOW_NETLIST)
+VIEW_ENV      = RESULTS_DIR=$(BUILD) DESIGN_NETLIST=$(FLOW_NETLIST) VIEW_HOOK=$(PNR_VIEW_HOOK)
 VIEW_SCRIPT  := flow/$(DESIGN)/views.tcl
 
 VIEW_LEF      := $(VIEWS)/$(DESIGN).lef

@@ -8,13 +8,10 @@ port delays of the functional constraints, counted from the clock arrival of
 their reference register, every port path through the view must have slack
 of zero or more.
 
-Hold is the one exception. The router, which writes the views, times two
-inputs of one gate on the same net as switching together, and such a gate then
-passes an early edge sooner than OpenSTA finds for one input alone (about 14 ps
-at SS). A port with such a gate on an early path may therefore ask for more
-hold in the view than flat, by up to the tolerance plus JOINT_ALLOWANCE. That
-only costs the top hold buffers. Less hold than flat, by more than the
-tolerance, fails at every port.
+The views are written with each input of a gate timed alone, as flat timing
+does. Timed as switching together, two inputs of one gate on the same net
+made the views ask for up to 17.5 ps more hold than flat at SS. The
+comparison can allow such inputs more hold by JOINT_ALLOWANCE, which is zero.
 """
 
 import argparse
@@ -25,7 +22,7 @@ import sys
 
 NAME = "liberty_views"
 TOLERANCE = 5.0
-JOINT_ALLOWANCE = 15.0
+JOINT_ALLOWANCE = 0.0
 SESSION_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_liberty_views.tcl")
 # Asynchronous inputs, bounded by a maximum delay into their synchronizer
 # rather than timed as port paths, and left out of the comparison.

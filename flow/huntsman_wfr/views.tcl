@@ -53,7 +53,13 @@ if {$constraints ne ""} {
 }
 
 # timing model
+#
+# The router's own settings for the model, if any, come from a hook, so that
+# the model times each input as flat timing does.
 if {$liberty ne ""} {
+    if {[info exists ::env(VIEW_HOOK)] && $::env(VIEW_HOOK) ne ""} {
+        source $::env(VIEW_HOOK)
+    }
     write_timing_model -library_name ${design}_$corners -cell_name $design $liberty
 }
 
