@@ -21,7 +21,7 @@ FLOORPLAN_DB := $(BUILD)/floorplan/$(DESIGN).odb
 PLACE_DB     := $(BUILD)/place/$(DESIGN).odb
 PLACE_DEF    := $(BUILD)/place/$(DESIGN).def
 
-.PHONY: all floorplan place cts route eco final gds views check-clocks ci ci-flow early check-floorplan check-floorplan-fails model-test signoff picture clean FORCE
+.PHONY: all floorplan place cts route eco final gds views check-clocks ci ci-flow early check-floorplan check-floorplan-fails model-test signoff picture run-pictures clean FORCE
 all: place
 
 # Each stage keeps a stamp with the sums of its inputs, written only when
@@ -187,13 +187,18 @@ signoff: final gds views
 clean:
 	rm -rf $(BUILD)
 
-# The README's layout picture and the placement by unit, from the final
-# database. Highlight groups need the GUI, which runs offscreen.
+# The README's picture, the final placement by unit. Highlight groups need
+# the GUI, which runs offscreen.
 picture: $(FINAL_DB)
-	$(IMAGE_ENV) IMAGE_STAGE=final IMAGE_FILE=doc/layout.png IMAGE_WIDTH=640 \
-	    $(OPENROAD) -no_init -no_splash -exit flow/image.tcl > $(BUILD)/final/picture.log 2>&1 \
-	    || { tail -10 $(BUILD)/final/picture.log; exit 1; }
 	$(IMAGE_ENV) IMAGE_STAGE=final IMAGE_PLACEMENT=1 IMAGE_FILE=doc/placement.png IMAGE_WIDTH=640 \
 	    $(OPENROAD) -gui -no_init -no_splash flow/image.tcl > $(BUILD)/final/placement.log 2>&1 \
 	    || { tail -10 $(BUILD)/final/placement.log; exit 1; }
 	grep '^picture:' $(BUILD)/final/placement.log
+
+# The routed picture and the congestion map of the final database for a run
+# record: make run-pictures RECORD=runs/release-1.0-
+run-pictures: $(FINAL_DB)
+	test -n "$(RECORD)"
+	$(IMAGE_ENV) IMAGE_STAGE=final IMAGE_PREFIX=$(RECORD) IMAGE_WIDTH=800 \
+	    $(OPENROAD) -no_init -no_splash -exit flow/image.tcl > $(BUILD)/final/run_pictures.log 2>&1 \
+	    || { tail -10 $(BUILD)/final/run_pictures.log; exit 1; }

@@ -5,12 +5,14 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it and recomputing its budgets. A second
 review followed the changes to the operator, the exponents and the lite
 reset. Rows R1 to R13 are the findings of the first review and cases 1 to 3
-those of the second. Rows 1a, 1b, 2a and 2b are changes to the arithmetic
+those of the second. Rows L1 to L7 come from a reading of the documents and
+RTL of the changed architecture, after the RTL was frozen, and each was
+tested before anything was changed. Rows 1a, 1b, 2a and 2b are changes to the arithmetic
 that followed from cases 1 and 2 when the model's tests ran. Each row gives
 the failing case, its severity, what was done and what covers it. Runs of the
 testbench are named by their ``+test=`` argument and model tests by their name
 in tests/model/test_model.py. Every testbench run and model test named here
-passes.
+passes, and tb/lite_reset_entry_tb.sv is run by ``make lite-reset-entry``.
 
 .. list-table::
    :header-rows: 1
@@ -227,7 +229,9 @@ passes.
      - model test ``test_small_tilt`` (sx = 2, sx = 3 and sy = 2, six
        frames from a reset at 4 iterations, the last frame 60, 26 and 60
        LSB off its ramp before the fix and 4, 4 and 4 after, fitted slopes
-       1.93, 2.91 and 1.93), every bench run against the model
+       1.93, 2.91 and 1.93), bench run ``small_tilt`` (ramps of 2 and 3 LSB
+       within 10% of the ideal from frame 1; 0 LSB against 120 before the
+       fix), every bench run against the model
    * - L2
      - After a step of 16, the sites below a clamped site learned their
        exponents from clamped values and saturated again in the next
@@ -248,7 +252,9 @@ passes.
        iterations, and 8, 4 and 8 iterations over a step: no saturation
        after the step frame, within 148, 25 and 155 LSB of the unsaturated
        solve in the next frame and 18, 13 and 17 LSB in the one after,
-       back within 32 LSB after 2, 1 and 2 frames), ``extremes``
+       back within 32 LSB after 2, 1 and 2 frames), bench run ``steps``
+       (a 16x step at 4 and 8 iterations, SAT_COUNT of every frame against
+       the model: 73 in the step frame, 0 from the next), ``extremes``
    * - L3
      - With every exponent at 7 after a core reset, values of magnitude 64
        or less narrow to zero in the first frame, and F0.r still narrows at

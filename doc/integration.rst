@@ -11,10 +11,8 @@ Huntsman-WFR arithmetic. These notes are written for the top level, which
 places six copies of the block, and cover what it has to provide and what it
 gets.
 
-Figures from the layout come from the views run in ``build/views``, the
-layout of 48b4160 with the outline and grid changes in progress, until the
-hand-off is built again from a clean checkout. Figures of the flow's own
-reports say so.
+Figures from the layout are those of the hand-off layout in the release run
+(run record Release 1.0). Figures of the project's own checks name the check.
 
 Views
 -----
@@ -77,23 +75,17 @@ The Liberty views were written from constraints without port drivers,
 because the model would otherwise count the clock port's driver into every
 arc. Their setup and hold arcs carry the block's 5% on-chip variation, and
 their clock-to-output arcs do not, so the top should apply its usual cell
-derate to the block's instance. With that derate, the views' setup,
-clock-to-output and most hold times agree with flat OpenSTA timing of the same
-ports within 5 ps.
+derate to the block's instance. With that derate, the views' setup, hold and
+clock-to-output times agree with flat timing of the same ports within 3.4 ps
+at SS and 3.1 ps at FF (liberty_views check, release run). The check fails
+any port where the two differ by more than 5 ps either way.
 
-Hold is larger in the views at the inputs whose early paths cross a gate with
-two inputs on the same net. The slope inputs, for example, reach their first
-register through an AO32x1 whose A2 and A3 both take the data bit. The router,
-which writes the views, times such inputs as switching together, and the gate
-then passes a falling edge about 14 ps sooner at SS than OpenSTA finds for one
-input alone. The views therefore ask for 5 to 17.4 ps more hold than flat
-timing at 45 of the 101 timed inputs at SS, and 5 to 9.9 ps more at 44 inputs
-at FF (liberty_views check, views run). This errs on the safe side. At the top
-it costs at most one hold buffer on each of these inputs, since a BUFx2 adds
-about 25 ps at SS and 14 ps at FF, and none where the top's path has that much
-hold slack already. The check allows this extra hold, up to 20 ps, only at
-inputs where it finds such a gate, and it fails any input whose view asks for
-less hold than flat timing by more than 5 ps.
+The same holds at inputs whose first gate takes the data bit on two of its
+inputs, such as the slope inputs, which reach their first register through an
+AO32x1 with A2 and A3 both on the data bit. The views time each input of such
+a gate alone, as flat timing does. The router by default times the two as
+switching together, which makes the views ask for more hold than the block
+needs.
 
 The AXI4-Lite arcs are related to ``clk``, and the top must time the AXI4-Lite
 ports over two core periods (see AXI4-Lite below).
@@ -103,13 +95,14 @@ gates give their only conditional timing arc to the falling edge of ``GCLK``,
 and with ``SE`` held at 1 that condition is always true. A plain OpenSTA
 session (sta or openroad with the kit's Liberty) then drops the unconditional
 arc that carries the rising edge, so ``lite_clk`` loses the latency up to its
-gate and the written shift SDC shows hold violations of up to 174 ps between
-the two clocks. To time shift mode, read a copy of the kit's sequential
-libraries in which that condition is left out of the ``GCLK`` timing of the
-ICG cells (``when : "(ENA) + (!ENA * SE)"``). The sdc_views check makes such
-a copy at run time, outside the repository, and with it the written shift SDC
-gives 29.9 ps of hold at SS and 12.5 ps at FF, against 30.2 and 12.4 ps from
-the sign-off command (views run).
+gate and the written shift SDC shows hold violations between the two clocks
+of up to 174.8 ps at SS and 123.8 ps at FF (release run). To time shift mode,
+read a copy of the kit's sequential libraries in which that condition is left
+out of the ``GCLK`` timing of the ICG cells
+(``when : "(ENA) + (!ENA * SE)"``). The sdc_views check makes such a copy at
+run time, outside the repository, and with it the written shift SDC gives
+33.9 ps of hold at SS and 12.8 ps at FF, against 34.0 and 12.6 ps from the
+sign-off command (release run).
 
 Pins
 ----
@@ -157,13 +150,13 @@ edge, counted from the south-west corner of the 261.468 x 200.880 um die.
      - ``s_axis_*``
      - 67
      - M4
-     - 88.428 to 98.892
+     - 81.324 to 92.268
      - ``clk``
    * - east
      - ``m_axis_*``
      - 131
      - M4
-     - 61.644 to 111.372
+     - 94.860 to 111.372
      - ``clk``
 
 The north edge carries no pins. ``s_axil_wdata[31:4]`` and
@@ -178,7 +171,7 @@ should balance the west and east neighbours' clocks to the block's insertion
 delay, because the port budgets below count from the mean arrival at the
 block's registers.
 
-.. list-table:: Clock insertion delay from the ``clk`` pin, views run
+.. list-table:: Clock insertion delay from the ``clk`` pin, release run
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -188,27 +181,28 @@ block's registers.
      - Latest sink
      - Skew
    * - ``core_clk``, SS
-     - 301.0 ps
-     - 317.6 ps
-     - 347.7 ps (``u_sram_z1``)
-     - 46.7 ps
+     - 273.5 ps
+     - 287.9 ps
+     - 311.9 ps (``u_sram_ce``)
+     - 38.4 ps
    * - ``lite_clk``, SS
-     - 316.1 ps
-     - 316.8 ps
-     - 317.2 ps
-     - 1.1 ps
+     - 286.8 ps
+     - 287.7 ps
+     - 288.2 ps
+     - 1.5 ps
    * - ``core_clk``, FF
-     - 158.6 ps
-     - 179.4 ps
-     - 187.1 ps
-     - 28.5 ps
+     - 139.2 ps
+     - 162.4 ps
+     - 172.9 ps
+     - 33.8 ps
 
 The SS rows come from scripts/clock_report.tcl on the extracted parasitics,
-with the 5% late derate of the constraints. The latest sinks are the macros'
-clock pins, which arrive 324.4 to 347.7 ps after the pin, against a limit of
-350 ps. The clock report runs at SS only, so the FF row takes the earliest and
-latest register from the FF Liberty view's clock tree paths (rising edge, no
-derate, macros not included) and the mean from the reference register below.
+with the 5% late derate of the constraints. The macros' clock pins arrive
+301.8 to 311.9 ps after the pin and the registers' 273.5 to 311.7 ps, against
+a limit of 350 ps. The clock report runs at SS only, so the FF row takes the
+earliest and latest register from the FF Liberty view's clock tree paths
+(rising edge at zero input slew, no derate, macros not included) and the mean
+from the reference register below.
 
 Port budgets
 ------------
@@ -245,11 +239,11 @@ minimum outside delay is zero for every port.
 
 The budgets count from the arrival at one reference register of each clock,
 named in the written SDC, midway between its early and late arrival. In the
-views run these are the figures below, from flat timing with the extracted
-parasitics and the constraints' derates. In mode ``shift`` every port has 4 ns
-of the 10 ns period outside.
+release run these are the figures below, from flat timing with the extracted
+parasitics and the constraints' derates (liberty_views check). In mode
+``shift`` every port has 4 ns of the 10 ns period outside.
 
-.. list-table:: Clock arrival that the budgets count from, views run
+.. list-table:: Clock arrival that the budgets count from, release run
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -258,25 +252,25 @@ of the 10 ns period outside.
      - Late
      - Midway
    * - ``core_clk``, SS
-     - 269.7 ps
-     - 318.3 ps
-     - 294.0 ps
+     - 243.8 ps
+     - 288.0 ps
+     - 265.9 ps
    * - ``core_clk``, FF
-     - 165.6 ps
-     - 193.2 ps
-     - 179.4 ps
+     - 149.7 ps
+     - 175.2 ps
+     - 162.4 ps
    * - ``lite_clk``, SS
-     - 274.4 ps
-     - 316.6 ps
-     - 295.5 ps
+     - 245.0 ps
+     - 287.8 ps
+     - 266.4 ps
    * - ``lite_clk``, FF
-     - 164.4 ps
-     - 189.1 ps
-     - 176.8 ps
+     - 150.4 ps
+     - 175.3 ps
+     - 162.8 ps
 
-With the Liberty views in a wrapper, these budgets leave 20.6 ps of setup and
-41.7 ps of hold slack at SS, and 204.0 ps of setup and 9.8 ps of hold slack at
-FF (liberty_views check, views run).
+With the Liberty views in a wrapper, these budgets leave 86.0 ps of setup and
+49.6 ps of hold slack at SS, and 227.8 ps of setup and 11.3 ps of hold slack
+at FF (liberty_views check, release run).
 
 The block is timed with a BUFx4_ASAP7_75t_L driving every input, ``clk``
 included, and 5 fF on every output. A weaker driver or a larger load must be
@@ -386,18 +380,35 @@ Power
 
 The supply pins ``VDD`` and ``VSS`` are the block's vertical M9 straps. They
 run the full height of the die in pairs 1.6 um wide and 1.6 um apart, one pair
-every 17.809 um, plus shorter pairs over the macros from 113 um up and the
-east and west sides of the ring in the die margin. The LEF lists 21 VDD and
-21 VSS shapes. The top should connect to the straps along their length from
-its own grid above, with V9 vias from the Pad layer, rather than at their ends
-only. M8 holds the ring's north and south sides and the strap vias, and it is
-obstructed over the whole block like M1 to M7.
+every 17.809 um with a pair centred on each of the macros' pin channels, plus
+shorter pairs over the macros from 113 um up and the east and west sides of
+the ring in the die margin. The LEF lists 21 VDD and 21 VSS shapes. The top
+should connect to the straps along their length from its own grid above, with
+V9 vias from the Pad layer, rather than at their ends only. M8 holds the
+ring's north and south sides and the strap vias, and it is obstructed over the
+whole block like M1 to M7.
 
-The block's own static drop is limited to 3% of the supply on each net at the
-slow corner, measured from these pins with each memory taken at 3 mW. The
-plan's hand estimate is about 1%, and the sign-off ir check measures the
-figure (not run in the views run). The top's drop to the pins adds to the
-block's, so the top's budget is what the chip allows less the block's share.
+The sign-off ir check measures the block's own static drop on each net from
+these pins, at the slow corner (0.63 V) and the workload's power of 96.3 mW.
+In that power each memory draws its Liberty power plus the 3 mW that the
+specification adds, about 6.1 mW in all.
+
+.. list-table:: Static IR drop, sign-off ir check, release run
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Net
+     - Worst drop
+     - Limit
+   * - ``VDD``
+     - 1.41% (8.86 mV)
+     - 3% (18.9 mV)
+   * - ``VSS``
+     - 1.09% (6.87 mV)
+     - 3% (18.9 mV)
+
+The top's drop to the pins adds to the block's, so the top's budget is what
+the chip allows less the block's share.
 
 Estimates
 ---------
@@ -405,18 +416,19 @@ Estimates
 The memories are the kit's abstract fakeram_256x128, whose timing view is
 typical only. The constraints derate them by 10% both ways, and every timing
 figure that involves them is an estimate, in the Liberty views too. The
-macros' clock pins are the block's latest clock sinks, so the insertion delay
-above is an estimate as well. The IR drop figure is an estimate until the
-sign-off ir check has run on the hand-off layout.
+macros' clock pins are among the block's latest clock sinks, so the insertion
+delay above is an estimate as well. The power and IR drop figures rest on the
+memories' power, and they are estimates too.
 
 Scan
 ----
 
 The block has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``,
-1,914 flops each, shifted at up to 100 MHz with ``scan_en`` high. Every flop is
-a scan flop whose only output is inverted, so each chain inverts the data once
-per flop and the pattern generator must take each chain's length and polarity
-from the netlist. The memories are not in the chains. ``scan_en`` should
+of 1,912 or 1,913 flops each and 15,297 in all (scan_shift_sim check, release
+run), shifted at up to 100 MHz with ``scan_en`` high. Every flop is a scan
+flop whose only output is inverted, so each chain inverts the data once per
+flop and the pattern generator must take each chain's length and polarity from
+the netlist. The memories are not in the chains. ``scan_en`` should
 change only with ``clk`` stopped or at the shift period, and ``rst_n`` and
 ``lite_rst_n`` must stay high while the chains shift. Shifting can write
 random data into the memories, so a core reset is needed before the block is

@@ -1064,6 +1064,9 @@ block at a few points, and it stays as the ring's north and south sides.
    * - fixed grid with M8 straps over the macros (not kept)
      - 1.12% (7.08 mV)
      - 1.20% (7.54 mV)
+   * - fixed grid, final layout of the frozen RTL (release run)
+     - 1.41% (8.86 mV)
+     - 1.09% (6.87 mV)
 
 The limit is 3% of 0.63 V, 18.9 mV. The drop is measured from the block's own
 pins, and the top's drop to those pins adds to it.
@@ -1087,7 +1090,7 @@ and the test enable of every clock gate. In shift every gate is then open and
 first buffer of that tree. ``scan_en`` is held by case analysis in both modes
 (0 in ``func``, 1 in ``shift``), so no functional budget binds it and the shift
 paths are timed at 10 ns. A load takes one shift per flop of the longest chain,
-1,914 cycles (19.1 us at 100 MHz). scripts/scan_shift_sim traces every chain
+1,913 cycles (19.1 us at 100 MHz). scripts/scan_shift_sim traces every chain
 in the final netlist and shifts a pattern through all eight.
 
 Vt mix
@@ -1099,7 +1102,7 @@ takes LVT and RVT only, because it would otherwise swap most cells to SLVT. The
 ECO stage after routing may swap cells on failing paths to SLVT, round by
 round, while the share stays under 20%. Clock buffers are LVT. SLVT may be at
 most 25% of the standard cells, taps and fill not counted. The final layout
-has 0.6% (flow report), and scripts/design_figures.py measures the share for
+has 0.7% (release run), and scripts/design_figures.py measures the share for
 sign-off.
 
 Targets and where they are measured
@@ -1117,7 +1120,7 @@ Targets and where they are measured
    * - synthesized cells
      - 100,000
      - 50,000
-     - 79,476
+     - 79,798, release run
      - sign-off size
    * - last slope to last phase word, four iterations
      - 33,000 cycles
@@ -1132,27 +1135,27 @@ Targets and where they are measured
    * - insertion delay, ``core_clk``
      - 350 ps
      - 310 ps
-     - 311.3 ps, flow report
+     - 311.9 ps, release run
      - scripts/clock_report.tcl, sign-off clocks
    * - insertion delay, ``lite_clk``
      - 420 ps
      - 310 ps after padding
-     - 282.2 ps, flow report
+     - 288.3 ps, release run
      - scripts/clock_report.tcl, sign-off clocks
    * - clock skew
      - 80 ps
      - 40 ps from the tree
-     - 38.7 ps, flow report
+     - 38.4 ps, release run
      - scripts/clock_report.tcl, sign-off clocks
    * - static IR drop per net
      - 3%
      - 1.0%, 2.9% at the south-west edge
-     - to be measured
+     - 1.41% VDD, 1.09% VSS, release run
      - sign-off ir
    * - SLVT share
      - 25% of cells
      - not estimated
-     - 0.6%, flow report
+     - 0.7%, release run
      - scripts/design_figures.py
    * - utilization, aspect ratio
      - 53%, 1.3
@@ -1167,7 +1170,7 @@ Targets and where they are measured
    * - setup at SS, hold at FF, port budgets
      - no negative slack
      - 180 ps or more to spare on the ports
-     - +14.8 ps setup, +12.8 ps hold, flow report
+     - +24.8 ps setup, +12.6 ps hold, release run
      - sign-off slack
    * - routing
      - no violation

@@ -128,18 +128,20 @@ if {[info exists ::env(IMAGE_PLACEMENT)]} {
     exit $status
 }
 
-# one small layout picture for the documents
-if {[info exists ::env(IMAGE_FILE)]} {
-    save_image -width $::env(IMAGE_WIDTH) -display_option {Nets/Power false} \
-        -display_option {Nets/Ground false} $::env(IMAGE_FILE)
-    exit
+# the routed picture and the congestion map, full size for the stage or
+# smaller under a given prefix for a run record
+set width 1600
+set prefix $results_dir/$stage/
+if {[info exists ::env(IMAGE_PREFIX)]} {
+    set width $::env(IMAGE_WIDTH)
+    set prefix $::env(IMAGE_PREFIX)
 }
 
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    $results_dir/$stage/layout.png
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    ${prefix}layout.png
 
 gui::set_heatmap RUDY ShowLegend 1
 gui::set_heatmap RUDY rebuild
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
-    $results_dir/$stage/congestion.png
+    ${prefix}congestion.png
