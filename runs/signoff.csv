@@ -1,16 +1,16 @@
 name,figure,value
 huntsman_wfr,bench_latency_cycles,27966
 huntsman_wfr,bench_turnaround_cycles,30
-huntsman_wfr,cell_area_um2,13767.8
+huntsman_wfr,cell_area_um2,13786.1
 huntsman_wfr,core_area_um2,50545
 huntsman_wfr,die_area_um2,52523.7
 huntsman_wfr,excepted_endpoints,8
 huntsman_wfr,exceptions,10
-huntsman_wfr,hold_slack_ns,0.013593
+huntsman_wfr,hold_slack_ns,0.012637
 huntsman_wfr,max_delays_ns,0.909
 huntsman_wfr,period_ns,0.909
-huntsman_wfr,power_mw,96.5583
-huntsman_wfr,setup_slack_ns,0.021821
-huntsman_wfr,synth_cells,79466
-huntsman_wfr,timed_endpoints,64320
-huntsman_wfr,wire_length_um,905760
+huntsman_wfr,power_mw,96.3332
+huntsman_wfr,setup_slack_ns,0.024803
+huntsman_wfr,synth_cells,79798
+huntsman_wfr,timed_endpoints,64260
+huntsman_wfr,wire_length_um,908486
