@@ -15,9 +15,18 @@ layout-1, place 2 (9db4ab8)       placement    +39.4  0      ideal  0          n
 layout-1, final 2 (9db4ab8)       final        +14.8  0      +12.8  0          0     13,768   93,137
 signoff-1, whole run on final 2   sign-off     +21.8  0      +13.6  0          0     13,768   93,137
 signoff-2, release (857540c)      sign-off     +21.8  0      +13.6  0          0     13,768   93,137
+pdn-1, fixed grid (release RTL)   final        +9.8   0      +2.0   0          0     n/a      92,739
+pdn-1, fixed grid + M8, not kept  final        +12.0  0      +9.2   0          0     n/a      90,956
+layout-2, first (frozen RTL)      global route -20.1  n/a    n/a    n/a        n/a   n/a      n/a
+layout-2, final (82ac25b)         final        +14.0  0      +12.8  0          0     13,786   94,533
+signoff-3, closure (d8eb997)      sign-off     +24.8  0      +12.6  0          0     13,786   94,533
+release-1.0 (be53a25)             sign-off     +24.8  0      +12.6  0          0     13,786   94,533
 ================================= ============ ====== ====== ====== ========== ===== ======== ========
 
 Records: synth-1-lanes.rst (the lane count), layout-1-first-pass.rst (the
 first placements, clock tree and routing), signoff-1-first-whole-run.rst
 (the first whole sign-off), signoff-2-release.rst (the release run, SIGNOFF
-PASS). Synthesis slack is the synthesis estimate.
+PASS), pdn-1-m8.rst (the power grid fix and the M8 trial),
+layout-2-frozen-rtl.rst (the layouts of the review-case RTL),
+signoff-3-closure.rst (the whole sign-off at the frozen outline) and
+release-1.0.rst (release 1.0). Synthesis slack is the synthesis estimate.
