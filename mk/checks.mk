@@ -196,3 +196,48 @@ sdc-views-fails:
 	    --report $(SIGNOFF_REPORT) --work $(CHECKS_DIR)/faults/sdc_hold,$(CHECKS_DIR)/faults/sdc_hold.log)
 	$(call expect_fail,$(SDC_VIEWS) $(foreach mode,$(VIEW_MODES),--sdc $(mode)=$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc) \
 	    $(VIEW_PARASITICS) --report $(CHECKS_DIR)/faults/missing.json --work $(CHECKS_DIR)/faults/sdc_report,$(CHECKS_DIR)/faults/sdc_report.log)
+
+# hold with the router's joined-input timing
+#
+# Gates with inputs on one net are timed by the router as switching together
+# (its default), at FF, TT and SS in both modes, with the committed constraints
+# and the layout's parasitics; the hook of the hand-off views then times each
+# input alone in the same session, for comparison. TT takes the SS file, because
+# ASAP7 has one set of extraction rules. Another layout, such as an ECO:
+#   make joined-hold JOINED_HOLD_LAYOUT=FOLDER JOINED_HOLD_DIR=build/checks/joined_hold/NAME
+# (JOINED_HOLD_NETLIST, JOINED_HOLD_ODB and JOINED_HOLD_SS_SPEF and so on name single files).
+JOINED_HOLD_LAYOUT  ?= $(BUILD)/final
+JOINED_HOLD_NETLIST ?= $(JOINED_HOLD_LAYOUT)/$(DESIGN).v
+JOINED_HOLD_ODB     ?=
+JOINED_HOLD_SS_SPEF ?= $(JOINED_HOLD_LAYOUT)/$(DESIGN).ss.spef
+JOINED_HOLD_FF_SPEF ?= $(JOINED_HOLD_LAYOUT)/$(DESIGN).ff.spef
+JOINED_HOLD_TT_SPEF ?= $(JOINED_HOLD_SS_SPEF)
+JOINED_HOLD_MODES     ?= $(foreach mode,func shift,--sdc $(mode)=constraints/$(DESIGN)_$(mode).sdc)
+JOINED_HOLD_DIR     ?= $(CHECKS_DIR)/joined_hold
+JOINED_HOLD_FAULTS   = $(JOINED_HOLD_DIR)/faults
+JOINED_HOLD_RUN      = $(PYTHON) scripts/joined_input_hold.py --pnr "$(PNR)" --hook $(PNR_VIEW_HOOK) \
+                           $(if $(JOINED_HOLD_ODB),--odb $(JOINED_HOLD_ODB),--netlist $(JOINED_HOLD_NETLIST))
+JOINED_HOLD_SPEFS    = --spef ff=$(JOINED_HOLD_FF_SPEF) --spef tt=$(JOINED_HOLD_TT_SPEF) --spef ss=$(JOINED_HOLD_SS_SPEF)
+
+.PHONY: joined-hold joined-hold-fails
+own-checks: joined-hold
+own-checks-fail: joined-hold-fails
+
+joined-hold:
+	$(JOINED_HOLD_RUN) $(JOINED_HOLD_SPEFS) $(JOINED_HOLD_MODES) --work $(JOINED_HOLD_DIR)
+
+# Copies of both modes' constraints that ask for 48 ps of hold uncertainty in
+# place of 8, beyond the release's worst hold margin at every corner; and the
+# TT parasitics named by a file that does not exist.
+joined-hold-fails:
+	@mkdir -p $(JOINED_HOLD_FAULTS)
+	for mode in func shift; do \
+	    sed 's/^set_clock_uncertainty -hold 8 /set_clock_uncertainty -hold 48 /' constraints/$(DESIGN)_$$mode.sdc \
+	        > $(JOINED_HOLD_FAULTS)/hold_uncertainty_$$mode.sdc; \
+	    ! cmp -s constraints/$(DESIGN)_$$mode.sdc $(JOINED_HOLD_FAULTS)/hold_uncertainty_$$mode.sdc || exit 1; \
+	done
+	$(call expect_fail,$(JOINED_HOLD_RUN) $(JOINED_HOLD_SPEFS) \
+	    $(foreach mode,func shift,--sdc $(mode)=$(JOINED_HOLD_FAULTS)/hold_uncertainty_$(mode).sdc) \
+	    --work $(JOINED_HOLD_FAULTS)/hold_uncertainty,$(JOINED_HOLD_FAULTS)/hold_uncertainty.log)
+	$(call expect_fail,$(JOINED_HOLD_RUN) --spef ff=$(JOINED_HOLD_FF_SPEF) --spef tt=$(JOINED_HOLD_FAULTS)/missing.spef \
+	    --spef ss=$(JOINED_HOLD_SS_SPEF) $(JOINED_HOLD_MODES) --work $(JOINED_HOLD_FAULTS)/missing_spef,$(JOINED_HOLD_FAULTS)/missing_spef.log)
