@@ -134,6 +134,7 @@ $(FINAL_GDS): $(FINAL_DB) flow/gds_merge.py
 	grep '^gds merge' $(BUILD)/final/gds.log
 
 # hand-off views
+RELEASE ?= 1.0
 include mk/views.mk
 
 # checks of the placed design
@@ -167,6 +168,7 @@ model-test:
 # through placement, its checks and the equivalence of the placed netlist.
 ci: model-test
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN).ci
+	$(MAKE) eco-ci
 	$(MAKE) lite-reset-entry
 	$(MAKE) ci-flow
 	$(MAKE) $(PLACED_EQUIVALENCE)
@@ -175,13 +177,15 @@ ci: model-test
 FINAL_SPEF := $(BUILD)/final/$(DESIGN).ss.spef
 include mk/checks.mk
 
-# The whole sign-off from a clean checkout: the layout to GDS and the views,
-# the sign-off command and the project's own checks. Every part runs, and
-# the target fails if any of them failed.
-signoff: final gds views
+# The whole sign-off from a clean checkout: release 1.0 and its ECO to GDS
+# and the views, the sign-off command on both, and the project's own checks
+# on both. Every part runs, and the target fails if any of them failed.
+signoff: final gds views eco-layout eco-gds eco-views
 	status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) $(ECO_SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k eco-own-checks || status=1; \
 	exit $$status
 
 clean:
@@ -202,3 +206,6 @@ run-pictures: $(FINAL_DB)
 	$(IMAGE_ENV) IMAGE_STAGE=final IMAGE_PREFIX=$(RECORD) IMAGE_WIDTH=800 \
 	    $(OPENROAD) -no_init -no_splash -exit flow/image.tcl > $(BUILD)/final/run_pictures.log 2>&1 \
 	    || { tail -10 $(BUILD)/final/run_pictures.log; exit 1; }
+
+# release 1.1, the lite reset ECO
+include mk/eco.mk

@@ -60,8 +60,8 @@ views: $(HANDOFF_FILES) model/wfr_model.py model/gen_cases.py doc/integration.rs
 	cp model/*.py $(HANDOFF)/model/
 	cp tests/cases/* $(HANDOFF)/tests/cases/
 	row() { printf '   * - ``%s``\n     - %s\n     - %s\n     - %s\n' "$$1" "$$2" "$$3" "$$4"; }; \
-	{ echo 'Huntsman-WFR hand-off views'; echo '==========================='; echo; \
-	  echo "Commit $(VIEW_COMMIT), layout run in $(BUILD), collected $$(date -u '+%Y-%m-%d %H:%M UTC')."; \
+	{ echo 'Huntsman-WFR $(RELEASE) hand-off views'; echo '==============================='; echo; \
+	  echo "Release $(RELEASE), commit $(VIEW_COMMIT), layout run in $(BUILD), collected $$(date -u '+%Y-%m-%d %H:%M UTC')."; \
 	  echo 'Each log named below is in that run folder.'; echo; \
 	  echo '.. list-table::'; echo '   :header-rows: 1'; echo; \
 	  row File View 'Corner or mode' 'Made by'; \
