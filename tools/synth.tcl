@@ -1,6 +1,6 @@
-# Synthesis: gatesyn tools/synth.tcl OUT_DIR SDC LIBS LEFS RC_TCL RTL_FILES (lists as Tcl lists)
+# Synthesis: gatesyn tools/synth.tcl OUT_DIR SDC LIBS LEFS RC_TCL RTL_FILES [LIKE_FILE] (lists as Tcl lists)
 
-lassign $argv out_dir sdc libs lefs rc_tcl rtl_files
+lassign $argv out_dir sdc libs lefs rc_tcl rtl_files like_file
 set top huntsman_wfr
 set reports $out_dir/reports
 file mkdir $reports
@@ -40,11 +40,18 @@ read_sdc -read_dir /opt/signoff $sdc
 # twice the run time. Without -provable one such netlist stayed unproved
 # against the RTL (no answer after ten minutes), so the rewrites that are hard
 # to prove are left out.
-synthesize -effort high -provable -stages $out_dir/stages
+# An ECO builds its operators as the released run did, from that run's
+# choices, so that the logic which the change leaves alone keeps its gates.
+set like_args {}
+if {$like_file ne ""} {
+    set like_args [list -like $like_file]
+}
+synthesize -effort high -provable -stages $out_dir/stages {*}$like_args
 
 # results
 write_netlist $out_dir/$top.v
 write_register_record $reports/registers.tsv
+report_choices > $reports/choices.txt
 report_results > $reports/results.txt
 report_self_check > $reports/self_check.txt
 report_cell_usage > $reports/cells.txt

@@ -10,6 +10,7 @@ EQCHECK_DIR    := build/huntsman_wfr/eqcheck
 SYNTH_RTL      ?= $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
 SYNTH_SDC      ?= constraints/huntsman_wfr_func.sdc
 SYNTH_SCRIPT   ?= tools/synth.tcl
+SYNTH_LIKE     ?=
 PLACED_NETLIST ?= build/huntsman_wfr/place/huntsman_wfr.v
 
 # tools
@@ -37,7 +38,7 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): $(SYNTH_SCRIPT) $(SYNTH_RTL) $(SYNTH_SDC)
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
-	$(GATESYN) $(SYNTH_SCRIPT) $(SYNTH_DIR) $(SYNTH_SDC) "$(SYNTH_LIBS)" "$(SYNTH_LEFS)" $(SYNTH_RC) "$(SYNTH_RTL)" \
+	$(GATESYN) $(SYNTH_SCRIPT) $(SYNTH_DIR) $(SYNTH_SDC) "$(SYNTH_LIBS)" "$(SYNTH_LEFS)" $(SYNTH_RC) "$(SYNTH_RTL)" $(SYNTH_LIKE) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h 'FLOW-040\|PROOF-001' $(SYNTH_DIR)/synth.log
 
