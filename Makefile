@@ -20,6 +20,10 @@ IMAGE_ENV     = RESULTS_DIR=$(BUILD) QT_QPA_PLATFORM=offscreen
 FLOORPLAN_DB := $(BUILD)/floorplan/$(DESIGN).odb
 PLACE_DB     := $(BUILD)/place/$(DESIGN).odb
 PLACE_DEF    := $(BUILD)/place/$(DESIGN).def
+CTS_DB       := $(BUILD)/cts/$(DESIGN).odb
+ROUTE_DB     := $(BUILD)/route/$(DESIGN).odb
+ECO_DB       := $(BUILD)/eco/$(DESIGN).odb
+FINAL_DB     := $(BUILD)/final/$(DESIGN).odb
 
 .PHONY: all floorplan place cts route eco final gds views check-clocks ci ci-flow early check-floorplan check-floorplan-fails model-test signoff picture run-pictures clean FORCE
 all: place
@@ -42,6 +46,11 @@ define run_stage
 	$(IMAGE_ENV) IMAGE_STAGE=$(1) $(OPENROAD) -no_init -no_splash -exit flow/image.tcl \
 	    > $(BUILD)/$(1)/image.log 2>&1 || { tail -10 $(BUILD)/$(1)/image.log; exit 1; }
 endef
+
+# The stages run only in the release's own folder. A make of the ECO's
+# folder takes its final database as given, so that what depends on it is
+# remade when it changes.
+ifeq ($(BUILD),build/$(DESIGN))
 
 # floorplan
 floorplan: $(FLOORPLAN_DB)
@@ -68,10 +77,6 @@ $(PLACE_DB): $(BUILD)/place/inputs.sha256
 $(PLACE_DEF) $(PLACED_NETLIST): $(PLACE_DB)
 
 # clock tree, routing, ECO and the final database
-CTS_DB   := $(BUILD)/cts/$(DESIGN).odb
-ROUTE_DB := $(BUILD)/route/$(DESIGN).odb
-ECO_DB   := $(BUILD)/eco/$(DESIGN).odb
-FINAL_DB := $(BUILD)/final/$(DESIGN).odb
 
 cts: $(CTS_DB)
 
@@ -108,6 +113,8 @@ $(BUILD)/final/inputs.sha256: $(ECO_DB) $(FLOW_SDC) $(FLOW_LIB) flow/image.tcl f
 $(FINAL_DB): $(BUILD)/final/inputs.sha256
 	$(call run_stage,final)
 	cat $(BUILD)/final/clocks.rpt $(BUILD)/final/timing.rpt
+
+endif
 
 # The clock-tree figures of a stage against the specification's limits
 CLOCK_STAGE ?= final
@@ -180,12 +187,16 @@ include mk/checks.mk
 # The whole sign-off from a clean checkout: release 1.0 and its ECO to GDS
 # and the views, the sign-off command on both, and the project's own checks
 # on both. Every part runs, and the target fails if any of them failed.
+# The ECO's equivalence proof takes about 17 minutes and runs beside the rest.
 signoff: final gds views eco-layout eco-gds eco-views
 	status=0; \
+	$(MAKE) eqcheck-eco > build/eqcheck-eco.log 2>&1 & proof=$$!; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) $(ECO_SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k eco-own-checks || status=1; \
+	wait $$proof || { echo "eqcheck-eco: FAIL see build/eqcheck-eco.log"; status=1; }; \
+	tail -3 build/eqcheck-eco.log; \
 	exit $$status
 
 clean:

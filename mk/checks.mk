@@ -91,7 +91,9 @@ lite-reset-entry-fails:
 
 # four-state reset of the RTL and the netlists
 RESET_X_NETLISTS ?= synth=$(SYNTH_NETLIST) layout=$(FINAL_NETLIST)
-RESET_X = $(PYTHON) scripts/reset_x_sim --cells $(CELL_MODELS)
+RESET_X_DESIGN  ?= design.json
+RESET_X_HARNESS ?= tb/reset_x/reset_x_tb.sv
+RESET_X = $(PYTHON) scripts/reset_x_sim --cells $(CELL_MODELS) --design $(RESET_X_DESIGN) --harness $(RESET_X_HARNESS)
 
 reset-x-sim: $(CELL_MODELS) $(foreach view,$(RESET_X_NETLISTS),$(lastword $(subst =, ,$(view))))
 	$(RESET_X) --work $(CHECKS_DIR)/reset_x_sim --rtl $(addprefix --netlist ,$(RESET_X_NETLISTS))

@@ -48,11 +48,13 @@ $(ECO_DESIGN): $(ECO_SRC)/inputs.sha256
 	    json.dump(d, open(sys.argv[1] + "/design.json.new", "w"), indent=2)' $(ECO_SRC)
 	mv $(ECO_SRC)/design.json.new $@
 
-# synthesis of the patched copy, with the release's script and settings
+# Synthesis of the patched copy, with the release's script and settings,
+# builds its operators as the release's run chose them.
 eco-synth: $(ECO_NETLIST)
 
-$(ECO_NETLIST): $(ECO_DESIGN) $(SYNTH_SCRIPT) $(SYNTH_SDC)
-	$(MAKE) --no-print-directory synth ECO_INNER=1 SYNTH_DIR=$(ECO_SYNTH) SYNTH_NETLIST=$@ SYNTH_RTL="$(ECO_RTL)"
+$(ECO_NETLIST): $(ECO_DESIGN) $(SYNTH_SCRIPT) $(SYNTH_SDC) $(SYNTH_NETLIST)
+	$(MAKE) --no-print-directory synth ECO_INNER=1 SYNTH_DIR=$(ECO_SYNTH) SYNTH_NETLIST=$@ SYNTH_RTL="$(ECO_RTL)" \
+	    SYNTH_LIKE=$(SYNTH_DIR)/reports/choices.txt
 
 # fan-in cones of the changed modules
 $(ECO_BUILD)/cones/inputs.sha256: $(ECO_NETLIST) $(FLOW_LIB) flow/$(DESIGN)/functional_eco_cones.tcl FORCE
@@ -85,11 +87,10 @@ $(ECO_FINAL_DB): $(ECO_BUILD)/final/inputs.sha256
 eco-gds: $(ECO_GDS)
 
 $(ECO_GDS): $(ECO_FINAL_DB) flow/gds_merge.py
-	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_FINAL_DB) gds
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) gds
 
-# Views, checks and sign-off of the ECO reuse the release's targets on the
-# ECO's folder, with its database taken as built.
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RELEASE=1.1 -o $(ECO_FINAL_DB) -o $(ECO_GDS)
+# Views and checks of the ECO reuse the release's targets on the ECO's folder.
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RELEASE=1.1
 
 eco-views: $(ECO_GDS)
 	$(ECO_MAKE) views
@@ -98,7 +99,8 @@ ECO_LITE_ENTRY_FILES = $(ECO_RTL) $(ECO_SRC)/tb/lite_reset_entry_tb.sv $(ECO_SRC
                        $(ECO_SRC)/tb/models/fakeram_256x128.v
 ECO_CHECK_SETTINGS = CHECKS_DIR=$(ECO_CHECKS) SYNTH_NETLIST=$(ECO_NETLIST) \
     FLOORPLAN_DEF=$(BUILD)/floorplan/$(DESIGN).def PLACE_DEF=$(BUILD)/place/$(DESIGN).def \
-    SIGNOFF_REPORT=build/signoff/$(ECO_NAME)/report.json LITE_ENTRY_FILES="$(ECO_LITE_ENTRY_FILES)"
+    SIGNOFF_REPORT=build/signoff/$(ECO_NAME)/report.json LITE_ENTRY_FILES="$(ECO_LITE_ENTRY_FILES)" \
+    RESET_X_DESIGN=$(ECO_DESIGN) RESET_X_HARNESS=$(ECO_SRC)/tb/reset_x/reset_x_tb.sv
 
 eco-own-checks: $(ECO_DESIGN)
 	$(ECO_MAKE) -k $(ECO_CHECK_SETTINGS) own-checks lef-equal
