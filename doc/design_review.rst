@@ -7,7 +7,10 @@ review followed the changes to the operator, the exponents and the lite
 reset. Rows R1 to R13 are the findings of the first review and cases 1 to 3
 those of the second. Rows L1 to L7 come from a reading of the documents and
 RTL of the changed architecture, after the RTL was frozen, and each was
-tested before anything was changed. Rows 1a, 1b, 2a and 2b are changes to the arithmetic
+tested before anything was changed. Rows E1 to E6 come from the independent
+review of the release 1.1 change to the AXI4-Lite reset, which got the
+requirements, the interface's reset sections and the patch, and worked each
+case through the patched RTL in simulation or by hand. Rows 1a, 1b, 2a and 2b are changes to the arithmetic
 that followed from cases 1 and 2 when the model's tests ran. Each row gives
 the failing case, its severity, what was done and what covers it. Runs of the
 testbench are named by their ``+test=`` argument and model tests by their name
@@ -287,7 +290,10 @@ passes, and tb/lite_reset_entry_tb.sv is run by ``make lite-reset-entry``.
        the two cycles before the reset clears them (Huntsman-WFR plan,
        section Clocks, resets and stall). The interface states what a master
        sees at entry, during and after the reset (Huntsman-WFR interface,
-       section AXI4-Lite reset).
+       section AXI4-Lite reset). Release 1.1 takes the gate out again: the
+       port now closes at the last lite edge that ``lite_phase`` marks, and
+       the registers take the reset one core edge later, at an edge that the
+       held-open divider gives (rows E1 to E6).
      - tb/lite_reset_entry_tb.sv (AW, W and AR offered in every cycle, the
        fall swept over 12 cycle offsets at two points in the cycle),
        ``lite_reset``, scripts/reset_x_sim
@@ -329,3 +335,85 @@ passes, and tb/lite_reset_entry_tb.sv is run by ``make lite-reset-entry``.
        toggle. The assertion is unchanged and passes.
      - the assertion in ``wfr_clocks`` that ``lite_phase`` equals the
        toggle (every run)
+   * - E1
+     - After a low of ``lite_rst_n`` of one cycle, the synchronized reset,
+       the hold and the third stage are each high for one cycle. At the
+       first held-open edge ``lite_close`` is already low while the reset
+       reaches the registers, so ``port_open`` reloads to 1, and at the next
+       marked lite edge AW, W and AR are taken while the registers are in
+       reset. They are never answered, and the patch's own assertion in
+       ``wfr_csr`` fires. A low of six cycles, then one high and two low,
+       gave the same.
+     - minor
+     - ``lite_close`` takes all three stages of the reset, and ``lite_open``
+       waits until all three are low, so the port stays closed until the
+       reset has passed through every stage. The interface's four-cycle
+       minimum stays, and it now states that a shorter low, once taken,
+       runs through the whole sequence.
+     - @SHORT@
+   * - E2
+     - A STATUS write of 1 to bit 0 taken at the last marked lite edge after
+       the fall sets ``clear_q``, which stays high for two core cycles
+       because the toggle has stopped, and ``lite_enable`` is low in both.
+       The clear is applied twice, so a framing event that set the bit in
+       between is lost, against the rule that an event after the clear's
+       lite edge is kept.
+     - minor
+     - A flag on the core clock, ``clear_done``, blocks the clear in the
+       cycle after it was applied. It is reset with the STATUS bits.
+     - @CLEAR@
+   * - E3
+     - The interface said that no transfer taken after the fall is
+       answered. A read taken at the first marked lite edge is answered at
+       the second, because ``rvalid`` rises at the edge that takes the
+       address.
+     - documents
+     - The interface lists what is answered: a read at the first marked
+       edge is answered at the second, writes at either edge and a read at
+       the second are not, and a response valid before the last marked edge
+       can be taken there.
+     - tb/lite_reset_entry_tb.sv of release 1.1 (every trial checks each
+       response against these rules)
+   * - E4
+     - The interface said that a fall taken one edge late moves every step
+       by one edge, and that edge 5 is never marked. The marks of
+       ``lite_phase`` do not move: after a late fall with marks at edges 1
+       and 3, edge 5 is marked too, the port takes transfers there and the
+       reset comes at edge 6. After a fall with marks at edges 2 and 4 the
+       AXI4-Lite clock rises at edges 4 and 5, one core period apart.
+     - documents
+     - The interface gives the late fall for both phases and the two lite
+       edges one core period apart.
+     - worked by hand only: the bench and the gate-level runs are at zero
+       delay, so no fall lands inside a setup window
+   * - E5
+     - A master sees handshakes that the block never answers, at the marked
+       lite edges after the fall. That agrees with AXI4 only where
+       ``lite_rst_n`` also resets the master.
+     - none, by design
+     - The integration notes tell the top to treat every transfer in flight
+       at the fall as lost, and say what changed from release 1.0.
+     - tb/lite_reset_entry_tb.sv of release 1.1
+   * - E6
+     - After a fall with marks at edges 2 and 4, registers launched at edge
+       4 are taken at edge 5, one core period later, on paths that the timer
+       takes at the lite period. Not shown to fail.
+     - open
+     - Every AXI4-Lite register with a reset takes its reset value at edge
+       5, whatever its data input does. The three without a reset
+       (``aw_addr_q``, ``w_data_q``, ``w_strb_q``) hold data that is read
+       only after the next address or data is taken, which reloads them.
+       Listed as a weakness in the README.
+     - reasoning only
+   * - E7
+     - Found by the four-state reset run of the ECO, not by the review. With
+       both resets held for four cycles from power-up, the AXI4-Lite readies
+       and valids of the synthesized and routed netlists were unknown in the
+       first cycle after the rise, because the registers first take the
+       reset at edge 5.
+     - minor
+     - The interface asks for six cycles of ``lite_rst_n`` (four in release
+       1.0), and the integration notes say so. The four-state harness holds
+       each reset for its own minimum.
+     - scripts/reset_x_sim on the RTL, synthesized and routed netlists of
+       release 1.1

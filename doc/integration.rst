@@ -12,17 +12,23 @@ places six copies of the block, and cover what it has to provide and what it
 gets.
 
 Figures from the layout are those of the hand-off layout in the release run
-(run record Release 1.0). Figures of the project's own checks name the check.
+(run record Release 1.0), unless they name release 1.1 (run record Release
+1.1). Figures of the project's own checks name the check.
 
 Views
 -----
 
-``make views`` builds the layout as far as it has to and collects the views in
-``build/huntsman_wfr/handoff/``, with a ``MANIFEST.rst`` that names each
-file's corner or mode, the commit and the log of the session that wrote it.
-``make signoff`` rebuilds everything from a clean checkout, runs the sign-off
-command and the project's own checks, the view checks among them, and fails if
-any of them fails.
+The current views are those of release 1.1. ``make eco-views`` builds release
+1.0's layout as far as it has to, applies the ECO of release 1.1 to it and
+collects the views in ``build/huntsman_wfr_eco/handoff/``. ``make views``
+still collects release 1.0's in ``build/huntsman_wfr/handoff/``. Each folder
+has a ``MANIFEST.rst`` that names the release, each file's corner or mode,
+the commit and the log of the session that wrote it. The abstract of 1.1
+equals that of 1.0 in size, pins, layers and obstructions (``make
+eco-own-checks``, check ``lef_equal``), so a top placed with 1.0's abstract
+keeps it. ``make signoff`` rebuilds both releases from a clean checkout, runs
+the sign-off command and the project's own checks on both, the view checks
+among them, and fails if any of them fails.
 
 .. list-table::
    :header-rows: 1
@@ -305,8 +311,11 @@ Resets
 ------
 
 Both resets are asynchronous at the pins and synchronized to ``clk`` inside.
-Hold each low for at least four cycles of ``clk`` with ``clk`` running, since
-every reset inside is synchronous. Either reset may be used alone. At
+Hold ``rst_n`` low for at least four cycles of ``clk`` and ``lite_rst_n`` for
+at least six, with ``clk`` running, since every reset inside is synchronous.
+Release 1.0 asked for four cycles of ``lite_rst_n``; from release 1.1 the
+AXI4-Lite registers first take the reset at the fifth edge, so a shorter
+first low at power-up leaves the port's outputs unknown after the rise. Either reset may be used alone. At
 power-up both should be asserted.
 
 .. list-table::
@@ -328,33 +337,34 @@ power-up both should be asserted.
        with ``s_axis_tlast`` high before its first frame.
    * - ``lite_rst_n`` (AXI4-Lite)
      - sets the iteration count back to 4 and drives every ready and valid
-       output of the port low, the readies at once and the valids after the
-       pending responses. ``lite_phase`` gives two more pulses and stays low
-       while the reset is held, so a master enabled by it holds. A frame in
-       progress keeps its count.
+       output of the port low: the readies after the last lite edge that
+       ``lite_phase`` marks, the valids at the fifth ``clk`` edge after the
+       fall. ``lite_phase`` gives two more pulses and stays low while the
+       reset is held, so a master enabled by it holds. A frame in progress
+       keeps its count.
      - the lite edge at the ninth ``clk`` edge after the release, see below
 
-The readies ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` fall
-with ``lite_rst_n`` itself, through gates and without a clock edge, so the
-block takes no new transfer at any lite edge after the fall. Responses that
-are already pending stay valid, and the master can still take them at a lite
-edge up to and including the third rising edge of ``clk`` after the fall. A
-response that is not taken by then, or has not yet risen, is discarded. Its
-write has taken effect all the same, and CONTROL returns to 4 at that third
-edge. ``lite_phase`` marks two more lite edges (edges 1 and 3, or 2 and 4,
-after the fall) and then stays low until the release. Counting the rising
-edges of ``clk`` after ``lite_rst_n`` rises, ``lite_phase`` marks edge 5 and
-every second edge after it, the readies and valids are still low at edges 5
-and 7, and edge 9 is the first lite edge at which a transfer can be taken. A
-master that keeps a valid high through the reset therefore has that transfer
-taken at edge 9. A change of ``lite_rst_n`` close to a ``clk`` edge can be
-taken one edge later, which moves every later step by one edge.
+From release 1.1, ``lite_rst_n`` reaches only its synchronizer, and the port
+keeps working through the lite edges that ``lite_phase`` still marks after
+the fall (edges 1 and 3, or 2 and 4, counting the rising edges of ``clk``
+after the fall). The readies are low after the last of them, and the
+AXI4-Lite registers take the reset at edge 5. A master that is reset by the
+same pin should treat every transfer it has in flight at the fall as lost.
+The block never answers a write taken after the fall, nor a read taken at
+the last marked edge, although a write taken there does reach CONTROL until
+edge 5. Counting the rising edges of ``clk`` after ``lite_rst_n`` rises,
+``lite_phase`` marks edge 5 and every second edge after it, the readies and
+valids are still low at edges 5 and 7, and edge 9 is the first lite edge at
+which a transfer can be taken. A master that keeps a valid high through the
+reset therefore has that transfer taken at edge 9.
 
-Because the readies follow the pin without a clock, a fall that reaches the
-master within its setup time of a lite edge may or may not stop a transfer at
-that edge. A transfer taken there is discarded like one taken just before the
-fall, so the top need not time ``lite_rst_n`` to the master. The full timing
-is in Huntsman-WFR interface, section Resets.
+In release 1.0 the readies fell with the pin itself, through gates and
+without a clock edge. A top that integrated 1.0 and relied on no transfer
+being taken after the fall must now either stop its master at the fall, as
+an AXI4 master in reset does, or ignore what it sends in those cycles. The
+top need not time ``lite_rst_n`` to the master in either release. The full
+timing, and what a fall close to a ``clk`` edge moves, is in Huntsman-WFR
+interface, section AXI4-Lite reset.
 
 Stall
 -----

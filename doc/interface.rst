@@ -165,7 +165,8 @@ Resets
 ------
 
 Both resets are asynchronous at the pins and synchronized to ``clk`` inside.
-Hold each low for at least four cycles of ``clk``.
+Hold ``rst_n`` low for at least four cycles of ``clk`` and ``lite_rst_n`` for
+at least six.
 
 ================ ============================================= ==============================================
 item             ``rst_n`` low (core reset)                    ``lite_rst_n`` low (AXI4-Lite reset)
@@ -181,10 +182,12 @@ LATENCY,
 TURNAROUND,
 FRAMES, STATUS
 CONTROL          unaffected                                    iteration count back to 4
-AXI4-Lite port   unaffected                                    readies low from the fall of ``lite_rst_n``,
-                                                               pending responses discarded
-``lite_phase``   unaffected                                    two more pulses, then low while the reset is
-                                                               held
+AXI4-Lite port   unaffected                                    readies low after the last lite edge that
+                                                               ``lite_phase`` marks, pending responses
+                                                               discarded at edge 5
+``lite_phase``   unaffected                                    two more pulses (three after a late fall),
+                                                               then low while the reset is held and up
+                                                               to edge 4 after the rise
 ================ ============================================= ==============================================
 
 The first slope beat after a core reset can be taken in the cycle after
@@ -193,38 +196,59 @@ The first slope beat after a core reset can be taken in the cycle after
 AXI4-Lite reset
 ~~~~~~~~~~~~~~~
 
-The three readies (``s_axil_awready``, ``s_axil_wready`` and
-``s_axil_arready``) follow ``lite_rst_n`` through gates, with no clock edge in
-between, so no transfer is taken at a lite edge after ``lite_rst_n`` falls. The
-rest of the port takes the reset through the synchronizer. In the table, edge
-n is the n-th rising edge of ``clk`` after ``lite_rst_n`` falls or rises. A
-change that lands close to an edge can be taken one edge later, which delays
-every later step by one edge.
+``lite_rst_n`` reaches only its synchronizer. The port goes on as outside a
+reset up to the last lite edge that ``lite_phase`` marks after the fall, and
+its readies are low from that edge on. The AXI4-Lite registers take the reset
+at the next core edge, where the AXI4-Lite clock rises without a mark from
+``lite_phase``. In the table, edge n is the n-th rising edge of ``clk`` after
+``lite_rst_n`` falls or rises.
 
 ========================== =======================================================
 time                       what the master sees
 ========================== =======================================================
-from the fall              ``s_axil_awready``, ``s_axil_wready`` and
-                           ``s_axil_arready`` low
-up to edge 3               ``s_axil_bvalid`` and ``s_axil_rvalid`` with their
-                           responses as before; a response can still be taken at
-                           a lite edge up to and including edge 3
-up to edge 4               ``lite_phase`` marks two more lite edges, edges 1 and
-                           3 or edges 2 and 4, as it would without the reset
-after edge 4, to the rise  ``lite_phase`` and every AXI4-Lite ready and valid low
+edges 1 to 4               ``lite_phase`` marks two more lite edges, edges 1 and
+                           3 or edges 2 and 4, as it would without the reset;
+                           at each of them the port takes transfers and gives
+                           responses as outside a reset
+after the last marked      ``lite_phase`` and the three readies
+lite edge, to the rise     (``s_axil_awready``, ``s_axil_wready``,
+                           ``s_axil_arready``) low
+edge 5                     the AXI4-Lite registers take the reset: CONTROL back
+                           to 4, ``s_axil_bvalid`` and ``s_axil_rvalid`` low
 from the rise              ``lite_phase`` marks edge 5 and every second edge after
                            it; readies and valids low at edges 5 and 7
 edge 9 after the rise      first lite edge at which a transfer can be taken
 ========================== =======================================================
 
-A response that is not taken by edge 3 is discarded, and so is one that has
-not yet risen. The write it belongs to has taken effect, but CONTROL returns to
-4 at edge 3, where the AXI4-Lite registers take the reset. During the reset
-the AXI4-Lite clock rises at every core edge while ``lite_phase`` is low, and
-no transfer takes place at these edges. A master that keeps a valid high
-through the reset has that transfer taken at edge 9 after the rise.
+When ``lite_phase`` marks edges 2 and 4, the AXI4-Lite clock rises at edges
+4 and 5, one core period apart. From edge 5 on it rises at every core edge
+while ``lite_phase`` is low, and no transfer takes place at these edges.
 
-Because the readies follow the pin without a clock, a fall that reaches the
-master within its setup time of a lite edge may or may not stop a transfer at
-that edge. A transfer taken there is discarded like one taken just before the
-fall.
+Transfers taken at the marked edges after the fall are handled as follows.
+
+* A write taken at either edge is never answered. It takes effect at its lite
+  edge, so CONTROL holds the written count until edge 5 and a frame that
+  starts in between runs it, and a STATUS clear is applied once.
+* A read taken at the first marked edge is answered at the second. A read
+  taken at the second is never answered.
+* A response that is valid in the cycle before the last marked edge can be
+  taken there. Every other response is withdrawn at edge 5, including one
+  that rises at the last marked edge itself.
+
+A master that keeps a valid high through the reset has that transfer taken
+at edge 9 after the rise.
+
+A fall that lands within the setup time of a ``clk`` edge can be taken one
+edge later. The marks of ``lite_phase`` stay where they are, and the close and
+the reset move. If the marks were at edges 1 and 3, edge 5 is marked as
+well, the port still takes transfers there and closes at it, and the reset
+comes at edge 6. If they were at edges 2 and 4, the port closes at edge 4 as
+before, no lite edge comes at edge 5, and the reset comes at edge 6. A rise
+that lands close to an edge moves every later step by one edge.
+
+The AXI4-Lite registers first take the reset at edge 5, so at power-up the
+port's outputs are unknown until then, and a first low of ``lite_rst_n``
+shorter than six cycles can leave them unknown after the rise. Later, a
+shorter low may be missed by the synchronizer. Once it is taken, the port
+runs through the same sequence and stays closed until edge 9 after the
+synchronized rise.

@@ -360,7 +360,7 @@ The free-running cells are the reset synchronizers, ``ready_q``,
 buffer. The divider gate passes the high half of every second core cycle, so
 ``lite_clk`` is a generated clock with edges 1, 2 and 5 of ``clk`` and a 454.5
 ps high pulse. ``lite_phase`` is a register copy of the divider's toggle. The
-gate's enable is the toggle or the synchronized lite reset, so outside a lite
+gate's enable is the toggle or the third stage of the lite reset, so outside a lite
 reset ``lite_phase`` is high in exactly the core cycles that end with a rising
 ``lite_clk`` edge, and during one ``lite_clk`` rises at every core edge while
 ``lite_phase`` is low. An assertion in ``wfr_clocks`` checks in every testbench
@@ -386,26 +386,26 @@ run at 1.1 GHz on paths timed for 1,818 ps. In the block as built the toggle
 stops one core cycle after the synchronized lite reset rises. ``lite_phase``
 then gives at most one more pulse and stays low while the reset is held, so
 the master holds. The divider gate is still held open for as long as the
-synchronized reset lasts, so ``lite_clk`` has an edge in every core cycle and
+synchronized reset lasts, two cycles later, so ``lite_clk`` has an edge in every core cycle and
 every lite register takes its reset, even from an unknown power-up state. No
 path with changing data runs at the faster rate, because every lite register
 is held by its reset. A version that closed the gate during the reset left the
 lite registers unknown until five cycles after release in the four-state reset
 run.
 
-The synchronized reset reaches the lite registers only at the third core edge
-after ``lite_rst_n`` falls, and the divider still gives a lite edge before
-then. The three AXI4-Lite readies therefore also take ``lite_rst_n`` itself
-through an AND gate, so they fall with the pin and no transfer is taken that
-the reset would clear without a response. ``port_open`` keeps them low from
-the first reset edge until the port reopens, which is before the pin can rise
-again if it is held low for four cycles. This is the one path from a reset pin
-that does not end in a synchronizer. It has no clock, and it reaches only the
-ready ports and the AXI4-Lite registers, which the synchronized reset clears
-two core cycles later. A fall inside a register's setup window at a lite edge
-can leave those registers unknown until then, as with any asynchronous
-assertion. A frame whose first beat is taken in those two cycles could copy an
-unknown count, and we accept that risk.
+From release 1.1 the pin reaches only its synchronizer. The synchronized
+reset is followed by two more stages on the free-running clock,
+``lite_hold``, which stops the toggle, and ``lite_gate_hold``, which holds the
+divider gate open and resets the lite registers. The toggle therefore gives
+its last lite edge, at most one more, before the gate is held open, and the
+port closes at that edge: ``port_open`` falls at a lite edge where any of the
+three stages is high, so the readies are low at every edge where the registers
+take the reset. The first held-open edge, at the fifth core edge after the
+fall, is the first at which the registers take it, and ``lite_phase`` never
+marks it. A transfer taken at a marked edge after the fall is cleared there
+without a response, which the interface states. Release 1.0 instead ANDed
+the pin into the readies, without a clock, a path that the sign-off's reset
+rule forbids (run record Release 1.1).
 
 After release the toggle restarts at the value that blocks the first core
 edge, so the first ``lite_clk`` cycle is a full 1,818 ps. The lite logic stays
@@ -1209,8 +1209,9 @@ Differences from the architecture
        reset came out zero (follows case 2)
    * - lite reset
      - ``lite_phase`` stops after at most one more pulse and stays low,
-       the divider gate is held open during the synchronized reset, and
-       the lite logic stays in reset for two ``lite_clk`` edges after
+       the divider gate is held open from a third stage of the
+       synchronized reset, the port closes at the last marked lite edge,
+       and the lite logic stays in reset for two ``lite_clk`` edges after
        release
      - a master enabled by ``lite_phase`` ran at 1.1 GHz during the reset
        (second review, case 3), and a closed gate left the lite registers
