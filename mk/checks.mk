@@ -72,10 +72,10 @@ LITE_ENTRY_FILES := $(shell $(PYTHON) -c 'import json; print(*json.load(open("de
 lite-reset-entry:
 	@mkdir -p $(LITE_ENTRY_DIR)
 	@printf '%s\n' $(LITE_ENTRY_FILES) > $(LITE_ENTRY_DIR)/files.f
-	$(SIM_RUN) lite_reset_entry_tb $(LITE_ENTRY_DIR)/files.f > $(LITE_ENTRY_DIR)/sim.log 2>&1; \
+	@$(SIM_RUN) lite_reset_entry_tb $(LITE_ENTRY_DIR)/files.f > $(LITE_ENTRY_DIR)/sim.log 2>&1; \
 	    status=$$?; tail -3 $(LITE_ENTRY_DIR)/sim.log; \
 	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(LITE_ENTRY_DIR)/sim.log; then \
-	        echo "lite_reset_entry: PASS no AXI4-Lite transfer taken while lite_rst_n is low"; \
+	        echo "lite_reset_entry: PASS $(filter %lite_reset_entry_tb.sv,$(LITE_ENTRY_FILES)), every run"; \
 	    else echo "lite_reset_entry: FAIL see $(LITE_ENTRY_DIR)/sim.log"; exit 1; fi
 
 # The same run on a copy of the AXI4-Lite registers whose readies ignore the pin

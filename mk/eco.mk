@@ -25,7 +25,7 @@ ECO_SOURCES := design.json $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard t
 ECO_RTL      = $(shell $(PYTHON) -c 'import json; print(*json.load(open("$(ECO_DESIGN)"))["files"])')
 
 .PHONY: eco-sources eco-synth eco-layout eco-gds eco-views eco-ci eco-own-checks eco-own-checks-fail \
-        eco-lite-reset-entry-fails
+        eco-lite-reset-entry eco-lite-reset-entry-fails
 
 # The ECO's own targets are defined only in the release's make, since the
 # views and checks run again in a make whose folder is the ECO's.
@@ -104,6 +104,10 @@ ECO_CHECK_SETTINGS = CHECKS_DIR=$(ECO_CHECKS) SYNTH_NETLIST=$(ECO_NETLIST) \
 
 eco-own-checks: $(ECO_DESIGN)
 	$(ECO_MAKE) -k $(ECO_CHECK_SETTINGS) own-checks lef-equal
+
+# the lite reset entry bench of the patched copy, on the patched RTL
+eco-lite-reset-entry: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory lite-reset-entry CHECKS_DIR=$(ECO_CHECKS) LITE_ENTRY_FILES="$(ECO_LITE_ENTRY_FILES)"
 
 # The patched bench on the release's RTL with the readies that ignore the
 # reset, which L4 fixed: the registers are cleared at an edge where the
