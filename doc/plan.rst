@@ -385,13 +385,15 @@ reset, and a master that enables its registers with ``lite_phase`` would then
 run at 1.1 GHz on paths timed for 1,818 ps. In the block as built the toggle
 stops one core cycle after the synchronized lite reset rises. ``lite_phase``
 then gives at most one more pulse and stays low while the reset is held, so
-the master holds. The divider gate is still held open for as long as the
-synchronized reset lasts, two cycles later, so ``lite_clk`` has an edge in every core cycle and
-every lite register takes its reset, even from an unknown power-up state. No
-path with changing data runs at the faster rate, because every lite register
-is held by its reset. A version that closed the gate during the reset left the
-lite registers unknown until five cycles after release in the four-state reset
-run.
+the master holds. The divider gate is held open for as long as the
+synchronized reset lasts, two cycles later, so ``lite_clk`` has an edge in
+every core cycle and every lite register takes its reset, even from an
+unknown power-up state. Once the registers take the reset, no path with
+changing data runs at the faster rate, because every lite register is held
+by it. The one step at the faster rate is from the last marked lite edge to
+the first held-open one, one core period later (review row E6). A version
+that closed the gate during the reset left the lite registers unknown until
+five cycles after release in the four-state reset run.
 
 From release 1.1 the pin reaches only its synchronizer. The synchronized
 reset is followed by two more stages on the free-running clock,

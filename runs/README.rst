@@ -21,6 +21,8 @@ layout-2, first (frozen RTL)      global route -20.1  n/a    n/a    n/a        n
 layout-2, final (82ac25b)         final        +14.0  0      +12.8  0          0     13,786   94,533
 signoff-3, closure (d8eb997)      sign-off     +24.8  0      +12.6  0          0     13,786   94,533
 release-1.0 (be53a25)             sign-off     +24.8  0      +12.6  0          0     13,786   94,533
+release-1.1, first ECO, dropped   ECO final    +14.8  0      +12.8  0          0     13,788   94,570
+release-1.1, ECO (97b9790)        sign-off     +24.8  0      +12.6  0          0     13,789   94,575
 ================================= ============ ====== ====== ====== ========== ===== ======== ========
 
 Records: synth-1-lanes.rst (the lane count), layout-1-first-pass.rst (the
@@ -28,5 +30,7 @@ first placements, clock tree and routing), signoff-1-first-whole-run.rst
 (the first whole sign-off), signoff-2-release.rst (the release run, SIGNOFF
 PASS), pdn-1-m8.rst (the power grid fix and the M8 trial),
 layout-2-frozen-rtl.rst (the layouts of the review-case RTL),
-signoff-3-closure.rst (the whole sign-off at the frozen outline) and
-release-1.0.rst (release 1.0). Synthesis slack is the synthesis estimate.
+signoff-3-closure.rst (the whole sign-off at the frozen outline),
+release-1.0.rst (release 1.0) and release-1.1.rst (the lite reset ECO on
+release 1.0, with the fault it removes and its first versions). Synthesis
+slack is the synthesis estimate; ECO final is the ECO stage's own report.
