@@ -79,6 +79,8 @@ eqcheck-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	    status=$$?; tail -3 eqcheck.out; exit $$status
 
 # The ECO's routed netlist against the patched RTL (mk/eco.mk names its files)
+ECO_EQUIVALENCE := eqcheck-eco
+
 .PHONY: eqcheck-eco
 eqcheck-eco: $(ECO_NETLIST) $(ECO_FINAL_DB)
 	$(MAKE) --no-print-directory eqcheck-placed ECO_INNER=1 PLACED_NETLIST=$(ECO_BUILD)/final/$(DESIGN).v \
