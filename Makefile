@@ -190,13 +190,13 @@ include mk/checks.mk
 # The ECO's equivalence proof takes about 17 minutes and runs beside the rest.
 signoff: final gds views eco-layout eco-gds eco-views
 	status=0; \
-	$(MAKE) eqcheck-eco > build/eqcheck-eco.log 2>&1 & proof=$$!; \
+	$(MAKE) $(ECO_EQUIVALENCE) > build/eco-equivalence.log 2>&1 & proof=$$!; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) $(ECO_SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k eco-own-checks || status=1; \
-	wait $$proof || { echo "eqcheck-eco: FAIL see build/eqcheck-eco.log"; status=1; }; \
-	tail -3 build/eqcheck-eco.log; \
+	wait $$proof || { echo "eco equivalence: FAIL see build/eco-equivalence.log"; status=1; }; \
+	tail -3 build/eco-equivalence.log; \
 	exit $$status
 
 clean:

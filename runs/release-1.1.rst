@@ -127,7 +127,7 @@ function is unchanged: ``core_fresh`` and the stall gate's enable are two
 such, and most of the 32 ``rdata_q`` bits keep their read multiplexer in
 function but not in structure. A hand patch would have touched far fewer
 cells. The sign-off's ``rtl`` and ``equiv`` checks prove the result either
-way, and ``make eqcheck-eco`` proves the routed netlist against the
+way, and the equivalence checker proves the routed netlist against the
 patched RTL.
 
 A first version of the stage hung each new flop on the clock leaf of the

@@ -110,7 +110,8 @@ the RTL.
 hand-off views, applies the ECO of release 1.1 to its routed database
 (`make eco-layout eco-gds eco-views`), runs the whole sign-off on both
 configurations and the project's own checks on both layouts, and proves the
-ECO's routed netlist equal to the patched RTL (`make eqcheck-eco`).
+ECO's routed netlist equal to the patched RTL with the equivalence checker
+(tools/README.rst).
 `SIGNOFF_ARGS` and `ECO_SIGNOFF_ARGS` pass options to the two sign-off runs
 (`-j 12` served; `--record` for the ECO where its figures moved, and
 `--release` in a run of its own afterwards, since the command takes no
@@ -219,7 +220,8 @@ Open, or known weaknesses:
 - The ECO copies whole cones where layout repair had rebuilt or pin-swapped
   the gates of an unchanged function, so it added 307 cells and removed 265
   where a hand patch would have touched far fewer. The sign-off's `rtl` and
-  `equiv` and `make eqcheck-eco` prove the result.
+  `equiv` and the equivalence checker's proof of the ECO's netlist prove
+  the result.
 - `lite_rst_n` must now be held low for six cycles, two more than in
   release 1.0 (review row E7).
 - The macro's timing, power and IR figures are estimates from its
