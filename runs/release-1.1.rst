@@ -354,6 +354,12 @@ From the command's notes and from what the runs leave out:
   after the fall and edge 5 runs the written count;
 - TT hold in ``make joined-hold`` uses the SS parasitics, which equal the
   sign-off's TT parasitics in this kit;
+- ``make eco-own-checks-fail`` ran on the working build before the release
+  runs, not in the clone, and every bad input failed. The three faults of
+  ``sdc_views`` first failed only for want of the ECO's sign-off report;
+  run again with the report of a whole ECO sign-off on the same layout
+  (byte for byte the clone's DEF), they failed for the fault (36.8 ps and
+  20.0 ps from the sign-off, and the sourced helper);
 - seven mutants survive, as in release 1.0, and the antenna check has no
   rules in this kit.
 
