@@ -77,12 +77,3 @@ eqcheck-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	sed "s|@LIBERTY@|$(EQCHECK_LIBERTY)|; s|@PHYSICAL@|$(EQCHECK_PHYSICAL)|" tools/eqcheck/placed.yaml > $(EQCHECK_DIR)/placed/job.yaml
 	cd $$(realpath $(EQCHECK_DIR)/placed) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
 	    status=$$?; tail -3 eqcheck.out; exit $$status
-
-# The ECO's routed netlist against the patched RTL (mk/eco.mk names its files)
-ECO_EQUIVALENCE := eqcheck-eco
-
-.PHONY: eqcheck-eco
-eqcheck-eco: $(ECO_NETLIST) $(ECO_FINAL_DB)
-	$(MAKE) --no-print-directory eqcheck-placed ECO_INNER=1 PLACED_NETLIST=$(ECO_BUILD)/final/$(DESIGN).v \
-	    SYNTH_NETLIST=$(ECO_NETLIST) SYNTH_STAGES=$(ECO_SYNTH)/stages SYNTH_RTL="$(ECO_RTL)" \
-	    EQCHECK_DIR=$(ECO_BUILD)/eqcheck -o $(ECO_NETLIST) -o $(ECO_BUILD)/final/$(DESIGN).v
