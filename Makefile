@@ -47,9 +47,9 @@ define run_stage
 	    > $(BUILD)/$(1)/image.log 2>&1 || { tail -10 $(BUILD)/$(1)/image.log; exit 1; }
 endef
 
-# The stages run only in the release's own folder. A make of the ECO's
-# folder takes its final database as given, so that what depends on it is
-# remade when it changes.
+# The stages run only in the block's own folder. A make of another folder,
+# such as a later ECO's, takes its final database as given, so that what
+# depends on it is remade when it changes.
 ifeq ($(BUILD),build/$(DESIGN))
 
 # floorplan
@@ -175,7 +175,6 @@ model-test:
 # through placement, its checks and the equivalence of the placed netlist.
 ci: model-test
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN).ci
-	$(MAKE) eco-ci
 	$(MAKE) lite-reset-entry
 	$(MAKE) ci-flow
 	$(MAKE) $(PLACED_EQUIVALENCE)
@@ -184,19 +183,13 @@ ci: model-test
 FINAL_SPEF := $(BUILD)/final/$(DESIGN).ss.spef
 include mk/checks.mk
 
-# The whole sign-off from a clean checkout: release 1.0 and its ECO to GDS
-# and the views, the sign-off command on both, and the project's own checks
-# on both. Every part runs, and the target fails if any of them failed.
-# The ECO's equivalence proof takes about 17 minutes and runs beside the rest.
-signoff: final gds views eco-layout eco-gds eco-views
+# The whole sign-off from a clean checkout: the layout to GDS and the
+# views, the sign-off command, then the project's own checks. Both parts
+# run, and the target fails if either failed.
+signoff: final gds views
 	status=0; \
-	$(MAKE) $(ECO_EQUIVALENCE) > build/eco-equivalence.log 2>&1 & proof=$$!; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) $(ECO_SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k eco-own-checks || status=1; \
-	wait $$proof || { echo "eco equivalence: FAIL see build/eco-equivalence.log"; status=1; }; \
-	tail -3 build/eco-equivalence.log; \
 	exit $$status
 
 clean:
@@ -217,6 +210,3 @@ run-pictures: $(FINAL_DB)
 	$(IMAGE_ENV) IMAGE_STAGE=final IMAGE_PREFIX=$(RECORD) IMAGE_WIDTH=800 \
 	    $(OPENROAD) -no_init -no_splash -exit flow/image.tcl > $(BUILD)/final/run_pictures.log 2>&1 \
 	    || { tail -10 $(BUILD)/final/run_pictures.log; exit 1; }
-
-# release 1.1, the lite reset ECO
-include mk/eco.mk

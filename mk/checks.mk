@@ -78,16 +78,19 @@ lite-reset-entry:
 	        echo "lite_reset_entry: PASS $(filter %lite_reset_entry_tb.sv,$(LITE_ENTRY_FILES)), every run"; \
 	    else echo "lite_reset_entry: FAIL see $(LITE_ENTRY_DIR)/sim.log"; exit 1; fi
 
-# The same run on a copy of the AXI4-Lite registers whose readies ignore the pin
+# The same run on a copy of the lite reset whose port close leaves out the
+# third stage, so that a low of one cycle reopens the port while the
+# AXI4-Lite registers are still in reset.
 LITE_ENTRY_FAULT := $(CHECKS_DIR)/faults/lite_reset_entry
 
 .PHONY: lite-reset-entry-fails
 lite-reset-entry-fails:
 	@mkdir -p $(LITE_ENTRY_FAULT)
-	sed 's/^  assign port_ready = port_open & lite_rst_n;/  assign port_ready = port_open;/' rtl/wfr_csr.sv > $(LITE_ENTRY_FAULT)/wfr_csr.sv
-	! cmp -s rtl/wfr_csr.sv $(LITE_ENTRY_FAULT)/wfr_csr.sv
+	sed 's/^  assign lite_close = lite_rst_sync | lite_hold | lite_gate_hold | ~stretch\[1\];/  assign lite_close = lite_rst_sync | lite_hold | ~stretch[1];/' \
+	    rtl/wfr_clocks.sv > $(LITE_ENTRY_FAULT)/wfr_clocks.sv
+	! cmp -s rtl/wfr_clocks.sv $(LITE_ENTRY_FAULT)/wfr_clocks.sv
 	$(call expect_fail,$(MAKE) --no-print-directory lite-reset-entry CHECKS_DIR=$(LITE_ENTRY_FAULT) \
-	    LITE_ENTRY_FILES="$(subst rtl/wfr_csr.sv,$(LITE_ENTRY_FAULT)/wfr_csr.sv,$(LITE_ENTRY_FILES))",$(LITE_ENTRY_FAULT)/check.log)
+	    LITE_ENTRY_FILES="$(subst rtl/wfr_clocks.sv,$(LITE_ENTRY_FAULT)/wfr_clocks.sv,$(LITE_ENTRY_FILES))",$(LITE_ENTRY_FAULT)/check.log)
 
 # four-state reset of the RTL and the netlists
 RESET_X_NETLISTS ?= synth=$(SYNTH_NETLIST) layout=$(FINAL_NETLIST)

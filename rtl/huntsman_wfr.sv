@@ -46,6 +46,7 @@ module huntsman_wfr (
   logic               ready_west_q;
   logic               lite_clk;
   logic               lite_rst;
+  logic               lite_close;
   logic               lite_open;
   logic               lite_enable;
 
@@ -99,6 +100,7 @@ module huntsman_wfr (
     .ready_west_q  (ready_west_q),
     .lite_clk      (lite_clk),
     .lite_rst      (lite_rst),
+    .lite_close    (lite_close),
     .lite_open     (lite_open),
     .lite_enable   (lite_enable),
     .lite_phase    (lite_phase)
@@ -108,7 +110,7 @@ module huntsman_wfr (
   wfr_csr u_csr (
     .lite_clk       (lite_clk),
     .lite_rst       (lite_rst),
-    .lite_rst_n     (lite_rst_n),
+    .lite_close     (lite_close),
     .lite_open      (lite_open),
     .lite_enable    (lite_enable),
     .core_clk       (clk),

@@ -18,6 +18,7 @@ module wfr_clocks (
   output logic ready_west_q,
   output logic lite_clk,
   output logic lite_rst,
+  output logic lite_close,
   output logic lite_open,
   output logic lite_enable,
   output logic lite_phase
@@ -28,6 +29,7 @@ module wfr_clocks (
   logic lite_reset_pin;
   logic lite_rst_sync;
   logic lite_hold;
+  logic lite_gate_hold;
   logic lite_toggle;
   logic toggle_next;
   logic [1:0] stretch;
@@ -70,10 +72,12 @@ module wfr_clocks (
     .gclk        (core_gclk)
   );
 
-  // The toggle stops one cycle after the synchronized reset, so the lite
-  // registers always get one edge with their reset applied before it stops.
+  // The toggle stops one cycle after the synchronized reset, after at most
+  // one more lite edge. The divider gate is held open only from the cycle
+  // after that, so every lite edge up to then is one that lite_phase shows.
   always_ff @(posedge clk) begin
     lite_hold <= lite_rst_sync;
+    lite_gate_hold <= lite_hold;
   end
 
   assign toggle_next = ~lite_toggle & ~lite_hold;
@@ -87,7 +91,7 @@ module wfr_clocks (
 
   // two lite edges of reset after release
   always_ff @(posedge clk) begin
-    if (lite_rst_sync) begin
+    if (lite_gate_hold) begin
       stretch <= 2'd0;
     end
     else if (lite_toggle && !stretch[1]) begin
@@ -95,8 +99,13 @@ module wfr_clocks (
     end
   end
 
-  assign lite_rst = lite_rst_sync | ~stretch[1];
-  assign lite_open = ~lite_rst_sync & (stretch == 2'd1);
+  // The AXI4-Lite port closes at the last lite edge that lite_phase shows,
+  // and the registers behind it take the reset only at the edges that the
+  // held-open gate gives after it. The port stays closed while any stage
+  // of the reset is high, so a pulse of a single cycle can't reopen it.
+  assign lite_close = lite_rst_sync | lite_hold | lite_gate_hold | ~stretch[1];
+  assign lite_rst = lite_gate_hold | ~stretch[1];
+  assign lite_open = ~lite_rst_sync & ~lite_hold & ~lite_gate_hold & (stretch == 2'd1);
 
   // Held open during the reset, so that the lite registers are known before
   // release even from an unknown power-up state. The outside master still
@@ -104,7 +113,7 @@ module wfr_clocks (
   wfr_clock_gate u_lite_gate (
     .clk         (clk),
     .enable      (lite_toggle),
-    .reset       (lite_rst_sync),
+    .reset       (lite_gate_hold),
     .test_enable (scan_en),
     .gclk        (lite_clk)
   );

@@ -7,7 +7,7 @@
 module wfr_csr (
   input  logic        lite_clk,
   input  logic        lite_rst,
-  input  logic        lite_rst_n,
+  input  logic        lite_close,
   input  logic        lite_open,
   input  logic        lite_enable,
   input  logic        core_clk,
@@ -92,6 +92,7 @@ module wfr_csr (
   logic        done_pending;
   logic        saturated_set_q;
   logic [1:0]  clear_now;
+  logic        clear_done;
 
   // upper write data and strobes carry no register bits
   logic [27:0] wdata_unused;
@@ -100,11 +101,9 @@ module wfr_csr (
   assign wdata_unused = s_axil_wdata[31:4];
   assign wstrb_unused = s_axil_wstrb[3:1];
 
-  // The readies also fall with the reset pin itself, without a clock. The
-  // synchronized reset reaches these registers only at the third core edge
-  // after the fall, and a transfer taken at a lite edge before that would be
-  // cleared with no response. port_open is low before the pin can rise again.
-  assign port_ready = port_open & lite_rst_n;
+  // port_open falls at a lite edge before the first one at which the reset
+  // reaches the other registers, so no transfer is taken at those edges.
+  assign port_ready = port_open;
 
   // write channels
   assign write_busy = resp_pending | bvalid_q;
@@ -125,7 +124,7 @@ module wfr_csr (
   assign write_error = !write_known || ((write_addr == ADDR_CONTROL) && write_strb && !count_ok);
 
   always_ff @(posedge lite_clk) begin
-    if (lite_rst) begin
+    if (lite_close) begin
       port_open <= lite_open;
     end
     else begin
@@ -244,6 +243,9 @@ module wfr_csr (
     end
   end
 
+  // no transfer at an edge where the reset clears the registers
+  assert property (@(posedge lite_clk) lite_rst |-> !(s_axil_awready | s_axil_wready | s_axil_arready));
+
   assign s_axil_rvalid = rvalid_q;
   assign s_axil_rresp = rresp_q;
   assign s_axil_rdata = rdata_q;
@@ -266,7 +268,18 @@ module wfr_csr (
   // edge of the clear is kept, because the clear lands one core cycle later.
   assign framing_set = framing_event & core_fresh;
   assign saturated_set = done_pending & core_fresh & (sat_count != 32'd0);
-  assign clear_now = clear_q & {2{~lite_enable}};
+  // A clear is applied once. When the toggle stops for a lite reset,
+  // clear_q can stay high for two cycles with lite_enable low in both.
+  assign clear_now = clear_q & {2{~lite_enable & ~clear_done}};
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      clear_done <= 1'b0;
+    end
+    else begin
+      clear_done <= |clear_now;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin

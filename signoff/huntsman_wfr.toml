@@ -21,11 +21,12 @@ sdc = ["constraints/huntsman_wfr_shift.sdc"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
-# AXI4-Lite transfers offered in every cycle around the entry of a lite reset
+# AXI4-Lite transfers around the entry and the end of a lite reset
 [[extra_bench]]
 top = "lite_reset_entry_tb"
 files = ["tb/lite_reset_entry_tb.sv", "tb/models/ICGx2_ASAP7_75t_L.sv", "tb/models/fakeram_256x128.v"]
 timescale = "1ns/1ps"
+plusargs = ["+test=sweep", "+test=fall_edges", "+test=write_response", "+test=read_pending", "+test=core_reset", "+test=short_pulse", "+test=status_clear", "+test=first_access"]
 
 # scan
 [[inserted]]
@@ -33,14 +34,6 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and stitched into eight chains after global placement"
-
-# The AXI4-Lite readies take the lite reset pin without a clock
-[[crossing]]
-scheme = "other"
-from = ["lite_rst_n"]
-to = ["u_csr.*"]
-modes = ["func"]
-reason = "lite_rst_n also forces the three AXI4-Lite readies low through one AND gate, so that no transfer is taken once the pin falls; the registers behind the readies take the synchronized reset at the second or third core edge after the fall, so a value that a fall inside their setup window leaves unknown lasts at most two cycles before it is cleared, as the plan's section on clocks, resets and stall states"
 
 # reset synchronizers
 [[crossing]]
@@ -72,6 +65,20 @@ release = true
 [[fault]]
 patch = "tests/faults/lite_phase_through_reset.patch"
 fails = "bench"
+
+# The lite reset entry bench is an extra bench, which the bench check does
+# not run, so its own check judges these two.
+[[fault]]
+name = "short_reset_reopens"
+patch = "tests/faults/short_reset_reopens.patch"
+command = "make lite-reset-entry"
+says = "lite_reset_entry: FAIL"
+
+[[fault]]
+name = "status_clear_twice"
+patch = "tests/faults/status_clear_twice.patch"
+command = "make lite-reset-entry"
+says = "lite_reset_entry: FAIL"
 
 # The own checks run with the layout databases marked old (make -o), so that
 # a copy whose sources look newer than its build never redoes a stage.

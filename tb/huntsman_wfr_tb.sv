@@ -389,8 +389,13 @@ module huntsman_wfr_tb;
       if (lite_low >= 4) begin
         if (lite_phase)
           fail("lite_phase high while the AXI4-Lite reset is held");
+      end
+
+      // The port closes at the last lite edge that lite_phase marks, and the
+      // registers behind it take the reset at edge 5.
+      if (lite_low >= 6) begin
         if (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid)
-          fail("an AXI4-Lite ready or valid output is high while the AXI4-Lite reset is held");
+          fail("an AXI4-Lite ready or valid output is high after edge 5 of the AXI4-Lite reset");
       end
 
       // lite_phase alternates once it runs

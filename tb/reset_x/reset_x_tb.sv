@@ -7,6 +7,7 @@ module reset_x_tb #(
 
   localparam real PERIOD_NS    = 0.909;
   localparam int  RESET_CYCLES = 4;
+  localparam int  LITE_RESET_CYCLES = 6;
   localparam int  RUN_CYCLES   = 1000;
   localparam int  OUTPUTS      = 17;
 
@@ -157,9 +158,10 @@ module reset_x_tb #(
       unknown_cycles[index] = 0;
     end
 
-    // both resets for the stated minimum, released together
+    // each reset for its stated minimum, counted from the later release
     repeat (RESET_CYCLES) @(negedge clk);
     rst_n = 1'b1;
+    repeat (LITE_RESET_CYCLES - RESET_CYCLES) @(negedge clk);
     lite_rst_n = 1'b1;
     cycle = 0;
     running = 1'b1;
