@@ -20,9 +20,9 @@ set_layout_estimate -figures {latency 0 leak_price 0.2}
 
 # cells that layout or scan can't use
 # DFFHQx4 and the other non-scan flops have no SDFH twin for the scan swap,
-# so every register must map to DFFHQNx*.
+# so every register must map to DFFHQNx*. The small xp and x1p cells are
+# allowed, since they place and route cleanly in this block.
 set_dont_use {
-    *x1p*_ASAP7* *xp*_ASAP7*
     DFFHQx4* DFFLQ* DFFLQN* DFFASRHQN* DHL* DLL* SDF*
 }
 
