@@ -9,6 +9,65 @@ proc read_physical_views {} {
     read_lef $platform_dir/lef/$macro_master.lef
 }
 
+# Units of the design, by instance name; the first pattern that matches counts
+set unit_patterns {
+    intake                 {^u_intake[./]}
+    stencil                {^u_solver[./]u_stencil[./]}
+    transfer               {^u_solver[./]u_transfer[./]}
+    lanes                  {^u_solver[./]u_lanes[./]}
+    "scalar and sequencer" {^u_solver[./]u_(scalar|sequencer)[./]}
+    "registers and clocks" {^u_(csr|clocks)[./]|^u_solver[./]u_\w+_gate[./]|^clkbuf_|^clock_macro_}
+    output                 {^u_output[./]}
+    "memory read path"     {^u_sram_\w+[./]|^u_solver[./](src_row|pointwise)_}
+}
+
+proc unit_of {name} {
+    global unit_patterns
+    foreach {unit pattern} $unit_patterns {
+        if {[regexp $pattern $name]} {
+            return $unit
+        }
+    }
+    return ""
+}
+
+# Synthesis keeps hierarchical names on registers only, so every other cell,
+# repair buffers included, takes the unit that most of its neighbours have,
+# over nets of moderate fanout, in a few rounds.
+proc units_by_net {units rounds} {
+    set block [ord::get_db_block]
+    for {set round 0} {$round < $rounds} {incr round} {
+        set found {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[dict exists $units $name] || [[$inst getMaster] getType] ne "CORE"} {
+                continue
+            }
+            set votes [dict create]
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 40} {
+                    continue
+                }
+                foreach other [$net getITerms] {
+                    set neighbour [[$other getInst] getName]
+                    if {[dict exists $units $neighbour]} {
+                        dict incr votes [dict get $units $neighbour]
+                    }
+                }
+            }
+            if {[dict size $votes] > 0} {
+                lappend found $name [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+            }
+        }
+        if {[llength $found] == 0} {
+            break
+        }
+        set units [dict merge $units $found]
+    }
+    return $units
+}
+
 # One corner loads plainly; several are named first.
 proc read_timing_views {corners} {
     global platform_dir vt_tags macro_master
@@ -107,6 +166,14 @@ proc read_constraints {sdc args} {
     }
     set_dont_use $dont_use
     source $platform_dir/setRC.tcl
+}
+
+# Hold repair may take the delay cells, which setup repair leaves out.
+proc repair_hold {margin} {
+    global hold_cells
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $hold_cells
 }
 
 proc save_stage {name args} {

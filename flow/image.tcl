@@ -12,81 +12,27 @@ read_def $results_dir/$stage/$design.def
 #
 # Highlight groups work only in the GUI, and an error there leaves the
 # window open, so everything runs under catch and the session always exits.
-proc unit_of {name} {
-    global unit_patterns
-    foreach {group pattern} $unit_patterns {
-        if {[regexp $pattern $name]} {
-            return $group
-        }
-    }
-    return ""
-}
-
-# Synthesis keeps hierarchical names on registers only, so every other cell,
-# repair buffers included, takes the unit that most of its neighbours have,
-# over nets of moderate fanout, in a few rounds.
-proc units_by_net {units rounds} {
-    set block [ord::get_db_block]
-    for {set round 0} {$round < $rounds} {incr round} {
-        set found {}
-        foreach inst [$block getInsts] {
-            set name [$inst getName]
-            if {[dict exists $units $name] || [[$inst getMaster] getType] ne "CORE"} {
-                continue
-            }
-            set votes [dict create]
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 40} {
-                    continue
-                }
-                foreach other [$net getITerms] {
-                    set neighbour [[$other getInst] getName]
-                    if {[dict exists $units $neighbour]} {
-                        dict incr votes [dict get $units $neighbour]
-                    }
-                }
-            }
-            if {[dict size $votes] > 0} {
-                lappend found $name [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
-            }
-        }
-        if {[llength $found] == 0} {
-            break
-        }
-        set units [dict merge $units $found]
-    }
-    return $units
-}
-
 if {[info exists ::env(IMAGE_PLACEMENT)]} {
     set status [catch {
         # Groups follow the GUI's highlight colours: green, yellow, cyan,
         # magenta, red, dark green, dark magenta and blue.
-        set unit_patterns {
-            0 {^u_intake[./]}
-            2 {^u_solver[./]u_stencil[./]}
-            3 {^u_solver[./]u_transfer[./]}
-            1 {^u_solver[./]u_lanes[./]}
-            5 {^u_solver[./]u_(scalar|sequencer)[./]}
-            6 {^u_(csr|clocks)[./]|^u_solver[./]u_\w+_gate[./]|^clkbuf_|^clock_macro_}
-            4 {^u_output[./]}
-            7 {^u_sram_\w+[./]|^u_solver[./](src_row|pointwise)_}
-        }
+        set groups {intake 0 lanes 1 stencil 2 transfer 3 output 4 "scalar and sequencer" 5
+                    "registers and clocks" 6 "memory read path" 7}
         set block [ord::get_db_block]
         set units [dict create]
         foreach inst [$block getInsts] {
             if {[[$inst getMaster] getType] eq "CORE"} {
-                set group [unit_of [$inst getName]]
-                if {$group ne ""} {
-                    dict set units [$inst getName] $group
+                set unit [unit_of [$inst getName]]
+                if {$unit ne ""} {
+                    dict set units [$inst getName] $unit
                 }
             }
         }
         set named [dict size $units]
         set units [units_by_net $units 12]
         set counts [dict create]
-        dict for {name group} $units {
+        dict for {name unit} $units {
+            set group [dict get $groups $unit]
             gui::highlight_inst $name $group
             dict incr counts $group
         }

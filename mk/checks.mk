@@ -246,3 +246,36 @@ joined-hold-fails:
 	    --work $(JOINED_HOLD_FAULTS)/hold_uncertainty,$(JOINED_HOLD_FAULTS)/hold_uncertainty.log)
 	$(call expect_fail,$(JOINED_HOLD_RUN) --spef ff=$(JOINED_HOLD_FF_SPEF) --spef tt=$(JOINED_HOLD_FAULTS)/missing.spef \
 	    --spef ss=$(JOINED_HOLD_SS_SPEF) $(JOINED_HOLD_MODES) --work $(JOINED_HOLD_FAULTS)/missing_spef,$(JOINED_HOLD_FAULTS)/missing_spef.log)
+
+# area and power by unit and kind
+#
+# The instance list of a routed database joined with the sign-off's power per
+# instance. Release 1.1's, for example:
+#   make breakdown BREAKDOWN_ODB=.../huntsman_wfr_eco/final/huntsman_wfr.odb \
+#       BREAKDOWN_POWER=.../signoff/huntsman_wfr_eco/power/instances.tsv BREAKDOWN_REPORT=.../report.json
+BREAKDOWN_ODB    ?= $(BUILD)/final/$(DESIGN).odb
+BREAKDOWN_POWER  ?= build/signoff/$(DESIGN)/power/instances.tsv
+BREAKDOWN_REPORT ?= build/signoff/$(DESIGN)/report.json
+BREAKDOWN_DIR    := $(BUILD)/breakdown
+BREAKDOWN         = $(PYTHON) scripts/breakdown.py --instances $(BREAKDOWN_DIR)/instances.tsv \
+                        --report $(BREAKDOWN_REPORT) --limits signoff/$(DESIGN).limits.toml
+
+.PHONY: breakdown breakdown-instances breakdown-fails
+
+breakdown-instances:
+	@mkdir -p $(BREAKDOWN_DIR)
+	BREAKDOWN_ODB=$(BREAKDOWN_ODB) BREAKDOWN_OUT=$(BREAKDOWN_DIR)/instances.tsv RESULTS_DIR=$(BUILD) \
+	    $(PNR) flow/$(DESIGN)/breakdown.tcl > $(BREAKDOWN_DIR)/instances.log 2>&1 \
+	    || { tail -25 $(BREAKDOWN_DIR)/instances.log; echo "breakdown: FAIL see $(BREAKDOWN_DIR)/instances.log"; exit 1; }
+	@grep '^breakdown: ' $(BREAKDOWN_DIR)/instances.log
+
+breakdown: breakdown-instances
+	$(BREAKDOWN) --power $(BREAKDOWN_POWER) --rst $(BREAKDOWN_DIR)/breakdown.rst
+
+# the power table with one row of a logic cell dropped, and with a number spoilt
+breakdown-fails: breakdown-instances
+	@mkdir -p $(BREAKDOWN_DIR)/faults
+	awk -F'\t' '!done && $$1 ~ /^_[0-9]+_$$/ { done = 1; next } 1' $(BREAKDOWN_POWER) > $(BREAKDOWN_DIR)/faults/dropped.tsv
+	awk -F'\t' -v OFS='\t' '$$1 ~ /^_[0-9]+_$$/ && !done++ { $$4 = "0.0.1" } 1' $(BREAKDOWN_POWER) > $(BREAKDOWN_DIR)/faults/spoilt.tsv
+	$(call expect_fail,$(BREAKDOWN) --power $(BREAKDOWN_DIR)/faults/dropped.tsv,$(BREAKDOWN_DIR)/faults/dropped.log)
+	$(call expect_fail,$(BREAKDOWN) --power $(BREAKDOWN_DIR)/faults/spoilt.tsv,$(BREAKDOWN_DIR)/faults/spoilt.log)
