@@ -80,7 +80,7 @@ $(PLACE_DEF) $(PLACED_NETLIST): $(PLACE_DB)
 
 cts: $(CTS_DB)
 
-$(BUILD)/cts/inputs.sha256: $(PLACE_DB) $(FLOW_SDC) $(FLOW_LIB) flow/image.tcl flow/$(DESIGN)/cts.tcl FORCE
+$(BUILD)/cts/inputs.sha256: $(PLACE_DB) $(FLOW_SDC) $(FLOW_LIB) flow/image.tcl flow/$(DESIGN)/cts.tcl flow/$(DESIGN)/scan.tcl FORCE
 	$(write_stamp)
 
 $(CTS_DB): $(BUILD)/cts/inputs.sha256
@@ -182,6 +182,7 @@ ci: model-test
 # the project's own checks
 FINAL_SPEF := $(BUILD)/final/$(DESIGN).ss.spef
 include mk/checks.mk
+include mk/spares.mk
 
 # The whole sign-off from a clean checkout: the layout to GDS and the
 # views, the sign-off command, then the project's own checks. Both parts

@@ -662,68 +662,66 @@ about 50 um from it, with no change in function.
 Area and outline
 ----------------
 
-The outline is frozen with the RTL. It was sized once, from the synthesized
-netlist of the release layout, so that the core held cells, taps and macros at
-53% utilization and the die, with a 2.16 um margin, had an aspect ratio of
-1.3. The flow settings now give the die and the core as fixed figures, and a
-later change of cells moves the utilization but never the outline.
+The outline is fixed for a release. Release 1.2 sized it again from its own
+netlist, after synthesis was allowed the small cells (see Synthesis cells
+below), so that the core holds cells, taps and macros at 53% utilization and
+the die, with a 2.16 um margin, has an aspect ratio of 1.3. The flow settings
+give the die and the core as fixed figures, and a later change of cells moves
+the utilization but never the outline.
 
-The sizing went as follows. The cell area of the synthesized netlist, the
-growth from the scan-flop swap, the macros and an estimate of the taps add up
+The sizing goes as follows. The cell area of the synthesized netlist with the
+scan-flop swap, the macros, the taps and an estimate of the spare cells add up
 to the area the core must hold, and dividing by 0.53 gives the core area. The
 die height H then follows from (1.3 H - 4.32)(H - 4.32) = core area, which
-gives 201.01 um. The core height is rounded to whole rows of 0.27 um (728
-rows, 196.560 um), and the core width is the core area over that height,
-rounded to whole sites of 0.054 um (4,762 sites, 257.148 um). The margin is
-then added back on each side.
+gives 196.22 um for release 1.2. The core height is rounded to whole rows of
+0.27 um (711 rows, 191.970 um), and the core width is the core area over that
+height, rounded to whole sites of 0.054 um (4,642 sites, 250.668 um). The
+margin is then added back on each side.
 
-.. list-table:: Outline, estimate and sizing (floorplan log of the release layout)
+.. list-table:: Outline sizing, releases 1.0 and 1.2 (floorplan logs of the release layouts)
    :header-rows: 1
    :widths: 40 30 30
 
    * - Item
-     - Estimate
-     - Sizing
-   * - LANES
-     - 8
-     - 4
-   * - standard cells
-     - 8,000 um2 (about 10,000 scan flops at 0.36 um2 and 40,000 other
-       cells at about 0.11 um2)
-     - 11,369 um2 synthesized (79,476 cells)
-   * - growth from the scan-flop swap
-     - in the line above
-     - 1,116 um2 (15,312 flops)
+     - Release 1.0 and 1.1
+     - Release 1.2
+   * - standard cells with the scan swap
+     - 12,486 um2 (11,369 synthesized, 79,476 cells, and 1,116 from 15,312 flops)
+     - 11,189 um2 (78,579 cells synthesized, 1,115 of it from 15,299 flops)
    * - taps and end caps
-     - 220 um2
-     - about 261 um2
+     - 250 um2
+     - 247 um2
+   * - spare cells
+     - none
+     - 20 um2 estimated (31 um2 placed)
    * - ten macros, 16.72 x 84 um
      - 14,045 um2
      - 14,045 um2
    * - core area at 53%
-     - 42,010 um2
      - 50,549 um2 asked, 50,545 um2 after rounding
+     - 48,121 um2 asked and after rounding
    * - core
-     - 234.3 x 179.3 um
      - 257.148 x 196.560 um
+     - 250.668 x 191.970 um
    * - die
-     - 238.6 x 183.6 um
      - 261.468 x 200.880 um (52,524 um2), aspect 1.302
+     - 254.988 x 196.290 um (50,052 um2), aspect 1.299
 
-The settings hold the die as 0 0 261.468 200.880 and the core as 2.16 2.16
-259.308 198.720, in um. The floorplan script places them as they are and
-prints the utilization that the netlist gives in them, taps included. For the
-netlist of the release layout that is 53.0% (cells 12,486 um2 with the scan
-swap, macros 14,045 um2, taps 250 um2, run record Power grid fix and M8
-trial). A change of a few hundred cells moves it by well under a tenth of a
-point.
+The settings hold the die as 0 0 254.988 196.290 and the core as 2.16 2.16
+252.828 194.130, in um. The floorplan script places them as they are and
+prints the utilization that the netlist gives in them, taps included, but not
+the spare cells, which placement adds. For the netlist of release 1.2 that is
+53.0% (cells 11,189 um2 with the scan swap, macros 14,045 um2, taps 247 um2).
+A change of a few hundred cells moves it by well under a tenth of a point. The
+die is 2,472 um2 (4.7%) smaller than that of releases 1.0 and 1.1, which is
+the area recovered.
 
-The floorplan check holds the floorplan and placed DEFs to the frozen outline
-exactly, to the DEF unit of 1 nm, and the die to the specification's goal of
-at most 52,524 um2. It reports the utilization of the floorplan against 53%
-and fails beyond one point either way, which is about 500 um2 of cells. A
-netlist that grows that much needs a decision on the outline, not a quiet
-change of it.
+The floorplan check holds the floorplan and placed DEFs to the outline of the
+settings exactly, to the DEF unit of 1 nm, and the die to the specification's
+goal of at most 52,524 um2. It reports the utilization of the floorplan
+against 53% and fails beyond one point either way, which is about 480 um2 of
+cells. A netlist that grows that much needs a decision on the outline, not a
+quiet change of it.
 
 Each macro input has 50 ps of hold in the macro's view, while a register drives
 it in about 30 ps at the fast corner. The hold repair therefore adds two or
@@ -734,8 +732,11 @@ record First pass through the layout flow).
 The macro row sets the narrowest core that works. Ten macros and five 10 um
 channels take 217.2 um, and the floorplan script narrows the channels, down to
 the 8 um at which it stops with an error, only if the core is narrower than
-that. The frozen core is 257.1 um wide, so the channels keep their 10 um and
-the gaps between pairs take the rest.
+that. The core of release 1.2 is 250.7 um wide, so the channels keep their
+10 um and the gaps between pairs take the rest, 8.37 um each against 9.99 um in
+releases 1.0 and 1.1. The congestion map of the release 1.2 layout shows the
+same picture as before around the macro row (run record Release 1.2), so the
+row and the channels are kept as they were.
 
 Floorplan
 ---------
@@ -885,6 +886,126 @@ the east. The stencil fills the middle of the south half, the lanes lie east
 of it under the Ce, p and x macros, and the grid transfer is split between the
 z macros and the south edge. The output is in the north-east corner below the
 x pair, and the read registers fill the pin channels.
+
+Spare cells
+-----------
+
+The block carries spare cells for a later metal-only ECO about the size of the
+release 1.1 change, a few tens of gates and two registers. They stand in groups,
+and every group contains the same cells, all RVT for low leakage. A group takes
+3.46 um of row (0.93 um2).
+
+.. list-table:: Cells of a spare group
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Kind
+     - Cell
+     - Count
+   * - ``nand``
+     - NAND2xp5_ASAP7_75t_R
+     - 2
+   * - ``nor``
+     - NOR2xp33_ASAP7_75t_R
+     - 2
+   * - ``inv``
+     - INVx1_ASAP7_75t_R
+     - 2
+   * - ``buf``
+     - BUFx2_ASAP7_75t_R
+     - 1
+   * - ``ao``
+     - AO22x1_ASAP7_75t_R
+     - 1
+   * - ``flop``
+     - SDFHx1_ASAP7_75t_R
+     - 1
+   * - ``tie``
+     - TIELOx1_ASAP7_75t_R
+     - 1
+
+Placement. The groups are created right after global placement and before the
+chains are stitched, and detailed placement legalizes them with the other
+cells. A grid of six columns and four rows covers the open area below the macro
+row. The flow then puts a group on the register farthest from every group, and
+repeats this until no register is more than 36 um from a group. The target is
+40 um, and the 4 um margin is left for legalization and repair. The added groups
+stand up the channels, among the read registers. Every position comes from the
+core area, the macros and the placed registers, so a new outline needs no edit.
+
+Ties and protection. Every input of a group's gates, and the D input of its
+flop, is on the group's tie net ``spare_<group>_tie``, so the spare gates hold
+constant values. The gates, the tie cells and the tie nets are set dont_touch
+when the groups are placed, which keeps repair from resizing, buffering or
+removing them. Repair reports each tie as a constant output that dont_touch
+keeps as it is (RSZ-9918). The flops become dont_touch once the chains are
+stitched. The clock tree stage frees them while the tree builder connects
+their clock pins and the chains are stitched again by clock leaf, since the
+builder stops with ODB-0370 on a dont_touch sink, and protects them again
+before timing repair. Without that, repair resized one spare flop to SDFHx2 in
+a trial layout, and the spare-cell check now fails a spare that is not the
+same cell as its kind in the other groups.
+
+Clock and scan. Each spare flop is clocked by the stall-gated core clock, the
+output of ``u_clocks.u_stall_gate``, and is stitched into a chain like any
+other flop. The project holds every flop to scan: scripts/check_floorplan.py
+fails a register without scan and a scan flop outside a chain,
+scripts/scan_shift_sim fails a scan flop outside a chain, and the sign-off
+configuration states that every flop is swapped and stitched. A plain DFFHQN
+would be left alone by the stitching but fails the first of these checks, and
+a flop with its clock tied can't shift, so it can't stand in a chain. The
+stall-gated branch already reaches every part of the die, the channels
+included, so the tree builder balances the extra sinks without a longer trunk.
+The free-running branch is not used. The two root gates are sinks of that
+net, and spreading it over the die could delay them and with them the whole
+core tree, which has about 40 ps of insertion margin.
+
+An ECO that uses a spare flop moves its D from the tie net to the new logic and
+takes the register's value, inverted, from QN. SE and SI stay as they are, so
+the chain keeps its length and the new register is shifted like the others. A
+register on another clock (the free-running branch, a unit gate or
+``lite_clk``) also needs its CLK pin moved to a leaf net of that branch. That
+is an edit of the clock tree and must be timed for hold.
+
+Finding the cells. A spare cell is named ``spare_<group>_<kind><n>``, for
+example ``spare_g07_nand1``. The grid groups are numbered from ``g00`` in the
+south-west corner, row by row, and the added groups follow. ``get_cells
+spare_g07_*`` returns one group and ``get_cells spare_*_flop*`` every spare
+flop. scripts/spare_cells.py lists the groups of a DEF with their positions and
+cells. It fails if there are fewer than 20 groups, if a group lacks a cell of
+the table above, if an input of a spare gate or a spare flop's D is not on a
+tie net, or if a register lies more than 40 um from the centre of the nearest
+group. ``make spare-cells`` runs it on the final DEF (``SPARE_DEF`` names
+another), and ``make spare-cells-fails`` runs it on a copy without the group
+whose loss leaves a register farthest from the others, which must fail.
+
+.. list-table:: Spare cells in a trial placement of the current floorplan
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - groups, on the grid and added
+     - 31 (24 and 7)
+   * - cells and area
+     - 310 cells, 28.9 um2 (0.24% of the placed cells)
+   * - farthest register from a group
+     - 34.8 um
+   * - chains
+     - 8 of 1,916 to 1,917 flops, 31 of them spare
+   * - worst setup slack after placement, with and without spares
+     - 31.6 ps and 30.3 ps
+
+In that trial the floorplan check and the scan shift simulation passed on the
+placed design, and the placed netlist was proved equal to the RTL with
+``scan_en`` held low. The spare flops are registers that the RTL lacks, but
+their D is constant and their QN reaches only a scan input, which that case
+holds off. The figures of the final layout will come from ``make spare-cells``.
+
+The sweep of gates that nothing reads in flow/huntsman_wfr/functional_eco.tcl
+skips every ``spare_*`` cell, since no spare output is connected and the sweep
+would otherwise remove them all. That script has not been run on a layout with
+spares.
 
 Clock tree
 ----------

@@ -279,3 +279,25 @@ breakdown-fails: breakdown-instances
 	awk -F'\t' -v OFS='\t' '$$1 ~ /^_[0-9]+_$$/ && !done++ { $$4 = "0.0.1" } 1' $(BREAKDOWN_POWER) > $(BREAKDOWN_DIR)/faults/spoilt.tsv
 	$(call expect_fail,$(BREAKDOWN) --power $(BREAKDOWN_DIR)/faults/dropped.tsv,$(BREAKDOWN_DIR)/faults/dropped.log)
 	$(call expect_fail,$(BREAKDOWN) --power $(BREAKDOWN_DIR)/faults/spoilt.tsv,$(BREAKDOWN_DIR)/faults/spoilt.log)
+
+# release 1.2's area and buffer targets
+RECOVERY_FIGURES = $(PYTHON) scripts/recovery_figures.py
+
+.PHONY: recovery-figures recovery-figures-fails
+own-checks: recovery-figures
+own-checks-fail: recovery-figures-fails
+
+recovery-figures: $(FLOORPLAN_DEF) $(FINAL_DEF)
+	$(RECOVERY_FIGURES) --floorplan $(FLOORPLAN_DEF) --final $(FINAL_DEF) \
+	    --figures $(CHECKS_DIR)/recovery_figures/figures.txt
+
+# every scan flop at four times the drive, and every buffer and inverter of
+# synthesis named as a hold buffer
+recovery-figures-fails: $(FLOORPLAN_DEF) $(FINAL_DEF)
+	@mkdir -p $(CHECKS_DIR)/faults
+	sed 's/ SDFHx1_ASAP7_75t_/ SDFHx4_ASAP7_75t_/' $(FLOORPLAN_DEF) > $(CHECKS_DIR)/faults/large_flops.def
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	    inside && $$1 == "-" && $$2 ~ /^_[0-9]+_$$/ && $$3 ~ /^(BUF|INV)/ { $$2 = "hold" NR } 1' \
+	    $(FINAL_DEF) > $(CHECKS_DIR)/faults/hold_named.def
+	$(call expect_fail,$(RECOVERY_FIGURES) --floorplan $(CHECKS_DIR)/faults/large_flops.def --final $(FINAL_DEF),$(CHECKS_DIR)/faults/recovery_area.log)
+	$(call expect_fail,$(RECOVERY_FIGURES) --floorplan $(FLOORPLAN_DEF) --final $(CHECKS_DIR)/faults/hold_named.def,$(CHECKS_DIR)/faults/recovery_buffers.log)

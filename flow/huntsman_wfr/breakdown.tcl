@@ -146,7 +146,7 @@ proc kind_of {inst} {
         if {[regexp {^(input|output)\d+$} $name]} {
             return "port buffers"
         }
-        if {[regexp {^(rebuffer|load_slew|split|wire|max_[a-z]+)\d+$} $name]} {
+        if {[regexp {^(rebuffer|load_slew|fanout|split|wire|max_[a-z]+)\d+$} $name]} {
             return "repair buffers"
         }
     }

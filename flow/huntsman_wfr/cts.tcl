@@ -3,6 +3,8 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/huntsman_wfr/setup.tcl
 source $flow_dir/common.tcl
+source $flow_dir/huntsman_wfr/scan.tcl
+source $flow_dir/huntsman_wfr/spares.tcl
 
 open_stage place $timing_corners
 read_constraints $::env(DESIGN_SDC)
@@ -113,6 +115,7 @@ foreach inst [$block getInsts] {
 }
 
 # build
+spare_flops_touch 1
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_tree_skew -max_slew $clock_max_slew
@@ -220,6 +223,11 @@ foreach entry $macro_clocks {
 global_connect
 detailed_placement
 
+# scan chains by clock leaf
+restitch_by_clock_leaf
+global_connect
+spare_flops_touch 0
+
 # timing repair
 #
 # The constraints are read again behind the tree, so that the port budgets
@@ -235,7 +243,7 @@ report_clock_tree $results_dir/cts/clock_tree_built.rpt
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

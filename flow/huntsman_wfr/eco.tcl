@@ -65,10 +65,111 @@ for {set round 0} {$round < $eco_vt_rounds} {incr round} {
 }
 puts "eco: $swapped cells swapped to SLVT"
 
+# power recovery by threshold voltage
+#
+# An LVT cell whose every path keeps slack to spare goes to its RVT twin,
+# which has the same footprint and pins, so no wire changes. At the
+# workload an RVT scan flop took about three quarters of the power of an
+# LVT one of the same size, and RVT logic has about a tenth less internal
+# power and less leakage (run record Release 1.2). Clock tree cells and
+# clock gates stay as built, so that insertion delay and skew don't move.
+# Each round swaps the cells whose worst setup slack is above its floor,
+# then puts back the swapped cells on every path that ends under the
+# target, until none does.
+proc clock_cell {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc late_paths {scene target} {
+    find_timing_paths -path_delay max -scene $scene -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max [expr {$target - 1e-3}]
+}
+
+# Cells to put back for a set of late paths: swapped cells on the paths,
+# swapped cells that load their nets, whose input pins changed the load, and
+# swapped cells that drive the other inputs of the cells on the paths,
+# whose output slew reaches the paths' outputs.
+proc cells_to_restore {paths swapped} {
+    set back {}
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set cell [get_cells -of_objects [get_property $point pin]]
+            foreach pin [get_pins -quiet -of_objects $cell] {
+                set net [get_nets -quiet -of_objects $pin]
+                if {$net eq ""} {
+                    continue
+                }
+                foreach other [get_pins -quiet -of_objects $net] {
+                    set name [get_full_name [get_cells -of_objects $other]]
+                    if {[dict exists $swapped $name]} {
+                        dict set back $name 1
+                    }
+                }
+            }
+        }
+    }
+    return [dict keys $back]
+}
+
+set recovered {}
+set pinned {}
+foreach floor $eco_recover_floors {
+    set swaps 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*_ASAP7_75t_)L$} $master -> stem] || [$inst isDoNotTouch]
+            || [string match ICG* $master] || [clock_cell $inst] || [dict exists $pinned [$inst getName]]} {
+            continue
+        }
+        set worst ""
+        foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+            set slack [get_property $pin slack_max]
+            if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+                set worst $slack
+            }
+        }
+        if {$worst ne "" && $worst > $floor} {
+            replace_cell [get_cells [$inst getName]] [get_lib_cells */${stem}R]
+            dict set recovered [$inst getName] $master
+            incr swaps
+        }
+    }
+    set restored 0
+    while {[llength [set paths [late_paths $slow $eco_setup_target]]] > 0} {
+        set back [cells_to_restore $paths $recovered]
+        if {[llength $back] == 0} {
+            break
+        }
+        foreach name $back {
+            replace_cell [get_cells $name] [get_lib_cells */[dict get $recovered $name]]
+            set recovered [dict remove $recovered $name]
+            dict set pinned $name 1
+            incr restored
+        }
+    }
+    puts [format "eco power round at %.0f ps: %d cells to RVT, %d put back, setup slack %.1f ps" \
+        $floor $swaps $restored [lindex [corner_slack $slow max] 0]]
+}
+set flops 0
+dict for {name master} $recovered {
+    if {[string match SDF* $master]} {
+        incr flops
+    }
+}
+puts "eco: [dict size $recovered] cells to RVT, $flops of them flops"
+
 # hold, slew and load
 #
 # These need new cells and wires. Cells that stand are locked while the new
-# and resized ones are placed, so that the routes around them stay.
+# and resized ones are placed, so that the routes around them stay. Hold is
+# repaired up to its own target, which lies above the flow's margin, since
+# the sign-off read the fast corner's hold about half a picosecond worse
+# than the flow on the layout of release 1.2.
 proc electrical_misses {} {
     set misses 0
     foreach kind {-max_slew -max_capacitance} {
@@ -80,10 +181,11 @@ proc electrical_misses {} {
 
 set hold_misses 0
 foreach corner $timing_corners {
-    incr hold_misses [lindex [corner_slack $corner min] 2]
+    incr hold_misses [llength [find_timing_paths -path_delay min -scene $corner -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max [expr {$eco_hold_target - 1e-3}]]]
 }
 set electrical [electrical_misses]
-puts "eco: $hold_misses hold misses, $electrical slew and load misses"
+puts "eco: $hold_misses ends under $eco_hold_target ps of hold, $electrical slew and load misses"
 
 if {$hold_misses > 0 || $electrical > 0} {
     set standing {}
@@ -95,7 +197,7 @@ if {$hold_misses > 0 || $electrical > 0} {
 
     global_route -start_incremental
     repair_design
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold $eco_hold_target
 
     set locked {}
     foreach inst [$block getInsts] {

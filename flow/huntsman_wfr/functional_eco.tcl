@@ -364,13 +364,17 @@ foreach sink $port_sinks {
 puts "functional eco: [llength $changed_sinks] sinks take new cones: $changed_sinks"
 
 # gates and nets that nothing reads any more
+#
+# Spare cells read nothing and drive nothing until an ECO uses them, so the
+# sweep leaves every spare_* cell alone.
 set removed {}
 set found 1
 while {$found} {
     set found 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isSequential] || [$master isBlock] || [$master getType] ne "CORE"} {
+        if {[$master isSequential] || [$master isBlock] || [$master getType] ne "CORE"
+            || [string match spare_* [$inst getName]]} {
             continue
         }
         set idle 1

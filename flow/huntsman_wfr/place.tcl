@@ -4,6 +4,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/huntsman_wfr/setup.tcl
 source $flow_dir/common.tcl
 source $flow_dir/huntsman_wfr/scan.tcl
+source $flow_dir/huntsman_wfr/spares.tcl
 
 open_stage floorplan ss
 read_constraints $::env(DESIGN_SDC)
@@ -12,10 +13,18 @@ set_max_fanout $max_fanout [current_design]
 set_dont_use $repair_dont_use
 
 # global placement
-global_placement -timing_driven -density $placement_density
+#
+# The placer's own repair passes are left out. Kept, they added about
+# 11,000 buffers before the cells had their places, most of which the
+# repair after placement would not have needed.
+global_placement -timing_driven -density $placement_density -keep_resize_below_overflow 0
+
+# spare cells
+place_spare_cells
 
 # scan chains
 stitch_scan_chains
+spare_flops_touch 0
 
 # The scan enable and the new chain nets get their buffers here, with the
 # rest of the electrical repair.

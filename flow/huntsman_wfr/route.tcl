@@ -22,13 +22,24 @@ estimate_parasitics -global_routing
 report_clock_tree $results_dir/route/clocks_global.rpt
 
 # repair on global routes
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file $results_dir/route/congestion_repaired.rpt
-estimate_parasitics -global_routing
+#
+# The nets that a round of repair changes are routed again only at its end,
+# and some take detours that cost tens of ps, so a second round repairs what
+# the first left on its new routes.
+for {set round 1} {$round <= $route_repair_rounds} {incr round} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin
+    repair_hold $hold_margin
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $results_dir/route/congestion_repaired.rpt
+    estimate_parasitics -global_routing
+    set late_slack [lindex [corner_slack [lindex $timing_corners 0] max] 0]
+    puts [format "repair round %d on global routes: setup slack %.1f ps" $round $late_slack]
+    if {$late_slack >= 0} {
+        break
+    }
+}
 check_placement -verbose
 
 # Detailed routing starts only once the global routes come near timing.

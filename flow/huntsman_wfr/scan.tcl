@@ -219,6 +219,7 @@ proc stitch_scan_chains {} {
     }
     set firsts [synchronizer_inputs]
     set buffer [$db findMaster $scan_out_gate]
+    set idle_port_buffers 0
 
     for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set first [expr {$chain * $count / $scan_chains}]
@@ -253,10 +254,18 @@ proc stitch_scan_chains {} {
 
         # The scan output is the last flop ANDed with the scan enable, so it
         # is 0 in function as in the RTL and never unknown after reset.
+        #
+        # Synthesis drives the tied-off scan output through a port buffer,
+        # which then drives nothing and is removed.
         set out [scan_port_net $scan_out_port $chain]
         foreach iterm [$out getITerms] {
             if {[$iterm isOutputSignal]} {
+                set old [$iterm getInst]
                 $iterm disconnect
+                if {[regexp {^(BUF|HB)} [[$old getMaster] getName]]} {
+                    odb::dbInst_destroy $old
+                    incr idle_port_buffers
+                }
             }
         }
         set driver [odb::dbInst_create $block $buffer "scan_out_gate_$chain"]
@@ -268,5 +277,172 @@ proc stitch_scan_chains {} {
         $driver setPlacementStatus PLACED
         puts "scan: chain $chain of [llength $order] flops"
     }
-    puts "scan: [remove_idle_ties] idle tie cells removed"
+    puts "scan: $idle_port_buffers idle port buffers and [remove_idle_ties] idle tie cells removed"
+}
+
+# Cells that repair puts on a chain net
+proc chain_buffer {inst} {
+    set master [[$inst getMaster] getName]
+    expr {[regexp {^(BUF|HB|INV)} $master] && ![regexp {^_[0-9]+_$} [$inst getName]]}
+}
+
+# Flops of one chain in shift order, from its scan input port. Repair may
+# have moved a scan input behind buffers, or behind an inverter pair whose
+# first inverter is a functional one, so the search passes every buffer
+# and inverter and takes a scan input only at even inversion.
+proc chain_flops {chain} {
+    global scan_in_port
+    set net [scan_port_net $scan_in_port $chain]
+    set flops {}
+    set seen {}
+    while {1} {
+        set next ""
+        set nets [list $net 0]
+        for {set depth 0} {$next eq "" && [llength $nets] > 0 && $depth < 12} {incr depth} {
+            set later {}
+            foreach {search inverted} $nets {
+                foreach iterm [$search getITerms] {
+                    if {![$iterm isInputSignal]} {
+                        continue
+                    }
+                    set inst [$iterm getInst]
+                    set master [[$inst getMaster] getName]
+                    if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
+                        if {$inverted} {
+                            error "scan input of [$inst getName] is inverted from its chain"
+                        }
+                        set next $inst
+                        break
+                    }
+                    if {[regexp {^(BUF|HB|INV)} $master]} {
+                        set out [net_of $inst Y]
+                        if {$out ne "NULL"} {
+                            lappend later $out [expr {[string match INV* $master] ? !$inverted : $inverted}]
+                        }
+                    }
+                }
+                if {$next ne ""} {
+                    break
+                }
+            }
+            set nets $later
+        }
+        if {$next eq ""} {
+            break
+        }
+        if {[dict exists $seen [$next getName]]} {
+            error "scan chain $chain loops at [$next getName]"
+        }
+        dict set seen [$next getName] 1
+        lappend flops $next
+        set net [output_net $next]
+    }
+    return $flops
+}
+
+# Buffers left with no load are removed, and so on up their input nets.
+proc remove_idle_buffers {} {
+    set block [ord::get_db_block]
+    set removed 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach inst [$block getInsts] {
+            if {![chain_buffer $inst] || [$inst isDoNotTouch]} {
+                continue
+            }
+            set out [net_of $inst Y]
+            if {$out eq "NULL" || ([llength [$out getITerms]] == 1 && [llength [$out getBTerms]] == 0)} {
+                if {$out ne "NULL"} {
+                    odb::dbNet_destroy $out
+                }
+                odb::dbInst_destroy $inst
+                incr removed
+                set again 1
+            }
+        }
+    }
+    return $removed
+}
+
+# Once the tree is built, each chain is stitched again with the flops of one
+# clock leaf next to each other. Neighbours in a chain then share their clock
+# arrival, and the shift paths need hold buffers only where a chain passes
+# from one leaf to the next. The groups keep the order of their first flop
+# in the chain, so a chain still runs up and down its stripe.
+proc restitch_by_clock_leaf {} {
+    global scan_chains scan_in_port
+    set firsts [synchronizer_inputs]
+    set hops 0
+    set before 0
+    set chains {}
+    set total 0
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set flops [chain_flops $chain]
+        if {[llength $flops] == 0} {
+            error "scan chain $chain has no flops"
+        }
+        lappend chains $flops
+        incr total [llength $flops]
+    }
+    if {$total != [llength [scan_flops]]} {
+        error "scan chains hold $total of [llength [scan_flops]] scan flops"
+    }
+
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set flops [lindex $chains $chain]
+        set groups [dict create]
+        foreach flop $flops {
+            dict lappend groups [[net_of $flop CLK] getName] $flop
+        }
+        set order {}
+        dict for {leaf members} $groups {
+            lappend order {*}$members
+        }
+
+        # no chain may end on the first stage of a synchronizer
+        set end [expr {[llength $order] - 1}]
+        while {$end > 0 && [lindex $order $end] in $firsts} {
+            incr end -1
+        }
+        if {$end != [llength $order] - 1} {
+            set keep [lindex $order $end]
+            set order [lreplace $order $end $end]
+            lappend order $keep
+        }
+
+        set last_before [lindex $flops end]
+        set previous [scan_port_net $scan_in_port $chain]
+        set leaf ""
+        foreach flop $order {
+            set si [$flop findITerm SI]
+            $si disconnect
+            $si connect $previous
+            set previous [output_net $flop]
+            set clock_net [[net_of $flop CLK] getName]
+            if {$clock_net ne $leaf} {
+                incr hops
+                set leaf $clock_net
+            }
+        }
+        set old_leaf ""
+        foreach flop $flops {
+            set clock_net [[net_of $flop CLK] getName]
+            if {$clock_net ne $old_leaf} {
+                incr before
+                set old_leaf $clock_net
+            }
+        }
+
+        # the scan output gate moves to the new last flop
+        set gate [[ord::get_db_block] findInst "scan_out_gate_$chain"]
+        if {$gate eq "NULL"} {
+            error "no scan_out_gate_$chain"
+        }
+        set gate_input [$gate findITerm A]
+        $gate_input disconnect
+        $gate_input connect $previous
+        puts "scan: chain $chain of [llength $order] flops in [dict size $groups] clock leaves"
+    }
+    puts "scan: clock leaf changes along the chains $before before, $hops after; [remove_idle_buffers] idle buffers removed"
 }

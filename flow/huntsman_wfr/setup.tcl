@@ -10,11 +10,15 @@ set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set vt_tags {R L SL}
 set macro_master fakeram_256x128
 set site asap7sc7p5t
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+set dont_use {DFFHQx4*}
 
 # Repair would swap most cells to SLVT, and the specification caps SLVT
-# at a quarter of the cells, so repair takes LVT and RVT only.
-set repair_dont_use {*_ASAP7_75t_SL}
+# at a quarter of the cells, so repair takes LVT and RVT only. The weakest
+# inverters and the delay cells are left to synthesis and hold repair,
+# because setup repair strung them along long wires, which then missed
+# by up to 60 ps more at global routing (run record Release 1.2).
+set repair_dont_use {*_ASAP7_75t_SL INVxp*_ASAP7* HB*_ASAP7*}
+set hold_cells {HB*_ASAP7_75t_R HB*_ASAP7_75t_L}
 
 # routing
 set signal_layers M2-M7
@@ -26,11 +30,11 @@ set pin_layer_vertical M5
 
 # floorplan
 #
-# The outline is frozen. It was sized at 53% utilization and 1.3:1 from
-# the netlist of the release run, so a later change of cells moves the
-# utilization and never the outline.
-set die_area {0 0 261.468 200.880}
-set core_area {2.16 2.16 259.308 198.720}
+# The outline was sized at 53% utilization and 1.3:1 from the netlist of
+# release 1.2, so a later change of cells moves the utilization and never
+# the outline.
+set die_area {0 0 254.988 196.290}
+set core_area {2.16 2.16 252.828 194.130}
 set target_utilization 53.0
 set aspect_ratio 1.3
 set macro_order {r0 r1 z0 z1 cb ce p0 p1 x0 x1}
@@ -74,6 +78,25 @@ set placement_density 0.62
 set max_fanout 24
 set setup_margin 0.0
 
+# spare cells
+#
+# Groups stand on a grid of columns and rows over the open area below the
+# macro row. More are added at registers farther than the reach from every
+# group, such as those up the channels. The reach is 4 um inside the 40 um
+# target, so that legalization and repair can move cells without breaking it.
+set spare_grid {6 4}
+set spare_reach 36.0
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_cells {
+    nand NAND2xp5_ASAP7_75t_R 2
+    nor  NOR2xp33_ASAP7_75t_R 2
+    inv  INVx1_ASAP7_75t_R    2
+    buf  BUFx2_ASAP7_75t_R    1
+    ao   AO22x1_ASAP7_75t_R   1
+    flop SDFHx1_ASAP7_75t_R   1
+}
+set spare_clock_pin u_clocks.u_stall_gate.u_cell/GCLK
+
 # timing corners from the clock tree on
 set timing_corners {ss ff}
 set hold_margin 10.0
@@ -98,10 +121,14 @@ set clock_skew_limit 80
 set route_adjustment 0.25
 set route_congestion_rounds 100
 set route_least_slack -20.0
+set route_repair_rounds 2
 
 # ECO
 set eco_vt_rounds 4
 set eco_slvt_cap 20.0
+set eco_recover_floors {150 100 60}
+set eco_setup_target 10.0
+set eco_hold_target 12.0
 
 # final database
 #
