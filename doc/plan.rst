@@ -1221,12 +1221,47 @@ Vt mix
 
 Synthesis maps registers and clock gates to LVT and may pick any of RVT, LVT
 and SLVT for the rest. The repair after placement and after the clock tree
-takes LVT and RVT only, because it would otherwise swap most cells to SLVT. The
-ECO stage after routing may swap cells on failing paths to SLVT, round by
-round, while the share stays under 20%. Clock buffers are LVT. SLVT may be at
-most 25% of the standard cells, taps and fill not counted. The final layout
-has 0.7% (release run), and scripts/design_figures.py measures the share for
-sign-off.
+takes LVT and RVT only, because it would otherwise swap most cells to SLVT.
+The repair itself turns most registers to RVT where they have slack. The ECO
+stage after routing may swap cells on failing paths to SLVT, round by round,
+while the share stays under 20%. It then recovers power: an LVT logic cell
+or register whose worst setup slack at the slow corner exceeds 150, 100 and
+then 60 ps goes to its RVT twin, which has the same footprint and pins, and
+each round puts back the swapped cells on, beside or feeding every path that
+falls under 10 ps of slack in the flow, or the whole round if none is found.
+Clock buffers and clock gates stay LVT, since RVT would take the core clock's
+insertion delay, about 310 to 345 ps from the tree to routing, past its 350 ps
+limit. SLVT may be at most 25% of the standard cells, taps and fill not
+counted, and scripts/design_figures.py measures the share for sign-off.
+
+At the sign-off's workload an RVT scan flop of the same size takes about three
+quarters of the power of an LVT one (SDFHx1 1.07 against 1.44 uW, SDFHx4 2.07
+against 2.69 uW), and RVT buffers about a tenth less internal power than LVT
+ones in the slow corner's tables (run record Release 1.2).
+
+Synthesis cells and repair
+--------------------------
+
+Synthesis may use every cell of the kit but the flops that have no scan twin
+(DFFHQx4 and the latches and flops of other kinds), so the xp and x1p sizes
+of the AO, OA and SIMPLE libraries are allowed, AOI22xp5 and the other AOI
+and OAI gates below x1 among them. The stock list of the flow bars them, as
+pin access at detailed routing is the usual reason; in this block they route
+with no violation at the router and at the sign-off's routing and DRC checks
+(run record Release 1.2), so none is barred for that.
+
+Setup repair may not use the weakest inverters (INVxp33, INVxp67) or the delay
+cells (HB*). In a trial layout it strung them along long wires, which then
+missed by up to 60 ps at global routing. Hold repair may use the delay cells,
+and takes them first.
+
+Global placement runs without its own repair passes. Kept, they added about
+11,000 buffers before the cells had their places, and the repair after
+placement then had to work around them.
+
+The flow caps the loads of one net at 64 (neither Liberty nor the constraints
+limit fanout). At 24 the scan enable's tree alone took 1,046 buffers for its
+15,300 loads.
 
 Targets and where they are measured
 -----------------------------------

@@ -301,3 +301,14 @@ recovery-figures-fails: $(FLOORPLAN_DEF) $(FINAL_DEF)
 	    $(FINAL_DEF) > $(CHECKS_DIR)/faults/hold_named.def
 	$(call expect_fail,$(RECOVERY_FIGURES) --floorplan $(CHECKS_DIR)/faults/large_flops.def --final $(FINAL_DEF),$(CHECKS_DIR)/faults/recovery_area.log)
 	$(call expect_fail,$(RECOVERY_FIGURES) --floorplan $(FLOORPLAN_DEF) --final $(CHECKS_DIR)/faults/hold_named.def,$(CHECKS_DIR)/faults/recovery_buffers.log)
+
+# cost of the clock tree by level, with the sign-off's power per instance
+CLOCK_COST_DIR := $(BUILD)/clock_cost
+
+.PHONY: clock-cost
+clock-cost:
+	@mkdir -p $(CLOCK_COST_DIR)
+	CLOCK_ODB=$(BREAKDOWN_ODB) CLOCK_POWER=$(BREAKDOWN_POWER) CLOCK_OUT=$(CLOCK_COST_DIR)/clock_cost.txt RESULTS_DIR=$(BUILD) \
+	    $(PNR) flow/$(DESIGN)/clock_cost.tcl > $(CLOCK_COST_DIR)/clock_cost.log 2>&1 \
+	    || { tail -5 $(CLOCK_COST_DIR)/clock_cost.log; echo "clock_cost: FAIL see $(CLOCK_COST_DIR)/clock_cost.log"; exit 1; }
+	@cat $(CLOCK_COST_DIR)/clock_cost.txt

@@ -163,7 +163,8 @@ proc kind_of {inst} {
 }
 
 # Units: macros apart, cells by name and then by their neighbours' votes;
-# taps, fill and ties that have none then take the unit of the nearest cell
+# taps, fill, ties and the few buffers whose nets give no vote (such as
+# those of the scan enable's tree) then take the unit of the nearest cell
 # to their left in the row that has one, or at the start of a row, to their right.
 set units [dict create]
 foreach inst [$block getInsts] {
@@ -196,8 +197,6 @@ dict for {y row} $rows {
                 dict set units $other $last
             }
             set open {}
-        } elseif {![regexp {^(TAPCELL|FILLER|DECAP|TIE)} [lindex $cell 2]]} {
-            continue
         } elseif {$last ne ""} {
             dict set units $name $last
         } else {

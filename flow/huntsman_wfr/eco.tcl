@@ -116,10 +116,13 @@ proc cells_to_restore {paths swapped} {
     return [dict keys $back]
 }
 
+# The target is the ECO's, or the slack before recovery where that is lower.
+set recover_target [expr {min($eco_setup_target, [lindex [corner_slack $slow max] 0])}]
 set recovered {}
 set pinned {}
 foreach floor $eco_recover_floors {
     set swaps 0
+    set round {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {![regexp {^(.*_ASAP7_75t_)L$} $master -> stem] || [$inst isDoNotTouch]
@@ -136,12 +139,19 @@ foreach floor $eco_recover_floors {
         if {$worst ne "" && $worst > $floor} {
             replace_cell [get_cells [$inst getName]] [get_lib_cells */${stem}R]
             dict set recovered [$inst getName] $master
+            dict set round [$inst getName] 1
             incr swaps
         }
     }
     set restored 0
-    while {[llength [set paths [late_paths $slow $eco_setup_target]]] > 0} {
+    while {[llength [set paths [late_paths $slow $recover_target]]] > 0} {
         set back [cells_to_restore $paths $recovered]
+        if {[llength $back] == 0} {
+            # No swapped cell touches the late paths, which a change of
+            # slew or clock arrival further off can still move: the round's
+            # swaps are all put back.
+            set back [dict keys [dict filter $recovered script {name master} {dict exists $round $name}]]
+        }
         if {[llength $back] == 0} {
             break
         }

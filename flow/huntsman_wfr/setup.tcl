@@ -75,7 +75,11 @@ set free_inputs {scan_en}
 
 # placement
 set placement_density 0.62
-set max_fanout 24
+# Neither Liberty nor the constraints limit fanout; this limit only caps
+# the loads of one net for repair. At 24 the scan enable alone, with
+# 15,300 loads, took 1,046 buffers; at 64 it takes about 280, and slew and
+# load limits still bound every net (run record Release 1.2).
+set max_fanout 64
 set setup_margin 0.0
 
 # spare cells
@@ -127,7 +131,7 @@ set route_repair_rounds 2
 set eco_vt_rounds 4
 set eco_slvt_cap 20.0
 set eco_recover_floors {150 100 60}
-set eco_setup_target 10.0
+set eco_setup_target 15.0
 set eco_hold_target 12.0
 
 # final database
