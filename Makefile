@@ -141,7 +141,7 @@ $(FINAL_GDS): $(FINAL_DB) flow/gds_merge.py
 	grep '^gds merge' $(BUILD)/final/gds.log
 
 # hand-off views
-RELEASE ?= 1.0
+RELEASE ?= 1.2
 include mk/views.mk
 
 # checks of the placed design

@@ -102,3 +102,23 @@ build = "python3 tests/faults/slvt_def.py build/huntsman_wfr/final/huntsman_wfr.
 command = "make -o build/huntsman_wfr/floorplan/huntsman_wfr.odb -o build/huntsman_wfr/place/huntsman_wfr.odb -o build/huntsman_wfr/final/huntsman_wfr.odb design-figures"
 says = "design_figures: FAIL"
 needs = ["build/huntsman_wfr/floorplan/huntsman_wfr.def", "build/huntsman_wfr/place/huntsman_wfr.def", "build/huntsman_wfr/final/huntsman_wfr.def"]
+
+# release 1.2's targets that the sign-off measures; the standard-cell
+# area, the repair and hold buffers and the spare groups are own checks
+# (make recovery-figures and make spare-cells)
+[[goal]]
+figure = "power_mw"
+max = 91.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.015
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
+
+# the outline of release 1.2 at 53%: die 254.988 x 196.290 um
+[[goal]]
+figure = "die_area_um2"
+max = 50053
