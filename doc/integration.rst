@@ -11,24 +11,32 @@ Huntsman-WFR arithmetic. These notes are written for the top level, which
 places six copies of the block, and cover what it has to provide and what it
 gets.
 
-Figures from the layout are those of the hand-off layout in the release run
-(run record Release 1.0), unless they name release 1.1 (run record Release
-1.1). Figures of the project's own checks name the check.
+Figures from the layout name their release. Those of release 1.2 come from
+its release run (run record Release 1.2); those given for the "release run"
+without a number are release 1.0's (run record Release 1.0) and were not
+written again for release 1.2 except where the text says so. Figures of the
+project's own checks name the check.
 
 Views
 -----
 
-The current views are those of release 1.1. ``make eco-views`` builds release
-1.0's layout as far as it has to, applies the ECO of release 1.1 to it and
-collects the views in ``build/huntsman_wfr_eco/handoff/``. ``make views``
-still collects release 1.0's in ``build/huntsman_wfr/handoff/``. Each folder
-has a ``MANIFEST.rst`` that names the release, each file's corner or mode,
-the commit and the log of the session that wrote it. The abstract of 1.1
-equals that of 1.0 in size, pins, layers and obstructions (``make
-eco-own-checks``, check ``lef_equal``), so a top placed with 1.0's abstract
-keeps it. ``make signoff`` rebuilds both releases from a clean checkout, runs
-the sign-off command and the project's own checks on both, the view checks
-among them, and fails if any of them fails.
+The current views are those of release 1.2. ``make views`` collects them in
+``build/huntsman_wfr/handoff/`` with a ``MANIFEST.rst`` that names the
+release, each file's corner or mode, the commit and the log of the session
+that wrote it. ``make signoff`` rebuilds the layout from a clean checkout,
+collects the views, runs the sign-off command and the project's own checks,
+the three view checks among them, and fails if any of them fails.
+
+Release 1.2 changes three things for the top level against releases 1.0 and
+1.1: the size, the pin positions and the abstract. The die is 254.988 x
+196.290 um (50,052 um2) against 261.468 x 200.880 um (52,524 um2). The pins
+are placed by the same rules on the new edges, in the same order and on the
+same layers, so each pin moves with its edge (table Pins below). The LEF
+has the new size, pin positions and obstructions; its layers, pin names and
+supply pins on the M9 straps are as before. The function, the port timing
+budgets, the clocks, the resets and the SDC are unchanged from release 1.1,
+and the block holds spare cell groups for later metal-only ECOs (the plan's
+section Spare cells), which the top need not know of.
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +124,7 @@ Pins
 The table is generated from the routed DEF by the LEF view check, which writes
 every pin with its layer, edge and centre to
 ``build/checks/lef_views/pins.txt``. Positions are the pin centres along the
-edge, counted from the south-west corner of the 261.468 x 200.880 um die.
+edge, counted from the south-west corner of the 254.988 x 196.290 um die.
 
 .. list-table::
    :header-rows: 1

@@ -1201,11 +1201,21 @@ Every flop is a scan flop. Synthesis maps to DFFHQN, and after the floorplan
 each is swapped for the SDFH of the same drive, whose only output is QN, so
 every chain inverts at each stage. The scan shift simulation therefore expects
 each chain's polarity from its length. Eight chains of equal length are
-stitched by location after global placement, 1,914 flops each in the final
-layout (15,312 flops in all). The flops are split into
-eight vertical stripes of equal count, and each chain runs up one half of its
-stripe and back down the other, which puts both of its ends near the scan pins
-on the south edge. The macros are not in the chains.
+stitched by location after global placement, 1,916 or 1,917 flops each in
+the release 1.2 layout (15,333 flops in all, the 34 spare flops among them).
+The flops are split into eight vertical stripes of equal count, and each
+chain runs up one half of its stripe and back down the other, which puts
+both of its ends near the scan pins on the south edge. The macros are not in
+the chains.
+
+Once the clock tree is built, each chain is stitched again with the flops of
+one clock leaf next to each other, in the order of each leaf's first flop in
+the chain, so a chain still runs up and down its stripe. Neighbours in a
+chain then share their clock arrival, and a QN-to-SI path needs hold buffers
+only where the chain passes from one leaf to the next. In the release 1.2
+layout the chains pass between leaves 525 times, against 8,362 before the
+second stitching. No chain ends on a synchronizer's first stage, and the
+stitching fails if it finds another number of flops than it started with.
 
 ``scan_en`` gets its own buffer tree. It drives the scan enable of every flop
 and the test enable of every clock gate. In shift every gate is then open and
@@ -1213,7 +1223,7 @@ and the test enable of every clock gate. In shift every gate is then open and
 first buffer of that tree. ``scan_en`` is held by case analysis in both modes
 (0 in ``func``, 1 in ``shift``), so no functional budget binds it and the shift
 paths are timed at 10 ns. A load takes one shift per flop of the longest chain,
-1,913 cycles (19.1 us at 100 MHz). scripts/scan_shift_sim traces every chain
+1,917 cycles (19.2 us at 100 MHz). scripts/scan_shift_sim traces every chain
 in the final netlist and shifts a pattern through all eight.
 
 Vt mix

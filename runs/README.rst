@@ -23,6 +23,10 @@ signoff-3, closure (d8eb997)      sign-off     +24.8  0      +12.6  0          0
 release-1.0 (be53a25)             sign-off     +24.8  0      +12.6  0          0     13,786   94,533
 release-1.1, first ECO, dropped   ECO final    +14.8  0      +12.8  0          0     13,788   94,570
 release-1.1, ECO (97b9790)        sign-off     +24.8  0      +12.6  0          0     13,789   94,575
+release-1.2, first full run       sign-off     +25.9  0      +8.6   0          0     n/a      n/a
+release-1.2, C flops at x1, no    sign-off     +25.0  0      +10.0  0          0     n/a      n/a
+release-1.2, fanout 64 + RVT      sign-off     +17.9  0      +14.1  0          0     12,330   90,128
+release-1.2 (1501fe9)             sign-off     +22.4  0      +13.9  0          0     12,330   90,128
 ================================= ============ ====== ====== ====== ========== ===== ======== ========
 
 Records: synth-1-lanes.rst (the lane count), layout-1-first-pass.rst (the
@@ -31,6 +35,8 @@ first placements, clock tree and routing), signoff-1-first-whole-run.rst
 PASS), pdn-1-m8.rst (the power grid fix and the M8 trial),
 layout-2-frozen-rtl.rst (the layouts of the review-case RTL),
 signoff-3-closure.rst (the whole sign-off at the frozen outline),
-release-1.0.rst (release 1.0) and release-1.1.rst (the lite reset ECO on
-release 1.0, with the fault it removes and its first versions). Synthesis
+release-1.0.rst (release 1.0), release-1.1.rst (the lite reset ECO on
+release 1.0, with the fault it removes and its first versions) and
+release-1.2.rst (area and power recovery, new outline, spare cells; its
+rows are sign-off runs of slack and power but the last, a whole one). Synthesis
 slack is the synthesis estimate; ECO final is the ECO stage's own report.

@@ -17,118 +17,87 @@ cyan stencil, magenta grid transfer, yellow lanes, dark green scalar unit and
 sequencer, dark magenta registers and clocks, red output, blue memory read
 path; the plan's section Floorplan gives the key).
 
-**Status: release 1.1, signed off.** The release commit is 97b9790. Release
-1.1 is an ECO on release 1.0 (be53a25): `lite_rst_n` now reaches only its
-synchronizer, and the AXI4-Lite port closes at the last lite edge that
-`lite_phase` marks after the fall. The released RTL, benches and scripts
-are unchanged and still rebuild release 1.0. The change is the patch
-`eco/lite_reset.patch`, applied by make to a copy of the sources, and a
-scripted ECO stage on release 1.0's routed database, signed off by its own
-configuration `signoff/huntsman_wfr_eco.toml`. In a clean clone,
-`make signoff` gave SIGNOFF PASS for release 1.0's configuration with every
-own check passing and proved the ECO's routed netlist equal to the patched
-RTL. The ECO's configuration then gave SIGNOFF PASS in a run that recorded
-its figures and again with `--release`, with nothing open, and every own
-check on the ECO's layout and views passed (`runs/release-1.1.rst`, which
-also says why the ECO's run inside `make signoff` did not start). The outline is
-frozen at a die of 261.468 x 200.880 um (52,524 um2), and 1.1's abstract
-equals 1.0's.
+**Status: release 1.2, not signed off.** The release commit is 1501fe9;
+its record is `runs/release-1.2.rst`. Release 1.2 rebuilds the block from
+release 1.1's RTL (the lite reset change now stands in `rtl/` and the
+benches) and recovers area and power by implementation alone: synthesis may
+use the small cells, placement and repair settings changed at their causes,
+the scan chains follow the clock leaves, the ECO stage swaps LVT cells with
+slack to RVT, the outline is sized again at 53%, and 34 spare cell groups
+stand ready for metal-only ECOs. One `make signoff` in a clean clone gave
+SIGNOFF OPEN (27 checks passed; open: the power goal at 93.1 mW against
+91.0 mW, and the record, whose figures moved), and every own check passed
+but sdc_views (10.6 ps from the sign-off against 8 ps). The runs with
+`--record` and `--release` were not made. Release 1.1 (97b9790) and release
+1.0 (be53a25) were signed off; each rebuilds from its own commit with
+`git checkout COMMIT && make signoff` (1.1's layout by its ECO targets, as
+its README says).
 
-For the top level, release 1.1 changes three things: a transfer taken at a
-marked lite edge after `lite_rst_n` falls is taken and never answered
-(1.0 refused it), the readies fall after the last marked lite edge and the
-valids at edge 5 of the reset, rather than with the pin, and `lite_rst_n` must be held low for six cycles of
-`clk` rather than four (Huntsman-WFR interface, section AXI4-Lite reset;
-integration notes, section Resets). GDS, LEF size, pins, layers and
-obstructions, the port timing and the SDC are otherwise as in 1.0.
+For the top level, release 1.2 changes the size (die 254.988 x 196.290 um,
+50,052 um2, against 261.468 x 200.880 um), the pin positions (same order,
+edges and layers, moved with the edges) and the LEF; the function, port
+timing and SDC are those of release 1.1 (integration notes, section Views).
 
 ## Targets and results
 
-Targets are those of the requirements and the locked limits, at SS
-(0.63 V, 100 C) with 5% OCV, hold also at FF. Figures of release 1.1 come
-from its release run (`runs/release-1.1.rst`), those of release 1.0 from
-its own (`runs/release-1.0.rst`).
+Targets are those of the requirements, the locked limits and release 1.2's
+own, at SS (0.63 V, 100 C) with 5% OCV, hold also at FF. Release 1.2's
+figures come from its release run, release 1.1's from its own
+(`runs/release-1.1.rst`).
 
-| target | limit | release 1.1 | release 1.0 |
+| target | limit | release 1.2 | release 1.1 |
 |---|---|---|---|
-| setup slack, `core_clk` 909 ps, SS, 27 ps uncertainty | >= 0 | +24.8 ps (TT +172.8, FF +222.3) | +24.8 ps (TT +174.9, FF +223.9) |
-| hold slack, 8 ps uncertainty, FF / TT / SS | >= 0 | +12.6 / +21.3 / +34.0 ps | same |
-| hold slack with the router's joined-input timing, FF / TT / SS | >= 0 | +12.8 / +21.5 / +33.9 ps, no endpoint under 0 | same |
-| setup slack in shift at 100 MHz, SS | >= 0 | +808 ps | +808 ps |
-| `lite_clk` 1,818 ps, AXI4-Lite budget 1,000 ps | met | in the setup figure above | same |
-| insertion delay, `core_clk` / `lite_clk` (routed, extracted, SS) | 350 / 420 ps | 312 / 289 ps | 312 / 288 ps |
-| clock skew, `core_clk` / `lite_clk` | 80 ps | 38 / 2 ps (sign-off: 32.6 ps, port skew 9.7 ps) | 38 / 1 ps (32.5, 9.6) |
-| static IR drop per net, macros at their Liberty power plus 3 mW | 3% | 1.41% (8.86 mV), estimate | same |
-| die area, frozen outline | 52,524 um2 | 261.468 x 200.880 um, 52,524 um2 | same |
-| utilization at the floorplan | 53% | 53.0% (55.6% routed) | same |
-| outline aspect ratio | 1.3:1 | die 1.302:1, core 1.308:1 | same |
-| SLVT share of cells | 25% | 0.7% | 0.7% |
-| signal layers / supply layers | M1-M7 / M8-M9 | M2-M7 routed; M9 straps, M8 ring | same |
-| cells (ceiling; plan about 50,000) | 100,000 | 80,514 synthesized (patched copy), 94,575 placed | 79,798 / 94,533 |
-| ECO size against release 1.0 (goals) | 307 / 265 / 967 | 307 cells added, 265 removed, 11 resized, 0 moved, 967 nets rerouted | n/a |
-| abstract equal to release 1.0's | equal | size, 319 pins, layers and obstructions equal | n/a |
-| last slope to last phase word, 4 iterations | 33,000 cycles (30 us) | 27,966 cycles | same |
-| scalar turnaround | 33 cycles | 30 cycles | same |
-| stall run: same words, exactly the stalled cycles extra | pass | pass, two seeds | same |
-| bit-exact against the model | pass | pass, 12 bench runs | same |
-| scan: 8 chains, full scan | flush and pattern pass | 8 chains of 1,912 to 1,913 flops, 15,299 in all | 15,297 flops |
-| no control output unknown after reset | 0 unknown | 0 of 17 (RTL, synthesized, routed), six cycles of `lite_rst_n` | 0 of 17, four cycles |
-| `lite_rst_n` reaches only its synchronizer | sign-off reset scheme | crossings pass with no crossing of scheme other | scheme other, 59 registers |
-| no transfer taken at an edge where the AXI4-Lite registers take the reset | 0 | 0 in 216 trials of 8 runs (`lite_reset_entry`) | 0 in 24 trials |
-| DRC / router violations | stock classes only | 0 / 0 | 0 / 0 |
-| coverage, lines / branches | 90% | 98.7% / 97.8% | same |
-| mutants caught, all / control | sign-off bar | 93.3% / 75.0% | same |
-| power, workload at SS | not limited | 96.3 mW (61.3 mW macros, estimate) | same |
+| setup slack, `core_clk` 909 ps, SS, 27 ps uncertainty | >= +15 ps (1.2) | +22.4 ps (TT +151.0, FF +211.1) | +24.8 ps |
+| hold slack, 8 ps uncertainty, FF / TT / SS | >= +10 ps at FF (1.2) | +13.9 / +21.9 / +34.3 ps | +12.6 / +21.3 / +34.0 ps |
+| hold with the router's joined-input timing, FF / TT / SS | >= 0 | +14.4 / +22.4 / +34.7 ps (flow), same as alone | +12.8 / +21.5 / +33.9 ps |
+| setup slack in shift at 100 MHz, SS | >= 0 | +788 ps | +808 ps |
+| power, workload at SS | <= 91.0 mW (1.2) | **93.1 mW, missed** (61.2 macros, 17.6 registers, 5.6 clock, 8.7 logic) | 96.3 mW |
+| standard-cell area at the floorplan, scan swap, no taps or spares | <= 11,500 um2 | 11,189 um2 | 12,486 um2 (1.0) |
+| buffers that repair and hold fixing add | <= 9,000 | 8,489 (7,517 repair, 972 hold) | 13,426 |
+| spare cell groups | >= 20 | 34, every register within 33.0 um | 0 |
+| die area at 53% | <= 52,524 um2 | 254.988 x 196.290 um, 50,052 um2, 53.0% | 52,524 um2 |
+| outline aspect ratio | 1.3:1 | die 1.299:1, core 1.306:1 | 1.302:1 |
+| insertion delay, `core_clk` / `lite_clk` | 350 / 420 ps | 312 / 299 ps | 312 / 289 ps |
+| clock skew | 80 ps | 35 / 2 ps | 38 / 2 ps |
+| static IR drop per net, estimate | 3% | 1.35% (8.49 mV) | 1.41% |
+| SLVT share of cells | 25% | 1.5% | 0.7% |
+| cells (ceiling 100,000) | 100,000 | 78,569 synthesized, 90,128 placed | 80,514 / 94,575 |
+| cells with joined inputs | reported | 2,864 | 13,877 |
+| last slope to last phase word, 4 iterations / turnaround | 33,000 / 33 cycles | 27,966 / 30 cycles | same |
+| scan: 8 chains, full scan | flush and pattern pass | 1,916 to 1,917 flops, 15,333 with the spares | 15,299 |
+| no control output unknown after reset | 0 unknown | 0 of 17 (RTL, synthesized, routed) | same |
+| lite reset entry run | pass | pass, every run | same |
+| DRC / router violations | 0 | 0 / 0 | 0 / 0 |
+| coverage, lines / branches; mutants all / control | sign-off bars | 98.7 / 97.8%; 93.3 / 75.0% | same |
+| view checks: lef_views / liberty_views / sdc_views | pass | pass / pass / **FAIL** (10.6 ps against 8) | pass |
 
-The ECO left timing where release 1.0 had it: the worst paths lie
-elsewhere, and the hold buffers that the new cones lost were put back on
-the routed cones. Timing through fakeram_256x128, power and IR drop rest on
-the macro's typical-only view and are estimates, as the sign-off command
-notes.
-
-The hand-off views of release 1.1 were checked as the top level will use
-them (`runs/release-1.1.rst`):
-
-| check | figure |
-|---|---|
-| `lef_views`: LEF against the routed DEF and the GDS | size, 317 signal and 2 supply pins, layers and positions agree |
-| `lef_equal`: 1.1's LEF against 1.0's | size, pins, layers and obstructions equal |
-| `liberty_views`: the block as one cell in a wrapper, port budgets and flat timing | budgets met (SS setup 84.0 / hold 55.7 ps, FF 226.6 / 15.2 ps); arcs within 3.4 ps of flat timing (tolerance 5 ps) |
-| `sdc_views`: the written SDC in a fresh timing session | worst setup and hold in both modes within 7.8 ps of the sign-off (tolerance 8 ps) |
+Timing through fakeram_256x128, power and IR drop rest on the macro's
+typical-only view and are estimates, as the sign-off command notes.
 
 ## Building and testing
 
 The test command is `.ci/run`, which installs what it needs and runs
 `make ci`: the model's tests, the sign-off command's function checks on the
-sources (lock, design, bench, coverage, mutants) for release 1.0 and, on the
-patched copy, for release 1.1, the lite reset entry run, synthesis and the
-layout through placement with its checks (`signoff --early`,
-`scripts/check_floorplan.py`) and the equivalence of the placed netlist with
-the RTL.
+sources (lock, design, bench, coverage, mutants), the lite reset entry run,
+synthesis and the layout through placement with its checks (`signoff
+--early`, `scripts/check_floorplan.py`) and the equivalence of the placed
+netlist with the RTL.
 
-`make signoff` rebuilds release 1.0 from a clean checkout to GDS and the
-hand-off views, applies the ECO of release 1.1 to its routed database
-(`make eco-layout eco-gds eco-views`), runs the whole sign-off on both
-configurations and the project's own checks on both layouts, and proves the
-ECO's routed netlist equal to the patched RTL with the equivalence checker
-(tools/README.rst).
-`SIGNOFF_ARGS` and `ECO_SIGNOFF_ARGS` pass options to the two sign-off runs
-(`-j 12` served; `--record` for the ECO where its figures moved, and
-`--release` in a run of its own afterwards, since the command takes no
-`--release` beside `--record`). The own
-checks (`make own-checks`, `make eco-own-checks`) are scan shift through
-every chain, the four-state reset run, insertion delay and skew,
-utilization, outline and SLVT share, the lite reset entry run, hold with the
-router's joined-input timing, the three checks of the views, and for the ECO
-the equality of its abstract with release 1.0's. Each has a `-fails` target
-that runs it on a bad input (`make own-checks-fail`,
-`make eco-own-checks-fail`). `make eco-views` collects the views of release
-1.1 in `build/huntsman_wfr_eco/handoff/` (`make views` those of 1.0 in
-`build/huntsman_wfr/handoff/`): GDS, LEF, Liberty at SS and FF, the netlist
-with and without physical cells, SPEF, SDC by mode and the model with its
-cases, with a manifest that names the release. `make picture` draws the
-placement picture above. The integration notes for the top level are in
-[doc/integration.rst](doc/integration.rst).
+`make signoff` builds the layout from a clean checkout to GDS and the
+hand-off views, runs the whole sign-off (`SIGNOFF_ARGS` passes options, such
+as `--record`) and the project's own checks, and fails if either fails. The
+own checks (`make own-checks`) are scan shift through every chain, the
+four-state reset run, insertion delay and skew, utilization, outline and
+SLVT share, the lite reset entry run, hold with the router's joined-input
+timing, the three checks of the views, release 1.2's area and buffer
+figures (`make recovery-figures`) and the spare cells (`make spare-cells`).
+Each has a `-fails` target that runs it on a bad input (`make
+own-checks-fail`). `make views` collects the views of release 1.2 in
+`build/huntsman_wfr/handoff/` with a manifest that names the release.
+`make breakdown` and `make clock-cost` break a routed layout's area and
+power down by unit and kind, and its clock tree by level.
+`make picture` draws the placement picture above. The integration notes for
+the top level are in [doc/integration.rst](doc/integration.rst).
 
 The project needs the machine's sign-off command `signoff` (1.6d), Verilator,
 Yosys, OpenROAD, OpenSTA and KLayout, and the ASAP7 kit of OpenROAD-flow-scripts
@@ -145,10 +114,9 @@ use the tools listed, with versions, in [tools/README.rst](tools/README.rst).
 | `model/` | the bit-exact model and the case generator |
 | `tests/` | cases for the bench, model tests, fault inputs of the checks |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | the layout flow, a Tcl script per stage, and the functional ECO stage |
-| `eco/` | the patch of release 1.1, which make applies to a copy of the sources |
+| `flow/` | the layout flow, a Tcl script per stage, spare cells, and the functional ECO scripts kept for a later ECO |
 | `scripts/`, `mk/` | the project's own checks, the views and their make targets |
-| `signoff/` | the sign-off configurations of release 1.0 and its ECO, and the locked limits |
+| `signoff/` | the sign-off configuration and the locked limits |
 | `runs/` | the run table and a record of each run that decided something |
 | `tools/` | everything that names the team's tools |
 
@@ -193,7 +161,32 @@ Closed, with the commits that landed them:
   (d71cddf); the own check of hold with the router's joined-input timing
   (b0544bd) and the ECO's equivalence proof (9bc8778).
 
+- Release 1.2 (`runs/release-1.2.rst`): release 1.1 folded into the
+  sources (83c9a8f, 98cc5e8); the breakdown of area and power (e03da02); the
+  synthesis cell list (6fbbbf1); the new outline, repair settings, scan
+  order by clock leaf, spare cells and the area and buffer figures (fc36abe);
+  RVT recovery in the ECO stage, the fanout cap and the clock cost by level
+  (b543b33); goals and pending rows (1501fe9). Met: standard-cell area
+  11,189 um2, 8,489 repair and hold buffers, 34 spare groups, die 50,052 um2,
+  setup +22.4 ps, hold +13.9 ps.
+
 Open, or known weaknesses:
+
+- Release 1.2 misses its power target: 93.1 mW against 91.0 mW after three
+  attempts (the cell list, repair and scan order; flops kept at x1, not
+  kept; RVT recovery with the fanout cap). Registers and macros take
+  78.8 mW, set by the RTL's clocking; reaching 91 mW needs register banks
+  gated behind wfr_clock_gate, an RTL change. It stands in `tb/pending`.
+- The own check sdc_views fails on release 1.2: the written SDC in a fresh
+  timing session reads func SS setup 11.8 ps against the sign-off's
+  22.4 ps, 10.6 ps apart against 8 ps. The cause was not worked out.
+- Release 1.2's figures are not recorded (`--record`) and its `--release`
+  run was not made; the record stays in `tb/pending`.
+- Integration-note figures that name no release are still release 1.0's.
+- The ECO stage's RVT recovery put back its whole first round in the
+  release run (1,731 cells stayed LVT).
+- The functional ECO scripts skip spare cells but have not been run on a
+  layout with spares.
 
 - Seven mutants survive (93.3% of all, 75% of control mutants caught): bit 27
   of the frame counter, the read-pending chip enable of one SRAM wrapper, the
@@ -231,8 +224,7 @@ Open, or known weaknesses:
   simulation.
 - A frame at eight iterations takes longer than 33,000 cycles. The latency
   limit applies at four iterations only, as the requirements state.
-- The cell count (79,798 synthesized, 80,514 for the patched copy of 1.1)
-  is above the plan's 50,000 at the smallest lane count allowed, and below
+- The cell count (78,569 synthesized in release 1.2) is above the plan's 50,000 at the smallest lane count allowed, and below
   the 100,000 ceiling.
 - A first version of the ECO hung the new `clear_done` flop on the lite
   clock. Every run of the top-level bench passed on that netlist; the
@@ -244,12 +236,7 @@ Open, or known weaknesses:
 - The rail-to-strap check misses one case: with an inner strap removed, the
   rails are 17.0 um from their next strap, under the 17.809 um pitch, so the
   M9 pair check catches that fault instead.
-- About 13,900 cells have two or three inputs on one net, because synthesis
-  covers a function with the cheapest cell (AO32x1 with A2 and A3 joined is
-  smaller than AO22x1). Timed with the router's joined-input timing, which
-  OpenSTA and so the sign-off do not use, release 1.0 and 1.1 both have FF
-  hold +12.8 ps, TT +21.5 ps and SS +33.9 ps in both modes, no endpoint
-  under 0, and the same worst slack as with each input alone; among the 100
-  worst FF endpoints joined timing costs up to 12.2 ps (`make joined-hold`,
-  `runs/release-1.1.rst`). Resynthesis without such covers is left to a
-  later job.
+- 2,864 cells have two or more inputs on one net in release 1.2 (13,877 in
+  1.1), mostly AO32x1, OAI322xp33 and AOI322xp5 covers. Timed with the
+  router's joined-input timing, release 1.2 has the same worst hold as with
+  each input alone (`make joined-hold`).
