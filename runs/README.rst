@@ -25,7 +25,7 @@ release-1.1, first ECO, dropped   ECO final    +14.8  0      +12.8  0          0
 release-1.1, ECO (97b9790)        sign-off     +24.8  0      +12.6  0          0     13,789   94,575
 release-1.2, first full run       sign-off     +25.9  0      +8.6   0          0     n/a      n/a
 release-1.2, C flops at x1, no    sign-off     +25.0  0      +10.0  0          0     n/a      n/a
-release-1.2, fanout 64 + RVT      sign-off     +17.9  0      +14.1  0          0     12,330   90,128
+release-1.2, fanout 64 + RVT      sign-off     +17.9  0      +14.1  0          0     n/a      90,123
 release-1.2 (1501fe9)             sign-off     +22.4  0      +13.9  0          0     12,330   90,128
 ================================= ============ ====== ====== ====== ========== ===== ======== ========
 
