@@ -1288,7 +1288,7 @@ Targets and where they are measured
    * - synthesized cells
      - 100,000
      - 50,000
-     - 79,798, release run
+     - 78,569, release 1.2 run
      - sign-off size
    * - last slope to last phase word, four iterations
      - 33,000 cycles
@@ -1303,32 +1303,32 @@ Targets and where they are measured
    * - insertion delay, ``core_clk``
      - 350 ps
      - 310 ps
-     - 311.9 ps, release run
+     - 312 ps, release 1.2 run
      - scripts/clock_report.tcl, sign-off clocks
    * - insertion delay, ``lite_clk``
      - 420 ps
      - 310 ps after padding
-     - 288.3 ps, release run
+     - 299 ps, release 1.2 run
      - scripts/clock_report.tcl, sign-off clocks
    * - clock skew
      - 80 ps
      - 40 ps from the tree
-     - 38.4 ps, release run
+     - 35 ps, release 1.2 run
      - scripts/clock_report.tcl, sign-off clocks
    * - static IR drop per net
      - 3%
      - 1.0%, 2.9% at the south-west edge
-     - 1.41% VDD, 1.09% VSS, release run
+     - 1.35%, release 1.2 run
      - sign-off ir
    * - SLVT share
      - 25% of cells
      - not estimated
-     - 0.7%, release run
+     - 1.5%, release 1.2 run
      - scripts/design_figures.py
    * - utilization, aspect ratio
      - 53%, 1.3
      - as planned
-     - 53%, 1.302
+     - 53.0%, 1.299, release 1.2 run
      - scripts/check_floorplan.py, scripts/design_figures.py
    * - pin sides, macro order and orientation, no strap below M8
      - as above
@@ -1338,7 +1338,7 @@ Targets and where they are measured
    * - setup at SS, hold at FF, port budgets
      - no negative slack
      - 180 ps or more to spare on the ports
-     - +24.8 ps setup, +12.6 ps hold, release run
+     - +22.4 ps setup, +13.9 ps hold, release 1.2 run
      - sign-off slack
    * - routing
      - no violation
