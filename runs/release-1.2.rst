@@ -596,10 +596,13 @@ own lines stay in tools/).
 ``make signoff`` therefore failed, on sdc_views: the written SDC in a fresh
 timing session reads func SS setup 11.8 ps against the sign-off's 22.4 ps,
 10.6 ps apart against a tolerance of 8 ps. Its cause was not worked out in
-this release; it stays open. The runs with ``--record`` and ``--release``
-were not made for lack of time, so the record stays pending and the release
-is not signed off by the sign-off command: SIGNOFF OPEN, with goals (power)
-and record open.
+this release; it stays open. In the same clone ``signoff run signoff/huntsman_wfr.toml --record`` then
+wrote 15 figures to runs/signoff.csv (committed with this record's last
+change) with the same figures as above, and ended SIGNOFF FAIL on one item
+only: nothing failed any more under the pending row of the record, which the
+command requires to be removed; it is removed in the same commit. The run
+with ``--release`` was not made for lack of time. The release is therefore
+not signed off by the sign-off command: the power goal stays open.
 
 What was estimated or not run
 -----------------------------

@@ -27,8 +27,9 @@ slack to RVT, the outline is sized again at 53%, and 34 spare cell groups
 stand ready for metal-only ECOs. One `make signoff` in a clean clone gave
 SIGNOFF OPEN (27 checks passed; open: the power goal at 93.1 mW against
 91.0 mW, and the record, whose figures moved), and every own check passed
-but sdc_views (10.6 ps from the sign-off against 8 ps). The runs with
-`--record` and `--release` were not made. Release 1.1 (97b9790) and release
+but sdc_views (10.6 ps from the sign-off against 8 ps). A later run with
+`--record` wrote the figures to `runs/signoff.csv`; the `--release` run was
+not made. Release 1.1 (97b9790) and release
 1.0 (be53a25) were signed off; each rebuilds from its own commit with
 `git checkout COMMIT && make signoff` (1.1's layout by its ECO targets, as
 its README says).
@@ -180,8 +181,7 @@ Open, or known weaknesses:
 - The own check sdc_views fails on release 1.2: the written SDC in a fresh
   timing session reads func SS setup 11.8 ps against the sign-off's
   22.4 ps, 10.6 ps apart against 8 ps. The cause was not worked out.
-- Release 1.2's figures are not recorded (`--record`) and its `--release`
-  run was not made; the record stays in `tb/pending`.
+- Release 1.2's `--release` run was not made.
 - Integration-note figures that name no release are still release 1.0's.
 - The ECO stage's RVT recovery put back its whole first round in the
   release run (1,731 cells stayed LVT).
