@@ -62,8 +62,10 @@ section Spare cells), which the top need not know of.
        LVS. The layout has no decap cells.
    * - ``huntsman_wfr.ss.spef``, ``huntsman_wfr.ff.spef``
      - SS, FF
-     - parasitics of the final layout. The kit has one set of extraction
-       rules, so the two files hold the same values.
+     - parasitics of the final layout, extracted by OpenROAD from the final
+       DEF with the kit's extraction rules and via resistances, as the
+       sign-off extracts them. The kit has one set of extraction rules, so
+       the two files hold the same values.
    * - ``huntsman_wfr_ss.lib``, ``huntsman_wfr_ff.lib``
      - SS, FF
      - timing models of the block, each written in a session with its own

@@ -4,7 +4,7 @@ HANDOFF      := $(BUILD)/handoff
 VIEWS        := $(BUILD)/final/views
 CORNERS      := ss ff
 MODES        := func shift
-VIEW_ENV      = RESULTS_DIR=$(BUILD) DESIGN_NETLIST=$(FLOW_NETLIST) VIEW_HOOK=$(PNR_VIEW_HOOK)
+VIEW_ENV      = RESULTS_DIR=$(BUILD) DESIGN_NETLIST=$(FLOW_NETLIST) VIEW_HOOK=$(PNR_VIEW_HOOK) VIEW_SPEF_DIR=$(VIEWS)
 VIEW_SCRIPT  := flow/$(DESIGN)/views.tcl
 
 VIEW_LEF      := $(VIEWS)/$(DESIGN).lef
@@ -12,10 +12,21 @@ VIEW_NETLIST  := $(VIEWS)/$(DESIGN).v
 VIEW_PHYSICAL := $(VIEWS)/$(DESIGN)_physical.v
 VIEW_LIBERTY  := $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
 VIEW_SDC      := $(foreach mode,$(MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
-VIEW_SPEF     := $(foreach corner,$(CORNERS),$(BUILD)/final/$(DESIGN).$(corner).spef)
+VIEW_SPEF     := $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN).$(corner).spef)
 MODEL_SDC     := $(VIEWS)/model_func.sdc
+PARASITICS_SCRIPT := flow/$(DESIGN)/handoff_parasitics.tcl
 
-$(VIEW_SPEF): $(FINAL_DB)
+# Hand-off parasitics: the final DEF extracted by OpenROAD, as the sign-off
+# extracts it (the script says why the router's own file is not handed off).
+# The DEF is written with the final database.
+$(VIEW_SPEF) &: $(FINAL_DB) $(PARASITICS_SCRIPT) $(FLOW_LIB)
+	@mkdir -p $(VIEWS)
+	RESULTS_DIR=$(BUILD) HANDOFF_DEF=$(BUILD)/final/$(DESIGN).def \
+	    HANDOFF_SPEF="$(foreach corner,$(CORNERS),$(corner)=$(VIEWS)/$(DESIGN).$(corner).spef)" \
+	    $(OPENROAD) -threads 4 -no_init -no_splash -exit $(PARASITICS_SCRIPT) > $(VIEWS)/parasitics.log 2>&1 \
+	    || { tail -20 $(VIEWS)/parasitics.log; exit 1; }
+	for spef in $(VIEW_SPEF); do test -s $$spef || exit 1; done
+	grep '^handoff parasitics:' $(VIEWS)/parasitics.log
 
 # Runs one session of the views script: $(call view_session,LOG,SETTINGS)
 define view_session
@@ -36,14 +47,14 @@ $(MODEL_SDC): constraints/$(DESIGN)_func.sdc
 	@mkdir -p $(dir $@)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(VIEWS)/$(DESIGN)_%.lib: $(FINAL_DB) $(MODEL_SDC) $(FLOW_LIB) $(VIEW_SCRIPT)
+$(VIEWS)/$(DESIGN)_%.lib: $(FINAL_DB) $(VIEW_SPEF) $(MODEL_SDC) $(FLOW_LIB) $(VIEW_SCRIPT)
 	$(call view_session,liberty_$*,VIEW_CORNERS=$* VIEW_SDC=$(MODEL_SDC) VIEW_LIBERTY=$@)
 	test -s $@
 	grep '^views:' $(VIEWS)/liberty_$*.log
 
 # Constraints are written from a session with both corners, so that each
 # port budget's reference register is the one nearest the mean at both.
-$(VIEWS)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(FINAL_DB) $(FLOW_LIB) $(VIEW_SCRIPT)
+$(VIEWS)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(FINAL_DB) $(VIEW_SPEF) $(FLOW_LIB) $(VIEW_SCRIPT)
 	$(call view_session,constraints_$*,VIEW_CORNERS="$(CORNERS)" VIEW_SDC=$< VIEW_CONSTRAINTS=$@)
 	test -s $@
 	! grep -n '^ *\(source\|proc\) ' $@
@@ -69,7 +80,7 @@ views: $(HANDOFF_FILES) model/wfr_model.py model/gen_cases.py doc/integration.rs
 	  row $(DESIGN).lef abstract all final/views/layout.log; \
 	  row $(DESIGN).v 'netlist without taps and fill' all final/views/layout.log; \
 	  row $(DESIGN)_physical.v 'netlist with taps, fill and supply pins' all final/views/layout.log; \
-	  for corner in $(CORNERS); do row $(DESIGN).$$corner.spef parasitics $$corner final/final.log; done; \
+	  for corner in $(CORNERS); do row $(DESIGN).$$corner.spef parasitics $$corner final/views/parasitics.log; done; \
 	  for corner in $(CORNERS); do row $(DESIGN)_$$corner.lib 'timing model' $$corner final/views/liberty_$$corner.log; done; \
 	  for mode in $(MODES); do row $(DESIGN)_$$mode.sdc constraints $$mode final/views/constraints_$$mode.log; done; \
 	  row integration.rst 'integration notes' all 'doc/integration.rst'; \

@@ -11,12 +11,22 @@ proc view_request {name} {
     return ""
 }
 
+# The hand-off parasitics, extracted as the sign-off extracts, in VIEW_SPEF_DIR
 proc read_parasitics {corners} {
+    global design
+    set folder [view_request VIEW_SPEF_DIR]
+    if {$folder eq ""} {
+        error "views: no VIEW_SPEF_DIR"
+    }
     foreach corner $corners {
+        set spef $folder/$design.$corner.spef
+        if {![file isfile $spef]} {
+            error "views: no parasitics $spef"
+        }
         if {[llength $corners] > 1} {
-            read_spef -corner $corner [stage_file final $corner.spef]
+            read_spef -corner $corner $spef
         } else {
-            read_spef [stage_file final $corner.spef]
+            read_spef $spef
         }
     }
 }
