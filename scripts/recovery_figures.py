@@ -8,8 +8,8 @@ decaps or spare cells; at most 11,500 um2.
 Buffers that repair and hold fixing add: the buffers, delay cells and
 inverters of the final DEF that the layout's repair made, known by the names
 that repair gives them (rebuffer, load_slew, fanout, split, wire, max_*,
-hold); at most 9,000. Clock tree buffers, port buffers, synthesis cells, scan
-output gates and spare cells don't count, and any other name on such a cell
+hold); at most 9,000. Clock tree buffers, port buffers (the scan inputs' among
+them), synthesis cells, scan output gates and spare cells don't count, and any other name on such a cell
 stops the check, so that a new kind of name is never left out unseen.
 """
 
@@ -26,7 +26,7 @@ BUFFER_MASTER = re.compile(r"^(BUF|HB|INV|CKINV)")
 REPAIR = re.compile(r"^(rebuffer|load_slew|fanout|split|wire|max_[a-z]+)\d+$")
 HOLD = re.compile(r"^hold\d+$")
 # buffers and inverters that repair did not add
-OTHER = re.compile(r"^(_\d+_|remap\d+|clkbuf_\S+|clkload\d+|clock_macro_\S+|cts_\S+|input\d+|output\d+|spare_\S+)$")
+OTHER = re.compile(r"^(_\d+_|remap\d+|clkbuf_\S+|clkload\d+|clock_macro_\S+|cts_\S+|input\d+|output\d+|scan_in_buffer_\d+|spare_\S+)$")
 
 
 class Fault(Exception):

@@ -143,7 +143,7 @@ proc kind_of {inst} {
         if {[regexp {^hold\d+$} $name]} {
             return "hold buffers"
         }
-        if {[regexp {^(input|output)\d+$} $name]} {
+        if {[regexp {^((input|output)\d+|scan_in_buffer_\d+)$} $name]} {
             return "port buffers"
         }
         if {[regexp {^(rebuffer|load_slew|fanout|split|wire|max_[a-z]+)\d+$} $name]} {

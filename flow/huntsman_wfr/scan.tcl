@@ -365,6 +365,43 @@ proc remove_idle_buffers {} {
     return $removed
 }
 
+# The net that a chain's first flop takes: the output of its scan input's
+# port buffer. A chain hung on the port's own net would leave the port buffer
+# idle, and the wire from the pin to the chain's first flop, up to 180 um from
+# the scan pins, would load the port directly. Where placement's repair had
+# already put a buffer on the port, buffer_ports gave it none, so the chain
+# gets a port buffer of its own at the pin, and the repair buffers, idle
+# once the chain leaves them, are removed.
+proc scan_head_net {chain} {
+    global scan_in_port port_buffer
+    set block [ord::get_db_block]
+    set net [scan_port_net $scan_in_port $chain]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] == 1} {
+        set inst [[lindex $loads 0] getInst]
+        if {[[$inst getMaster] getName] eq $port_buffer && [regexp {^input[0-9]+$} [$inst getName]]} {
+            return [list [net_of $inst Y] 0]
+        }
+    }
+    set name "scan_in_buffer_$chain"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] $name]
+    set out [odb::dbNet_create $block "${name}_net"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    set bpin [lindex [[$block findBTerm "$scan_in_port\[$chain\]"] getBPins] 0]
+    set pin [lindex [$bpin getBoxes] 0]
+    set core [$block getCoreArea]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [[$buffer getMaster] getWidth] / 2}]
+    $buffer setLocation [expr {max($x, [$core xMin])}] [$core yMin]
+    $buffer setPlacementStatus PLACED
+    return [list $out 1]
+}
+
 # Once the tree is built, each chain is stitched again with the flops of one
 # clock leaf next to each other. Neighbours in a chain then share their clock
 # arrival, and the shift paths need hold buffers only where a chain passes
@@ -377,6 +414,7 @@ proc restitch_by_clock_leaf {} {
     set before 0
     set chains {}
     set total 0
+    set port_buffers_added 0
     for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set flops [chain_flops $chain]
         if {[llength $flops] == 0} {
@@ -412,7 +450,8 @@ proc restitch_by_clock_leaf {} {
         }
 
         set last_before [lindex $flops end]
-        set previous [scan_port_net $scan_in_port $chain]
+        lassign [scan_head_net $chain] previous added
+        incr port_buffers_added $added
         set leaf ""
         foreach flop $order {
             set si [$flop findITerm SI]
@@ -445,4 +484,5 @@ proc restitch_by_clock_leaf {} {
         puts "scan: chain $chain of [llength $order] flops in [dict size $groups] clock leaves"
     }
     puts "scan: clock leaf changes along the chains $before before, $hops after; [remove_idle_buffers] idle buffers removed"
+    puts "scan: every chain starts behind a port buffer; $port_buffers_added of $scan_chains scan inputs had none from buffer_ports and got one at the pin"
 }
