@@ -11,10 +11,8 @@ Huntsman-WFR arithmetic. These notes are written for the top level, which
 places six copies of the block, and cover what it has to provide and what it
 gets.
 
-Figures from the layout name their release. Those of release 1.2 come from
-its release run (run record Release 1.2); those given for the "release run"
-without a number are release 1.0's (run record Release 1.0) and were not
-written again for release 1.2 except where the text says so. Figures of the
+Figures from the layout are release 1.2's, from its release run (run record
+Release 1.2), except where the text names release 1.0. Figures of the
 project's own checks name the check.
 
 Views
@@ -92,8 +90,8 @@ because the model would otherwise count the clock port's driver into every
 arc. Their setup and hold arcs carry the block's 5% on-chip variation, and
 their clock-to-output arcs do not, so the top should apply its usual cell
 derate to the block's instance. With that derate, the views' setup, hold and
-clock-to-output times agree with flat timing of the same ports within 3.4 ps
-at SS and 3.1 ps at FF (liberty_views check, release run). The check fails
+clock-to-output times agree with flat timing of the same ports within 2.0 ps
+at SS and 2.1 ps at FF (liberty_views check, release run). The check fails
 any port where the two differ by more than 5 ps either way.
 
 The same holds at inputs whose first gate takes the data bit on two of its
@@ -112,13 +110,14 @@ and with ``SE`` held at 1 that condition is always true. A plain OpenSTA
 session (sta or openroad with the kit's Liberty) then drops the unconditional
 arc that carries the rising edge, so ``lite_clk`` loses the latency up to its
 gate and the written shift SDC shows hold violations between the two clocks
-of up to 174.8 ps at SS and 123.8 ps at FF (release run). To time shift mode,
+of up to 174.8 ps at SS and 123.8 ps at FF (release 1.0's release run; not
+measured again). To time shift mode,
 read a copy of the kit's sequential libraries in which that condition is left
 out of the ``GCLK`` timing of the ICG cells
 (``when : "(ENA) + (!ENA * SE)"``). The sdc_views check makes such a copy at
 run time, outside the repository, and with it the written shift SDC gives
-33.9 ps of hold at SS and 12.8 ps at FF, against 34.0 and 12.6 ps from the
-sign-off command (release run).
+35.1 ps of hold at SS and 14.1 ps at FF, the sign-off command's figures
+(release run).
 
 Pins
 ----
@@ -160,19 +159,19 @@ edge, counted from the south-west corner of the 254.988 x 196.290 um die.
      - ``s_axil_*``, ``lite_phase``
      - 99
      - M5
-     - 30.060 to 130.668
+     - 30.060 to 127.404
      - ``lite_clk``, ``lite_phase`` on ``clk``
    * - west
      - ``s_axis_*``
      - 67
      - M4
-     - 81.324 to 92.268
+     - 81.708 to 92.940
      - ``clk``
    * - east
      - ``m_axis_*``
      - 131
      - M4
-     - 94.860 to 111.372
+     - 86.124 to 106.764
      - ``clk``
 
 The north edge carries no pins. ``s_axil_wdata[31:4]`` and
@@ -197,24 +196,24 @@ block's registers.
      - Latest sink
      - Skew
    * - ``core_clk``, SS
-     - 273.5 ps
-     - 287.9 ps
-     - 311.9 ps (``u_sram_ce``)
-     - 38.4 ps
+     - 283.6 ps
+     - 296.5 ps
+     - 316.4 ps (``u_sram_x1`` and registers)
+     - 32.8 ps
    * - ``lite_clk``, SS
-     - 286.8 ps
-     - 287.7 ps
-     - 288.2 ps
-     - 1.5 ps
+     - 302.6 ps
+     - 303.5 ps
+     - 304.5 ps
+     - 1.9 ps
    * - ``core_clk``, FF
-     - 139.2 ps
-     - 162.4 ps
-     - 172.9 ps
-     - 33.8 ps
+     - 144.2 ps
+     - 166.2 ps
+     - 179.0 ps
+     - 34.8 ps
 
-The SS rows come from scripts/clock_report.tcl on the extracted parasitics,
+The SS rows come from scripts/clock_report.tcl on the handed-off parasitics,
 with the 5% late derate of the constraints. The macros' clock pins arrive
-301.8 to 311.9 ps after the pin and the registers' 273.5 to 311.7 ps, against
+298.4 to 316.4 ps after the pin and the registers' 283.6 to 316.4 ps, against
 a limit of 350 ps. The clock report runs at SS only, so the FF row takes the
 earliest and latest register from the FF Liberty view's clock tree paths
 (rising edge at zero input slew, no derate, macros not included) and the mean
@@ -255,7 +254,7 @@ minimum outside delay is zero for every port.
 
 The budgets count from the arrival at one reference register of each clock,
 named in the written SDC, midway between its early and late arrival. In the
-release run these are the figures below, from flat timing with the extracted
+release run these are the figures below, from flat timing with the handed-off
 parasitics and the constraints' derates (liberty_views check). In mode
 ``shift`` every port has 4 ns of the 10 ns period outside.
 
@@ -268,24 +267,24 @@ parasitics and the constraints' derates (liberty_views check). In mode
      - Late
      - Midway
    * - ``core_clk``, SS
-     - 243.8 ps
-     - 288.0 ps
-     - 265.9 ps
+     - 249.8 ps
+     - 297.2 ps
+     - 273.5 ps
    * - ``core_clk``, FF
-     - 149.7 ps
-     - 175.2 ps
-     - 162.4 ps
+     - 152.9 ps
+     - 179.6 ps
+     - 166.2 ps
    * - ``lite_clk``, SS
-     - 245.0 ps
-     - 287.8 ps
-     - 266.4 ps
+     - 260.0 ps
+     - 303.5 ps
+     - 281.7 ps
    * - ``lite_clk``, FF
-     - 150.4 ps
-     - 175.3 ps
-     - 162.8 ps
+     - 155.7 ps
+     - 180.4 ps
+     - 168.0 ps
 
-With the Liberty views in a wrapper, these budgets leave 86.0 ps of setup and
-49.6 ps of hold slack at SS, and 227.8 ps of setup and 11.3 ps of hold slack
+With the Liberty views in a wrapper, these budgets leave 51.1 ps of setup and
+57.2 ps of hold slack at SS, and 214.6 ps of setup and 15.7 ps of hold slack
 at FF (liberty_views check, release run).
 
 The block is timed with a BUFx4_ASAP7_75t_L driving every input, ``clk``
@@ -444,8 +443,8 @@ Scan
 ----
 
 The block has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``,
-of 1,912 or 1,913 flops each and 15,297 in all (scan_shift_sim check, release
-run), shifted at up to 100 MHz with ``scan_en`` high. Every flop is a scan
+of 1,916 or 1,917 flops each and 15,333 in all, 34 spare flops among them
+(scan_shift_sim check, release run), shifted at up to 100 MHz with ``scan_en`` high. Every flop is a scan
 flop whose only output is inverted, so each chain inverts the data once per
 flop and the pattern generator must take each chain's length and polarity from
 the netlist. The memories are not in the chains. ``scan_en`` should

@@ -105,8 +105,9 @@ reset-x-sim: $(CELL_MODELS) $(foreach view,$(RESET_X_NETLISTS),$(lastword $(subs
 reset-x-sim-fails: $(CELL_MODELS)
 	$(call expect_fail,$(RESET_X) --work $(CHECKS_DIR)/faults/reset_x --rtl --top reset_x_no_lite_reset_tb,$(CHECKS_DIR)/faults/reset_x.log)
 
-# clock insertion delay and skew
-CLOCK_SPEF  ?= $(FINAL_SPEF)
+# clock insertion delay and skew, on the hand-off parasitics, which are
+# extracted as the sign-off extracts
+CLOCK_SPEF  ?= $(BUILD)/final/views/$(DESIGN).ss.spef
 CLOCK_REPORT = CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(CLOCK_SPEF) $(OPENROAD_RUN) scripts/clock_report.tcl
 
 clock-report: $(FINAL_DEF) $(CLOCK_SPEF)
