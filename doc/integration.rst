@@ -11,7 +11,7 @@ Huntsman-WFR arithmetic. These notes are written for the top level, which
 places six copies of the block, and cover what it has to provide and what it
 gets.
 
-Figures from the layout are release 1.2's, from its release run (run record
+Figures from the layout are release 1.2's, from its second release run, ffaf843 (run record
 Release 1.2), except where the text names release 1.0. Figures of the
 project's own checks name the check.
 
@@ -408,7 +408,7 @@ ring's north and south sides and the strap vias, and it is obstructed over the
 whole block like M1 to M7.
 
 The sign-off ir check measures the block's own static drop on each net from
-these pins, at the slow corner (0.63 V) and the workload's power of 96.3 mW.
+these pins, at the slow corner (0.63 V) and the workload's power of 93.5 mW.
 In that power each memory draws its Liberty power plus the 3 mW that the
 specification adds, about 6.1 mW in all.
 
@@ -420,10 +420,10 @@ specification adds, about 6.1 mW in all.
      - Worst drop
      - Limit
    * - ``VDD``
-     - 1.41% (8.86 mV)
+     - 1.34% (8.45 mV)
      - 3% (18.9 mV)
    * - ``VSS``
-     - 1.09% (6.87 mV)
+     - 1.19% (7.47 mV)
      - 3% (18.9 mV)
 
 The top's drop to the pins adds to the block's, so the top's budget is what

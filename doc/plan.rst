@@ -1303,22 +1303,22 @@ Targets and where they are measured
    * - insertion delay, ``core_clk``
      - 350 ps
      - 310 ps
-     - 312 ps, release 1.2 run
+     - 316 ps, release 1.2 run
      - scripts/clock_report.tcl, sign-off clocks
    * - insertion delay, ``lite_clk``
      - 420 ps
      - 310 ps after padding
-     - 299 ps, release 1.2 run
+     - 304 ps, release 1.2 run
      - scripts/clock_report.tcl, sign-off clocks
    * - clock skew
      - 80 ps
      - 40 ps from the tree
-     - 35 ps, release 1.2 run
+     - 33 ps, release 1.2 run
      - scripts/clock_report.tcl, sign-off clocks
    * - static IR drop per net
      - 3%
      - 1.0%, 2.9% at the south-west edge
-     - 1.35%, release 1.2 run
+     - 1.34%, release 1.2 run
      - sign-off ir
    * - SLVT share
      - 25% of cells
@@ -1338,7 +1338,7 @@ Targets and where they are measured
    * - setup at SS, hold at FF, port budgets
      - no negative slack
      - 180 ps or more to spare on the ports
-     - +22.4 ps setup, +13.9 ps hold, release 1.2 run
+     - +27.3 ps setup, +14.1 ps hold, release 1.2 run
      - sign-off slack
    * - routing
      - no violation

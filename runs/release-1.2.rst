@@ -15,7 +15,7 @@ own layout, rebuilt from f66dcd0 (``make eco-gds``) with its power taken by
 ``signoff run signoff/huntsman_wfr_eco.toml --only power`` and the breakdown
 of this release's scripts run on it. Trial runs were made from the working
 copy of the flow, one change at a time; the release figures come from the
-release run below, on 1501fe9.
+second release run below, on ffaf843.
 
 Release 1.1 broken down
 -----------------------
@@ -23,9 +23,9 @@ Release 1.1 broken down
 ``make breakdown`` (flow/huntsman_wfr/breakdown.tcl and scripts/breakdown.py)
 lists every instance of a routed database with its unit and kind, and joins
 it with the sign-off's power per instance. Its sums must equal the sign-off's
-figures within 0.5%, and did to the last digit in both runs here.
+figures within 0.5%, and did to the last digit in every run here.
 
-.. list-table:: Area by kind, standard cells, um2 (cells)
+.. list-table:: Area by kind, standard cells, um2 (cells); release 1.2 from its second release run
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -35,8 +35,8 @@ figures within 0.5%, and did to the last digit in both runs here.
      - Change
    * - registers
      - 5,623.9 (15,299)
-     - 5,643.1 (15,299)
-     - +19.2
+     - 5,644.2 (15,299)
+     - +20.3
    * - clock gates
      - 4.1 (7)
      - 4.5 (7)
@@ -47,38 +47,38 @@ figures within 0.5%, and did to the last digit in both runs here.
      - -6.6
    * - lane multipliers
      - 846.4 (6,829)
-     - 753.0 (7,163)
-     - -93.4
+     - 770.8 (7,285)
+     - -75.6
    * - other logic
      - 6,181.0 (58,198)
-     - 5,092.6 (58,117)
-     - -1,088.4
+     - 5,120.0 (58,309)
+     - -1,061.0
    * - repair buffers
      - 760.4 (10,262)
-     - 636.0 (7,517)
-     - -124.4
+     - 672.2 (7,833)
+     - -88.2
    * - hold buffers
      - 250.6 (3,164)
-     - 62.7 (972)
-     - -187.9
+     - 59.4 (918)
+     - -191.2
    * - port buffers
      - 29.8 (274)
-     - 20.1 (277)
-     - -9.7
+     - 20.7 (284)
+     - -9.1
    * - spare cells
      - 0
      - 31.7 (340)
      - +31.7
    * - standard cells, no taps or fill
      - 13,788.8 (94,575)
-     - 12,329.8 (90,128)
-     - -1,459.0 (-10.6%)
+     - 12,409.5 (90,711)
+     - -1,379.3 (-10.0%)
    * - taps
      - 250.3
      - 246.8
      - -3.5
 
-.. list-table:: Power at SS with the workload's activity, mW
+.. list-table:: Power at SS with the workload's activity, mW; release 1.2 from its second release run
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -88,52 +88,52 @@ figures within 0.5%, and did to the last digit in both runs here.
      - Change
    * - clock network (group)
      - 5.669
-     - 5.567
-     - -0.102
+     - 5.574
+     - -0.095
    * - registers (group)
      - 17.472
-     - 17.623
-     - +0.151
+     - 17.649
+     - +0.177
    * - combinational (group)
      - 11.938
-     - 8.749
-     - -3.189
+     - 9.121
+     - -2.817
    * - macros (group)
      - 61.263
-     - 61.162
-     - -0.101
+     - 61.164
+     - -0.099
    * - total, sign-off power_mw
      - 96.341
-     - 93.101
-     - -3.240
+     - 93.508
+     - -2.833
    * - outside the macros
      - 35.078
-     - 31.939
-     - -3.139
+     - 32.344
+     - -2.734
    * - internal (kind)
      - 51.665
-     - 49.684
-     - -1.981
+     - 49.949
+     - -1.716
    * - switching (kind)
      - 12.861
-     - 11.791
-     - -1.070
+     - 11.858
+     - -1.003
    * - leakage (kind)
      - 1.816
-     - 1.626
-     - -0.190
+     - 1.701
+     - -0.115
    * - other logic
      - 8.009
-     - 5.343
-     - -2.666
+     - 5.532
+     - -2.477
    * - lane multipliers
      - 1.065
-     - 0.835
-     - -0.230
+     - 0.870
+     - -0.195
    * - repair buffers
      - 2.588
-     - 2.519
-     - -0.069
+     - 2.668
+     - +0.080
    * - hold buffers
      - 0.268
      - 0.046
@@ -185,38 +185,38 @@ macros                    0.000        0.000       0.000             0.000      
 all                      17.472        0.054       5.615             1.065        8.009           2.588         0.268         0.009        0.000        0.000  0.000       0.000  61.263  96.341
 ====================  =========  ===========  ==========  ================  ===========  ==============  ============  ============  ===========  ===========  =====  ==========  ======  ======
 
-Release 1.2, release run, area by unit and kind, um2 (``make breakdown``):
+Release 1.2, second release run, area by unit and kind, um2 (``make breakdown``):
 
 ====================  =========  ===========  ==========  ================  ===========  ==============  ============  ============  ===========  ===========  ====  ==========  ======  ======
 unit                  registers  clock gates  clock tree  lane multipliers  other logic  repair buffers  hold buffers  port buffers  spare logic  spare flops  taps  fill/decap  macros     all
 ====================  =========  ===========  ==========  ================  ===========  ==============  ============  ============  ===========  ===========  ====  ==========  ======  ======
-intake                      603            0           0                 0          360              45            15             5            2            1    24       1,609       0   2,665
-stencil                   1,452            0           0               235        1,318              65             9             0            1            1    22       5,155       0   8,258
-transfer                    970            0           0                26          676              67             4             0            1            1    24       2,579       0   4,348
-lanes                     1,142            0           0               470        1,359             155             6             0            2            1    40       4,294       0   7,470
-scalar and sequencer        639            0           0                12          702             101            18             1            7            5    21       2,107       0   3,613
-registers and clocks         29            4          86                 0           16               1             5             5            0            0     4         804       0     956
-output                      130            0           0                 0           71              21             1            10            0            0     5         528       0     767
-memory read path            677            0           0                11          590             181             4             0            6            4   106       2,498       0   4,076
+intake                      603            0           0                 0          358              42            13             5            2            1    23       1,595       0   2,642
+stencil                   1,450            0           0               191        1,317              90             9             0            1            1    22       4,992       0   8,074
+transfer                    970            0           0                28          682              75             4             0            1            1    24       2,534       0   4,320
+lanes                     1,142            0           0               529        1,370             160             6             0            1            1    39       4,378       0   7,627
+scalar and sequencer        640            0           0                11          703              97            18             1            7            5    21       2,144       0   3,648
+registers and clocks         29            4          86                 0           17               1             6             5            0            0     4         805       0     957
+output                      130            0           0                 0           72              23             1            10            0            0     5         505       0     746
+memory read path            679            0           0                11          602             184             3             0            6            4   108       2,541       0   4,140
 macros                        0            0           0                 0            0               0             0             0            0            0     0           0  14,045  14,045
-all                       5,643            4          86               753        5,093             636            63            20           19           12   247      19,575  14,045  46,197
+all                       5,644            4          86               771        5,120             672            59            21           19           12   247      19,496  14,045  46,197
 ====================  =========  ===========  ==========  ================  ===========  ==============  ============  ============  ===========  ===========  ====  ==========  ======  ======
 
-Release 1.2, release run, power by unit and kind, mW, with power.macro_mw:
+Release 1.2, second release run, power by unit and kind, mW, with power.macro_mw:
 
 ====================  =========  ===========  ==========  ================  ===========  ==============  ============  ============  ===========  ===========  =====  ==========  ======  ======
 unit                  registers  clock gates  clock tree  lane multipliers  other logic  repair buffers  hold buffers  port buffers  spare logic  spare flops   taps  fill/decap  macros     all
 ====================  =========  ===========  ==========  ================  ===========  ==============  ============  ============  ===========  ===========  =====  ==========  ======  ======
-intake                    1.769        0.000       0.000             0.000        0.056           0.136         0.005         0.001        0.000        0.003  0.000       0.000   0.000   1.970
-stencil                   5.641        0.000       0.000             0.376        2.384           0.313         0.010         0.000        0.000        0.002  0.000       0.000   0.000   8.726
-transfer                  1.642        0.000       0.000             0.037        0.548           0.164         0.002         0.000        0.000        0.002  0.000       0.000   0.000   2.396
-lanes                     4.053        0.000       0.000             0.403        1.527           0.632         0.008         0.000        0.000        0.004  0.000       0.000   0.000   6.626
-scalar and sequencer      1.955        0.000       0.000             0.013        0.315           0.288         0.018         0.000        0.000        0.014  0.000       0.000   0.000   2.603
-registers and clocks      0.057        0.080       5.487             0.000        0.002           0.001         0.000         0.002        0.000        0.000  0.000       0.000   0.000   5.629
-output                    0.374        0.000       0.000             0.000        0.013           0.133         0.000         0.002        0.000        0.000  0.000       0.000   0.000   0.522
-memory read path          2.097        0.000       0.000             0.007        0.498           0.853         0.003         0.000        0.000        0.011  0.000       0.000   0.000   3.468
-macros                    0.000        0.000       0.000             0.000        0.000           0.000         0.000         0.000        0.000        0.000  0.000       0.000  61.162  61.162
-all                      17.587        0.080       5.487             0.835        5.343           2.519         0.046         0.005        0.000        0.036  0.000       0.000  61.162  93.101
+intake                    1.769        0.000       0.000             0.000        0.059           0.119         0.005         0.001        0.000        0.003  0.000       0.000   0.000   1.956
+stencil                   5.612        0.000       0.000             0.316        2.423           0.427         0.009         0.000        0.000        0.002  0.000       0.000   0.000   8.790
+transfer                  1.641        0.000       0.000             0.040        0.573           0.197         0.002         0.000        0.000        0.002  0.000       0.000   0.000   2.454
+lanes                     4.063        0.000       0.000             0.493        1.625           0.628         0.007         0.000        0.000        0.002  0.000       0.000   0.000   6.818
+scalar and sequencer      1.966        0.000       0.000             0.011        0.327           0.293         0.018         0.000        0.000        0.015  0.000       0.000   0.000   2.630
+registers and clocks      0.057        0.080       5.494             0.000        0.002           0.001         0.000         0.002        0.000        0.000  0.000       0.000   0.000   5.636
+output                    0.376        0.000       0.000             0.000        0.016           0.134         0.000         0.002        0.000        0.000  0.000       0.000   0.000   0.529
+memory read path          2.130        0.000       0.000             0.009        0.507           0.870         0.003         0.000        0.000        0.012  0.000       0.000   0.000   3.530
+macros                    0.000        0.000       0.000             0.000        0.000           0.000         0.000         0.000        0.000        0.000  0.000       0.000  61.164  61.164
+all                      17.613        0.080       5.494             0.870        5.532           2.668         0.046         0.005        0.000        0.036  0.000       0.000  61.164  93.508
 ====================  =========  ===========  ==========  ================  ===========  ==============  ============  ============  ===========  ===========  =====  ==========  ======  ======
 
 Changes, causes and what they moved
@@ -247,7 +247,7 @@ sign-off run of slack and power (``--only slack,power``).
 3. Scan chains stitched again by clock leaf after the tree, and the delay
    cells for hold repair (fc36abe). Chains stitched by place crossed from one
    clock leaf to another 9,365 times, and each crossing is a QN-to-SI hold
-   path between two leaves' arrivals. Grouped by leaf, the release run has
+   path between two leaves' arrivals. Grouped by leaf, the first release run has
    525 crossings (8,362 before the restitch), and hold repair at the tree
    added 288 buffers, against 1,065 without both changes. Release 1.1 had
    3,164 hold buffers, 2,319 of them on scan inputs (scripts/buffer_ends.py);
@@ -258,12 +258,12 @@ sign-off run of slack and power (``--only slack,power``).
    at its end, and a few took detours through the macro channels (the worst
    from u_solver.u_sequencer.tag_a_mem_d[6] at (114, 104) through mux logic
    at (101, 187) to pointwise_a[17] at (129, 91)). A second round on the new
-   routes reached +11.9 ps. The release run needed one round (+9.1 ps).
+   routes reached +11.9 ps. The first release run needed one round (+9.1 ps).
 
 5. The scan outputs' port buffers (fc36abe). With the small cells allowed,
    synthesis drove the eight tied-off scan outputs through HB1xp67 port
    buffers, which stitching left unconnected; the breakdown found them as
-   cells of no unit. Stitching now removes them (8 in the release run).
+   cells of no unit. Stitching now removes them (8 in each release run).
 
 6. Spare flops protected (fc36abe). The first full run resized one spare
    flop to SDFHx2; the spare-cell check now fails a spare that differs from
@@ -283,7 +283,47 @@ sign-off run of slack and power (``--only slack,power``).
    10 ps aim (which also had changes 5 and 6) power went from 93.54 to
    93.16 mW and sign-off setup from +25.9 to +15.3 ps, so
    the aim is now 15 ps or the slack before recovery, whichever is lower.
-   In the release run it swapped 13,952 cells, 647 of them flops (the first round of 1,731 was put back whole, see below) cells.
+   In the first release run it swapped 13,952 cells, 647 of them flops (the
+   first round of 1,731 was put back whole, see below). In the second
+   release run it swapped none: the slack before recovery, 6.9 ps in the
+   router's timing, set the aim, and in each round a path fell a hair under
+   it with no swapped cell on or beside it, so each round was put back
+   whole (1,952, 6,356 and 9,932 cells).
+
+9. Hand-off parasitics extracted as the sign-off extracts (e888fed, edbc87c).
+   The first release run failed the own check sdc_views: the handed-off
+   functional SDC in a plain OpenSTA session read 11.8 ps of SS setup slack
+   against the sign-off's 22.4 ps. The same session on the sign-off's own
+   parasitics read 22.4 ps exactly, so the constraints were right and the
+   parasitics differed. The router's extraction of that run's DEF carries
+   148.9 pF over the 95,424 nets that both files hold, OpenROAD's with the
+   same rules and the kit's via resistances 138.1 pF (0.81 against 1.46
+   million coupling capacitors), and the router's file was the one handed
+   off. ``make views`` now extracts the final DEF in OpenROAD
+   (flow/huntsman_wfr/handoff_parasitics.tcl); the file equals the
+   sign-off's to the last digit on that layout, and the Liberty views and
+   the clock report read it. The layout stages keep the router's
+   extraction, which is the more pessimistic for setup: the final stage's
+   own report reads 6.9 ps of setup slack where the sign-off reads 27.3 ps
+   on the second release run.
+
+10. Scan chains start behind their scan input's port buffer (cf8a5ab). With
+    the new parasitics, liberty_views failed instead: the SS view's setup
+    and hold at ``scan_in[7]`` differed from flat timing by 6.3 and 5.4 ps
+    (tolerance 5), the hold on the optimistic side. The pin drove 15 fF of
+    wire straight to a repair buffer 88 um away and on to the chain's first
+    flop 180 um from the scan pins: the restitch by clock leaf had hung each
+    chain on the port's own net, which left the scan inputs' port buffers
+    idle, and they were removed. Chains now start behind the port buffer,
+    and the three scan inputs that placement's repair had buffered, which
+    buffer_ports therefore skipped, get one at the pin. The views then
+    agree with flat timing within 2.0 ps at SS and 2.1 ps at FF. The change
+    moved repair at the tree onto another course (2,279 buffers inserted
+    and 1,217 removed, against 497 and 723), so the second release run has
+    583 more cells than the first (90,711), 8,751 repair and hold buffers
+    (7,833 and 918, from 8,489), 0.41 mW more power (93.508 mW: 0.37 of it
+    combinational) and 4.9 ps more setup slack (+27.3 ps). No setting was
+    changed to steer that course back.
 
 .. list-table:: Trial and release runs, sign-off figures (``--only slack,power`` unless marked)
    :header-rows: 1
@@ -325,11 +365,17 @@ sign-off run of slack and power (``--only slack,power``).
      - +14.1
      - 8,484
      - yes
-   * - release run (1501fe9), whole sign-off
+   * - first release run (1501fe9), whole sign-off
      - 93.10
      - +22.4
      - +13.9
      - 8,489
+     - views failed
+   * - second release run (ffaf843), whole sign-off
+     - 93.51
+     - +27.3
+     - +14.1
+     - 8,751
      - release
 
 Flops kept at x1 (run C) saved 0.58 mW of register power, since an SDFHx4
@@ -366,11 +412,12 @@ The clock buffers and gates stay LVT. RVT buffers have about 8 to 14% less
 internal power in the slow corner's tables, and the tree's buffers take
 about 1.4 mW of internal power, so RVT would save about 0.15 mW; they are
 also slower, and the core clock's insertion delay, 340 ps at the clock tree
-stage and 312 ps routed in the release run against a 350 ps limit, has no
+stage and 312 ps routed in the first release run (316 ps in the second, on
+the hand-off parasitics) against a 350 ps limit, has no
 room for them.
 
 ``make clock-cost`` lists the clock tree by level with the sign-off's power
-of its drivers. In the release run:
+of its drivers. In the first release run:
 
 ::
 
@@ -396,6 +443,8 @@ internal power, and the macros' clock pins, 29.6 mW, are out of their reach.
 The targets against release 1.1
 -------------------------------
 
+Release 1.2's figures are those of its second release run (ffaf843).
+
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
@@ -407,7 +456,7 @@ The targets against release 1.1
    * - power, sign-off figure, workload at SS
      - 96.3 mW (35.0 outside the macros)
      - at most 91.0 mW
-     - 93.1 mW (31.9 outside the macros): missed, pending
+     - 93.5 mW (32.3 outside the macros): missed, pending; 93.1 mW in the first release run
    * - standard-cell area at the floorplan, with the scan swap, no taps or spares
      - 12,486 um2 (1.0)
      - at most 11,500 um2
@@ -415,7 +464,7 @@ The targets against release 1.1
    * - buffers that repair and hold fixing add
      - about 13,280 (1.0); 13,426 in 1.1
      - at most 9,000
-     - 8,489: 7,517 repair, 972 hold (make recovery-figures)
+     - 8,751: 7,833 repair, 918 hold (make recovery-figures)
    * - die area
      - 52,524 um2
      - what 53% gives, at most 52,524 um2
@@ -423,11 +472,11 @@ The targets against release 1.1
    * - setup slack, func, SS
      - +24.8 ps
      - at least +15 ps
-     - +22.4 ps (TT +151.0, FF +211.1)
+     - +27.3 ps (TT +158.3, FF +213.8)
    * - hold slack, FF
      - +12.6 ps
      - at least +10 ps
-     - +13.9 ps (TT +21.9, SS +34.3)
+     - +14.1 ps (TT +23.0, SS +35.1)
    * - spare-cell groups
      - 0
      - at least 20
@@ -435,15 +484,15 @@ The targets against release 1.1
    * - cells with joined inputs
      - 13,877
      - reported
-     - 2,864 (scripts/buffer_ends.py)
+     - 2,873 (scripts/buffer_ends.py)
    * - insertion delay, core_clk / lite_clk
      - 312 / 289 ps
      - 350 / 420 ps
-     - 312 / 299 ps, skew 35 / 2 ps (clock_report)
+     - 316 / 304 ps, skew 33 / 2 ps (clock_report)
    * - IR drop
      - 1.41%
      - 3%
-     - 1.35% (8.49 mV), estimate
+     - 1.34% (8.45 mV), estimate
    * - SLVT share
      - 0.7%
      - 25%
@@ -467,9 +516,11 @@ Power: three attempts
 The power target is missed. The three attempts were: the cell list, repair
 settings and scan order (changes 1 to 4: 96.3 to 93.5 mW), flops kept at x1
 (run C: -0.3 mW, not kept), and RVT recovery in the ECO stage with the fanout
-cap (93.5 to 93.1 mW). What limits it: registers and macros take 78.8 mW of
+cap (93.5 to 93.1 mW). The second release run, with the scan inputs' port
+buffers restored (change 10), reads 93.5 mW, the release figure; 93.1 mW
+stays the best seen. What limits it: registers and macros take 78.8 mW of
 the 91.0 mW, set by the RTL's clocking, and the clock tree and all logic
-take the rest, about 14.3 mW, of which at most a few tenths are within reach
+take the rest, about 14.7 mW, of which at most a few tenths are within reach
 of Vt, sizing or tree settings. Reaching 91 mW needs about 2 mW off the
 registers' clock pins, which means gating register banks that hold their
 value, a change of the RTL and its clock gates, which stand behind
@@ -482,7 +533,7 @@ figure.
 Spare cells
 -----------
 
-``make spare-cells`` on the release run's final DEF (group centre, the largest distance of a cell from it, and the cells):
+``make spare-cells`` on the second release run's final DEF (group centre, the largest distance of a cell from it, and the cells):
 
 ::
 
@@ -507,23 +558,22 @@ Spare cells
     g17        231.3    69.0     1.7  nand 2, nor 2, inv 2, buf 1, ao 1, flop 1, tie 1
     g18         22.4    95.6     1.6  nand 2, nor 2, inv 2, buf 1, ao 1, flop 1, tie 1
     g19         64.2    95.7     1.7  nand 2, nor 2, inv 2, buf 1, ao 1, flop 1, tie 1
-    g20        106.0    95.8     1.8  nand 2, nor 2, inv 2, buf 1, ao 1, flop 1, tie 1
+    g20        106.0    95.8     1.6  nand 2, nor 2, inv 2, buf 1, ao 1, flop 1, tie 1
     g21        147.7    95.7     1.7  nand 2, nor 2, inv 2, buf 1, ao 1, flop 1, tie 1
     g22        189.5    95.8     1.9  nand 2, nor 2, inv 2, buf 1, ao 1, flop 1, tie 1
     g23        231.3    95.7     1.7  nand 2, nor 2, inv 2, buf 1, ao 1, flop 1, tie 1
     g24        205.5   193.1     1.1  nand 2, nor 2, inv 2, buf 1, ao 1, flop 1, tie 1
     g25         48.8   193.4     1.9  nand 2, nor 2, inv 2, buf 1, ao 1, flop 1, tie 1
     g26        129.0   175.6     1.6  nand 2, nor 2, inv 2, buf 1, ao 1, flop 1, tie 1
-    g27         77.1   147.9     1.3  nand 2, nor 2, inv 2, buf 1, ao 1, flop 1, tie 1
+    g27         77.1   147.9     1.2  nand 2, nor 2, inv 2, buf 1, ao 1, flop 1, tie 1
     g28        176.6   148.6     1.9  nand 2, nor 2, inv 2, buf 1, ao 1, flop 1, tie 1
     g29        228.3   146.5     1.7  nand 2, nor 2, inv 2, buf 1, ao 1, flop 1, tie 1
     g30         25.3   149.5     1.6  nand 2, nor 2, inv 2, buf 1, ao 1, flop 1, tie 1
     g31        128.9   133.4     1.0  nand 2, nor 2, inv 2, buf 1, ao 1, flop 1, tie 1
-    g32         99.9   192.8     1.9  nand 2, nor 2, inv 2, buf 1, ao 1, flop 1, tie 1
+    g32         99.8   192.8     1.7  nand 2, nor 2, inv 2, buf 1, ao 1, flop 1, tie 1
     g33        176.9   189.5     1.5  nand 2, nor 2, inv 2, buf 1, ao 1, flop 1, tie 1
     34 groups, 340 cells, 31.7 um2: 34 AO22x1_ASAP7_75t_R, 34 BUFx2_ASAP7_75t_R, 68 INVx1_ASAP7_75t_R, 68 NAND2xp5_ASAP7_75t_R, 68 NOR2xp33_ASAP7_75t_R, 34 SDFHx1_ASAP7_75t_R, 34 TIELOx1_ASAP7_75t_R
     15299 registers, the farthest 33.0 um from a group: u_intake.partial_row\[15\]\[20\]$_DFFE_PP_ at 47.7 124.3, nearest g19
-    spare_cells: PASS 34 groups, 15299 registers within 33.0 um of a group (limit 40 um)
 
 The groups are named ``spare_gNN_*``: ``get_cells spare_g07_*`` finds one group and ``get_cells spare_*_flop*`` every spare flop. Groups g00 to g23 stand on a grid of six columns and four rows below the macro row; g24 to g33 were added at the registers farthest from every group, up the channels and in the north corners. The spare flops are SDFHx1 on the stall-gated clock in the scan chains, for the reasons in the plan's section Spare cells.
 
@@ -537,10 +587,10 @@ core of 48,121 um2, 711 rows of 0.27 um (191.970 um) by 4,642 sites of 0.054
 um (250.668 um), and with the 2.16 um margin a die of 254.988 x 196.290 um,
 50,052 um2 (1.299:1), against 261.468 x 200.880 um (52,524 um2) for releases
 1.0 and 1.1. The die area saved is 2,472 um2 (4.7%). The floorplan gives
-53.0% (floorplan log of the release run). The pins are placed by the same
+53.0% (floorplan log of both release runs). The pins are placed by the same
 queries on the new edges, the macro row keeps its 10 um pin channels, and
 the gaps between pairs shrink from 9.99 to 8.37 um. The global routes of the
-release run leave 0.6% of the die above 100% of what detailed routing can
+first release run leave 0.6% of the die above 100% of what detailed routing can
 fill, with every gcell edge still having free tracks, at the channels' mouths
 below the macro row as before (congestion map below), so the row stays.
 
@@ -550,76 +600,101 @@ below the macro row as before (congestion map below), so the row stays.
 .. image:: release-1.2-congestion.png
    :width: 600
 
-The release run
----------------
+The release runs
+----------------
 
-One ``make signoff`` with its default arguments in a clean clone of 1501fe9
-(/var/cache, an empty home, 53 minutes). The layout repeated the trial run of
-that flow. The sign-off command's last lines:
+First release run (1501fe9). One ``make signoff`` with its default arguments
+in a clean clone (/var/cache, an empty home, 53 minutes) gave SIGNOFF OPEN:
+27 checks passed; open were the power goal (93.101 mW) and the record, whose
+figures had moved with the new outline (both on the pending list). Every own
+check passed but sdc_views (func SS setup 11.8 ps in a plain session against
+the sign-off's 22.4 ps, 10.6 ps apart against 8). A run with ``--record`` in
+the same clone wrote runs/signoff.csv (b6390a8) and the record's pending row
+was removed. Its cause, found afterwards, and the fix that followed are
+changes 9 and 10 above; those changes made a second release run necessary.
+
+Second release run (ffaf843). One ``make signoff`` with its default
+arguments in a clean clone (/var/cache, an empty home, 49 minutes). Its final
+DEF equals that of main's build of the same commit byte for byte. The
+sign-off command's last lines:
 
 ::
 
-    PASS  routing      6 of 6 items passed, 1420 s
-    PASS  rtl          7 of 7 items passed, 2061 s
+    PASS  rtl          7 of 7 items passed, 1694 s
+            note: not a full proof: 1268 of 47490 compare points rest on 20000 random cycles (...)
     N/A   levels       no macro is a hardened block with a gds and no netlist
     OPEN  goals        6 of 7 items passed, 0 s
-    PASS  faults       7 of 7 items passed, 112 s
-    OPEN  record       12 of 17 items passed, 0 s
-    figures: bench_latency_cycles=27966 bench_turnaround_cycles=30 synth_cells=78569 die_area_um2=50052 core_area_um2=48121 cell_area_um2=12330 wire_length_um=8.1899e+05 power_mw=93.101 period_ns=0.909 setup_slack_ns=0.02239 hold_slack_ns=0.013938 timed_endpoints=64336 exceptions=10 excepted_endpoints=8 max_delays_ns=0.909
-    SIGNOFF OPEN huntsman_wfr (not signed off): 27 passed; open: goals, record; not applicable: lock, frozen, antenna, rebuilt, levels
+            fail power_mw: 93.508 (at most 91) [open: 93.1 mW against 91.0 in the runs so far: ...]
+    PASS  faults       7 of 7 items passed, 154 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_latency_cycles=27966 bench_turnaround_cycles=30 synth_cells=78569 die_area_um2=50052 core_area_um2=48121 cell_area_um2=12410 wire_length_um=8.2257e+05 power_mw=93.508 period_ns=0.909 setup_slack_ns=0.027295 hold_slack_ns=0.014126 timed_endpoints=64336 exceptions=10 excepted_endpoints=8 max_delays_ns=0.909
+    SIGNOFF OPEN huntsman_wfr (not signed off): 28 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels
 
-Both open items are on the pending list: the power goal (above), and the
-record, whose figures move with the new outline, cells and power (cell area
-12,330 against 13,786, die 50,052 against 52,524, power 93.1 against 96.3,
-wire 818,991 against 908,490 um). The lock check read no shared lock from that
-clone's folder; in the working copy ``signoff lock`` gave LOCK PASS. The
-project's own checks:
+The one open item is the power goal, on the pending list (its row's reason
+still quoted the first run's 93.1 mW; it now gives 93.5). The record passed
+against the first run's figures, all within 2%. The lock check read no shared
+lock from the clone's folder; in the working copy ``signoff lock`` gave LOCK
+PASS. Every one of the project's own checks passed, and ``make signoff``
+ended with status 0:
 
 ::
 
-    scan_shift_sim: PASS 8 chains, 15333 flops, lengths 1916 to 1917
-    reset_x_sim: PASS rtl: 17 control outputs known for 1000 cycles after reset; synth: 17 control outputs known for 1000 cycles after reset; layout: 17 control outputs known for 1000 cycles after reset
-    clock_report: PASS core_clk insertion 312 ps skew 35 ps, lite_clk insertion 299 ps skew 2 ps
+    scan_shift_sim PASS 8 chains, 15333 flops, lengths 1916 to 1917
+    reset_x_sim PASS rtl: 17 control outputs known for 1000 cycles after reset; synth: 17 control outputs known for 1000 cycles after reset; layout: 17 control outputs known for 1000 cycles after reset
+    clock_report: PASS core_clk insertion 316 ps skew 33 ps, lite_clk insertion 304 ps skew 2 ps
     design_figures: PASS utilization 53.0%, die 1.299:1, core 1.306:1, SLVT 1.5%
     lite_reset_entry: PASS tb/lite_reset_entry_tb.sv, every run
     lef_views: PASS 254.988 x 196.290 um, 317 signal pins and 2 supply pins (42 shapes on M9), obstructions on M1+M2+M3+M4+M5+M6+M7+M8, the same in LEF, DEF and GDS
-    liberty_views: PASS ff within 3.1 ps of flat, budget slack setup 210.6 hold 16.2 ps, ss within 3.7 ps of flat, budget slack setup 28.2 hold 59.6 ps (tolerance 5 ps)
-    sdc_views: FAIL setup/hold ps func ff 209.5/14.4, func ss 11.8/34.7, shift ff 850.3/14.4, shift ss 784.7/34.7; at most 10.6 ps from the sign-off (tolerance 8 ps)
-    joined_hold: PASS worst hold ps, joined-input timing: ff func 14.4 (alone 14.4), ff shift 14.4 (alone 14.4), tt func 22.4 (alone 22.4), tt shift 22.4 (alone 22.4), ss func 34.7 (alone 34.7), ss shift 34.7 (alone 34.7); 6 of 6 sessions, 0.1 min
+    liberty_views: PASS ff within 2.1 ps of flat, budget slack setup 214.6 hold 15.7 ps, ss within 2.0 ps of flat, budget slack setup 51.1 hold 57.2 ps (tolerance 5 ps)
+    sdc_views: PASS setup/hold ps func ff 213.6/14.1, func ss 27.3/35.1, shift ff 843.9/14.1, shift ss 776.3/35.1; at most 0.3 ps from the sign-off (tolerance 8 ps)
+    joined_hold: PASS worst hold ps, joined-input timing: ff func 14.5 (alone 14.5), ff shift 14.5 (alone 14.5), tt func 23.4 (alone 23.4), tt shift 23.4 (alone 23.4), ss func 35.3 (alone 35.3), ss shift 35.3 (alone 35.3); 6 of 6 sessions, 0.1 min
+    standard-cell area at the floorplan: 11,189.4 um2 in 78,569 cells, at most 11,500 um2 (taps, fill and spares left out)
+    buffers that repair and hold fixing add: 8,751 (7,833 repair, 918 hold), at most 9,000
     recovery_figures: PASS
     spare_cells: PASS 34 groups, 15299 registers within 33.0 um of a group (limit 40 um)
 
-In the same clone ``make eqcheck-placed`` proved the placed netlist, spare
-cells included, equal to the RTL with ``scan_en`` held low (the checker's
-own lines stay in tools/).
+The equivalence of the placed netlist with the RTL is unchanged by changes 9
+and 10, which act after placement; CI proves it on every commit.
 
-``make signoff`` therefore failed, on sdc_views: the written SDC in a fresh
-timing session reads func SS setup 11.8 ps against the sign-off's 22.4 ps,
-10.6 ps apart against a tolerance of 8 ps. Its cause was not worked out in
-this release; it stays open. In the same clone ``signoff run signoff/huntsman_wfr.toml --record`` then
-wrote 15 figures to runs/signoff.csv (committed with this record's last
-change) with the same figures as above, and ended SIGNOFF FAIL on one item
-only: nothing failed any more under the pending row of the record, which the
-command requires to be removed; it is removed in the same commit. The run
-with ``--release`` was not made for lack of time. The release is therefore
-not signed off by the sign-off command: the power goal stays open.
+Release run. In the same clone, ``signoff run signoff/huntsman_wfr.toml
+--release`` was started after the default run. Its checks up to goals read as
+in the default run; goals fails there (FAIL in place of OPEN), because a
+release run allows nothing open, and the power goal is. Its faults check,
+with the fault that is planted only at a release, had not ended when this
+record was written, so the run's last line is not quoted here. The figures
+were not written with ``--record``: the record check passed against the first
+run's figures (all 17 within 2%), and a recording run is a whole run of its
+own, which did not fit in the time.
+
+``.ci/run`` on a clean clone of ffaf843 with an empty home passed in 9.4
+minutes.
 
 What was estimated or not run
 -----------------------------
+
+- The hand-off folder of the second release run holds the integration notes
+  as of ffaf843, whose power and IR figures were still release 1.0's; the
+  notes committed after it carry the second run's figures.
 
 - Power and IR drop rest on the macro's typical-only view and power.macro_mw,
   and the activity comes from a run without cell delays, so glitch power is
   left out (the sign-off's notes).
 - The trial runs were judged with ``--only slack,power`` (and ``clocks``
-  once), not whole sign-offs; only the release run is a whole one.
+  once), not whole sign-offs; only the release runs are whole ones.
 - Release 1.1's breakdown is of its layout rebuilt from f66dcd0 here, not of
   the database of its release run; its power, 96.341 mW, equals the recorded
   figure.
 - The reason the stock list bars the small cells was not shown to hold
   here: no layout failed with them, so none is barred.
 - Synthesis with inferred clock gates was not tried (see Power).
-- The ECO stage's recovery put back the whole first round in the release run
-  (1,731 cells), which then stayed LVT: a swapped cell moved a path by a
-  hair under the slack it started from, with no swapped cell next to it.
+- The ECO stage's recovery put back the whole first round in the first
+  release run (1,731 cells), and every round in the second, which therefore
+  has no RVT recovery at all: a swapped cell moved a path by a hair under the
+  slack it started from, with no swapped cell next to it. The aim was the
+  router's slack before recovery (6.9 ps), which the sign-off reads as
+  27.3 ps. Most of the second run's 0.41 mW over the first is likely this,
+  though no run has separated it. Judging the recovery on parasitics
+  extracted as the sign-off extracts, or putting back only the cone of the
+  late path, are the next steps; neither was run.
 - flow/huntsman_wfr/functional_eco.tcl skips spare cells in its sweep of unread gates, but
   has not been run on a layout with spares.

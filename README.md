@@ -17,22 +17,25 @@ cyan stencil, magenta grid transfer, yellow lanes, dark green scalar unit and
 sequencer, dark magenta registers and clocks, red output, blue memory read
 path; the plan's section Floorplan gives the key).
 
-**Status: release 1.2, not signed off.** The release commit is 1501fe9;
-its record is `runs/release-1.2.rst`. Release 1.2 rebuilds the block from
-release 1.1's RTL (the lite reset change now stands in `rtl/` and the
-benches) and recovers area and power by implementation alone: synthesis may
-use the small cells, placement and repair settings changed at their causes,
-the scan chains follow the clock leaves, the ECO stage swaps LVT cells with
-slack to RVT, the outline is sized again at 53%, and 34 spare cell groups
-stand ready for metal-only ECOs. One `make signoff` in a clean clone gave
-SIGNOFF OPEN (27 checks passed; open: the power goal at 93.1 mW against
-91.0 mW, and the record, whose figures moved), and every own check passed
-but sdc_views (10.6 ps from the sign-off against 8 ps). A later run with
-`--record` wrote the figures to `runs/signoff.csv`; the `--release` run was
-not made. Release 1.1 (97b9790) and release
-1.0 (be53a25) were signed off; each rebuilds from its own commit with
-`git checkout COMMIT && make signoff` (1.1's layout by its ECO targets, as
-its README says).
+**Status: release 1.2, not signed off: one goal open.** The release commit
+is ffaf843; its record is `runs/release-1.2.rst`. Release 1.2 rebuilds the
+block from release 1.1's RTL (the lite reset change now stands in `rtl/` and
+the benches) and recovers area and power by implementation alone: synthesis
+may use the small cells, placement and repair settings changed at their
+causes, the scan chains follow the clock leaves, the ECO stage swaps LVT
+cells with slack to RVT, the outline is sized again at 53%, and 34 spare cell
+groups stand ready for metal-only ECOs. The hand-off parasitics are now
+extracted as the sign-off extracts them, and the scan chains start behind
+their scan inputs' port buffers. One `make signoff` in a clean clone of
+ffaf843 gave SIGNOFF OPEN (28 checks passed; open only the power goal, 93.5
+mW against 91.0 mW, which is on the pending list), every own check passed,
+and the make target ended with status 0. The run with `--release`
+fails on the open power goal, as it must; it had not finished its faults
+when this was written. The record was not written again (it passed within
+2% of the first run's figures).
+Release 1.1 (97b9790) and release 1.0 (be53a25) were signed off; each
+rebuilds from its own commit with `git checkout COMMIT && make signoff`
+(1.1's layout by its ECO targets, as its README says).
 
 For the top level, release 1.2 changes the size (die 254.988 x 196.290 um,
 50,052 um2, against 261.468 x 200.880 um), the pin positions (same order,
@@ -43,34 +46,34 @@ timing and SDC are those of release 1.1 (integration notes, section Views).
 
 Targets are those of the requirements, the locked limits and release 1.2's
 own, at SS (0.63 V, 100 C) with 5% OCV, hold also at FF. Release 1.2's
-figures come from its release run, release 1.1's from its own
+figures come from its second release run (ffaf843), release 1.1's from its own
 (`runs/release-1.1.rst`).
 
 | target | limit | release 1.2 | release 1.1 |
 |---|---|---|---|
-| setup slack, `core_clk` 909 ps, SS, 27 ps uncertainty | >= +15 ps (1.2) | +22.4 ps (TT +151.0, FF +211.1) | +24.8 ps |
-| hold slack, 8 ps uncertainty, FF / TT / SS | >= +10 ps at FF (1.2) | +13.9 / +21.9 / +34.3 ps | +12.6 / +21.3 / +34.0 ps |
-| hold with the router's joined-input timing, FF / TT / SS | >= 0 | +14.4 / +22.4 / +34.7 ps (flow), same as alone | +12.8 / +21.5 / +33.9 ps |
-| setup slack in shift at 100 MHz, SS | >= 0 | +788 ps | +808 ps |
-| power, workload at SS | <= 91.0 mW (1.2) | **93.1 mW, missed** (61.2 macros, 17.6 registers, 5.6 clock, 8.7 logic) | 96.3 mW |
+| setup slack, `core_clk` 909 ps, SS, 27 ps uncertainty | >= +15 ps (1.2) | +27.3 ps (TT +158.3, FF +213.8) | +24.8 ps |
+| hold slack, 8 ps uncertainty, FF / TT / SS | >= +10 ps at FF (1.2) | +14.1 / +23.0 / +35.1 ps | +12.6 / +21.3 / +34.0 ps |
+| hold with the router's joined-input timing, FF / TT / SS | >= 0 | +14.5 / +23.4 / +35.3 ps (flow), same as alone | +12.8 / +21.5 / +33.9 ps |
+| setup slack in shift at 100 MHz, SS | >= 0 | +776 ps | +808 ps |
+| power, workload at SS | <= 91.0 mW (1.2) | **93.5 mW, missed** (61.2 macros, 17.6 registers, 5.6 clock, 9.1 logic); 93.1 mW in the first release run | 96.3 mW |
 | standard-cell area at the floorplan, scan swap, no taps or spares | <= 11,500 um2 | 11,189 um2 | 12,486 um2 (1.0) |
-| buffers that repair and hold fixing add | <= 9,000 | 8,489 (7,517 repair, 972 hold) | 13,426 |
+| buffers that repair and hold fixing add | <= 9,000 | 8,751 (7,833 repair, 918 hold) | 13,426 |
 | spare cell groups | >= 20 | 34, every register within 33.0 um | 0 |
 | die area at 53% | <= 52,524 um2 | 254.988 x 196.290 um, 50,052 um2, 53.0% | 52,524 um2 |
 | outline aspect ratio | 1.3:1 | die 1.299:1, core 1.306:1 | 1.302:1 |
-| insertion delay, `core_clk` / `lite_clk` | 350 / 420 ps | 312 / 299 ps | 312 / 289 ps |
-| clock skew | 80 ps | 35 / 2 ps | 38 / 2 ps |
-| static IR drop per net, estimate | 3% | 1.35% (8.49 mV) | 1.41% |
+| insertion delay, `core_clk` / `lite_clk` | 350 / 420 ps | 316 / 304 ps | 312 / 289 ps |
+| clock skew | 80 ps | 33 / 2 ps | 38 / 2 ps |
+| static IR drop per net, estimate | 3% | 1.34% (8.45 mV) | 1.41% |
 | SLVT share of cells | 25% | 1.5% | 0.7% |
-| cells (ceiling 100,000) | 100,000 | 78,569 synthesized, 90,128 placed | 80,514 / 94,575 |
-| cells with joined inputs | reported | 2,864 | 13,877 |
+| cells (ceiling 100,000) | 100,000 | 78,569 synthesized, 90,711 placed | 80,514 / 94,575 |
+| cells with joined inputs | reported | 2,873 | 13,877 |
 | last slope to last phase word, 4 iterations / turnaround | 33,000 / 33 cycles | 27,966 / 30 cycles | same |
 | scan: 8 chains, full scan | flush and pattern pass | 1,916 to 1,917 flops, 15,333 with the spares | 15,299 |
 | no control output unknown after reset | 0 unknown | 0 of 17 (RTL, synthesized, routed) | same |
 | lite reset entry run | pass | pass, every run | same |
 | DRC / router violations | 0 | 0 / 0 | 0 / 0 |
 | coverage, lines / branches; mutants all / control | sign-off bars | 98.7 / 97.8%; 93.3 / 75.0% | same |
-| view checks: lef_views / liberty_views / sdc_views | pass | pass / pass / **FAIL** (10.6 ps against 8) | pass |
+| view checks: lef_views / liberty_views / sdc_views | pass | pass / pass (within 2.0 ps SS, 2.1 ps FF) / pass (0.3 ps from the sign-off) | pass |
 
 Timing through fakeram_256x128, power and IR drop rest on the macro's
 typical-only view and are estimates, as the sign-off command notes.
@@ -167,24 +170,36 @@ Closed, with the commits that landed them:
   synthesis cell list (6fbbbf1); the new outline, repair settings, scan
   order by clock leaf, spare cells and the area and buffer figures (fc36abe);
   RVT recovery in the ECO stage, the fanout cap and the clock cost by level
-  (b543b33); goals and pending rows (1501fe9). Met: standard-cell area
-  11,189 um2, 8,489 repair and hold buffers, 34 spare groups, die 50,052 um2,
-  setup +22.4 ps, hold +13.9 ps.
+  (b543b33); goals and pending rows (1501fe9); the hand-off parasitics
+  extracted as the sign-off extracts, which closed the sdc_views miss of the
+  first release run (e888fed, edbc87c); the scan chains started behind their
+  scan inputs' port buffers, which the new parasitics showed missing
+  (cf8a5ab); the clock report on the hand-off parasitics and the
+  integration notes' figures brought to release 1.2 (ffaf843). Met in the
+  second release run: standard-cell area 11,189 um2, 8,751 repair and hold
+  buffers, 34 spare groups, die 50,052 um2, setup +27.3 ps, hold +14.1 ps,
+  every own check.
 
 Open, or known weaknesses:
 
-- Release 1.2 misses its power target: 93.1 mW against 91.0 mW after three
-  attempts (the cell list, repair and scan order; flops kept at x1, not
-  kept; RVT recovery with the fanout cap). Registers and macros take
-  78.8 mW, set by the RTL's clocking; reaching 91 mW needs register banks
-  gated behind wfr_clock_gate, an RTL change. It stands in `tb/pending`.
-- The own check sdc_views fails on release 1.2: the written SDC in a fresh
-  timing session reads func SS setup 11.8 ps against the sign-off's
-  22.4 ps, 10.6 ps apart against 8 ps. The cause was not worked out.
-- Release 1.2's `--release` run was not made.
-- Integration-note figures that name no release are still release 1.0's.
-- The ECO stage's RVT recovery put back its whole first round in the
-  release run (1,731 cells stayed LVT).
+- Release 1.2 misses its power target: 93.5 mW in the second release run
+  (93.1 mW at best, in the first) against 91.0 mW after three attempts (the
+  cell list, repair and scan order; flops kept at x1, not kept; RVT recovery
+  with the fanout cap). Registers and macros take 78.8 mW, set by the RTL's
+  clocking; reaching 91 mW needs register banks gated behind
+  wfr_clock_gate, an RTL change. It stands in `tb/pending`.
+- The ECO stage's RVT recovery put back every round in the second release
+  run, so that run has no Vt recovery: its aim is the router's slack before
+  recovery (6.9 ps, where the sign-off reads 27.3 ps), and each round moved
+  a path a hair under it with no swapped cell beside it. Most of the 0.41 mW
+  over the first run is likely this; no run has separated it.
+- The layout stages time on the router's own extraction, which carries 7.8%
+  more capacitance than the sign-off's; the flow's final setup slack reads
+  about 20 ps under the sign-off's. Only the hand-off views use the
+  sign-off's extraction.
+- Release 1.2's `--release` run fails on the power goal, which a release
+  run does not allow open, and `runs/signoff.csv` holds the first release
+  run's figures (the second's lie within 2% of them).
 - The functional ECO scripts skip spare cells but have not been run on a
   layout with spares.
 
@@ -236,7 +251,7 @@ Open, or known weaknesses:
 - The rail-to-strap check misses one case: with an inner strap removed, the
   rails are 17.0 um from their next strap, under the 17.809 um pitch, so the
   M9 pair check catches that fault instead.
-- 2,864 cells have two or more inputs on one net in release 1.2 (13,877 in
+- 2,873 cells have two or more inputs on one net in release 1.2 (13,877 in
   1.1), mostly AO32x1, OAI322xp33 and AOI322xp5 covers. Timed with the
   router's joined-input timing, release 1.2 has the same worst hold as with
   each input alone (`make joined-hold`).
