@@ -176,11 +176,11 @@ model-test:
 ci: model-test
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN).ci
 	$(MAKE) lite-reset-entry
+	$(MAKE) gate-reset-proof gate-reset-proof-fails
 	$(MAKE) ci-flow
 	$(MAKE) $(PLACED_EQUIVALENCE)
 
 # the project's own checks
-FINAL_SPEF := $(BUILD)/final/$(DESIGN).ss.spef
 include mk/checks.mk
 include mk/spares.mk
 

@@ -57,7 +57,13 @@ passes, and tb/lite_reset_entry_tb.sv is run by ``make lite-reset-entry``.
      - ``wfr_clock_gate`` ORs its domain's synchronized reset into its
        enable.
      - scripts/reset_x_sim (four-state reset of the RTL and of the
-       synthesized and final netlists), sign-off gatesim
+       synthesized and final netlists); scripts/gate_reset_proof.py (a SAT
+       proof on the RTL, from any register state, that each of the seven
+       clock gates is open while its domain's reset is asserted; it catches
+       the sign-off configuration's fault of the datapath gate without its
+       reset); sign-off gatesim from random starts, which caught that fault
+       on release 1.0's netlist but not on release 1.2's (its three fixed
+       starts all begin with the gate open; listed in the README)
    * - R4
      - Power straps on M5 to M7 take layers that the requirements give to
        signals and crowd the only layers that leave the pin channels.

@@ -23,17 +23,16 @@ FLOORPLAN_DEF ?= $(BUILD)/floorplan/$(DESIGN).def
 PLACE_DEF     ?= $(BUILD)/place/$(DESIGN).def
 FINAL_DEF     ?= $(BUILD)/final/$(DESIGN).def
 FINAL_NETLIST ?= $(BUILD)/final/$(DESIGN).v
-FINAL_SPEF    ?= $(BUILD)/final/ss.spef
 
 $(BUILD)/floorplan/$(DESIGN).def: $(BUILD)/floorplan/$(DESIGN).odb
-$(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).v $(BUILD)/final/ss.spef: $(BUILD)/final/$(DESIGN).odb
+$(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).v: $(BUILD)/final/$(DESIGN).odb
 
 .PHONY: own-checks own-checks-fail scan-shift-sim reset-x-sim clock-report design-figures \
         scan-shift-sim-fails reset-x-sim-fails clock-report-fails design-figures-fails
 
-own-checks: scan-shift-sim reset-x-sim clock-report design-figures lite-reset-entry
+own-checks: scan-shift-sim reset-x-sim clock-report design-figures lite-reset-entry gate-reset-proof
 
-own-checks-fail: scan-shift-sim-fails reset-x-sim-fails clock-report-fails design-figures-fails lite-reset-entry-fails
+own-checks-fail: scan-shift-sim-fails reset-x-sim-fails clock-report-fails design-figures-fails lite-reset-entry-fails gate-reset-proof-fails
 
 # Runs a check that must fail: it passes only when the check exits non-zero
 # and prints its FAIL line. $(call expect_fail,COMMAND,LOG)
@@ -91,6 +90,21 @@ lite-reset-entry-fails:
 	! cmp -s rtl/wfr_clocks.sv $(LITE_ENTRY_FAULT)/wfr_clocks.sv
 	$(call expect_fail,$(MAKE) --no-print-directory lite-reset-entry CHECKS_DIR=$(LITE_ENTRY_FAULT) \
 	    LITE_ENTRY_FILES="$(subst rtl/wfr_clocks.sv,$(LITE_ENTRY_FAULT)/wfr_clocks.sv,$(LITE_ENTRY_FILES))",$(LITE_ENTRY_FAULT)/check.log)
+
+# every clock gate open while its domain's reset is asserted (design review R3)
+GATE_RESET_PROOF = $(PYTHON) scripts/gate_reset_proof.py --design design.json
+
+.PHONY: gate-reset-proof gate-reset-proof-fails
+gate-reset-proof:
+	$(GATE_RESET_PROOF) --work $(CHECKS_DIR)/gate_reset_proof
+
+# the sign-off configuration's fault whose datapath clock gate leaves out the core reset
+gate-reset-proof-fails:
+	@mkdir -p $(CHECKS_DIR)/faults/gate_reset_proof
+	patch -s -o - rtl/wfr_solver.sv tests/faults/datapath_gate_no_reset.patch > $(CHECKS_DIR)/faults/gate_reset_proof/wfr_solver.sv
+	! cmp -s rtl/wfr_solver.sv $(CHECKS_DIR)/faults/gate_reset_proof/wfr_solver.sv
+	$(call expect_fail,$(GATE_RESET_PROOF) --work $(CHECKS_DIR)/faults/gate_reset_proof \
+	    --replace rtl/wfr_solver.sv=$(CHECKS_DIR)/faults/gate_reset_proof/wfr_solver.sv,$(CHECKS_DIR)/faults/gate_reset_proof.log)
 
 # four-state reset of the RTL and the netlists
 RESET_X_NETLISTS ?= synth=$(SYNTH_NETLIST) layout=$(FINAL_NETLIST)

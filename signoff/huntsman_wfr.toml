@@ -56,11 +56,22 @@ reason = "every writable field lies in bits 3:0 (the iteration count of CONTROL 
 patch = "tests/faults/stall_gate_late.patch"
 fails = "bench"
 
+# Gate-level runs from random starts caught this fault on release 1.0's
+# netlist. On release 1.2's, each of the three fixed starts begins with the
+# gate open, so a release run fails on it; it is listed as open in the
+# README, not in the pending list, because a row for a fault planted only at
+# a release fails every other run. The proof below catches it on the RTL.
 [[fault]]
 patch = "tests/faults/datapath_gate_no_reset.patch"
 build = "make synth"
 fails = "gatesim"
 release = true
+
+[[fault]]
+name = "datapath_gate_no_reset_proof"
+patch = "tests/faults/datapath_gate_no_reset.patch"
+command = "make gate-reset-proof"
+says = "gate_reset_proof: FAIL"
 
 [[fault]]
 patch = "tests/faults/lite_phase_through_reset.patch"
