@@ -116,8 +116,10 @@ proc cells_to_restore {paths swapped} {
     return [dict keys $back]
 }
 
-# The target is the ECO's, or the slack before recovery where that is lower.
-set recover_target [expr {min($eco_setup_target, [lindex [corner_slack $slow max] 0])}]
+# The target is the ECO's, or the slack before recovery where that is lower,
+# less the tolerance for the clock arrivals that the swapped flops move.
+set recover_target [expr {min($eco_setup_target, [lindex [corner_slack $slow max] 0]) - $eco_recover_tolerance}]
+puts [format "eco: power recovery keeps setup slack above %.2f ps" $recover_target]
 set recovered {}
 set pinned {}
 foreach floor $eco_recover_floors {

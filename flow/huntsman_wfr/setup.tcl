@@ -132,6 +132,12 @@ set eco_vt_rounds 4
 set eco_slvt_cap 20.0
 set eco_recover_floors {150 100 60}
 set eco_setup_target 15.0
+# A flop swapped to RVT loads its clock leaf with another pin capacitance, so
+# clock arrivals, and the port budgets that follow them, move by hundredths
+# of a picosecond with no swapped cell on the path (run record Release 1.2,
+# change 11). Recovery therefore counts a path as late only when it ends
+# more than this under its target, in ps.
+set eco_recover_tolerance 0.5
 set eco_hold_target 12.0
 
 # final database
