@@ -11,7 +11,7 @@ Huntsman-WFR arithmetic. These notes are written for the top level, which
 places six copies of the block, and cover what it has to provide and what it
 gets.
 
-Figures from the layout are release 1.2's, from its second release run, ffaf843 (run record
+Figures from the layout are release 1.2's, from its third release run, 887bb81 (run record
 Release 1.2), except where the text names release 1.0. Figures of the
 project's own checks name the check.
 
@@ -90,7 +90,7 @@ because the model would otherwise count the clock port's driver into every
 arc. Their setup and hold arcs carry the block's 5% on-chip variation, and
 their clock-to-output arcs do not, so the top should apply its usual cell
 derate to the block's instance. With that derate, the views' setup, hold and
-clock-to-output times agree with flat timing of the same ports within 2.0 ps
+clock-to-output times agree with flat timing of the same ports within 2.3 ps
 at SS and 2.1 ps at FF (liberty_views check, release run). The check fails
 any port where the two differ by more than 5 ps either way.
 
@@ -207,7 +207,7 @@ block's registers.
      - 1.9 ps
    * - ``core_clk``, FF
      - 144.2 ps
-     - 166.2 ps
+     - 166.1 ps
      - 179.0 ps
      - 34.8 ps
 
@@ -267,24 +267,24 @@ parasitics and the constraints' derates (liberty_views check). In mode
      - Late
      - Midway
    * - ``core_clk``, SS
-     - 249.8 ps
-     - 297.2 ps
-     - 273.5 ps
+     - 250.0 ps
+     - 297.3 ps
+     - 273.6 ps
    * - ``core_clk``, FF
-     - 152.9 ps
-     - 179.6 ps
-     - 166.2 ps
+     - 152.8 ps
+     - 179.4 ps
+     - 166.1 ps
    * - ``lite_clk``, SS
      - 260.0 ps
      - 303.5 ps
-     - 281.7 ps
+     - 281.8 ps
    * - ``lite_clk``, FF
      - 155.7 ps
      - 180.4 ps
      - 168.0 ps
 
-With the Liberty views in a wrapper, these budgets leave 51.1 ps of setup and
-57.2 ps of hold slack at SS, and 214.6 ps of setup and 15.7 ps of hold slack
+With the Liberty views in a wrapper, these budgets leave 38.1 ps of setup and
+57.2 ps of hold slack at SS, and 211.5 ps of setup and 15.8 ps of hold slack
 at FF (liberty_views check, release run).
 
 The block is timed with a BUFx4_ASAP7_75t_L driving every input, ``clk``
@@ -408,7 +408,7 @@ ring's north and south sides and the strap vias, and it is obstructed over the
 whole block like M1 to M7.
 
 The sign-off ir check measures the block's own static drop on each net from
-these pins, at the slow corner (0.63 V) and the workload's power of 93.5 mW.
+these pins, at the slow corner (0.63 V) and the workload's power of 93.1 mW.
 In that power each memory draws its Liberty power plus the 3 mW that the
 specification adds, about 6.1 mW in all.
 
@@ -420,10 +420,10 @@ specification adds, about 6.1 mW in all.
      - Worst drop
      - Limit
    * - ``VDD``
-     - 1.34% (8.45 mV)
+     - 1.34% (8.43 mV)
      - 3% (18.9 mV)
    * - ``VSS``
-     - 1.19% (7.47 mV)
+     - 1.18% (7.45 mV)
      - 3% (18.9 mV)
 
 The top's drop to the pins adds to the block's, so the top's budget is what

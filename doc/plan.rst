@@ -1338,7 +1338,7 @@ Targets and where they are measured
    * - setup at SS, hold at FF, port budgets
      - no negative slack
      - 180 ps or more to spare on the ports
-     - +27.3 ps setup, +14.1 ps hold, release 1.2 run
+     - +18.1 ps setup, +14.1 ps hold, release 1.2 run
      - sign-off slack
    * - routing
      - no violation

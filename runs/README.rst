@@ -28,6 +28,8 @@ release-1.2, C flops at x1, no    sign-off     +25.0  0      +10.0  0          0
 release-1.2, fanout 64 + RVT      sign-off     +17.9  0      +14.1  0          0     n/a      90,123
 release-1.2, first (1501fe9)      sign-off     +22.4  0      +13.9  0          0     12,330   90,128
 release-1.2, second (ffaf843)     sign-off     +27.3  0      +14.1  0          0     12,410   90,711
+release-1.2, RVT tolerance        sign-off     +18.1  0      +14.1  0          0     n/a      90,705
+release-1.2, third (887bb81)      sign-off     +18.1  0      +14.1  0          0     12,409   90,705
 ================================= ============ ====== ====== ====== ========== ===== ======== ========
 
 Records: synth-1-lanes.rst (the lane count), layout-1-first-pass.rst (the
@@ -39,7 +41,8 @@ signoff-3-closure.rst (the whole sign-off at the frozen outline),
 release-1.0.rst (release 1.0), release-1.1.rst (the lite reset ECO on
 release 1.0, with the fault it removes and its first versions) and
 release-1.2.rst (area and power recovery, new outline, spare cells; its
-rows are sign-off runs of slack and power but the last two, whole ones;
-the first release run's hand-off views failed a check, and the second is
-the release). Synthesis
+rows are sign-off runs of slack and power but the three release runs,
+whole ones; the first release run's hand-off views failed a check, the
+second's release run failed on a fault that the gate-level runs no longer
+caught, and the third is the release). Synthesis
 slack is the synthesis estimate; ECO final is the ECO stage's own report.

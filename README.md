@@ -17,22 +17,26 @@ cyan stencil, magenta grid transfer, yellow lanes, dark green scalar unit and
 sequencer, dark magenta registers and clocks, red output, blue memory read
 path; the plan's section Floorplan gives the key).
 
-**Status: release 1.2, not signed off: one goal open.** The release commit
-is ffaf843; its record is `runs/release-1.2.rst`. Release 1.2 rebuilds the
-block from release 1.1's RTL (the lite reset change now stands in `rtl/` and
-the benches) and recovers area and power by implementation alone: synthesis
-may use the small cells, placement and repair settings changed at their
-causes, the scan chains follow the clock leaves, the ECO stage swaps LVT
-cells with slack to RVT, the outline is sized again at 53%, and 34 spare cell
-groups stand ready for metal-only ECOs. The hand-off parasitics are now
-extracted as the sign-off extracts them, and the scan chains start behind
-their scan inputs' port buffers. One `make signoff` in a clean clone of
-ffaf843 gave SIGNOFF OPEN (28 checks passed; open only the power goal, 93.5
-mW against 91.0 mW, which is on the pending list), every own check passed,
-and the make target ended with status 0. The run with `--release`
-fails on the open power goal, as it must; it had not finished its faults
-when this was written. The record was not written again (it passed within
-2% of the first run's figures).
+**Status: release 1.2, not signed off: the power goal and one release-only
+fault open.** The release commit is 887bb81; its record is
+`runs/release-1.2.rst`. Release 1.2 rebuilds the block from release 1.1's
+RTL (the lite reset change now stands in `rtl/` and the benches) and
+recovers area and power by implementation alone: synthesis may use the small
+cells, placement and repair settings changed at their causes, the scan
+chains follow the clock leaves, the ECO stage swaps LVT cells with slack to
+RVT, the outline is sized again at 53%, and 34 spare cell groups stand ready
+for metal-only ECOs. The hand-off parasitics are extracted as the sign-off
+extracts them, and a SAT proof shows every clock gate open while its
+domain's reset is asserted. In a clean clone of 887bb81, `signoff run
+--release` gave SIGNOFF FAIL, with exactly two items failing: the power goal
+(93.1 mW against 91.0 mW, on the pending list after four attempts) and the
+fault planted only at a release, the datapath clock gate without its reset,
+which the sign-off's gate-level runs from three fixed random starts no
+longer catch on this netlist (the new proof catches it; see Open). One
+`make signoff` with its default arguments gave SIGNOFF OPEN (28 checks
+passed; open only the power goal), every own check passed, and the target
+ended with status 0. The figures were then recorded by a run with
+`--record` of their own (see the run record).
 Release 1.1 (97b9790) and release 1.0 (be53a25) were signed off; each
 rebuilds from its own commit with `git checkout COMMIT && make signoff`
 (1.1's layout by its ECO targets, as its README says).
@@ -46,26 +50,26 @@ timing and SDC are those of release 1.1 (integration notes, section Views).
 
 Targets are those of the requirements, the locked limits and release 1.2's
 own, at SS (0.63 V, 100 C) with 5% OCV, hold also at FF. Release 1.2's
-figures come from its second release run (ffaf843), release 1.1's from its own
+figures come from its third release run (887bb81), release 1.1's from its own
 (`runs/release-1.1.rst`).
 
 | target | limit | release 1.2 | release 1.1 |
 |---|---|---|---|
-| setup slack, `core_clk` 909 ps, SS, 27 ps uncertainty | >= +15 ps (1.2) | +27.3 ps (TT +158.3, FF +213.8) | +24.8 ps |
-| hold slack, 8 ps uncertainty, FF / TT / SS | >= +10 ps at FF (1.2) | +14.1 / +23.0 / +35.1 ps | +12.6 / +21.3 / +34.0 ps |
-| hold with the router's joined-input timing, FF / TT / SS | >= 0 | +14.5 / +23.4 / +35.3 ps (flow), same as alone | +12.8 / +21.5 / +33.9 ps |
-| setup slack in shift at 100 MHz, SS | >= 0 | +776 ps | +808 ps |
-| power, workload at SS | <= 91.0 mW (1.2) | **93.5 mW, missed** (61.2 macros, 17.6 registers, 5.6 clock, 9.1 logic); 93.1 mW in the first release run | 96.3 mW |
+| setup slack, `core_clk` 909 ps, SS, 27 ps uncertainty | >= +15 ps (1.2) | +18.1 ps (TT +152.5, FF +210.4) | +24.8 ps |
+| hold slack, 8 ps uncertainty, FF / TT / SS | >= +10 ps at FF (1.2) | +14.1 / +22.9 / +35.1 ps | +12.6 / +21.3 / +34.0 ps |
+| hold with the router's joined-input timing, FF / TT / SS | >= 0 | +14.6 / +23.3 / +35.3 ps (flow), same as alone | +12.8 / +21.5 / +33.9 ps |
+| setup slack in shift at 100 MHz, SS | >= 0 | +768 ps | +808 ps |
+| power, workload at SS | <= 91.0 mW (1.2) | **93.1 mW, missed** (61.2 macros, 17.6 registers, 5.6 clock, 8.8 logic) | 96.3 mW |
 | standard-cell area at the floorplan, scan swap, no taps or spares | <= 11,500 um2 | 11,189 um2 | 12,486 um2 (1.0) |
-| buffers that repair and hold fixing add | <= 9,000 | 8,751 (7,833 repair, 918 hold) | 13,426 |
+| buffers that repair and hold fixing add | <= 9,000 | 8,745 (7,833 repair, 912 hold) | 13,426 |
 | spare cell groups | >= 20 | 34, every register within 33.0 um | 0 |
 | die area at 53% | <= 52,524 um2 | 254.988 x 196.290 um, 50,052 um2, 53.0% | 52,524 um2 |
 | outline aspect ratio | 1.3:1 | die 1.299:1, core 1.306:1 | 1.302:1 |
 | insertion delay, `core_clk` / `lite_clk` | 350 / 420 ps | 316 / 304 ps | 312 / 289 ps |
 | clock skew | 80 ps | 33 / 2 ps | 38 / 2 ps |
-| static IR drop per net, estimate | 3% | 1.34% (8.45 mV) | 1.41% |
+| static IR drop per net, estimate | 3% | 1.34% (8.43 mV) | 1.41% |
 | SLVT share of cells | 25% | 1.5% | 0.7% |
-| cells (ceiling 100,000) | 100,000 | 78,569 synthesized, 90,711 placed | 80,514 / 94,575 |
+| cells (ceiling 100,000) | 100,000 | 78,569 synthesized, 90,705 placed | 80,514 / 94,575 |
 | cells with joined inputs | reported | 2,873 | 13,877 |
 | last slope to last phase word, 4 iterations / turnaround | 33,000 / 33 cycles | 27,966 / 30 cycles | same |
 | scan: 8 chains, full scan | flush and pattern pass | 1,916 to 1,917 flops, 15,333 with the spares | 15,299 |
@@ -73,7 +77,7 @@ figures come from its second release run (ffaf843), release 1.1's from its own
 | lite reset entry run | pass | pass, every run | same |
 | DRC / router violations | 0 | 0 / 0 | 0 / 0 |
 | coverage, lines / branches; mutants all / control | sign-off bars | 98.7 / 97.8%; 93.3 / 75.0% | same |
-| view checks: lef_views / liberty_views / sdc_views | pass | pass / pass (within 2.0 ps SS, 2.1 ps FF) / pass (0.3 ps from the sign-off) | pass |
+| view checks: lef_views / liberty_views / sdc_views | pass | pass / pass (within 2.3 ps SS, 2.1 ps FF) / pass (0.0 ps from the sign-off) | pass |
 
 Timing through fakeram_256x128, power and IR drop rest on the macro's
 typical-only view and are estimates, as the sign-off command notes.
@@ -83,16 +87,18 @@ typical-only view and are estimates, as the sign-off command notes.
 The test command is `.ci/run`, which installs what it needs and runs
 `make ci`: the model's tests, the sign-off command's function checks on the
 sources (lock, design, bench, coverage, mutants), the lite reset entry run,
-synthesis and the layout through placement with its checks (`signoff
---early`, `scripts/check_floorplan.py`) and the equivalence of the placed
-netlist with the RTL.
+the clock gates' reset proof and its run on a bad input, synthesis and the
+layout through placement with its checks (`signoff --early`,
+`scripts/check_floorplan.py`) and the equivalence of the placed netlist with
+the RTL.
 
 `make signoff` builds the layout from a clean checkout to GDS and the
 hand-off views, runs the whole sign-off (`SIGNOFF_ARGS` passes options, such
 as `--record`) and the project's own checks, and fails if either fails. The
 own checks (`make own-checks`) are scan shift through every chain, the
-four-state reset run, insertion delay and skew, utilization, outline and
-SLVT share, the lite reset entry run, hold with the router's joined-input
+four-state reset run, the proof that every clock gate is open while its
+domain's reset is asserted, insertion delay and skew, utilization, outline
+and SLVT share, the lite reset entry run, hold with the router's joined-input
 timing, the three checks of the views, release 1.2's area and buffer
 figures (`make recovery-figures`) and the spare cells (`make spare-cells`).
 Each has a `-fails` target that runs it on a bad input (`make
@@ -175,31 +181,41 @@ Closed, with the commits that landed them:
   first release run (e888fed, edbc87c); the scan chains started behind their
   scan inputs' port buffers, which the new parasitics showed missing
   (cf8a5ab); the clock report on the hand-off parasitics and the
-  integration notes' figures brought to release 1.2 (ffaf843). Met in the
-  second release run: standard-cell area 11,189 um2, 8,751 repair and hold
-  buffers, 34 spare groups, die 50,052 um2, setup +27.3 ps, hold +14.1 ps,
-  every own check.
+  integration notes' figures brought to release 1.2 (ffaf843); the clock
+  gates' reset proof, which catches the datapath gate's fault that the
+  gate-level runs from random starts no longer catch (926b94d); the ECO's
+  power recovery kept at its cause, the clock arrivals that swapped flops
+  move (887bb81, 93.508 to 93.138 mW). Met in the third release run:
+  standard-cell area 11,189 um2, 8,745 repair and hold buffers, 34 spare
+  groups, die 50,052 um2, setup +18.1 ps, hold +14.1 ps, every own check.
 
 Open, or known weaknesses:
 
-- Release 1.2 misses its power target: 93.5 mW in the second release run
-  (93.1 mW at best, in the first) against 91.0 mW after three attempts (the
-  cell list, repair and scan order; flops kept at x1, not kept; RVT recovery
-  with the fanout cap). Registers and macros take 78.8 mW, set by the RTL's
-  clocking; reaching 91 mW needs register banks gated behind
-  wfr_clock_gate, an RTL change. It stands in `tb/pending`.
-- The ECO stage's RVT recovery put back every round in the second release
-  run, so that run has no Vt recovery: its aim is the router's slack before
-  recovery (6.9 ps, where the sign-off reads 27.3 ps), and each round moved
-  a path a hair under it with no swapped cell beside it. Most of the 0.41 mW
-  over the first run is likely this; no run has separated it.
+- Release 1.2 misses its power target: 93.1 mW in the third release run
+  against 91.0 mW after four attempts (the cell list, repair and scan order;
+  flops kept at x1, not kept; RVT recovery with the fanout cap; the
+  recovery's tolerance for moved clock arrivals). Registers and macros take
+  78.7 mW, set by the RTL's clocking; reaching 91 mW needs register banks
+  gated behind wfr_clock_gate, an RTL change. It stands in `tb/pending`.
+- The sign-off's fault planted only at a release, the datapath clock gate
+  without its reset (design review R3), is no longer caught: its
+  gate-level runs from three fixed random starts all begin with the gate
+  open on release 1.2's synthesized netlist, so every run passes, and a
+  `--release` run fails on it. The same bench from starts 4 to 15 failed
+  six times in twelve, so the miss is the draw of the three starts; the
+  bench is locked and the draw is not the project's to change.
+  `scripts/gate_reset_proof.py` catches the fault on the RTL (a fault entry
+  of its own passes). The item is not in `tb/pending`, because a row for a
+  fault planted only at a release fails every other run, which does not
+  plant it.
 - The layout stages time on the router's own extraction, which carries 7.8%
   more capacitance than the sign-off's; the flow's final setup slack reads
-  about 20 ps under the sign-off's. Only the hand-off views use the
-  sign-off's extraction.
+  11 to 20 ps under the sign-off's in the release runs. Only the hand-off
+  views use the sign-off's extraction, so the ECO's RVT recovery stops where
+  the router reads 6.35 ps, which the sign-off reads as +18.1 ps; the margin
+  above +15 ps is left unused.
 - Release 1.2's `--release` run fails on the power goal, which a release
-  run does not allow open, and `runs/signoff.csv` holds the first release
-  run's figures (the second's lie within 2% of them).
+  run does not allow open, and on the fault above.
 - The functional ECO scripts skip spare cells but have not been run on a
   layout with spares.
 
