@@ -36,7 +36,8 @@ longer catch on this netlist (the new proof catches it; see Open). One
 `make signoff` with its default arguments gave SIGNOFF OPEN (28 checks
 passed; open only the power goal), every own check passed, and the target
 ended with status 0. The figures were then recorded by a run with
-`--record` of their own (see the run record).
+`--record` of their own (SIGNOFF OPEN, open only the power goal;
+`runs/signoff.csv`, bb4355d).
 Release 1.1 (97b9790) and release 1.0 (be53a25) were signed off; each
 rebuilds from its own commit with `git checkout COMMIT && make signoff`
 (1.1's layout by its ECO targets, as its README says).
