@@ -96,8 +96,8 @@ max = 33000
 figure = "bench_turnaround_cycles"
 max = 33
 
-# outline frozen with the RTL: 53% starting utilization at 1.3:1,
-# die 261.468 x 200.880 um
+# outline of release 1.2, which the top level places: 53% starting
+# utilization at 1.3:1, die 254.988 x 196.290 um
 [[goal]]
 figure = "die_area_um2"
-max = 52524
+max = 50053
