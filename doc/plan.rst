@@ -427,6 +427,194 @@ gated clock also had an edge, and its two entries cover the cycle between the
 consumer's ready and the freeze. An assertion in ``wfr_clocks`` checks in every
 testbench run that the two ready registers are equal.
 
+Clocking
+--------
+
+From release 1.3 the macros and the register banks that hold for most
+cycles have clock gates of their own, because clock edges that change
+nothing took most of the block's power. In release 1.2 the ten macros'
+clock pins took 29.6 mW of the 93.1 mW, at a flat energy per edge whatever
+``ce_in`` does, and the registers' clock pins 15.9 mW. Every gate is a
+``wfr_clock_gate``, whose cell is the kit's ICG: the enable is latched while
+the clock is low, so a gated edge is whole or absent, and ``test_enable``
+opens the gate whatever the enable.
+
+Measured duty. The table comes from ``make duty`` on release 1.2's final
+layout and the sign-off's workload run (three frames, 88,432 cycles at 1.1
+GHz). An access is a cycle with ``ce_in`` high, a read one after which
+``read_pending`` is high. For a register bank, the share of cycles in which
+it takes a new value is at least that of its busiest bit, and its clock-pin
+power is the internal power of its flops in the sign-off's power table.
+
+.. list-table:: Duty and clock-pin power, release 1.2
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Group
+     - Bits
+     - Accesses or new values
+     - Reads
+     - Writes
+     - Clock-pin mW
+   * - macros x0, x1
+     - macro
+     - 0.098, 0.095
+     - 0.053, 0.052
+     - 0.045, 0.044
+     - 2.96 each
+   * - macros r0, r1
+     - macro
+     - 0.220, 0.215
+     - 0.172, 0.168
+     - 0.048, 0.047
+     - 2.97 each
+   * - macros p0, p1
+     - macro
+     - 0.175, 0.171
+     - 0.141, 0.138
+     - 0.034, 0.033
+     - 2.96 each
+   * - macros z0, z1
+     - macro
+     - 0.075, 0.073
+     - 0.042, 0.041
+     - 0.034, 0.033
+     - 2.96 each
+   * - macros Cb, Ce
+     - macro
+     - 0.114, 0.066
+     - 0.092, 0.037
+     - 0.022, 0.030
+     - 2.96 each
+   * - read registers, ten banks (``rdata``, enable ``read_pending``)
+     - 1,280
+     - 0.014 to 0.087
+     -
+     -
+     - 1.34
+   * - intake partial sums (``partial_row``, enable ``s1_valid``)
+     - 1,080
+     - 0.031
+     -
+     -
+     - 1.14
+   * - transfer coarse rows (``coarse_row``, enable ``coarse_load``)
+     - 1,024
+     - 0.002
+     -
+     -
+     - 0.95
+   * - sequencer site exponents (``site_exp``, one site a wait)
+     - 512
+     - 0.000
+     -
+     -
+     - 0.53
+   * - stencil line buffer (``line``, every datapath edge)
+     - 2,080
+     - 0.425
+     -
+     -
+     - 2.31
+   * - the other 382 groups
+     - 9,357
+     -
+     -
+     -
+     - 9.62
+
+Budget. A gate saves its group's clock-pin power in the cycles that it
+closes, and costs the gate's own clock pin in every cycle, about 3 uW for an
+ICGx2 at 1.1 GHz (the datapath gate in release 1.2), plus the short gated
+net behind it. Gating the macros saves 25.8 mW at their measured access
+rates. The read registers, the partial sums, the coarse rows and the site
+exponents hold in more than 91% of cycles and save 1.2, 1.1, 0.9 and 0.5 mW.
+The 23 new gates cost about 0.1 mW, and the gated nets about as much again.
+That brings the workload from 93.1 mW to about 64 mW, against the target of
+85 mW. The other banks either change in a large share of cycles (the
+stencil line, 43%) or are worth less than 0.2 mW each, which would not pay
+for the tree levels that their gates add.
+
+.. list-table:: Clock gates from release 1.3
+   :header-rows: 1
+   :widths: 22 14 22 16 12 14
+
+   * - Gate
+     - Clock in
+     - Enable, computed in
+     - Held open by
+     - Clocks
+     - Saves, mW
+   * - ``u_sram_*/u_macro_gate`` (ten)
+     - ``core_gclk``
+     - ``ce``, the access cycle itself, from the sequencer's command
+       registers and the intake's ``b_we``
+     - nothing (the macro has no reset)
+     - the macro's clock pin
+     - 25.8
+   * - ``u_sram_*/u_read_gate`` (ten)
+     - ``core_gclk``
+     - ``read_pending``, a register set in the read cycle
+     - nothing (no reset)
+     - ``rdata``
+     - 1.2
+   * - ``u_intake/u_partial_gate``
+     - ``core_gclk``
+     - ``s1_valid``, a register
+     - nothing (no reset)
+     - ``partial_row``
+     - 1.1
+   * - ``u_solver/u_transfer/u_coarse_gate``
+     - datapath clock
+     - ``coarse_load``, a register of the sequencer's delay line
+     - nothing (no reset)
+     - ``coarse_row``
+     - 0.9
+   * - ``u_solver/u_sequencer/u_site_gate``
+     - ``core_gclk``
+     - ``site_load``, the wait cycle that updates one site
+     - the core reset
+     - ``site_exp``
+     - 0.5
+
+Place in the tree. Each new gate sits below the stall gate, and the coarse
+gate also below the datapath gate, so a stall closes all of them at once.
+A macro's gate is placed by its clock pin and takes the place of the buffer
+that each macro pin had since release 1.0. Its clock pin hangs on the net
+that feeds the nearest leaf buffer, so the macro's clock arrives at about
+the leaves' level, as before. A bank's gate is placed at the centre of its
+registers and is the top of their subtree, like the unit gates.
+
+Reset and scan. A gate is held open during its domain's reset only where its
+registers take a synchronous reset, which of the new ones is the site gate.
+The other 22 clock nothing that a reset clears, so they stay closed unless
+their enable is high, and the reset proof names each with that reason.
+``ce``, ``read_pending`` and ``s1_valid`` are themselves low during a core
+reset, since the sequencer's commands, the read pending flags' inputs and the
+intake's valid are cleared by it, so a reset in the middle of an access ends
+the access at the next edge. Every gate takes ``scan_en`` as its test
+enable, so in shift every macro and bank is clocked at every edge, as before.
+
+Timing. A gate's enable must arrive before the rising edge at its cell, as
+``ce_in`` had to at the macro. The macro's gate stands by the macro, and its
+clock pin is one level up the tree, so the ``ce`` path loses the gate's
+delay, about 35 ps at the slow corner, against the ``ce_in`` path of release
+1.2. Its hold check is the ICG's, against the same clock edge as the
+macro's. The macros' setup and hold are unchanged in kind: the gated clock
+reaches the macro at about the leaf level, so the ``addr_in``, ``wd_in`` and
+``ce_in`` paths and the read data path into ``rdata`` see the same skew as in
+release 1.2, and the 50 ps hold of the fakeram inputs is repaired as before.
+Registers behind a bank gate exchange data with ungated registers (the
+stencil reads ``partial_row``, the lanes read ``coarse_row``, the solver's
+captures read ``rdata``), so the tree builder balances the gated subtrees
+with the rest, and insertion stays within 350 ps (core) and 420 ps (lite)
+with at most 80 ps of skew. A read's data is taken into ``rdata`` at the edge
+after the read, and is used from there for as long as the solver needs it,
+because the bank's clock is then closed and nothing overwrites it. A stall
+skips the edge of every gate below the stall gate together, so a read in
+flight completes at the next edge, with the macro's output held because its
+own clock was closed in the skipped cycle too.
+
 Cycle budget
 ------------
 

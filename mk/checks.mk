@@ -295,6 +295,24 @@ breakdown-fails: breakdown-instances
 	$(call expect_fail,$(BREAKDOWN) --power $(BREAKDOWN_DIR)/faults/dropped.tsv,$(BREAKDOWN_DIR)/faults/dropped.log)
 	$(call expect_fail,$(BREAKDOWN) --power $(BREAKDOWN_DIR)/faults/spoilt.tsv,$(BREAKDOWN_DIR)/faults/spoilt.log)
 
+# duty of the macros and register groups in the sign-off's workload run, from
+# its annotated activity and power table and the breakdown's instance list
+DUTY_ACTIVITY ?= build/signoff/$(DESIGN)/activity/activity.tcl
+DUTY = $(PYTHON) scripts/duty_table.py --instances $(BREAKDOWN_DIR)/instances.tsv
+
+.PHONY: duty duty-fails
+
+duty: breakdown-instances
+	$(DUTY) --activity $(DUTY_ACTIVITY) --power $(BREAKDOWN_POWER) --rst $(BREAKDOWN_DIR)/duty.rst
+
+# an activity file with one line spoilt, and one without its macro enables
+duty-fails: breakdown-instances
+	@mkdir -p $(BREAKDOWN_DIR)/faults
+	awk '/^set "::so::activity\(/ && !done++ { sub(/\{/, "{x") } 1' $(DUTY_ACTIVITY) > $(BREAKDOWN_DIR)/faults/spoilt_activity.tcl
+	grep -v 'u_macro.ce_in)' $(DUTY_ACTIVITY) > $(BREAKDOWN_DIR)/faults/no_enables.tcl
+	$(call expect_fail,$(DUTY) --activity $(BREAKDOWN_DIR)/faults/spoilt_activity.tcl --power $(BREAKDOWN_POWER),$(BREAKDOWN_DIR)/faults/spoilt_activity.log)
+	$(call expect_fail,$(DUTY) --activity $(BREAKDOWN_DIR)/faults/no_enables.tcl --power $(BREAKDOWN_POWER),$(BREAKDOWN_DIR)/faults/no_enables.log)
+
 # release 1.2's area and buffer targets
 RECOVERY_FIGURES = $(PYTHON) scripts/recovery_figures.py
 
