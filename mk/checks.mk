@@ -190,6 +190,30 @@ lef-views-fails:
 	$(call expect_fail,$(LEF_VIEWS) --lef $(CHECKS_DIR)/faults/lef-size.lef --work $(CHECKS_DIR)/faults/lef_size,$(CHECKS_DIR)/faults/lef_size.log)
 	$(call expect_fail,$(LEF_VIEWS) --lef $(CHECKS_DIR)/faults/lef-supply.lef --work $(CHECKS_DIR)/faults/lef_supply,$(CHECKS_DIR)/faults/lef_supply.log)
 
+# the hand-off abstract's outline and pins against release 1.2's, which the
+# top level placed
+PINS_REFERENCE ?= tests/lef/release-1.2.pins
+PINS_EQUAL      = $(PYTHON) scripts/lef_pins.py compare $(PINS_REFERENCE)
+
+.PHONY: pins-equal pins-equal-fails
+own-checks: pins-equal
+own-checks-fail: pins-equal-fails
+
+pins-equal:
+	@mkdir -p $(CHECKS_DIR)/pins_equal
+	$(PINS_EQUAL) $(HANDOFF_DIR)/$(DESIGN).lef > $(CHECKS_DIR)/pins_equal/figures.txt; \
+	    status=$$?; cat $(CHECKS_DIR)/pins_equal/figures.txt; exit $$status
+
+# the same broken abstracts as for lef-views: a pin moved by 0.5 um, and the
+# width grown by one site
+pins-equal-fails:
+	@mkdir -p $(CHECKS_DIR)/faults
+	for fault in lef-pin lef-size; do \
+	    $(BREAK_VIEW) --fault $$fault $(HANDOFF_DIR)/$(DESIGN).lef $(CHECKS_DIR)/faults/$$fault.lef || exit 1; \
+	done
+	$(call expect_fail,$(PINS_EQUAL) $(CHECKS_DIR)/faults/lef-pin.lef,$(CHECKS_DIR)/faults/pins_pin.log)
+	$(call expect_fail,$(PINS_EQUAL) $(CHECKS_DIR)/faults/lef-size.lef,$(CHECKS_DIR)/faults/pins_size.log)
+
 # One output's delay tables 20 ps late in the slow view, and one input's hold
 # 25 ps short, where the extra hold allowed behind joint inputs must not hide it
 liberty-views-fails:
