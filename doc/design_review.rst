@@ -10,7 +10,12 @@ RTL of the changed architecture, after the RTL was frozen, and each was
 tested before anything was changed. Rows E1 to E6 come from the independent
 review of the release 1.1 change to the AXI4-Lite reset, which got the
 requirements, the interface's reset sections and the patch, and worked each
-case through the patched RTL in simulation or by hand. Rows 1a, 1b, 2a and 2b are changes to the arithmetic
+case through the patched RTL in simulation or by hand. Rows C1 to C10 come
+from the independent review of the release 1.3 clock gating plan, which got
+the requirements and the plan's section Clocking with the sections around
+it, and worked the cases of a stall, a reset, scan, a long idle, back to
+back accesses and late use of read data through the plan and the RTL of
+release 1.2, partly in a small four-state simulation. Rows 1a, 1b, 2a and 2b are changes to the arithmetic
 that followed from cases 1 and 2 when the model's tests ran. Each row gives
 the failing case, its severity, what was done and what covers it. Runs of the
 testbench are named by their ``+test=`` argument and model tests by their name
@@ -55,15 +60,18 @@ passes, and tb/lite_reset_entry_tb.sv is run by ``make lite-reset-entry``.
        never see their synchronous reset.
      - serious
      - ``wfr_clock_gate`` ORs its domain's synchronized reset into its
-       enable.
+       enable, wherever the gate clocks a register with a reset (eight
+       gates from release 1.3; row C4 for the other twelve).
      - scripts/reset_x_sim (four-state reset of the RTL and of the
-       synthesized and final netlists); scripts/gate_reset_proof.py (a SAT
-       proof on the RTL, from any register state, that each of the seven
-       clock gates is open while its domain's reset is asserted; it catches
-       the sign-off configuration's fault of the datapath gate without its
-       reset); sign-off gatesim from random starts, which caught that fault
-       on release 1.0's netlist but not on release 1.2's (its three fixed
-       starts all begin with the gate open; listed in the README)
+       synthesized and final netlists: every register that the RTL resets
+       must be known at the end of its domain's reset, from release 1.3);
+       scripts/gate_reset_proof.py (a SAT proof on the RTL, from any
+       register state, that each gate with a reset behind it is open while
+       its domain's reset is asserted); both catch the sign-off
+       configuration's fault of the datapath gate without its reset. The
+       sign-off's gate-level runs from random starts caught that fault on
+       release 1.0's netlist but not on release 1.2's, whose three fixed
+       starts all begin with the gate open.
    * - R4
      - Power straps on M5 to M7 take layers that the requirements give to
        signals and crowd the only layers that leave the pin channels.
@@ -423,3 +431,111 @@ passes, and tb/lite_reset_entry_tb.sv is run by ``make lite-reset-entry``.
        each reset for its own minimum.
      - scripts/reset_x_sim on the RTL, synthesized and routed netlists of
        release 1.1
+   * - C1
+     - The new gates add a level of about 35 ps to sinks that are already
+       among the latest of the core tree, which reached 316 ps of the 350 ps
+       allowed in release 1.2, and the plan gave no budget for them.
+     - major
+     - The read registers keep their enable on the stall-gated clock and
+       get no gate, since they are the latest sinks. The macro gates take
+       the place of the buffer that each macro pin had, and are sized up to
+       ICGx5, which drives the pin about as fast as a leaf buffer and loads
+       the tree no more than the wrapper's ICGx2. The plan's sections Clocking and Clock tree give the tree as
+       built, with the flow's and the extracted insertion delay.
+     - the flow's clock report at the tree, at global routing and on the
+       final layout; ``make clock-report`` on the hand-off parasitics; the
+       sign-off's clocks check (release 1.3)
+   * - C2
+     - The clock tree script would disconnect the macro's clock pin, find
+       the gate as its driver and stop, and a quick fix that kept the
+       macro's own buffer would bypass the gate: every result would still
+       be right while the macros took an edge in every cycle.
+     - moderate
+     - The gate's clock pin, not the macro's, leaves the net for the build
+       and joins the net of the nearest leaf buffer afterwards, with no
+       buffer of its own. The unit patterns of the breakdown follow the new
+       names. ``wfr_sram``, ``wfr_intake`` and ``wfr_sequencer`` gain a
+       ``scan_en`` input.
+     - ``make macro-clock-gates`` on the final DEF (each macro's clock pin
+       driven by a gate of its own whose enable is the macro's ``ce_in``
+       net), seen to fail on release 1.2's layout and on a DEF with one
+       gate swapped for a buffer
+   * - C3
+     - Nothing checks that a gate closes. A gate held open changes no
+       result, so a testbench run passes and a mutant survives while the
+       power saving is lost.
+     - moderate
+     - Each gated clock has an assertion that its enable (or the reset,
+       for the site gate) is not low at any of its edges while ``scan_en``
+       is low. The duty table of release 1.3 gives each gate's measured
+       enable duty from the sign-off's workload.
+     - every testbench run; the sign-off configuration's fault
+       macro_gate_open (every macro gate held open), which fails the
+       testbench through the assertion; ``make duty``
+   * - C4
+     - The plan and row R3 still said that every gate ORs its domain's
+       reset, the reset proof would fail on the new gates, and the reason
+       given for leaving a gate closed in a reset was not checked.
+     - moderate
+     - Plan and R3 corrected. scripts/gate_reset_proof.py proves the eight
+       gates with a reset behind them open in a reset, lists the twelve
+       others with their reason, and checks on the flattened RTL that no
+       register behind them has the core reset in its input cone (it finds
+       512 of 512 behind the site gate as a control).
+     - ``make gate-reset-proof``; ``make gate-reset-proof-fails`` with the
+       datapath gate without its reset and with the partial sums given a
+       reset behind their gate
+   * - C5
+     - A read register gate whose ``read_pending`` took the macro's gated
+       clock would hold the read gate open after a read and stay unknown
+       through a reset.
+     - minor
+     - The read registers have no gate (row C1), and ``read_pending`` stays
+       on the stall-gated clock.
+     - none needed
+   * - C6
+     - The plan said that ``read_pending`` is low during a reset. It is low
+       only from the second reset edge.
+     - minor
+     - Corrected with the read gates' removal. The plan now says only that
+       ``ce`` and ``s1_valid`` are low from the first reset edge, which the
+       RTL gives.
+     - ``core_reset``; the four-state reset run
+   * - C7
+     - The plan named the wrong readers of the gated banks: the intake's
+       own G stage reads ``partial_row``, the transfer unit's prolongation
+       registers on ``g1_clk`` read ``coarse_row``, and the next read
+       overwrites ``rdata``.
+     - minor
+     - Plan corrected.
+     - reading only
+   * - C8
+     - The budget took a gate's closed share from the bits' new-value
+       rates, which only bound it from below, the macros' clock-pin power
+       comes from the macro's typical-only Liberty, and repair had upsized
+       most of release 1.2's gates.
+     - minor
+     - The release 1.3 record takes each gate's enable duty from the
+       sign-off's activity on its enable pin, and states that the macros'
+       figures rest on the macro's own Liberty, which has a single typical
+       view.
+     - ``make duty`` on release 1.3; the sign-off's power figure
+   * - C9
+     - The macro's chip enable now has to reach the gate, one level up the
+       tree. In release 1.2 its worst setup slack at the macro was 235 ps,
+       so this is not expected to bind, but it ends in a slow NAND2xp33.
+     - note
+     - none
+     - the sign-off's slack and electrical checks on release 1.3
+   * - C10
+     - A macro whose clock is gated never sees an edge with ``ce_in`` low,
+       so its model no longer drives ``rd_out`` unknown between accesses,
+       and four-state runs lose an incidental check that ``rdata`` is
+       loaded exactly one edge after a read.
+     - note
+     - The plan says that the design relies on the macro holding its
+       output while its clock is closed, as it already did across stalls.
+       No assertion was added; the testbench's bit-exact results depend on
+       each capture taking ``rdata`` at its fixed delay. Listed as a
+       weakness.
+     - the testbench's results

@@ -374,8 +374,10 @@ through ``wfr_sync`` on the free-running clock, with a 909 ps maximum delay and
 no hold check from each pin into its synchronizer. Inside, every reset is
 synchronous, because the kit's scan flop has no asynchronous reset. A register
 with a synchronous reset needs clock edges while the reset is held, and for
-that reason every clock gate, the stall gate and the divider gate included, ORs
-its own domain's synchronized reset into its enable. A core reset leaves the
+that reason every clock gate in front of such a register, the stall gate and
+the divider gate included, ORs its own domain's synchronized reset into its
+enable. The gates that clock no register with a reset (section Clocking) do
+not. A core reset leaves the
 macros as they are, which is why x is cleared during the next intake. It
 leaves the divider, ``lite_phase`` and the AXI4-Lite registers running.
 
@@ -527,13 +529,16 @@ Budget. A gate saves its group's clock-pin power in the cycles that it
 closes, and costs the gate's own clock pin in every cycle, about 3 uW for an
 ICGx2 at 1.1 GHz (the datapath gate in release 1.2), plus the short gated
 net behind it. Gating the macros saves 25.8 mW at their measured access
-rates. The read registers, the partial sums, the coarse rows and the site
-exponents hold in more than 91% of cycles and save 1.2, 1.1, 0.9 and 0.5 mW.
-The 23 new gates cost about 0.1 mW, and the gated nets about as much again.
-That brings the workload from 93.1 mW to about 64 mW, against the target of
-85 mW. The other banks either change in a large share of cycles (the
-stencil line, 43%) or are worth less than 0.2 mW each, which would not pay
-for the tree levels that their gates add.
+rates. The partial sums, the coarse rows and the site exponents hold in more
+than 96% of cycles and save 1.1, 0.9 and 0.5 mW. The 13 new gates cost about
+0.05 mW, and the gated nets about as much again. That brings the workload
+from 93.1 mW to about 65 mW, against the target of 85 mW. The read registers
+would save another 1.2 mW, but they are among the latest sinks of the tree
+(316 ps in release 1.2, against the limit of 350 ps), and a gate would add
+its own delay, about 35 ps, to exactly those sinks. They keep their enable
+on the stall-gated clock. The other banks either change in a large share of
+cycles (the stencil line, 43%) or are worth less than 0.2 mW each, which
+would not pay for the tree levels that their gates add.
 
 .. list-table:: Clock gates from release 1.3
    :header-rows: 1
@@ -547,24 +552,18 @@ for the tree levels that their gates add.
      - Saves, mW
    * - ``u_sram_*/u_macro_gate`` (ten)
      - ``core_gclk``
-     - ``ce``, the access cycle itself, from the sequencer's command
+     - ``ce``, in the access cycle itself, from the sequencer's command
        registers and the intake's ``b_we``
-     - nothing (the macro has no reset)
+     - nothing (a macro has no reset)
      - the macro's clock pin
      - 25.8
-   * - ``u_sram_*/u_read_gate`` (ten)
-     - ``core_gclk``
-     - ``read_pending``, a register set in the read cycle
-     - nothing (no reset)
-     - ``rdata``
-     - 1.2
    * - ``u_intake/u_partial_gate``
      - ``core_gclk``
      - ``s1_valid``, a register
      - nothing (no reset)
-     - ``partial_row``
+     - ``partial_row`` and the intake's second stage
      - 1.1
-   * - ``u_solver/u_transfer/u_coarse_gate``
+   * - ``u_solver/u_coarse_gate``
      - datapath clock
      - ``coarse_load``, a register of the sequencer's delay line
      - nothing (no reset)
@@ -578,42 +577,49 @@ for the tree levels that their gates add.
      - 0.5
 
 Place in the tree. Each new gate sits below the stall gate, and the coarse
-gate also below the datapath gate, so a stall closes all of them at once.
-A macro's gate is placed by its clock pin and takes the place of the buffer
-that each macro pin had since release 1.0. Its clock pin hangs on the net
-that feeds the nearest leaf buffer, so the macro's clock arrives at about
-the leaves' level, as before. A bank's gate is placed at the centre of its
-registers and is the top of their subtree, like the unit gates.
+gate also below the datapath gate, so a stall closes all of them at once and
+the coarse rows load exactly where they did. A macro's gate is placed by its
+clock pin and takes the place of the buffer that each macro pin had since
+release 1.0. Its clock pin hangs on the net that feeds the nearest leaf
+buffer, and the flow sizes it up to ICGx5, which drives the macro's pin
+about as fast as a leaf buffer, so the macro's clock arrives at about the
+leaves' level, as before. ICGx8DC would be faster still, but its clock pin
+takes 5.7 fF against 2.1 fF, and two of them on one leaf's feed net made
+every register below that net about 25 ps later.
+A bank's gate is placed at the centre of its registers and is the top of
+their subtree, like the unit gates.
 
 Reset and scan. A gate is held open during its domain's reset only where its
 registers take a synchronous reset, which of the new ones is the site gate.
-The other 22 clock nothing that a reset clears, so they stay closed unless
+The other 12 clock nothing that a reset clears, so they stay closed unless
 their enable is high, and the reset proof names each with that reason.
-``ce``, ``read_pending`` and ``s1_valid`` are themselves low during a core
-reset, since the sequencer's commands, the read pending flags' inputs and the
-intake's valid are cleared by it, so a reset in the middle of an access ends
-the access at the next edge. Every gate takes ``scan_en`` as its test
-enable, so in shift every macro and bank is clocked at every edge, as before.
+``ce`` and ``s1_valid`` are themselves low from the first edge of a core
+reset, since the sequencer's commands, the intake's ``b_we`` and its valid
+are cleared by it, so a reset in the middle of an access ends the access at
+the next edge. Every gate takes ``scan_en`` as its test enable, so in shift
+every macro and bank is clocked at every edge, as before.
 
 Timing. A gate's enable must arrive before the rising edge at its cell, as
-``ce_in`` had to at the macro. The macro's gate stands by the macro, and its
-clock pin is one level up the tree, so the ``ce`` path loses the gate's
-delay, about 35 ps at the slow corner, against the ``ce_in`` path of release
-1.2. Its hold check is the ICG's, against the same clock edge as the
-macro's. The macros' setup and hold are unchanged in kind: the gated clock
+``ce_in`` had to at the macro. The macro's gate stands by the macro and
+hangs on the net that fed the macro's own buffer in release 1.2, so the
+``ce`` path loses the gate's delay, about 25 ps at the slow corner, against
+the ``ce_in`` path of release 1.2, which had 235 ps of slack. The macros' setup and hold are unchanged in kind: the gated clock
 reaches the macro at about the leaf level, so the ``addr_in``, ``wd_in`` and
 ``ce_in`` paths and the read data path into ``rdata`` see the same skew as in
 release 1.2, and the 50 ps hold of the fakeram inputs is repaired as before.
-Registers behind a bank gate exchange data with ungated registers (the
-stencil reads ``partial_row``, the lanes read ``coarse_row``, the solver's
-captures read ``rdata``), so the tree builder balances the gated subtrees
-with the rest, and insertion stays within 350 ps (core) and 420 ps (lite)
-with at most 80 ps of skew. A read's data is taken into ``rdata`` at the edge
-after the read, and is used from there for as long as the solver needs it,
-because the bank's clock is then closed and nothing overwrites it. A stall
-skips the edge of every gate below the stall gate together, so a read in
-flight completes at the next edge, with the macro's output held because its
-own clock was closed in the skipped cycle too.
+Registers behind a bank gate exchange data with registers on other
+branches (the intake's G stage reads ``partial_row`` and the third stage
+reads the second, the transfer unit's prolongation registers on the first
+step clock read ``coarse_row``, and the sequencer reads ``site_exp``), so the tree builder balances the gated
+subtrees with the rest, and insertion must stay within 350 ps (core) and 420
+ps (lite) with at most 80 ps of skew. A read's data is taken into ``rdata``
+at the edge after the read and stays there until the next read. The
+design relies on the macro holding its output while its clock is closed,
+as it already did across stalls, and the macro's model does so: it drives
+its output unknown only at an edge with ``ce_in`` low, which a gated macro
+no longer sees. A stall skips the edge of
+every gate below the stall gate together, so a read in flight completes at
+the next edge.
 
 Cycle budget
 ------------
