@@ -107,17 +107,40 @@ gate-reset-proof-fails:
 	    --replace rtl/wfr_solver.sv=$(CHECKS_DIR)/faults/gate_reset_proof/wfr_solver.sv,$(CHECKS_DIR)/faults/gate_reset_proof.log)
 
 # four-state reset of the RTL and the netlists
+#
+# The reset registers are listed from the RTL on every run. A netlist bit that
+# synthesis removed is accepted only with the reason in the synthesis register
+# record.
 RESET_X_NETLISTS ?= synth=$(SYNTH_NETLIST) layout=$(FINAL_NETLIST)
 RESET_X_DESIGN  ?= design.json
 RESET_X_HARNESS ?= tb/reset_x/reset_x_tb.sv
+RESET_X_RECORD  ?= $(BUILD)/synth/reports/registers.tsv
 RESET_X = $(PYTHON) scripts/reset_x_sim --cells $(CELL_MODELS) --design $(RESET_X_DESIGN) --harness $(RESET_X_HARNESS)
+RESET_X_FAULT := $(CHECKS_DIR)/faults/reset_x_gate
+
+.PHONY: reset-x-sim-rtl
 
 reset-x-sim: $(CELL_MODELS) $(foreach view,$(RESET_X_NETLISTS),$(lastword $(subst =, ,$(view))))
-	$(RESET_X) --work $(CHECKS_DIR)/reset_x_sim --rtl $(addprefix --netlist ,$(RESET_X_NETLISTS))
+	$(RESET_X) --record $(RESET_X_RECORD) --work $(CHECKS_DIR)/reset_x_sim --rtl $(addprefix --netlist ,$(RESET_X_NETLISTS))
 
-# The harness variant never asserts the AXI4-Lite reset.
+# the RTL alone, without a layout
+reset-x-sim-rtl:
+	$(RESET_X) --work $(CHECKS_DIR)/reset_x_sim_rtl --rtl
+
+# The harness variant that never asserts the AXI4-Lite reset, and the sign-off
+# configuration's fault whose datapath clock gate leaves out the core reset.
+# Each must fail on the registers that it leaves unreset.
 reset-x-sim-fails: $(CELL_MODELS)
 	$(call expect_fail,$(RESET_X) --work $(CHECKS_DIR)/faults/reset_x --rtl --top reset_x_no_lite_reset_tb,$(CHECKS_DIR)/faults/reset_x.log)
+	@grep -q '^rtl: unknown register: u_csr\.' $(CHECKS_DIR)/faults/reset_x.log \
+	    || { echo "no AXI4-Lite register unknown in $(CHECKS_DIR)/faults/reset_x.log" >&2; exit 1; }
+	@mkdir -p $(RESET_X_FAULT)
+	patch -s -o - rtl/wfr_solver.sv tests/faults/datapath_gate_no_reset.patch > $(RESET_X_FAULT)/wfr_solver.sv
+	! cmp -s rtl/wfr_solver.sv $(RESET_X_FAULT)/wfr_solver.sv
+	$(call expect_fail,$(RESET_X) --work $(RESET_X_FAULT) --rtl \
+	    --replace rtl/wfr_solver.sv=$(RESET_X_FAULT)/wfr_solver.sv,$(RESET_X_FAULT).log)
+	@grep -q '^rtl: unknown register: u_solver\.u_lanes\.' $(RESET_X_FAULT).log \
+	    || { echo "no lane register unknown in $(RESET_X_FAULT).log" >&2; exit 1; }
 
 # clock insertion delay and skew, on the hand-off parasitics, which are
 # extracted as the sign-off extracts

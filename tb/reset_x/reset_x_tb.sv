@@ -1,4 +1,5 @@
-// Four-state reset run: no control output may be unknown after both resets
+// Four-state reset run: every reset register known at the end of its domain's reset, and no
+// control output unknown after both resets
 `timescale 1ns/1ps
 
 module reset_x_tb #(
@@ -10,6 +11,14 @@ module reset_x_tb #(
   localparam int  LITE_RESET_CYCLES = 6;
   localparam int  RUN_CYCLES   = 1000;
   localparam int  OUTPUTS      = 17;
+  localparam int  SHOWN        = 10;
+
+  // The core registers last see core_rst at rising edge RESET_CYCLES + 2, behind the two
+  // synchronizer flops, and the AXI4-Lite registers last see lite_rst at rising edge
+  // LITE_RESET_CYCLES + 7, the second lite edge after lite_gate_hold falls, so each domain is
+  // checked at the falling edge after its own last reset edge.
+  localparam int  CORE_CHECK_EDGE = RESET_CYCLES + 2;
+  localparam int  LITE_CHECK_EDGE = LITE_RESET_CYCLES + 7;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -82,6 +91,73 @@ module reset_x_tb #(
     end
   end
 
+  // reset registers, listed from the RTL for each view
+  int    registers_known [2];
+  int    registers_unknown [2];
+  int    registers_unclocked [2];
+  bit    registers_checked [2];
+  string domain_names [2] = '{"core", "lite"};
+  int    timing_wrong = 0;
+
+`include "reset_registers.svh"
+
+  // The simulator takes a clock going from 0 to X as a rising edge, so a gated RTL clock whose
+  // gate may be closed still passes the reset. In the RTL a bit therefore counts as known only
+  // where its clock also rose from 0 to 1 while its domain's reset was high.
+  function automatic void note_clock(input int clock, input logic value);
+    if (clock_previous[clock] === 1'b0 && value === 1'b1) begin
+      for (int domain = 0; domain < 2; domain++) begin
+        if (reset_net(domain) === 1'b1) begin
+          clean_reset_edge[clock][domain] = 1'b1;
+        end
+      end
+    end
+    clock_previous[clock] = value;
+  endfunction
+
+  function automatic void note_register(input int domain, input int clock, input logic value, input string name);
+    if ($isunknown(value)) begin
+      if (registers_unknown[domain] < SHOWN) begin
+        $display("unknown register: %s (%s reset)", name, domain_names[domain]);
+      end
+      registers_unknown[domain]++;
+    end else if (clock >= 0 && !clean_reset_edge[clock][domain]) begin
+      if (registers_unclocked[domain] < SHOWN) begin
+        $display("unknown register: %s (%s reset, %s never rose from 0 to 1 during it)", name,
+                 domain_names[domain], clock_names[clock]);
+      end
+      registers_unclocked[domain]++;
+    end else begin
+      registers_known[domain]++;
+    end
+  endfunction
+
+  // The reset nets are checked in the RTL only: high before the checked edge and low after it.
+  task automatic check_at(input int domain, input int edges);
+    logic previous;
+    repeat (edges - 1) @(negedge clk);
+    previous = reset_net(domain);
+    @(negedge clk);
+    if (RESET_NETS && !(previous === 1'b1 && reset_net(domain) === 1'b0)) begin
+      $display("reset timing: %s reset is %b before edge %0d and %b after it", domain_names[domain], previous,
+               edges, reset_net(domain));
+      timing_wrong++;
+    end
+    if (domain == 0) begin
+      check_core_registers();
+    end else begin
+      check_lite_registers();
+    end
+    registers_checked[domain] = 1'b1;
+  endtask
+
+  initial begin
+    fork
+      check_at(0, CORE_CHECK_EDGE);
+      check_at(1, LITE_CHECK_EDGE);
+    join_none
+  end
+
   // slopes: a flush beat with tlast, then a frame's first beats
   task automatic send_slopes();
     int beat = 0;
@@ -152,6 +228,7 @@ module reset_x_tb #(
 
   initial begin
     int failed;
+    int unknown_bits;
 
     for (int index = 0; index < OUTPUTS; index++) begin
       first_unknown[index] = -1;
@@ -179,6 +256,13 @@ module reset_x_tb #(
     running = 1'b0;
 
     failed = 0;
+    unknown_bits = 0;
+    for (int domain = 0; domain < 2; domain++) begin
+      unknown_bits += registers_unknown[domain] + registers_unclocked[domain];
+      $display("REGISTERS %s: %0d known, %0d unknown, %0d without a clean reset edge%s", domain_names[domain],
+               registers_known[domain], registers_unknown[domain], registers_unclocked[domain],
+               registers_checked[domain] ? "" : ", not checked");
+    end
     for (int index = 0; index < OUTPUTS; index++) begin
       if (unknown_cycles[index] > 0) begin
         failed++;
@@ -191,6 +275,11 @@ module reset_x_tb #(
     if (failed > 0) begin
       $error("RESET X FAIL %0d of %0d control outputs unknown in %0d cycles after reset", failed, OUTPUTS,
              RUN_CYCLES);
+    end else if (unknown_bits > 0) begin
+      $error("RESET X FAIL %0d reset register bits unknown at the end of reset, %0d control outputs known",
+             unknown_bits, OUTPUTS);
+    end else if (timing_wrong > 0 || !registers_checked[0] || !registers_checked[1]) begin
+      $error("RESET X FAIL registers not checked at the end of reset, %0d control outputs known", OUTPUTS);
     end else begin
       $display("RESET X PASS %0d control outputs known for %0d cycles after reset", OUTPUTS, RUN_CYCLES);
     end
