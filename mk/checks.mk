@@ -98,13 +98,18 @@ GATE_RESET_PROOF = $(PYTHON) scripts/gate_reset_proof.py --design design.json
 gate-reset-proof:
 	$(GATE_RESET_PROOF) --work $(CHECKS_DIR)/gate_reset_proof
 
-# the sign-off configuration's fault whose datapath clock gate leaves out the core reset
+# the sign-off configuration's fault whose datapath clock gate leaves out the
+# core reset, and the partial sums given the core reset behind their gate
 gate-reset-proof-fails:
 	@mkdir -p $(CHECKS_DIR)/faults/gate_reset_proof
 	patch -s -o - rtl/wfr_solver.sv tests/faults/datapath_gate_no_reset.patch > $(CHECKS_DIR)/faults/gate_reset_proof/wfr_solver.sv
 	! cmp -s rtl/wfr_solver.sv $(CHECKS_DIR)/faults/gate_reset_proof/wfr_solver.sv
 	$(call expect_fail,$(GATE_RESET_PROOF) --work $(CHECKS_DIR)/faults/gate_reset_proof \
 	    --replace rtl/wfr_solver.sv=$(CHECKS_DIR)/faults/gate_reset_proof/wfr_solver.sv,$(CHECKS_DIR)/faults/gate_reset_proof.log)
+	patch -s -o - rtl/wfr_intake.sv tests/faults/partial_gate_reset.patch > $(CHECKS_DIR)/faults/gate_reset_proof/wfr_intake.sv
+	! cmp -s rtl/wfr_intake.sv $(CHECKS_DIR)/faults/gate_reset_proof/wfr_intake.sv
+	$(call expect_fail,$(GATE_RESET_PROOF) --work $(CHECKS_DIR)/faults/gate_reset_proof_partial \
+	    --replace rtl/wfr_intake.sv=$(CHECKS_DIR)/faults/gate_reset_proof/wfr_intake.sv,$(CHECKS_DIR)/faults/gate_reset_proof_partial.log)
 
 # four-state reset of the RTL and the netlists
 #
@@ -212,6 +217,23 @@ lef-views-fails:
 	$(call expect_fail,$(LEF_VIEWS) --lef $(CHECKS_DIR)/faults/lef-pin.lef --work $(CHECKS_DIR)/faults/lef_pin,$(CHECKS_DIR)/faults/lef_pin.log)
 	$(call expect_fail,$(LEF_VIEWS) --lef $(CHECKS_DIR)/faults/lef-size.lef --work $(CHECKS_DIR)/faults/lef_size,$(CHECKS_DIR)/faults/lef_size.log)
 	$(call expect_fail,$(LEF_VIEWS) --lef $(CHECKS_DIR)/faults/lef-supply.lef --work $(CHECKS_DIR)/faults/lef_supply,$(CHECKS_DIR)/faults/lef_supply.log)
+
+# each macro clocked by a gate of its own, enabled by its chip enable
+MACRO_CLOCK_GATES = $(PYTHON) scripts/macro_clock_gates.py
+
+.PHONY: macro-clock-gates macro-clock-gates-fails
+own-checks: macro-clock-gates
+own-checks-fail: macro-clock-gates-fails
+
+macro-clock-gates: $(FINAL_DEF)
+	$(MACRO_CLOCK_GATES) $(FINAL_DEF)
+
+# the first macro gate swapped for a clock buffer
+macro-clock-gates-fails: $(FINAL_DEF)
+	@mkdir -p $(CHECKS_DIR)/faults
+	awk '!done && $$1 == "-" && $$2 ~ /u_macro_gate/ { sub(/ICG[A-Za-z0-9_]*/, "BUFx4f_ASAP7_75t_L"); done = 1 } 1' \
+	    $(FINAL_DEF) > $(CHECKS_DIR)/faults/macro_buffer.def
+	$(call expect_fail,$(MACRO_CLOCK_GATES) $(CHECKS_DIR)/faults/macro_buffer.def,$(CHECKS_DIR)/faults/macro_clock_gates.log)
 
 # the hand-off abstract's outline and pins against release 1.2's, which the
 # top level placed

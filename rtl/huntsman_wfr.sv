@@ -147,6 +147,7 @@ module huntsman_wfr (
   wfr_intake u_intake (
     .clk           (core_gclk),
     .rst           (core_rst),
+    .scan_en       (scan_en),
     .ready_west    (ready_west_q),
     .frame_ready   (frame_ready),
     .s_axis_tvalid (s_axis_tvalid),
@@ -217,6 +218,7 @@ module huntsman_wfr (
   // memories, index order x0 x1 r0 r1 p0 p1 z0 z1 cb ce
   wfr_sram u_sram_x0 (
     .clk   (core_gclk),
+    .scan_en (scan_en),
     .ce    (mem_ce[0]),
     .we    (mem_we[0]),
     .addr  (mem_addr[0]),
@@ -226,6 +228,7 @@ module huntsman_wfr (
 
   wfr_sram u_sram_x1 (
     .clk   (core_gclk),
+    .scan_en (scan_en),
     .ce    (mem_ce[1]),
     .we    (mem_we[1]),
     .addr  (mem_addr[1]),
@@ -235,6 +238,7 @@ module huntsman_wfr (
 
   wfr_sram u_sram_r0 (
     .clk   (core_gclk),
+    .scan_en (scan_en),
     .ce    (mem_ce[2]),
     .we    (mem_we[2]),
     .addr  (mem_addr[2]),
@@ -244,6 +248,7 @@ module huntsman_wfr (
 
   wfr_sram u_sram_r1 (
     .clk   (core_gclk),
+    .scan_en (scan_en),
     .ce    (mem_ce[3]),
     .we    (mem_we[3]),
     .addr  (mem_addr[3]),
@@ -253,6 +258,7 @@ module huntsman_wfr (
 
   wfr_sram u_sram_p0 (
     .clk   (core_gclk),
+    .scan_en (scan_en),
     .ce    (mem_ce[4]),
     .we    (mem_we[4]),
     .addr  (mem_addr[4]),
@@ -262,6 +268,7 @@ module huntsman_wfr (
 
   wfr_sram u_sram_p1 (
     .clk   (core_gclk),
+    .scan_en (scan_en),
     .ce    (mem_ce[5]),
     .we    (mem_we[5]),
     .addr  (mem_addr[5]),
@@ -271,6 +278,7 @@ module huntsman_wfr (
 
   wfr_sram u_sram_z0 (
     .clk   (core_gclk),
+    .scan_en (scan_en),
     .ce    (mem_ce[6]),
     .we    (mem_we[6]),
     .addr  (mem_addr[6]),
@@ -280,6 +288,7 @@ module huntsman_wfr (
 
   wfr_sram u_sram_z1 (
     .clk   (core_gclk),
+    .scan_en (scan_en),
     .ce    (mem_ce[7]),
     .we    (mem_we[7]),
     .addr  (mem_addr[7]),
@@ -289,6 +298,7 @@ module huntsman_wfr (
 
   wfr_sram u_sram_cb (
     .clk   (core_gclk),
+    .scan_en (scan_en),
     .ce    (mem_ce[8]),
     .we    (mem_we[8]),
     .addr  (mem_addr[8]),
@@ -298,6 +308,7 @@ module huntsman_wfr (
 
   wfr_sram u_sram_ce (
     .clk   (core_gclk),
+    .scan_en (scan_en),
     .ce    (mem_ce[9]),
     .we    (mem_we[9]),
     .addr  (mem_addr[9]),

@@ -8,6 +8,7 @@
 module wfr_intake (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         ready_west,
   input  logic         frame_ready,
   input  logic         s_axis_tvalid,
@@ -72,6 +73,7 @@ module wfr_intake (
   logic [4:0]         s1_col;
   logic [5:0]         s1_row;
 
+  logic               partial_clk;
   logic [35:0]        partial_row [DEPTH];
   logic signed [17:0] edge_partial;
   logic signed [16:0] u_carry;
@@ -312,23 +314,34 @@ module wfr_intake (
   assign next0 = 18'(u_left) - 18'(s1_v0);
   assign next1 = 18'(s1_u0) - 18'(s1_v1);
 
-  always_ff @(posedge clk) begin
-    if (s1_valid) begin
-      for (int i = 0; i < DEPTH - 1; i++) begin
-        partial_row[i] <= partial_row[i + 1];
-      end
-      partial_row[DEPTH - 1] <= {next1, next0};
-      u_carry <= s1_u1;
-      v_carry <= s1_v1;
-      if (s1_col == LAST_COL) begin
-        edge_partial <= 18'(s1_u1);
-      end
-      s2_g0 <= g0;
-      s2_g1 <= g1;
-      s2_g_edge <= g_edge;
-      s2_col <= s1_col;
-      s2_row <= s1_row;
+  // The partial sums and the second stage hold in most cycles, so they take
+  // a clock only with a valid first stage.
+  wfr_clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (s1_valid),
+    .reset       (1'b0),
+    .test_enable (scan_en),
+    .gclk        (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
+    if (!scan_en) begin
+      assert (s1_valid !== 1'b0);
     end
+    for (int i = 0; i < DEPTH - 1; i++) begin
+      partial_row[i] <= partial_row[i + 1];
+    end
+    partial_row[DEPTH - 1] <= {next1, next0};
+    u_carry <= s1_u1;
+    v_carry <= s1_v1;
+    if (s1_col == LAST_COL) begin
+      edge_partial <= 18'(s1_u1);
+    end
+    s2_g0 <= g0;
+    s2_g1 <= g1;
+    s2_g_edge <= g_edge;
+    s2_col <= s1_col;
+    s2_row <= s1_row;
   end
 
   always_ff @(posedge clk) begin

@@ -13,6 +13,7 @@ module wfr_sequencer
 (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          scan_en,
 
   // frame hand-off
   output logic                          frame_ready,
@@ -170,6 +171,8 @@ module wfr_sequencer
   logic [3:0] exp_b;
 
   // site table
+  logic       site_clk;
+  logic       site_load;
   logic [3:0] site_exp [0:SITES-1];
   logic [7:0] site_index;
   logic       site_on;
@@ -1092,9 +1095,6 @@ module wfr_sequencer
       dot_clear <= 1'b0;
       sum_clear <= 1'b0;
       r_sum_clear <= 1'b0;
-      for (int s = 0; s < SITES; s++) begin
-        site_exp[s] <= 4'd7;
-      end
     end else begin
       track_clear <= 1'b0;
       dot_clear <= 1'b0;
@@ -1188,13 +1188,6 @@ module wfr_sequencer
 
         ST_WAIT: begin
           drain <= drain + 6'd1;
-          if (drain == SITE_AT && site_on) begin
-            for (int t = 0; t < SITES; t++) begin
-              if (site_index == 8'(t)) begin
-                site_exp[t] <= site_update(track_all, site_value, saturated_before);
-              end
-            end
-          end
           if (drain >= wait_len && (!site_on || drain > SITE_AT)) begin
             if (frame_end) begin
               state <= ST_IDLE;
@@ -1211,6 +1204,38 @@ module wfr_sequencer
 
         default: state <= ST_IDLE;
       endcase
+    end
+  end
+
+  // site exponents
+  //
+  // One site is updated in a wait of some passes, so the table takes a clock
+  // only then, and in every cycle of a core reset, which sets it to 7.
+  assign site_load = (state == ST_WAIT) && (drain == SITE_AT) && site_on;
+
+  wfr_clock_gate u_site_gate (
+    .clk         (clk),
+    .enable      (site_load),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .gclk        (site_clk)
+  );
+
+  always_ff @(posedge site_clk) begin
+    if (!scan_en) begin
+      assert ((site_load | rst) !== 1'b0);
+    end
+    if (rst) begin
+      for (int s = 0; s < SITES; s++) begin
+        site_exp[s] <= 4'd7;
+      end
+    end
+    else begin
+      for (int t = 0; t < SITES; t++) begin
+        if (site_index == 8'(t)) begin
+          site_exp[t] <= site_update(track_all, site_value, saturated_before);
+        end
+      end
     end
   end
 

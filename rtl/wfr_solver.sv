@@ -161,6 +161,7 @@ module wfr_solver
 
   wfr_sequencer u_sequencer (
     .clk              (clk),
+    .scan_en          (scan_en),
     .rst              (rst),
     .frame_ready      (frame_ready),
     .frame_start      (frame_start),
@@ -283,12 +284,30 @@ module wfr_solver
   logic [LANES-1:0][15:0]   a2_centre_m;
   logic [LANES-1:0][31:0]   restrict_value;
 
+  // coarse-row buffer clock
+  logic coarse_clk;
+
+  wfr_clock_gate u_coarse_gate (
+    .clk         (datapath_clk),
+    .enable      (coarse_load),
+    .reset       (1'b0),
+    .test_enable (scan_en),
+    .gclk        (coarse_clk)
+  );
+
+  // the coarse rows take an edge only with coarse_load
+  always_ff @(posedge coarse_clk) begin
+    if (!scan_en) begin
+      assert (coarse_load !== 1'b0);
+    end
+  end
+
   wfr_transfer u_transfer (
     .clk            (datapath_clk),
     .g1_clk         (g1_clk),
     .restrict_clk   (restrict_clk),
+    .coarse_clk     (coarse_clk),
     .level          (level),
-    .coarse_load    (coarse_load),
     .coarse_slot    (coarse_slot),
     .coarse_word    (coarse_word),
     .coarse_zero    (coarse_zero),

@@ -13,10 +13,10 @@ module wfr_transfer
   input  logic                          clk,
   input  logic                          g1_clk,
   input  logic                          restrict_clk,
+  input  logic                          coarse_clk,
   input  logic [1:0]                    level,
 
   // coarse-row buffer fill
-  input  logic                          coarse_load,
   input  logic                          coarse_slot,
   input  logic [1:0]                    coarse_word,
   input  logic                          coarse_zero,
@@ -51,10 +51,9 @@ module wfr_transfer
   // coarse-row buffer
   logic [127:0] coarse_row [0:1][0:3];
 
-  always_ff @(posedge clk) begin
-    if (coarse_load) begin
-      coarse_row[coarse_slot][coarse_word] <= coarse_zero ? 128'd0 : coarse_data;
-    end
+  // coarse_clk has an edge only with coarse_load
+  always_ff @(posedge coarse_clk) begin
+    coarse_row[coarse_slot][coarse_word] <= coarse_zero ? 128'd0 : coarse_data;
   end
 
   // coarse points under the step, LANES/2 + 1 of each row of the pair

@@ -56,16 +56,16 @@ reason = "every writable field lies in bits 3:0 (the iteration count of CONTROL 
 patch = "tests/faults/stall_gate_late.patch"
 fails = "bench"
 
-# Gate-level runs from random starts caught this fault on release 1.0's
-# netlist. On release 1.2's, each of the three fixed starts begins with the
-# gate open, so a release run fails on it; it is listed as open in the
-# README, not in the pending list, because a row for a fault planted only at
-# a release fails every other run. The proof below catches it on the RTL.
+# The fault shows only from a power-up state: every testbench run passes
+# with it. Gate-level runs from random starts caught it on release 1.0's
+# netlist but from none of the three fixed starts on release 1.2's, so the
+# four-state reset run, which starts from all-unknown, is its check, and the
+# proof below catches it too.
 [[fault]]
+name = "datapath_gate_no_reset"
 patch = "tests/faults/datapath_gate_no_reset.patch"
-build = "make synth"
-fails = "gatesim"
-release = true
+command = "make reset-x-sim-rtl"
+says = "reset_x_sim: FAIL"
 
 [[fault]]
 name = "datapath_gate_no_reset_proof"
@@ -75,6 +75,12 @@ says = "gate_reset_proof: FAIL"
 
 [[fault]]
 patch = "tests/faults/lite_phase_through_reset.patch"
+fails = "bench"
+
+# A macro gate held open changes no result, only power, so the testbench
+# catches it through the assertion on each gated clock's enable.
+[[fault]]
+patch = "tests/faults/macro_gate_open.patch"
 fails = "bench"
 
 # The lite reset entry bench is an extra bench, which the bench check does
