@@ -186,6 +186,23 @@ def main():
     register_rows.append(["all", f"{len(groups)} groups", flops, "", "", "", "",
                           f"{total_internal:.3f}", f"{total_saving:.3f}"])
 
+    # clock gates
+    gate_rows = []
+    for row in instances:
+        if not row["master"].startswith("ICG"):
+            continue
+        name = row["instance"]
+        try:
+            enable = pins[f"{name}.ENA"][1]
+            edges = pins[f"{name}.GCLK"][0] / 2.0 / cycles_per_second
+        except KeyError as error:
+            raise Fault(f"no activity for {error}")
+        gate_rows.append([name.rsplit(".u_cell", 1)[0], row["master"], f"{enable:.3f}", f"{edges:.3f}",
+                          f"{watts(name) * 1e3:.4f}"])
+    if not gate_rows:
+        raise Fault("no clock gate in the instance list")
+    gate_rows.sort()
+
     text = []
     text.append(f"workload: {cycles_per_second / 1e6:.1f} MHz clock, {len(pins)} pins annotated")
     text.append("")
@@ -199,12 +216,16 @@ def main():
     text.append("")
     text.append(table(["unit", "register", "bits", "load", "edges", "new value", "mean bit", "internal mW",
                        "gate saves mW"], register_rows))
+    text.append("")
+    text.append("Clock gates (enable: share of time at 1; edges: gated clock edges a cycle; internal mW):")
+    text.append("")
+    text.append(table(["gate", "cell", "enable", "edges", "internal mW"], gate_rows))
     output = "\n".join(text)
     print(output)
     if args.rst:
         with open(args.rst, "w") as handle:
             handle.write(output + "\n")
-    print(f"{NAME}: PASS {len(macros)} macros, {flops} registers in {len(groups)} groups, "
+    print(f"{NAME}: PASS {len(macros)} macros, {flops} registers in {len(groups)} groups, {len(gate_rows)} clock gates, "
           f"macros {macro_total:.2f} mW internal ({macro_saving:.2f} mW idle), "
           f"registers {total_internal:.2f} mW internal ({total_saving:.2f} mW idle)")
 
