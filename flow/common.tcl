@@ -16,7 +16,7 @@ set unit_patterns {
     transfer               {^u_solver[./]u_transfer[./]}
     lanes                  {^u_solver[./]u_lanes[./]}
     "scalar and sequencer" {^u_solver[./]u_(scalar|sequencer)[./]}
-    "registers and clocks" {^u_(csr|clocks)[./]|^u_solver[./]u_\w+_gate[./]|^clkbuf_|^clock_macro_}
+    "registers and clocks" {^u_(csr|clocks)[./]|^u_solver[./]u_\w+_gate[./]|^clkbuf_}
     output                 {^u_output[./]}
     "memory read path"     {^u_sram_\w+[./]|^u_solver[./](src_row|pointwise)_}
 }

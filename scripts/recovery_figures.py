@@ -26,7 +26,7 @@ BUFFER_MASTER = re.compile(r"^(BUF|HB|INV|CKINV)")
 REPAIR = re.compile(r"^(rebuffer|load_slew|fanout|split|wire|max_[a-z]+)\d+$")
 HOLD = re.compile(r"^hold\d+$")
 # buffers and inverters that repair did not add
-OTHER = re.compile(r"^(_\d+_|remap\d+|clkbuf_\S+|clkload\d+|clock_macro_\S+|cts_\S+|input\d+|output\d+|scan_in_buffer_\d+|spare_\S+)$")
+OTHER = re.compile(r"^(_\d+_|remap\d+|clkbuf_\S+|clkload\d+|cts_\S+|input\d+|output\d+|scan_in_buffer_\d+|spare_\S+)$")
 
 
 class Fault(Exception):

@@ -92,25 +92,38 @@ detailed_placement
 # macro clock pins
 #
 # The tree builder would give the macros a tree of their own that reaches
-# them well before the registers. Their clock pins leave the net for the
-# build, and join the register tree beside them afterwards.
+# them well before the registers. Each macro's clock gate stands by its clock
+# pin, so the gate's clock pin leaves the net for the build, and joins the
+# register tree beside it afterwards.
 set macro_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
-    set iterm [$inst findITerm $macro_clock_pin]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
+    set macro_pin [$inst findITerm $macro_clock_pin]
+    set gate_net [$macro_pin getNet]
+    if {$gate_net eq "NULL"} {
         error "[$inst getName]/$macro_clock_pin is not connected"
     }
+    set gate ""
+    foreach net_pin [$gate_net getITerms] {
+        if {[$net_pin isOutputSignal]} {
+            set gate [$net_pin getInst]
+        }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "[$inst getName]/$macro_clock_pin is not driven by a clock gate"
+    }
+    $gate swapMaster [[ord::get_db] findMaster $macro_gate_cell]
+    set iterm [$gate findITerm CLK]
+    set net [$iterm getNet]
     set driver ""
     foreach net_pin [$net getITerms] {
         if {[$net_pin isOutputSignal]} {
             set driver [$net_pin getInst]
         }
     }
-    lappend macro_clocks [list $inst $driver $iterm]
+    lappend macro_clocks [list $inst $driver $iterm $gate]
     $iterm disconnect
 }
 
@@ -121,8 +134,11 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_tree_skew -max_slew $clock_max_slew
 set_propagated_clock [all_clocks]
 
-# Each macro clock pin gets a buffer of its own, driven from the same net as
-# the leaf buffer nearest to the pin, so that it sits at the leaves' level.
+# Each macro's clock gate is driven from the same net as the leaf buffer
+# nearest to it, so that the macro's clock arrives at the leaves' level. The
+# gate is a strong one, since a gate of the wrapper's size took 40 to 60 ps
+# longer than a leaf buffer to drive the macro's clock pin, and hung higher
+# up the tree it loaded the trunk nets with a long wire each.
 # Leaves above the depth that holds most of them are left out: the builder
 # also hangs a few registers on buffers near the root, and a macro fed there
 # was clocked 100 ps before the others.
@@ -186,39 +202,26 @@ foreach entry $macro_clocks {
     }
 }
 foreach entry $macro_clocks {
-    lassign $entry macro driver iterm
+    lassign $entry macro driver iterm gate
     set leaves [dict get $leaves_of [$driver getName]]
     if {[llength $leaves] == 0} {
         error "no leaf buffer under [$driver getName] for [$macro getName]"
     }
-    lassign [$iterm getAvgXY] found pin_x pin_y
+    lassign [$gate getLocation] gate_x gate_y
     set best ""
     set best_distance 0
     foreach leaf $leaves {
         lassign [[lindex $leaf 0] getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
         if {$best eq "" || $distance < $best_distance} {
             set best $leaf
             set best_distance $distance
         }
     }
     lassign $best leaf_buffer feed_net depth
-    set tag [regsub {\..*$} [$macro getName] {}]
-    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clock_macro_${tag}"]
-    set net [odb::dbNet_create $block "clock_macro_${tag}_net"]
-    $net setSigType CLOCK
-    foreach buffer_pin [$buffer getITerms] {
-        if {[$buffer_pin isInputSignal]} {
-            $buffer_pin connect $feed_net
-        } elseif {[$buffer_pin isOutputSignal]} {
-            $buffer_pin connect $net
-        }
-    }
-    $iterm connect $net
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
-    puts [format "macro clock %s: buffer beside leaf %s at depth %d, %.1f um away" [$macro getName] \
-        [$leaf_buffer getName] $depth [expr {$best_distance / 1e3}]]
+    $iterm connect $feed_net
+    puts [format "macro clock %s: gate %s beside leaf %s at depth %d, %.1f um away" [$macro getName] \
+        [$gate getName] [$leaf_buffer getName] $depth [expr {$best_distance / 1e3}]]
 }
 global_connect
 detailed_placement

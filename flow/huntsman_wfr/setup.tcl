@@ -113,6 +113,7 @@ set clock_ports {clk}
 set root_gates {u_clocks.u_stall_gate.u_cell u_clocks.u_lite_gate.u_cell}
 set root_gate_offset {1.0 1.0}
 set macro_clock_pin clk
+set macro_gate_cell ICGx5_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_wire_layer M5
