@@ -4,7 +4,8 @@
 Reads a DEF of the layout. A macro clocked by a buffer or a shared gate, or a
 gate whose enable is not the net of the macro's chip enable, is a FAIL, since
 every test of the function would still pass while the macro took a clock
-edge in every cycle.
+edge in every cycle. Repair may put buffers, or pairs of inverters, between
+the chip enable and either pin, so both are traced back through them.
 """
 
 import argparse
@@ -62,6 +63,24 @@ def main():
     for (inst, pin), net in pin_net.items():
         if pin in ("GCLK", "Y", "Q", "QN"):
             drivers.setdefault(net, []).append((inst, pin))
+    def source(net):
+        inverted = False
+        for _ in range(100):
+            driving = drivers.get(net, [])
+            if len(driving) != 1:
+                break
+            inst, pin = driving[0]
+            master = masters.get(inst, "")
+            if pin != "Y" or not master.startswith(("BUF", "HB", "INV")):
+                break
+            upstream = pin_net.get((inst, "A"))
+            if upstream is None:
+                break
+            if master.startswith("INV"):
+                inverted = not inverted
+            net = upstream
+        return net, inverted
+
     faults = []
     gates = set()
     for macro in macros:
@@ -81,11 +100,13 @@ def main():
         if gate in gates:
             faults.append(f"{macro}: gate {gate} clocks another macro too")
         gates.add(gate)
-        if pin_net.get((gate, "ENA")) != enable:
-            faults.append(f"{macro}: gate {gate} enabled by {pin_net.get((gate, 'ENA'))}, not ce_in's net {enable}")
+        gate_enable = pin_net.get((gate, "ENA"))
+        if gate_enable is None or source(gate_enable) != source(enable):
+            faults.append(f"{macro}: gate {gate} enabled by {gate_enable} (from {source(gate_enable)[0]}), "
+                          f"not by the source of ce_in's net {enable} ({source(enable)[0]})")
     if faults:
         raise Fault(f"{len(faults)} of {len(macros)} macros: " + "; ".join(faults[:5]))
-    print(f"{NAME}: PASS {len(macros)} macros, each clocked by a gate of its own enabled by its ce_in net")
+    print(f"{NAME}: PASS {len(macros)} macros, each clocked by a gate of its own whose enable has the source of its ce_in")
 
 
 if __name__ == "__main__":
