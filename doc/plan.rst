@@ -1210,17 +1210,19 @@ clock pin, so that both branches leave from one point, and moves every unit
 clock gate to the centre of the registers that it clocks, which makes it the
 top of its own subtree. The tree builder then buffers the gated clocks north
 and east on M4 to M7 with LVT buffers, and it estimates clock wires with the
-resistance and capacitance of M5. The macros' clock pins and the read
-registers in the channels are on the gated clock with no unit gate of their
-own, since ``ce_in`` already stops an idle macro. The free-running branch
+resistance and capacitance of M5. From release 1.3 each macro's clock
+passes a gate of its own, placed by its clock pin (section Clocking), and
+the read registers in the channels stay on the stall-gated clock with no
+unit gate. The free-running branch
 serves the ready registers, the skid buffer, the toggle and the synchronizers.
 
-The macros' clock pins leave their nets while the tree is built, because the
-builder would otherwise give them a tree of their own that reaches them well
-before the registers. Afterwards each gets a buffer of its own, driven from
-the net that feeds the leaf buffer nearest to the pin, so that it sits at the
-leaves' level. In the final layout the macro clocks arrive at 282.6 to 299.8
-ps.
+The macros' clock gates leave the clock net while the tree is built,
+because the builder would otherwise give the macros a tree of their own
+that reaches them well before the registers. Afterwards each gate's clock
+pin joins the net that feeds the leaf buffer nearest to it, so that the
+gate takes the place of a leaf buffer. In release 1.2 the same place was
+taken by a buffer of each macro's own, and the macro clocks arrived at
+282.6 to 299.8 ps in the final layout of release 1.0.
 
 The farthest sinks are the read registers at the north end of the x channel,
 about 390 um of Manhattan distance from the clock pin. The x macros' own clock

@@ -157,11 +157,15 @@ proc read_constraints {sdc args} {
 
     if {"-as_written" ni $args} {
         # A freed enable is constant in function and has 4 ns of a 10 ns
-        # shift cycle, so the flow times it from the clock edge, not at the
-        # functional port budget that would only grow its buffer tree.
+        # shift cycle from the registers' mean clock arrival, as the shift
+        # mode states, so the flow times it from that arrival with no delay,
+        # not at the functional port budget that would only grow its buffer
+        # tree. Timed from the clock's source, it asked every scan enable pin
+        # to hold for the whole clock latency, which took 410 hold buffers in
+        # the first layout of release 1.3.
         foreach port $free_inputs {
             unset_case_analysis [get_ports $port]
-            set_input_delay 0 -clock core_clk [get_ports $port]
+            set_input_delay 0 {*}[at_mean_arrival core_clk] [get_ports $port]
         }
     }
     set_dont_use $dont_use

@@ -67,6 +67,67 @@ if {$antennas > 0} {
 detailed_route -output_drc $results_dir/route/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
     -top_routing_layer $top_signal_layer -verbose 1
 set violations [route_violations $results_dir/route/drc.rpt]
+
+# A few markers that the router cannot clear at a pin (two end-of-line
+# markers on one M2 pin in a trial of release 1.3) are cleared by giving the
+# cells there room: each cell named in a marker gets a site of padding on
+# either side, it and its neighbours within a few microns are placed again
+# with every other cell locked, and their nets are routed again.
+if {$violations > 0 && $violations <= $route_retry_markers} {
+    set block [ord::get_db_block]
+    set channel [open $results_dir/route/drc.rpt]
+    set names [lsort -unique [regexp -all -inline {inst:[^ \t\n]+} [read $channel]]]
+    close $channel
+    set boxes {}
+    set padded {}
+    foreach name $names {
+        set written [string range $name 5 end]
+        set inst [$block findInst $written]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $written]]
+        }
+        if {$inst eq "NULL"} {
+            error "route: no cell $written, named in $results_dir/route/drc.rpt"
+        }
+        lappend padded $written
+        set box [$inst getBBox]
+        set reach [expr {round($route_retry_reach * 1e3)}]
+        lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+    global_route -start_incremental
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set near 0
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                set near 1
+            }
+        }
+        if {!$near} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    foreach written $padded {
+        set_placement_padding -instances [get_cells $written] -left 1 -right 1
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_route -end_incremental
+    puts "route: $violations markers left, [llength $padded] cells given room, routed again"
+    detailed_route -output_drc $results_dir/route/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+        -top_routing_layer $top_signal_layer -verbose 1
+    set violations [route_violations $results_dir/route/drc.rpt]
+}
 set antennas [check_antennas -report_file $results_dir/route/antenna.rpt]
 puts "route: $violations routing violations, $antennas antenna violations"
 

@@ -118,14 +118,23 @@ set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_tree_skew 40
-set clock_max_slew 60
+# The sign-off allows 60 ps of slew at a clock pin. Built to 60, the gated
+# tree of release 1.3 left two read registers at 69 ps in the extracted
+# layout; built to 50, it also came out 24 ps shorter.
+set clock_max_slew 50
 set clock_insertion_limits {core_clk 350 lite_clk 420}
 set clock_skew_limit 80
 
 # routing
 set route_adjustment 0.25
 set route_congestion_rounds 100
-set route_least_slack -20.0
+# Global routes may miss setup by up to 30 ps: the ECO stage's Vt swap on the
+# extracted layout closes that much, with the SLVT share near 1% against its
+# cap (the gated tree of release 1.3 left paths from the datapath branch into
+# the first step clock's branch at -17 to -27 ps here).
+set route_least_slack -30.0
+set route_retry_markers 20
+set route_retry_reach 3.0
 set route_repair_rounds 2
 
 # ECO
