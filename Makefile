@@ -14,8 +14,13 @@ PYTHON   ?= python3
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC     ?= $(SYNTH_SDC)
 FLOW_LIB     := flow/common.tcl flow/huntsman_wfr/setup.tcl
-FLOW_ENV      = RESULTS_DIR=$(BUILD) DESIGN_NETLIST=$(FLOW_NETLIST) DESIGN_SDC=$(FLOW_SDC)
+FLOW_ENV      = RESULTS_DIR=$(BUILD) DESIGN_NETLIST=$(FLOW_NETLIST) DESIGN_SDC=$(FLOW_SDC) \
+                PARASITICS_COMMAND="$(OPENROAD)" TIMING_HOOK=$(PNR_TIMING_HOOK)
 IMAGE_ENV     = RESULTS_DIR=$(BUILD) QT_QPA_PLATFORM=offscreen
+
+# The routed stages have their DEF extracted in OpenROAD, as the sign-off
+# extracts it, and time it with the router's settings from the hook.
+ROUTED_LIB   := flow/$(DESIGN)/parasitics.tcl $(PNR_TIMING_HOOK)
 
 FLOORPLAN_DB := $(BUILD)/floorplan/$(DESIGN).odb
 PLACE_DB     := $(BUILD)/place/$(DESIGN).odb
@@ -89,7 +94,7 @@ $(CTS_DB): $(BUILD)/cts/inputs.sha256
 
 route: $(ROUTE_DB)
 
-$(BUILD)/route/inputs.sha256: $(CTS_DB) $(FLOW_SDC) $(FLOW_LIB) flow/image.tcl flow/$(DESIGN)/route.tcl FORCE
+$(BUILD)/route/inputs.sha256: $(CTS_DB) $(FLOW_SDC) $(FLOW_LIB) $(ROUTED_LIB) flow/image.tcl flow/$(DESIGN)/route.tcl FORCE
 	$(write_stamp)
 
 $(ROUTE_DB): $(BUILD)/route/inputs.sha256
@@ -98,7 +103,7 @@ $(ROUTE_DB): $(BUILD)/route/inputs.sha256
 
 eco: $(ECO_DB)
 
-$(BUILD)/eco/inputs.sha256: $(ROUTE_DB) $(FLOW_SDC) $(FLOW_LIB) flow/image.tcl flow/$(DESIGN)/eco.tcl FORCE
+$(BUILD)/eco/inputs.sha256: $(ROUTE_DB) $(FLOW_SDC) $(FLOW_LIB) $(ROUTED_LIB) flow/image.tcl flow/$(DESIGN)/eco.tcl FORCE
 	$(write_stamp)
 
 $(ECO_DB): $(BUILD)/eco/inputs.sha256
@@ -107,7 +112,7 @@ $(ECO_DB): $(BUILD)/eco/inputs.sha256
 
 final: $(FINAL_DB)
 
-$(BUILD)/final/inputs.sha256: $(ECO_DB) $(FLOW_SDC) $(FLOW_LIB) flow/image.tcl flow/$(DESIGN)/final.tcl FORCE
+$(BUILD)/final/inputs.sha256: $(ECO_DB) $(FLOW_SDC) $(FLOW_LIB) $(ROUTED_LIB) flow/image.tcl flow/$(DESIGN)/final.tcl FORCE
 	$(write_stamp)
 
 $(FINAL_DB): $(BUILD)/final/inputs.sha256

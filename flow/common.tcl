@@ -426,14 +426,50 @@ proc report_clock_tree {report} {
     return $faults
 }
 
-# Extracted parasitics reach the timer only through a SPEF file, which is
-# read for each corner in turn.
-proc extract_for_timing {spef} {
-    global platform_dir
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $spef
+# Parasitics of a routed layout
+#
+# The router's own extraction gives about 8% more capacitance than the
+# sign-off's, in a fresh session too, so the layout is extracted in a child
+# session of the command in PARASITICS_COMMAND, by the same steps as the
+# sign-off, and the file is read for each corner. A stage passes the DEF it
+# has just saved; without one the session's layout is written out for the
+# child and removed after. The router's settings for timing as the sign-off
+# times, if any, come from a hook.
+proc extract_for_timing {spef {def ""}} {
+    global flow_dir design thread_count
+    if {![info exists ::env(PARASITICS_COMMAND)] || $::env(PARASITICS_COMMAND) eq ""} {
+        error "extraction of $spef: no PARASITICS_COMMAND"
+    }
+    set scratch ""
+    if {$def eq ""} {
+        set scratch [file rootname $spef].def
+        write_def $scratch
+        set def $scratch
+    }
+    file delete $spef
+    set log [file rootname $spef]_extraction.log
+    set start [clock seconds]
+    set ::env(PARASITICS_DEF) $def
+    set ::env(PARASITICS_SPEF) all=$spef
+    set failed [catch {exec {*}$::env(PARASITICS_COMMAND) -threads $thread_count -no_init -no_splash -exit \
+        $flow_dir/$design/parasitics.tcl >& $log} message]
+    unset ::env(PARASITICS_DEF) ::env(PARASITICS_SPEF)
+    if {$scratch ne ""} {
+        file delete $scratch
+    }
+    if {$failed} {
+        error "extraction of $def failed, see $log: $message"
+    }
+    if {![file exists $spef] || [file size $spef] == 0} {
+        error "extraction of $def wrote no $spef, see $log"
+    }
+    puts [format "parasitics: %s from %s in %d s" $spef [file tail $def] [expr {[clock seconds] - $start}]]
+
     foreach scene [sta::scenes] {
         read_spef -corner [$scene name] $spef
+    }
+    if {[info exists ::env(TIMING_HOOK)] && $::env(TIMING_HOOK) ne ""} {
+        source $::env(TIMING_HOOK)
     }
 }
 

@@ -14,19 +14,19 @@ VIEW_LIBERTY  := $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
 VIEW_SDC      := $(foreach mode,$(MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
 VIEW_SPEF     := $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN).$(corner).spef)
 MODEL_SDC     := $(VIEWS)/model_func.sdc
-PARASITICS_SCRIPT := flow/$(DESIGN)/handoff_parasitics.tcl
+PARASITICS_SCRIPT := flow/$(DESIGN)/parasitics.tcl
 
 # Hand-off parasitics: the final DEF extracted by OpenROAD, as the sign-off
-# extracts it (the script says why the router's own file is not handed off).
-# The DEF is written with the final database.
+# extracts it and as the routed stages read it. The DEF is written with the
+# final database.
 $(VIEW_SPEF) &: $(FINAL_DB) $(PARASITICS_SCRIPT) $(FLOW_LIB)
 	@mkdir -p $(VIEWS)
-	RESULTS_DIR=$(BUILD) HANDOFF_DEF=$(BUILD)/final/$(DESIGN).def \
-	    HANDOFF_SPEF="$(foreach corner,$(CORNERS),$(corner)=$(VIEWS)/$(DESIGN).$(corner).spef)" \
+	RESULTS_DIR=$(BUILD) PARASITICS_DEF=$(BUILD)/final/$(DESIGN).def \
+	    PARASITICS_SPEF="$(foreach corner,$(CORNERS),$(corner)=$(VIEWS)/$(DESIGN).$(corner).spef)" \
 	    $(OPENROAD) -threads 4 -no_init -no_splash -exit $(PARASITICS_SCRIPT) > $(VIEWS)/parasitics.log 2>&1 \
 	    || { tail -20 $(VIEWS)/parasitics.log; exit 1; }
 	for spef in $(VIEW_SPEF); do test -s $$spef || exit 1; done
-	grep '^handoff parasitics:' $(VIEWS)/parasitics.log
+	grep '^parasitics:' $(VIEWS)/parasitics.log
 
 # Runs one session of the views script: $(call view_session,LOG,SETTINGS)
 define view_session

@@ -6,6 +6,11 @@ source $flow_dir/common.tcl
 
 open_stage route $timing_corners
 set ::clock_tree_built 1
+
+# The constraints take each port budget from a register whose clock arrives
+# at the mean, chosen when they are read, so the parasitics come first, as
+# in the sign-off.
+extract_for_timing $results_dir/eco/route.spef [stage_file route def]
 read_constraints $::env(DESIGN_SDC)
 set_propagated_clock [all_clocks]
 set_max_fanout $max_fanout [current_design]
@@ -13,8 +18,6 @@ set_dont_use $repair_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set slow [lindex $timing_corners 0]
-
-extract_for_timing $results_dir/eco/route.spef
 report_stage eco
 file rename -force $results_dir/eco/timing.rpt $results_dir/eco/timing_before.rpt
 
@@ -237,14 +240,12 @@ if {$hold_misses > 0 || $electrical > 0} {
     }
 }
 
-# The database and DEF are written before extraction, which drops the
-# router's patches from the database.
 save_stage eco
 
 # checks
 check_macros {R180 MX}
 check_supplies
-extract_for_timing $results_dir/eco/$design.spef
+extract_for_timing $results_dir/eco/$design.spef [stage_file eco def]
 puts "eco: [electrical_misses] slew and load misses left"
 report_clock_tree $results_dir/eco/clocks.rpt
 report_stage eco

@@ -6,8 +6,6 @@ source $flow_dir/common.tcl
 
 open_stage eco $timing_corners
 set ::clock_tree_built 1
-read_constraints $::env(DESIGN_SDC)
-set_propagated_clock [all_clocks]
 
 # fill
 filler_placement $fill_cells
@@ -20,8 +18,6 @@ set violations [route_violations $results_dir/final/drc.rpt]
 set antennas [check_antennas -report_file $results_dir/final/antenna.rpt]
 puts "final: $violations routing violations, $antennas antenna violations"
 
-# The database and DEF are written before extraction, which drops the
-# router's patches from the database.
 save_stage final
 write_verilog -remove_cells $physical_cells [stage_file final v]
 
@@ -32,12 +28,17 @@ write_abstract_lef -bloat_occupied_layers [stage_file final lef]
 #
 # The kit has one set of extraction rules, so the slow and fast files
 # carry the same values and differ only by name.
-foreach corner $timing_corners {
-    define_process_corner -ext_model_index 0 $corner
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef [stage_file final $corner.spef]
-    read_spef -corner $corner [stage_file final $corner.spef]
+set spef [stage_file final [lindex $timing_corners 0].spef]
+extract_for_timing $spef [stage_file final def]
+foreach corner [lrange $timing_corners 1 end] {
+    file copy -force $spef [stage_file final $corner.spef]
 }
+
+# The constraints take each port budget from a register whose clock arrives
+# at the mean, chosen when they are read, so they follow the parasitics, as
+# in the sign-off.
+read_constraints $::env(DESIGN_SDC)
+set_propagated_clock [all_clocks]
 
 # checks
 check_macros {R180 MX}

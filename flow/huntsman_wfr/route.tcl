@@ -131,14 +131,12 @@ if {$violations > 0 && $violations <= $route_retry_markers} {
 set antennas [check_antennas -report_file $results_dir/route/antenna.rpt]
 puts "route: $violations routing violations, $antennas antenna violations"
 
-# The database and DEF are written before extraction, which drops the
-# router's patches from the database.
 save_stage route
 
 # checks
 check_macros {R180 MX}
 check_supplies
-extract_for_timing $results_dir/route/$design.spef
+extract_for_timing $results_dir/route/$design.spef [stage_file route def]
 report_clock_tree $results_dir/route/clocks.rpt
 report_stage route
 if {$violations > 0 || $antennas > 0} {
