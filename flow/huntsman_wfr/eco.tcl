@@ -88,20 +88,37 @@ proc clock_cell {inst} {
     return 0
 }
 
-proc late_paths {scene target} {
-    find_timing_paths -path_delay max -scene $scene -group_path_count 100000 \
-        -endpoint_path_count 1 -slack_max [expr {$target - 1e-3}]
+# Paths under the target, less those whose endpoint keeps a floor of its own
+# and ends above it
+proc late_paths {scene target floors} {
+    set late {}
+    foreach path [find_timing_paths -path_delay max -scene $scene -group_path_count 100000 \
+            -endpoint_path_count 1 -slack_max [expr {$target - 1e-3}]] {
+        set end [get_full_name [get_property $path endpoint]]
+        if {![dict exists $floors $end] || [get_property $path slack] < [dict get $floors $end] - 1e-3} {
+            lappend late $path
+        }
+    }
+    return $late
 }
 
-# Cells to put back for a set of late paths: swapped cells on the paths,
-# swapped cells that load their nets, whose input pins changed the load, and
-# swapped cells that drive the other inputs of the cells on the paths,
-# whose output slew reaches the paths' outputs.
-proc cells_to_restore {paths swapped} {
+# Cells to put back for a set of late paths, from the swapped cells given:
+# those on the paths, and with reach "nets" also those that load the paths'
+# nets, whose input pins changed the load, and those that drive the other
+# inputs of the cells on the paths, whose output slew reaches the paths'
+# outputs.
+proc cells_to_restore {paths swapped reach} {
     set back {}
     foreach path $paths {
         foreach point [get_property $path points] {
             set cell [get_cells -of_objects [get_property $point pin]]
+            if {$reach ne "nets"} {
+                set name [get_full_name $cell]
+                if {[dict exists $swapped $name]} {
+                    dict set back $name 1
+                }
+                continue
+            }
             foreach pin [get_pins -quiet -of_objects $cell] {
                 set net [get_nets -quiet -of_objects $pin]
                 if {$net eq ""} {
@@ -119,10 +136,23 @@ proc cells_to_restore {paths swapped} {
     return [dict keys $back]
 }
 
-# The target is the ECO's, or the slack before recovery where that is lower,
-# less the tolerance for the clock arrivals that the swapped flops move.
-set recover_target [expr {min($eco_setup_target, [lindex [corner_slack $slow max] 0]) - $eco_recover_tolerance}]
-puts [format "eco: power recovery keeps setup slack above %.2f ps" $recover_target]
+# Each endpoint keeps the ECO's target, or its slack before recovery where
+# that is lower, less the tolerance for the clock arrivals that the swapped
+# flops move. One floor for all, set by the worst endpoint, would let a single
+# path under the target take every other path down to it, such as the scan
+# enable's path to the first scan output, which only the flow times at the
+# functional clock.
+set recover_target [expr {$eco_setup_target - $eco_recover_tolerance}]
+set own_floors {}
+foreach path [late_paths $slow $eco_setup_target {}] {
+    dict set own_floors [get_full_name [get_property $path endpoint]] \
+        [expr {[get_property $path slack] - $eco_recover_tolerance}]
+}
+puts [format "eco: power recovery keeps setup slack above %.2f ps, and %d endpoints under it above their own" \
+    $recover_target [dict size $own_floors]]
+dict for {end floor} $own_floors {
+    puts [format "eco: %s keeps %.2f ps" $end $floor]
+}
 set recovered {}
 set pinned {}
 foreach floor $eco_recover_floors {
@@ -149,13 +179,32 @@ foreach floor $eco_recover_floors {
         }
     }
     set restored 0
-    while {[llength [set paths [late_paths $slow $recover_target]]] > 0} {
-        set back [cells_to_restore $paths $recovered]
+    # The narrowest put-back that reaches the late paths is taken: the
+    # round's swaps on them, then the round's swaps around them, then
+    # earlier rounds' swaps likewise.
+    while {[llength [set paths [late_paths $slow $recover_target $own_floors]]] > 0} {
+        set latest [dict filter $recovered script {name master} {dict exists $round $name}]
+        foreach {swapped reach} [list $latest path $latest nets $recovered path $recovered nets] {
+            set back [cells_to_restore $paths $swapped $reach]
+            if {[llength $back] > 0} {
+                break
+            }
+        }
         if {[llength $back] == 0} {
             # No swapped cell touches the late paths, which a change of
-            # slew or clock arrival further off can still move: the round's
-            # swaps are all put back.
-            set back [dict keys [dict filter $recovered script {name master} {dict exists $round $name}]]
+            # clock arrival or slew further off can still move. The round's
+            # swapped flops, which load the clock leaves, are put back
+            # first, and then the rest of the round's swaps. On the routed
+            # layout of release 1.2 the round at 60 ps left a path into
+            # u_solver.u_lanes.piston_half[13] 4 ps under the target with no
+            # swapped cell on or around it. Putting back the round's 291
+            # flops mended that, where all its 8,718 swaps had gone back.
+            set back [dict keys [dict filter $recovered script {name master} {
+                expr {[dict exists $round $name] && [string match SDF* $master]}
+            }]]
+            if {[llength $back] == 0} {
+                set back [dict keys [dict filter $recovered script {name master} {dict exists $round $name}]]
+            }
         }
         if {[llength $back] == 0} {
             break

@@ -141,7 +141,10 @@ set route_repair_rounds 2
 set eco_vt_rounds 4
 set eco_slvt_cap 20.0
 set eco_recover_floors {150 100 60}
-set eco_setup_target 15.0
+# The sign-off's setup goal is 15 ps at SS. The routed stages time as the
+# sign-off does, so the target lies 1 ps over the goal, for the tolerance
+# below and for the hold repair and routing that follow the recovery.
+set eco_setup_target 16.0
 # A flop swapped to RVT loads its clock leaf with another pin capacitance, so
 # clock arrivals, and the port budgets that follow them, move by hundredths
 # of a picosecond with no swapped cell on the path (run record Release 1.2,
