@@ -1434,7 +1434,12 @@ while the share stays under 20%. It then recovers power: an LVT logic cell
 or register whose worst setup slack at the slow corner exceeds 150, 100 and
 then 60 ps goes to its RVT twin, which has the same footprint and pins, and
 each round puts back the swapped cells on, beside or feeding every path that
-falls under 10 ps of slack in the flow, or the whole round if none is found.
+falls under 16 ps of slack, 1 ps over the sign-off's goal, or the round's
+flops and then the whole round if none is found. From release 1.3 the
+routed stages time on parasitics extracted as the sign-off extracts them,
+with the router timing the inputs of a gate one at a time as the sign-off
+does, so the flow's final setup and hold agree with the sign-off's and the
+recovery holds the sign-off's slack at its aim.
 Clock buffers and clock gates stay LVT, since RVT would take the core clock's
 insertion delay, about 310 to 345 ps from the tree to routing, past its 350 ps
 limit. SLVT may be at most 25% of the standard cells, taps and fill not
