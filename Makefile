@@ -146,7 +146,7 @@ $(FINAL_GDS): $(FINAL_DB) flow/gds_merge.py
 	grep '^gds merge' $(BUILD)/final/gds.log
 
 # hand-off views
-RELEASE ?= 1.2
+RELEASE ?= 1.3
 include mk/views.mk
 
 # checks of the placed design
@@ -182,6 +182,7 @@ ci: model-test
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN).ci
 	$(MAKE) lite-reset-entry
 	$(MAKE) gate-reset-proof gate-reset-proof-fails
+	$(MAKE) reset-x-sim-rtl reset-x-sim-fails
 	$(MAKE) ci-flow
 	$(MAKE) $(PLACED_EQUIVALENCE)
 
