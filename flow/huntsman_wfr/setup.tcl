@@ -103,7 +103,11 @@ set spare_clock_pin u_clocks.u_stall_gate.u_cell/GCLK
 
 # timing corners from the clock tree on
 set timing_corners {ss ff}
-set hold_margin 10.0
+# Hold repair before routing works on estimates and keeps 5 ps in hand. The
+# ECO stage times as the sign-off does and repairs hold to 11 ps, 1 ps over
+# the goal of 10 ps at FF (with 10 and 12 here, 55 more hold buffers in the
+# layout of release 1.3, and 13.5 against 14.4 ps of hold at FF at the end).
+set hold_margin 5.0
 
 # port buffers
 set port_buffer BUFx4f_ASAP7_75t_L
@@ -151,7 +155,7 @@ set eco_setup_target 16.0
 # change 11). Recovery therefore counts a path as late only when it ends
 # more than this under its target, in ps.
 set eco_recover_tolerance 0.5
-set eco_hold_target 12.0
+set eco_hold_target 11.0
 
 # final database
 #
