@@ -61,7 +61,7 @@ ifeq ($(BUILD),build/$(DESIGN))
 floorplan: $(FLOORPLAN_DB)
 
 $(BUILD)/floorplan/inputs.sha256: $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_LIB) flow/image.tcl \
-        flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl flow/$(DESIGN)/scan.tcl FORCE
+        flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl flow/$(DESIGN)/scan.tcl tests/lef/release-1.2.pins FORCE
 	$(write_stamp)
 
 $(FLOORPLAN_DB): $(BUILD)/floorplan/inputs.sha256

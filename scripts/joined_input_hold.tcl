@@ -101,7 +101,8 @@ set_propagated_clock [all_clocks]
 read_spef $::env(JH_SPEF)
 
 # Drivers with loads and without parasitics, such as the nets of a netlist
-# whose SPEF is older; outputs that drive nothing have none.
+# whose SPEF is older. Outputs and input ports that drive nothing have none,
+# since the extraction writes no net without a wire.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set unannotated {}
 foreach line [split $annotation \n] {
@@ -109,12 +110,17 @@ foreach line [split $annotation \n] {
     if {$name eq "" || [string match Found* $name]} {
         continue
     }
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    set escaped [string map {[ \\[ ] \\]} $name]
+    set pin [get_pins -quiet $escaped]
+    set port [get_ports -quiet $escaped]
     set loads 1
     if {[llength $pin] == 1} {
         set net [get_nets -quiet -of_objects $pin]
         set loads [expr {[llength $net] == 0 ? 0 : [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
             + [llength [get_ports -quiet -of_objects $net]]}]
+    } elseif {[llength $port] == 1 && [get_property $port direction] eq "input"} {
+        set net [get_nets -quiet -of_objects $port]
+        set loads [expr {[llength $net] == 0 ? 0 : [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]}]
     }
     if {$loads > 0} {
         lappend unannotated $name

@@ -149,27 +149,60 @@ source $flow_dir/huntsman_wfr/pdn.tcl
 
 # pins
 #
-# The clock pin is fixed near the south-west corner; the other ports go by
-# interface to their edges, below the macro row on the west and east.
-set logic_top [expr {$macro_y - $macro_halo - [$core yMin] / 1e3}]
-set lite_end [expr {$die_width / 2}]
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list $clock_pin_x 0] -force_to_die_boundary
-
-proc port_names {pattern} {
-    set names {}
-    foreach port [get_ports $pattern] {
-        lappend names [get_full_name $port]
+# From release 1.3 every pin stands where release 1.2 put it, since the top
+# level places the block by that abstract: the table that scripts/lef_pins.py
+# wrote from release 1.2's hand-off abstract gives each pin's layer and
+# rectangle. Release 1.2 placed them as the else branch does, by interface
+# on their edges, below the macro row on the west and east, with the clock
+# pin fixed near the south-west corner.
+if {$pin_table ne ""} {
+    set channel [open $flow_dir/../$pin_table]
+    set placed 0
+    foreach line [split [read $channel] \n] {
+        if {![string match "PIN *" $line]} {
+            continue
+        }
+        lassign $line - name direction use layer x0 y0 x1 y1
+        if {$use ne "SIGNAL"} {
+            continue
+        }
+        place_pin -pin_name $name -layer $layer \
+            -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+            -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+        incr placed
     }
-    return $names
-}
+    close $channel
+    set signal_ports 0
+    foreach port [get_ports *] {
+        if {[get_full_name $port] ni {VDD VSS}} {
+            incr signal_ports
+        }
+    }
+    if {$placed != $signal_ports} {
+        error "pins: $placed placed from $pin_table, against $signal_ports signal ports"
+    }
+    puts "pins: $placed placed from $pin_table"
+} else {
+    set logic_top [expr {$macro_y - $macro_halo - [$core yMin] / 1e3}]
+    set lite_end [expr {$die_width / 2}]
+    place_pin -pin_name clk -layer $pin_layer_vertical -location [list $clock_pin_x 0] -force_to_die_boundary
 
-set_io_pin_constraint -pin_names [port_names {s_axis_*}] -region left:0-$logic_top
-set_io_pin_constraint -pin_names [port_names {m_axis_*}] -region right:0-$logic_top
-set_io_pin_constraint -pin_names [port_names {rst_n lite_rst_n}] -region bottom:[join $reset_pins_span -]
-set_io_pin_constraint -pin_names [port_names {scan_*}] -region bottom:[join $scan_pins_span -]
-set_io_pin_constraint -pin_names [port_names {s_axil_* lite_phase}] -region bottom:$lite_pins_start-$lite_end
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -exclude top:* -exclude left:$logic_top-$die_height -exclude right:$logic_top-$die_height
+    proc port_names {pattern} {
+        set names {}
+        foreach port [get_ports $pattern] {
+            lappend names [get_full_name $port]
+        }
+        return $names
+    }
+
+    set_io_pin_constraint -pin_names [port_names {s_axis_*}] -region left:0-$logic_top
+    set_io_pin_constraint -pin_names [port_names {m_axis_*}] -region right:0-$logic_top
+    set_io_pin_constraint -pin_names [port_names {rst_n lite_rst_n}] -region bottom:[join $reset_pins_span -]
+    set_io_pin_constraint -pin_names [port_names {scan_*}] -region bottom:[join $scan_pins_span -]
+    set_io_pin_constraint -pin_names [port_names {s_axil_* lite_phase}] -region bottom:$lite_pins_start-$lite_end
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+        -exclude top:* -exclude left:$logic_top-$die_height -exclude right:$logic_top-$die_height
+}
 
 # checks
 check_macros {R180 MX}

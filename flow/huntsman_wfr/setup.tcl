@@ -27,6 +27,9 @@ set top_signal_layer M7
 set supply_layers {M8 M9}
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+# pins as release 1.2 placed them, from the table of its abstract; empty to
+# place them by interface on their edges
+set pin_table tests/lef/release-1.2.pins
 
 # floorplan
 #
