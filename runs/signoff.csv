@@ -1,19 +1,19 @@
 name,figure,value
 huntsman_wfr,bench_latency_cycles,27966
 huntsman_wfr,bench_turnaround_cycles,30
-huntsman_wfr,cell_area_um2,12409.2
+huntsman_wfr,cell_area_um2,12358.6
 huntsman_wfr,core_area_um2,48120.7
 huntsman_wfr,die_area_um2,50051.6
 huntsman_wfr,excepted_endpoints,8
 huntsman_wfr,exceptions,10
-huntsman_wfr,hold_slack_ns,0.01412
+huntsman_wfr,hold_slack_ns,0.013427
 huntsman_wfr,max_delays_ns,0.909
 huntsman_wfr,period_ns,0.909
-huntsman_wfr,power_mw,93.1385
-huntsman_wfr,setup_slack_ns,0.018134
-huntsman_wfr,synth_cells,78569
-huntsman_wfr,timed_endpoints,64336
-huntsman_wfr,wire_length_um,822541
+huntsman_wfr,power_mw,63.9643
+huntsman_wfr,setup_slack_ns,0.015929
+huntsman_wfr,synth_cells,77464
+huntsman_wfr,timed_endpoints,64360
+huntsman_wfr,wire_length_um,845642
 huntsman_wfr_eco,bench_latency_cycles,27966
 huntsman_wfr_eco,bench_turnaround_cycles,30
 huntsman_wfr_eco,cell_area_um2,13788.8
