@@ -11,21 +11,31 @@ Huntsman-WFR arithmetic. These notes are written for the top level, which
 places six copies of the block, and cover what it has to provide and what it
 gets.
 
-Figures from the layout are release 1.2's, from its third release run, 887bb81 (run record
-Release 1.2), except where the text names release 1.0. Figures of the
+Figures from the layout are release 1.3's, from its release runs, d40dc63 (run record
+Release 1.3), except where the text names an earlier release. Figures of the
 project's own checks name the check.
 
 Views
 -----
 
-The current views are those of release 1.2. ``make views`` collects them in
+The current views are those of release 1.3. ``make views`` collects them in
 ``build/huntsman_wfr/handoff/`` with a ``MANIFEST.rst`` that names the
 release, each file's corner or mode, the commit and the log of the session
 that wrote it. ``make signoff`` rebuilds the layout from a clean checkout,
 collects the views, runs the sign-off command and the project's own checks,
 the three view checks among them, and fails if any of them fails.
 
-Release 1.2 changes three things for the top level against releases 1.0 and
+Release 1.3 keeps release 1.2's outline and pins: ``make pins-equal``
+compares the hand-off abstract's size and every pin shape with release
+1.2's, and they are equal. Inside, the macros' clocks and three register
+banks pass clock gates of their own, so the power at the workload falls
+from 93.1 to 64.0 mW and the static drop with it (section Power). The
+function, the port timing budgets, the clocks, the resets, the scan ports
+and the SDC are unchanged. The Liberty views, netlists and parasitics are
+new and must replace release 1.2's; the abstract's obstructions follow the
+new routing, with the same layers.
+
+Release 1.2 changed three things for the top level against releases 1.0 and
 1.1: the size, the pin positions and the abstract. The die is 254.988 x
 196.290 um (50,052 um2) against 261.468 x 200.880 um (52,524 um2). The pins
 are placed by the same rules on the new edges, in the same order and on the
@@ -196,15 +206,15 @@ block's registers.
      - Latest sink
      - Skew
    * - ``core_clk``, SS
-     - 283.6 ps
-     - 296.5 ps
-     - 316.4 ps (``u_sram_x1`` and registers)
-     - 32.8 ps
+     - 289.1 ps
+     - 299.5 ps
+     - 333.7 ps (``u_sram_p1``; registers 329.4 ps)
+     - 44.5 ps
    * - ``lite_clk``, SS
-     - 302.6 ps
-     - 303.5 ps
-     - 304.5 ps
-     - 1.9 ps
+     - 308.1 ps
+     - 309.0 ps
+     - 309.5 ps
+     - 1.4 ps
    * - ``core_clk``, FF
      - 144.2 ps
      - 166.1 ps
@@ -213,8 +223,10 @@ block's registers.
 
 The SS rows come from scripts/clock_report.tcl on the handed-off parasitics,
 with the 5% late derate of the constraints. The macros' clock pins arrive
-298.4 to 316.4 ps after the pin and the registers' 283.6 to 316.4 ps, against
-a limit of 350 ps. The clock report runs at SS only, so the FF row takes the
+315.5 to 333.7 ps after the pin and the registers' 289.1 to 329.4 ps, against
+a limit of 350 ps. The FF row is release 1.2's and was not measured again
+for release 1.3; the sign-off's mean clock arrival at FF is 169.6 ps in
+release 1.3's first release run. The clock report runs at SS only, so the FF row takes the
 earliest and latest register from the FF Liberty view's clock tree paths
 (rising edge at zero input slew, no derate, macros not included) and the mean
 from the reference register below.
@@ -408,9 +420,10 @@ ring's north and south sides and the strap vias, and it is obstructed over the
 whole block like M1 to M7.
 
 The sign-off ir check measures the block's own static drop on each net from
-these pins, at the slow corner (0.63 V) and the workload's power of 93.1 mW.
+these pins, at the slow corner (0.63 V) and the workload's power of 64.0 mW.
 In that power each memory draws its Liberty power plus the 3 mW that the
-specification adds, about 6.1 mW in all.
+specification adds, about 3.5 mW in all, since a gated macro is clocked only
+in its access cycles (about 6.1 mW in release 1.2).
 
 .. list-table:: Static IR drop, sign-off ir check, release run
    :header-rows: 1
@@ -420,10 +433,10 @@ specification adds, about 6.1 mW in all.
      - Worst drop
      - Limit
    * - ``VDD``
-     - 1.34% (8.43 mV)
+     - 0.94% (5.90 mV)
      - 3% (18.9 mV)
    * - ``VSS``
-     - 1.18% (7.45 mV)
+     - 0.94% (5.94 mV)
      - 3% (18.9 mV)
 
 The top's drop to the pins adds to the block's, so the top's budget is what

@@ -30,6 +30,12 @@ release-1.2, first (1501fe9)      sign-off     +22.4  0      +13.9  0          0
 release-1.2, second (ffaf843)     sign-off     +27.3  0      +14.1  0          0     12,410   90,711
 release-1.2, RVT tolerance        sign-off     +18.1  0      +14.1  0          0     n/a      90,705
 release-1.2, third (887bb81)      sign-off     +18.1  0      +14.1  0          0     12,409   90,705
+release-1.3, gated, ICGx5 macros  sign-off     +10.6  0      +14.0  0          0     n/a      n/a
+release-1.3, slew 50, -30 at GRT  sign-off     +21.7  0      +13.7  0          0     n/a      n/a
+release-1.3, flow as in sign-off  sign-off     +15.6  0      +14.4  0          0     n/a      n/a
+release-1.3, first (d40dc63)      sign-off     +16.3  0      +13.5  0          0     12,367   89,521
+release-1.3, record (65d359a)     sign-off     +15.9  0      +13.4  0          0     12,359   89,602
+release-1.3 (83732a1)             sign-off     +15.9  0      +13.4  0          0     12,359   89,602
 ================================= ============ ====== ====== ====== ========== ===== ======== ========
 
 Records: synth-1-lanes.rst (the lane count), layout-1-first-pass.rst (the
@@ -44,5 +50,9 @@ release-1.2.rst (area and power recovery, new outline, spare cells; its
 rows are sign-off runs of slack and power but the three release runs,
 whole ones; the first release run's hand-off views failed a check, the
 second's release run failed on a fault that the gate-level runs no longer
-caught, and the third is the release). Synthesis
+caught, and the third is the release), and release-1.3.rst (the gated
+macro and register clocks, the routed stages timed as the sign-off times,
+and the four-state reset run; the first release run failed the pins and
+joined-input hold checks, and the recording and release runs are of the
+fixed layout). Synthesis
 slack is the synthesis estimate; ECO final is the ECO stage's own report.

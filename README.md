@@ -17,68 +17,61 @@ cyan stencil, magenta grid transfer, yellow lanes, dark green scalar unit and
 sequencer, dark magenta registers and clocks, red output, blue memory read
 path; the plan's section Floorplan gives the key).
 
-**Status: release 1.2, not signed off: the power goal and one release-only
-fault open.** The release commit is 887bb81; its record is
-`runs/release-1.2.rst`. Release 1.2 rebuilds the block from release 1.1's
-RTL (the lite reset change now stands in `rtl/` and the benches) and
-recovers area and power by implementation alone: synthesis may use the small
-cells, placement and repair settings changed at their causes, the scan
-chains follow the clock leaves, the ECO stage swaps LVT cells with slack to
-RVT, the outline is sized again at 53%, and 34 spare cell groups stand ready
-for metal-only ECOs. The hand-off parasitics are extracted as the sign-off
-extracts them, and a SAT proof shows every clock gate open while its
-domain's reset is asserted. In a clean clone of 887bb81, `signoff run
---release` gave SIGNOFF FAIL, with exactly two items failing: the power goal
-(93.1 mW against 91.0 mW, on the pending list after four attempts) and the
-fault planted only at a release, the datapath clock gate without its reset,
-which the sign-off's gate-level runs from three fixed random starts no
-longer catch on this netlist (the new proof catches it; see Open). One
-`make signoff` with its default arguments gave SIGNOFF OPEN (28 checks
-passed; open only the power goal), every own check passed, and the target
-ended with status 0. The figures were then recorded by a run with
-`--record` of their own (SIGNOFF OPEN, open only the power goal;
-`runs/signoff.csv`, bb4355d).
-Release 1.1 (97b9790) and release 1.0 (be53a25) were signed off; each
-rebuilds from its own commit with `git checkout COMMIT && make signoff`
-(1.1's layout by its ECO targets, as its README says).
+**Status: release 1.3, signed off.** The release commit is 83732a1 (layout from 65d359a); its
+record is `runs/release-1.3.rst`. Release 1.3 is a power release of the RTL:
+the ten macros' clocks and three register banks that hold for most cycles
+pass clock gates of their own, chosen from the measured duty of each macro
+and register group (`make duty`), after a review of the plan's section
+Clocking by concrete cases (rows C1 to C10 of the review table). The routed
+stages of the flow now time on parasitics extracted as the sign-off
+extracts them, so the flow's final setup and hold agree with the sign-off's
+and the ECO's RVT recovery holds the sign-off's slack at its aim. The
+four-state reset run checks every register that the RTL resets, on the RTL
+and both netlists, and it now judges the fault of the datapath clock gate
+without its reset, which it catches from any power-up state. In a clean clone of 83732a1 with an empty home, one `make signoff` with its default arguments gave SIGNOFF PASS (29 checks passed) with every own check passing, in 49 minutes, and `signoff run --release` gave SIGNOFF PASS with nothing open, in 30 minutes. The figures were recorded before them by a run with `--record` on 65d359a (SIGNOFF PASS, `runs/signoff.csv`, 83732a1), whose layout the release runs rebuilt byte for byte.
+Release 1.2 (887bb81) was not signed off (power goal and one release-only
+fault open); releases 1.1 (97b9790) and 1.0 (be53a25) were. Each rebuilds
+from its own commit with `git checkout COMMIT && make signoff` (1.1's layout
+by its ECO targets, as its README says).
 
-For the top level, release 1.2 changes the size (die 254.988 x 196.290 um,
-50,052 um2, against 261.468 x 200.880 um), the pin positions (same order,
-edges and layers, moved with the edges) and the LEF; the function, port
-timing and SDC are those of release 1.1 (integration notes, section Views).
+For the top level, release 1.3 keeps release 1.2's outline and pins (die
+254.988 x 196.290 um, the LEF's pins equal to 1.2's by `make pins-equal`),
+the function, the port timing and the SDC. The views are new: the Liberty
+timing and the netlist follow the new layout, and the power at the workload
+falls from 93.1 to 64.0 mW (integration notes, section Views).
 
 ## Targets and results
 
-Targets are those of the requirements, the locked limits and release 1.2's
-own, at SS (0.63 V, 100 C) with 5% OCV, hold also at FF. Release 1.2's
-figures come from its third release run (887bb81), release 1.1's from its own
-(`runs/release-1.1.rst`).
+Targets are those of the requirements, the locked limits and release 1.3's
+own, at SS (0.63 V, 100 C) with 5% OCV, hold also at FF. Release 1.3's
+figures come from its release runs (83732a1), release 1.2's from its third
+release run (`runs/release-1.2.rst`).
 
-| target | limit | release 1.2 | release 1.1 |
+| target | limit | release 1.3 | release 1.2 |
 |---|---|---|---|
-| setup slack, `core_clk` 909 ps, SS, 27 ps uncertainty | >= +15 ps (1.2) | +18.1 ps (TT +152.5, FF +210.4) | +24.8 ps |
-| hold slack, 8 ps uncertainty, FF / TT / SS | >= +10 ps at FF (1.2) | +14.1 / +22.9 / +35.1 ps | +12.6 / +21.3 / +34.0 ps |
-| hold with the router's joined-input timing, FF / TT / SS | >= 0 | +14.6 / +23.3 / +35.3 ps (flow), same as alone | +12.8 / +21.5 / +33.9 ps |
-| setup slack in shift at 100 MHz, SS | >= 0 | +768 ps | +808 ps |
-| power, workload at SS | <= 91.0 mW (1.2) | **93.1 mW, missed** (61.2 macros, 17.6 registers, 5.6 clock, 8.8 logic) | 96.3 mW |
-| standard-cell area at the floorplan, scan swap, no taps or spares | <= 11,500 um2 | 11,189 um2 | 12,486 um2 (1.0) |
-| buffers that repair and hold fixing add | <= 9,000 | 8,745 (7,833 repair, 912 hold) | 13,426 |
-| spare cell groups | >= 20 | 34, every register within 33.0 um | 0 |
-| die area at 53% | <= 52,524 um2 | 254.988 x 196.290 um, 50,052 um2, 53.0% | 52,524 um2 |
-| outline aspect ratio | 1.3:1 | die 1.299:1, core 1.306:1 | 1.302:1 |
-| insertion delay, `core_clk` / `lite_clk` | 350 / 420 ps | 316 / 304 ps | 312 / 289 ps |
-| clock skew | 80 ps | 33 / 2 ps | 38 / 2 ps |
-| static IR drop per net, estimate | 3% | 1.34% (8.43 mV) | 1.41% |
-| SLVT share of cells | 25% | 1.5% | 0.7% |
-| cells (ceiling 100,000) | 100,000 | 78,569 synthesized, 90,705 placed | 80,514 / 94,575 |
-| cells with joined inputs | reported | 2,873 | 13,877 |
+| power, workload at SS | <= 85.0 mW (1.3) | 64.0 mW (35.3 macros, 15.2 registers, 4.7 clock, 8.7 logic) | 93.1 mW (61.2 macros, 17.6 registers, 5.6 clock, 8.8 logic) |
+| setup slack, `core_clk` 909 ps, SS, 27 ps uncertainty | >= +15 ps | +15.9 ps (TT +155.5, FF +212.4) | +18.1 ps (TT +152.5, FF +210.4) |
+| hold slack, 8 ps uncertainty, FF / TT / SS | >= +10 ps at FF | +13.4 / +21.1 / +32.7 ps | +14.1 / +22.9 / +35.1 ps |
+| flow's final timing against the sign-off's, setup and hold, SS and FF | within 5 ps | 0.0 to 0.1 ps apart (setup SS 16.0 / 15.9, hold FF 13.4 / 13.4, setup FF 212.3 / 212.4, hold SS 32.7 / 32.7) | 11 to 20 ps apart |
+| hold with the router's joined-input timing, FF / TT / SS | >= 0 | +13.4 / +21.1 / +32.7 ps, same as alone | +14.6 / +23.3 / +35.3 ps |
+| setup slack in shift at 100 MHz, SS | >= 0 | +750 ps | +768 ps |
+| die area; LEF pins | <= 50,053 um2; equal to 1.2's | 254.988 x 196.290 um, 50,052 um2; pins equal (`make pins-equal`) | 50,052 um2 |
+| standard-cell area at the floorplan, scan swap, no taps or spares | <= 11,500 um2 | 11,073.5 um2 | 11,189 um2 |
+| buffers that repair and hold fixing add | <= 9,000 | 8,715 (7,811 repair, 904 hold) | 8,745 (7,833 repair, 912 hold) |
+| spare cell groups | >= 20, every register within 40 um | 33, every register within 32.1 um | 34, within 33.0 um |
+| reset registers unknown at the end of reset, four-state, three netlists | 0 | 0 of 1,072 (RTL), 0 of 1,070 (synthesized, routed; 2 removed as unused) | not measured |
+| outline aspect ratio; utilization at the floorplan | 1.3:1; 53% | die 1.299:1, core 1.306:1; 52.7% | 1.299:1; 53.0% |
+| insertion delay, `core_clk` / `lite_clk` | 350 / 420 ps | 334 / 310 ps | 316 / 304 ps |
+| clock skew | 80 ps | 45 / 1 ps | 33 / 2 ps |
+| static IR drop per net, estimate | 3% | 0.94% (5.90 mV) VDD, 0.94% (5.94 mV) VSS | 1.34% (8.43 mV) |
+| SLVT share of cells | 25% | 1.0% | 1.5% |
+| cells (ceiling 100,000) | 100,000 | 77,464 synthesized, 89,602 placed | 78,569 synthesized, 90,705 placed |
 | last slope to last phase word, 4 iterations / turnaround | 33,000 / 33 cycles | 27,966 / 30 cycles | same |
-| scan: 8 chains, full scan | flush and pattern pass | 1,916 to 1,917 flops, 15,333 with the spares | 15,299 |
-| no control output unknown after reset | 0 unknown | 0 of 17 (RTL, synthesized, routed) | same |
+| scan: 8 chains, full scan | flush and pattern pass | 1,916 to 1,917 flops, 15,332 with the spares | 1,916 to 1,917 flops |
 | lite reset entry run | pass | pass, every run | same |
 | DRC / router violations | 0 | 0 / 0 | 0 / 0 |
-| coverage, lines / branches; mutants all / control | sign-off bars | 98.7 / 97.8%; 93.3 / 75.0% | same |
-| view checks: lef_views / liberty_views / sdc_views | pass | pass / pass (within 2.3 ps SS, 2.1 ps FF) / pass (0.0 ps from the sign-off) | pass |
+| coverage, lines / branches; mutants all / control | sign-off bars | 98.7 / 97.2%; 93.3 / 80.0% | 98.7 / 97.8%; 93.3 / 75.0% |
+| view checks: lef_views / liberty_views / sdc_views | pass | pass / pass (within 3.1 ps SS, 3.0 ps FF) / pass (0.2 ps from the sign-off) | pass |
 
 Timing through fakeram_256x128, power and IR drop rest on the macro's
 typical-only view and are estimates, as the sign-off command notes.
@@ -88,7 +81,8 @@ typical-only view and are estimates, as the sign-off command notes.
 The test command is `.ci/run`, which installs what it needs and runs
 `make ci`: the model's tests, the sign-off command's function checks on the
 sources (lock, design, bench, coverage, mutants), the lite reset entry run,
-the clock gates' reset proof and its run on a bad input, synthesis and the
+the clock gates' reset proof and the four-state reset run of the RTL with
+their runs on bad inputs, synthesis and the
 layout through placement with its checks (`signoff --early`,
 `scripts/check_floorplan.py`) and the equivalence of the placed netlist with
 the RTL.
@@ -97,16 +91,22 @@ the RTL.
 hand-off views, runs the whole sign-off (`SIGNOFF_ARGS` passes options, such
 as `--record`) and the project's own checks, and fails if either fails. The
 own checks (`make own-checks`) are scan shift through every chain, the
-four-state reset run, the proof that every clock gate is open while its
-domain's reset is asserted, insertion delay and skew, utilization, outline
-and SLVT share, the lite reset entry run, hold with the router's joined-input
-timing, the three checks of the views, release 1.2's area and buffer
-figures (`make recovery-figures`) and the spare cells (`make spare-cells`).
+four-state reset run (every register that the RTL resets known at the end
+of its domain's reset, on the RTL and both netlists), the proof that every
+clock gate with a reset behind it is open while its domain's reset is
+asserted, each macro clocked by a gate of its own (`make
+macro-clock-gates`), insertion delay and skew, utilization, outline and
+SLVT share, the lite reset entry run, hold with the router's joined-input
+timing, the three checks of the views, the abstract's pins against release
+1.2's (`make pins-equal`), the area and buffer figures (`make
+recovery-figures`) and the spare cells (`make spare-cells`).
 Each has a `-fails` target that runs it on a bad input (`make
-own-checks-fail`). `make views` collects the views of release 1.2 in
+own-checks-fail`). `make views` collects the views of release 1.3 in
 `build/huntsman_wfr/handoff/` with a manifest that names the release.
 `make breakdown` and `make clock-cost` break a routed layout's area and
-power down by unit and kind, and its clock tree by level.
+power down by unit and kind, and its clock tree by level; `make duty` gives
+each macro's access rate, each register group's rate of change and each
+clock gate's enable duty in the sign-off's workload run.
 `make picture` draws the placement picture above. The integration notes for
 the top level are in [doc/integration.rst](doc/integration.rst).
 
@@ -190,45 +190,47 @@ Closed, with the commits that landed them:
   standard-cell area 11,189 um2, 8,745 repair and hold buffers, 34 spare
   groups, die 50,052 um2, setup +18.1 ps, hold +14.1 ps, every own check.
 
+- Release 1.3 (`runs/release-1.3.rst`): the locked die goal at release
+  1.2's outline (c8eeeb0); the duty of macros and register groups measured
+  and the plan's section Clocking with its budget (1bec5a5, c1b86a6); the
+  records' wording (599db3b); the abstract's pins checked against 1.2's
+  (98a98f4); the review of the plan, rows C1 to C10 (39565e0); the
+  four-state reset run over every reset register (e3e1802); the gated RTL,
+  its assertions, the reset proof's named exceptions and the fault entries
+  (5c5825c); the macro gates in the clock tree (3686487, 2eb781e); clock
+  slew, the scan enable's timing and the router retry (bf1de67); the routed
+  stages timed as the sign-off times (265cb64, 6c3e8ff, 85fac93, aa46792);
+  the hold margins (d40dc63). Met in the release runs: power 64.0 mW, setup +15.9 ps, hold +13.4 ps, flow against sign-off within 0.1 ps, area 11,073.5 um2, 8,715 buffers, 33 spare groups, pins equal to 1.2, 0 reset registers unknown, every own check.
+
 Open, or known weaknesses:
 
-- Release 1.2 misses its power target: 93.1 mW in the third release run
-  against 91.0 mW after four attempts (the cell list, repair and scan order;
-  flops kept at x1, not kept; RVT recovery with the fanout cap; the
-  recovery's tolerance for moved clock arrivals). Registers and macros take
-  78.7 mW, set by the RTL's clocking; reaching 91 mW needs register banks
-  gated behind wfr_clock_gate, an RTL change. It stands in `tb/pending`.
-- The sign-off's fault planted only at a release, the datapath clock gate
-  without its reset (design review R3), is no longer caught: its
-  gate-level runs from three fixed random starts all begin with the gate
-  open on release 1.2's synthesized netlist, so every run passes, and a
-  `--release` run fails on it. The same bench from starts 4 to 15 failed
-  six times in twelve, so the miss is the draw of the three starts; the
-  bench is locked and the draw is not the project's to change.
-  `scripts/gate_reset_proof.py` catches the fault on the RTL (a fault entry
-  of its own passes). The item is not in `tb/pending`, because a row for a
-  fault planted only at a release fails every other run, which does not
-  plant it.
-- The layout stages time on the router's own extraction, which carries 7.8%
-  more capacitance than the sign-off's; the flow's final setup slack reads
-  11 to 20 ps under the sign-off's in the release runs. Only the hand-off
-  views use the sign-off's extraction, so the ECO's RVT recovery stops where
-  the router reads 6.35 ps, which the sign-off reads as +18.1 ps; the margin
-  above +15 ps is left unused.
-- Release 1.2's `--release` run fails on the power goal, which a release
-  run does not allow open, and on the fault above.
+- Review row E6 (registers launched at edge 4 of a lite reset taken at edge
+  5) stays open; it is planned as a metal-only ECO on the spare cells in the
+  next release.
+- The buffers that repair and hold fixing add, 8,715 against the limit of
+  9,000, leave little room (8,999 in one trial): the gated tree's branches differ by up to about
+  50 ps of clock arrival, and the paths between them take most of the
+  repair.
+- The design relies on a macro holding its output while its clock is
+  closed (review row C10); no assertion checks that `rdata` loads exactly
+  one edge after a read.
+- The testbench never raises `scan_en`, so the scan-mode side of the four
+  gated-clock assertions is not covered (branch coverage 97.2%).
+- The flow's headline setup figure at SS includes the path from `scan_en` to
+  `scan_out[0]`, which only the flow times at the functional clock; the
+  functional paths agree with the sign-off within 1 ps. The route stage
+  reads its constraints before routing, so its own report keeps the port
+  budgets' reference from placement.
 - The functional ECO scripts skip spare cells but have not been run on a
-  layout with spares.
-
-- Seven mutants survive (93.3% of all, 75% of control mutants caught): bit 27
-  of the frame counter, the read-pending chip enable of one SRAM wrapper, the
-  16-level constant of the transfer, the restriction clock-gate enable, the
-  intake's zero-row restart value, a sequencer idle copy, and the site
-  exponent write condition inverted. `tb/README.rst` gives the reason for
-  the first six; for the seventh, a reading suggests that the last write in
-  each wait carries the same value, which has not been checked in full. A
-  run can't start a counter near its carry, because the sign-off's bench
-  rules keep a bench out of the design's inside.
+  layout with spares, and their call of the shared extraction needs the
+  extraction command in their environment, which no make target passes.
+- Six mutants survive (93.3% of all, 80.0% of control mutants caught): bit
+  27 of the frame counter, the read-pending chip enable of one SRAM wrapper,
+  the 16-level constant of the transfer, the restriction clock-gate enable,
+  the intake's zero-row restart value and a sequencer idle copy, each with
+  its reason in `tb/README.rst`. A run can't start a counter near its carry,
+  because the sign-off's bench rules keep a bench out of the design's
+  inside.
 - After a core reset every exponent is 7, so a small input takes several
   frames to come through: a 2 LSB tilt straight after a reset gave ramps of
   0, 0, 5, 86 and 117 LSB over its first five frames in the model (the ideal
@@ -256,7 +258,7 @@ Open, or known weaknesses:
   simulation.
 - A frame at eight iterations takes longer than 33,000 cycles. The latency
   limit applies at four iterations only, as the requirements state.
-- The cell count (78,569 synthesized in release 1.2) is above the plan's 50,000 at the smallest lane count allowed, and below
+- The cell count (77,464 synthesized in release 1.3) is above the plan's 50,000 at the smallest lane count allowed, and below
   the 100,000 ceiling.
 - A first version of the ECO hung the new `clear_done` flop on the lite
   clock. Every run of the top-level bench passed on that netlist; the
