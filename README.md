@@ -28,7 +28,13 @@ extracts them, so the flow's final setup and hold agree with the sign-off's
 and the ECO's RVT recovery holds the sign-off's slack at its aim. The
 four-state reset run checks every register that the RTL resets, on the RTL
 and both netlists, and it now judges the fault of the datapath clock gate
-without its reset, which it catches from any power-up state. In a clean clone of 83732a1 with an empty home, one `make signoff` with its default arguments gave SIGNOFF PASS (29 checks passed) with every own check passing, in 49 minutes, and `signoff run --release` gave SIGNOFF PASS with nothing open, in 30 minutes. The figures were recorded before them by a run with `--record` on 65d359a (SIGNOFF PASS, `runs/signoff.csv`, 83732a1), whose layout the release runs rebuilt byte for byte.
+without its reset, which it catches from any power-up state. That fault's
+entry in the sign-off configuration changed from the gate-level runs to this
+run: every testbench run passes with the fault in, since it shows only when
+`busy` powers up low and keeps the datapath gate closed through the reset,
+so random starts catch it only where they happen to give `busy` low (6 of 12
+further starts on release 1.2's netlist, none of the sign-off's three fixed
+ones). In a clean clone of 83732a1 with an empty home, one `make signoff` with its default arguments gave SIGNOFF PASS (29 checks passed) with every own check passing, in 49 minutes, and `signoff run --release` gave SIGNOFF PASS with nothing open, in 30 minutes. The figures were recorded before them by a run with `--record` on 65d359a (SIGNOFF PASS, `runs/signoff.csv`, 83732a1), whose layout the release runs rebuilt byte for byte.
 Release 1.2 (887bb81) was not signed off (power goal and one release-only
 fault open); releases 1.1 (97b9790) and 1.0 (be53a25) were. Each rebuilds
 from its own commit with `git checkout COMMIT && make signoff` (1.1's layout
