@@ -184,7 +184,7 @@ FRAMES, STATUS
 CONTROL          unaffected                                    iteration count back to 4
 AXI4-Lite port   unaffected                                    readies low after the last lite edge that
                                                                ``lite_phase`` marks, pending responses
-                                                               discarded at edge 5
+                                                               discarded at edge 5 or 6
 ``lite_phase``   unaffected                                    two more pulses (three after a late fall),
                                                                then low while the reset is held and up
                                                                to edge 4 after the rise
@@ -199,9 +199,11 @@ AXI4-Lite reset
 ``lite_rst_n`` reaches only its synchronizer. The port goes on as outside a
 reset up to the last lite edge that ``lite_phase`` marks after the fall, and
 its readies are low from that edge on. The AXI4-Lite registers take the reset
-at the next core edge, where the AXI4-Lite clock rises without a mark from
-``lite_phase``. In the table, edge n is the n-th rising edge of ``clk`` after
-``lite_rst_n`` falls or rises.
+at the second core edge after it, where the AXI4-Lite clock rises without a
+mark from ``lite_phase``, so every AXI4-Lite clock edge that follows an edge
+with the port running still comes a whole lite period later. In the table,
+edge n is the n-th rising edge of ``clk`` after ``lite_rst_n`` falls or
+rises.
 
 ========================== =======================================================
 time                       what the master sees
@@ -213,27 +215,31 @@ edges 1 to 4               ``lite_phase`` marks two more lite edges, edges 1 and
 after the last marked      ``lite_phase`` and the three readies
 lite edge, to the rise     (``s_axil_awready``, ``s_axil_wready``,
                            ``s_axil_arready``) low
-edge 5                     the AXI4-Lite registers take the reset: CONTROL back
-                           to 4, ``s_axil_bvalid`` and ``s_axil_rvalid`` low
+edge 5 or 6                the AXI4-Lite registers take the reset: CONTROL back
+                           to 4, ``s_axil_bvalid`` and ``s_axil_rvalid`` low;
+                           edge 5 after marks at 1 and 3, edge 6 after marks
+                           at 2 and 4
 from the rise              ``lite_phase`` marks edge 5 and every second edge after
                            it; readies and valids low at edges 5 and 7
 edge 9 after the rise      first lite edge at which a transfer can be taken
 ========================== =======================================================
 
-When ``lite_phase`` marks edges 2 and 4, the AXI4-Lite clock rises at edges
-4 and 5, one core period apart. From edge 5 on it rises at every core edge
-while ``lite_phase`` is low, and no transfer takes place at these edges.
+When ``lite_phase`` marks edges 2 and 4, the AXI4-Lite clock does not rise
+at edge 5. From the reset edge on it rises at every core edge while
+``lite_phase`` is low, and no transfer takes place at these edges. Release
+1.3 and earlier reset at edge 5 in both cases, one core period after a mark
+at edge 4.
 
 Transfers taken at the marked edges after the fall are handled as follows.
 
 * A write taken at either edge is never answered. It takes effect at its lite
-  edge, so CONTROL holds the written count until edge 5 and a frame that
+  edge, so CONTROL holds the written count until the reset edge and a frame that
   starts in between runs it, and a STATUS clear is applied once.
 * A read taken at the first marked edge is answered at the second. A read
   taken at the second is never answered.
 * A response that is valid in the cycle before the last marked edge can be
-  taken there. Every other response is withdrawn at edge 5, including one
-  that rises at the last marked edge itself.
+  taken there. Every other response is withdrawn at the reset edge,
+  including one that rises at the last marked edge itself.
 
 A master that keeps a valid high through the reset has that transfer taken
 at edge 9 after the rise.
@@ -242,12 +248,13 @@ A fall that lands within the setup time of a ``clk`` edge can be taken one
 edge later. The marks of ``lite_phase`` stay where they are, and the close and
 the reset move. If the marks were at edges 1 and 3, edge 5 is marked as
 well, the port still takes transfers there and closes at it, and the reset
-comes at edge 6. If they were at edges 2 and 4, the port closes at edge 4 as
-before, no lite edge comes at edge 5, and the reset comes at edge 6. A rise
-that lands close to an edge moves every later step by one edge.
+comes at edge 7. If they were at edges 2 and 4, the port closes at edge 4 as
+before, no lite edge comes at edge 5, and the reset comes at edge 6. In every
+case the reset comes at the second core edge after the last marked edge. A
+rise that lands close to an edge moves every later step by one edge.
 
-The AXI4-Lite registers first take the reset at edge 5, so at power-up the
-port's outputs are unknown until then, and a first low of ``lite_rst_n``
+The AXI4-Lite registers first take the reset at edge 5 or 6, so at power-up
+the port's outputs are unknown until then, and a first low of ``lite_rst_n``
 shorter than six cycles can leave them unknown after the rise. Later, a
 shorter low may be missed by the synchronizer. Once it is taken, the port
 runs through the same sequence and stays closed until edge 9 after the

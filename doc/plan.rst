@@ -621,6 +621,98 @@ no longer sees. A stall skips the edge of
 every gate below the stall gate together, so a read in flight completes at
 the next edge.
 
+Lite clock at a lite reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Paths between lite registers are timed at the lite period, so the divider
+must keep one rule through a lite reset, from release 1.4 on:
+
+- No rising edge of ``lite_clk`` comes less than 1,818 ps after a lite edge
+  at which ``lite_rst`` was low.
+- Edges closer together than that carry only values launched while
+  ``lite_rst`` was high.
+
+Release 1.3 breaks the first part (review row E6). Number the core edges
+from the fall of ``lite_rst_n`` just before edge 1. The synchronized reset is
+high after edge 2 and ``lite_hold`` after edge 3. The toggle's last lite edge
+is edge 4 if the toggle was high after edge 3, and edge 3 otherwise. In
+release 1.3 ``lite_gate_hold`` follows ``lite_hold`` one cycle later, so the
+gate is held open for edges 5 onward. When the last marked edge is edge 4,
+edge 5 follows it by one core period, and ``lite_rst`` was still low at edge
+4.
+
+The fix is in the third stage alone: ``lite_gate_hold`` now takes
+``lite_hold & ~lite_toggle``. The toggle can be high in the first cycle of
+``lite_hold`` only, because ``lite_hold`` forces the next toggle low. So when
+the toggle gives its last edge at edge 4, the gate's hold starts one cycle
+later and the first held-open edge is edge 6. Otherwise it is edge 5, as
+before. In both cases the first held-open edge comes exactly two core edges
+after the last marked one. From the second cycle of ``lite_hold`` the stage
+follows ``lite_hold`` as before, so the length of the hold, its end and the
+release stretch do not change.
+
+.. list-table:: Lite edges after the fall of ``lite_rst_n``
+   :header-rows: 1
+   :widths: 30 22 24 24
+
+   * - Toggle after edge 3
+     - Marked edges
+     - First held-open edge, release 1.3
+     - First held-open edge, release 1.4
+   * - low
+     - 1, 3
+     - 5
+     - 5
+   * - high
+     - 2, 4
+     - 5
+     - 6
+
+Why the closer edges are safe. ``lite_rst`` is ``lite_gate_hold`` or the
+release stretch, so it is high at the first held-open edge and at every
+later edge up to the second toggle edge after release. At those edges the
+registers with a reset take it whatever their data inputs do, so a value
+that they launched one core period earlier is never used. The three
+registers without a reset (``aw_addr_q``, ``w_data_q``, ``w_strb_q``) load
+only on ``aw_take`` and ``w_take``, which need ``port_open``. That register
+is low from the first lite edge after the synchronized reset rises, which is
+the last marked edge or the one before it, because ``lite_close`` is high
+from that cycle on. It stays low while ``lite_close`` is high, so their
+enables are low at every held-open edge and they hold. The
+inputs that change at the faster rate, ``lite_rst``, ``lite_close`` and
+``lite_open``, come from core-clock registers and are timed at one core
+period already. After release the toggle restarts with a full lite period,
+and the held-open edge before it had ``lite_rst`` high.
+
+No register is added. The fix needs the toggle's state one cycle back, and
+in the first cycle of ``lite_hold`` the toggle itself is that state. The
+spare flops hang on the stall-gated clock, so a stall at the reset entry
+would delay them, and the divider's registers are on the free-running clock.
+
+Power-up and short pulses. From an unknown state, ``lite_gate_hold`` is known
+one cycle after ``lite_hold`` and the toggle are, and ``lite_hold`` makes the
+toggle known in its first cycle, so the gate is held open one cycle later
+than in release 1.3 at most. The four-state reset run (section Clocks,
+resets and stall) checks that every lite register with a reset is known at
+the end of a ``lite_rst_n`` pulse of the interface's minimum, six core
+cycles. A synchronized reset of a single cycle that meets a high toggle now
+gives no gate hold and no register reset, only a closed port for a few
+cycles. Such a pulse is below that minimum.
+
+Metal-only change. In release 1.3's netlist the D input of
+``lite_gate_hold`` is driven by an inverter of ``lite_hold``'s QN, so that
+net carries ``lite_hold``, and the toggle register's QN carries
+``~lite_toggle``. One spare AO22 makes the change: A1 on the net that drives
+D today, A2 on the toggle's QN, B1 and B2 left on the group's tie, and its
+output on D. It comes from the spare group nearest the three registers of
+the lite reset (group ``g02``, about 11 um from them in release 1.3). The
+change touches four nets: the one that drives D today, the toggle's QN, the
+group's tie and the new net on D. These are rerouted and nothing else, so
+the ECO's configuration holds the rerouted nets to four, inside the target
+of 40, with no cell added, removed, moved or resized. The four nets are
+routed on M2 to M4 with pin access on M1, so M5 to M9 and their vias stay
+as they are.
+
 Cycle budget
 ------------
 
