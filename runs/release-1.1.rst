@@ -232,9 +232,10 @@ configuration ended:
 
 and all nine of its own checks passed, with the same figures as release
 1.0's run (``joined_hold`` is new: FF +12.8, TT +21.5, SS +33.9 ps in both
-modes). The ECO's equivalence proof passed beside them: ``make eqcheck-eco``
-proved the ECO's routed netlist equivalent to the patched RTL, with a checked
-proof certificate, and ended with status 0.
+modes). The equivalence proof of the ECO's netlist passed beside them: the
+ECO's routed netlist was proved equivalent to the patched RTL, with a checked
+proof certificate, and the proof ended with status 0. The make target that
+ran it is not in later releases.
 
 The sign-off command refused the ECO's arguments, since a release run
 compares its figures with a record that an own run must write first:

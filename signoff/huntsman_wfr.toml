@@ -120,12 +120,13 @@ command = "make -o build/huntsman_wfr/floorplan/huntsman_wfr.odb -o build/huntsm
 says = "design_figures: FAIL"
 needs = ["build/huntsman_wfr/floorplan/huntsman_wfr.def", "build/huntsman_wfr/place/huntsman_wfr.def", "build/huntsman_wfr/final/huntsman_wfr.def"]
 
-# release 1.2's targets that the sign-off measures; the standard-cell
-# area, the repair and hold buffers and the spare groups are own checks
-# (make recovery-figures and make spare-cells)
+# Targets that the sign-off measures. Power is held at what release 1.3
+# reaches (64.0 mW), so that a regression shows. The standard-cell area, the
+# repair and hold buffers and the spare groups are own checks (make
+# recovery-figures and make spare-cells).
 [[goal]]
 figure = "power_mw"
-max = 91.0
+max = 66.0
 
 [[goal]]
 figure = "setup_slack_ns"
