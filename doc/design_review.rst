@@ -15,7 +15,14 @@ from the independent review of the release 1.3 clock gating plan, which got
 the requirements and the plan's section Clocking with the sections around
 it, and worked the cases of a stall, a reset, scan, a long idle, back to
 back accesses and late use of read data through the plan and the RTL of
-release 1.2, partly in a small four-state simulation. Rows 1a, 1b, 2a and 2b are changes to the arithmetic
+release 1.2, partly in a small four-state simulation. Rows F1 to F11 come
+from the independent review of the release 1.4 fix of row E6, which got the
+requirements, the plan's sections on clocks and resets, the interface's
+AXI4-Lite reset and the patch, and worked a reset entry at each toggle
+phase, short pulses, a new reset in the release stretch, power-up, core
+reset, scan, a stall and transfers in flight through the patched RTL, in
+an exhaustive run of every 12-cycle ``lite_rst_n`` sequence and a random
+run of its own. Rows 1a, 1b, 2a and 2b are changes to the arithmetic
 that followed from cases 1 and 2 when the model's tests ran. Each row gives
 the failing case, its severity, what was done and what covers it. Runs of the
 testbench are named by their ``+test=`` argument and model tests by their name
@@ -411,14 +418,20 @@ passes, and tb/lite_reset_entry_tb.sv is run by ``make lite-reset-entry``.
    * - E6
      - After a fall with marks at edges 2 and 4, registers launched at edge
        4 are taken at edge 5, one core period later, on paths that the timer
-       takes at the lite period. Not shown to fail.
-     - open
-     - Every AXI4-Lite register with a reset takes its reset value at edge
-       5, whatever its data input does. The three without a reset
-       (``aw_addr_q``, ``w_data_q``, ``w_strb_q``) hold data that is read
-       only after the next address or data is taken, which reloads them.
-       Listed as a weakness in the README.
-     - reasoning only
+       takes at the lite period. Not shown to fail at zero delay.
+     - moderate
+     - Fixed in release 1.4 by a metal-only ECO: ``lite_gate_hold`` takes
+       ``lite_hold & ~lite_toggle``, so the first held-open edge comes two
+       core edges after the last marked one (the plan, subsection Lite
+       clock at a lite reset). Release 1.3 kept it open, with the reasoning
+       that every register with a reset takes it there and the three
+       without one are reloaded before they are read.
+     - the spacing assertion of the ECO's lite reset entry bench at every
+       lite edge of every run: ``make eco-lite-reset-entry`` on the patched
+       RTL and ``make eco-lite-reset-entry-netlist`` on the ECO's routed
+       netlist pass; the ``-fails`` targets on release 1.3's RTL and routed
+       netlist fail it (24 of 48 sweep trials, those with marks at 2 and 4);
+       the sign-off fault eco_fix_reverted
    * - E7
      - Found by the four-state reset run of the ECO, not by the review. With
        both resets held for four cycles from power-up, the AXI4-Lite readies
@@ -539,3 +552,90 @@ passes, and tb/lite_reset_entry_tb.sv is run by ``make lite-reset-entry``.
        each capture taking ``rdata`` at its fixed delay. Listed as a
        weakness.
      - the testbench's results
+   * - F1
+     - With the fix, a synchronized low of one cycle that meets a high
+       toggle (marks at 2 and 4) resets no register: ``lite_gate_hold``
+       never rises, the port closes for about one lite cycle, CONTROL keeps
+       its count and pending responses stay. Release 1.3 ran the whole
+       sequence. The interface still said that every taken low does.
+     - moderate
+     - Kept. Such a low is below the interface's minimum of six cycles, and
+       the interface and the plan now state the outcome. Clearing the
+       release stretch on ``lite_hold`` would also give a reset, but was not
+       shown to be possible in metal alone.
+     - ``make eco-lite-reset-entry``, run short_pulse: 10 such lows, each
+       expected to reset nothing
+   * - F2
+     - The plan's section Clocks, resets and stall still described release
+       1.3: a lite clock edge at every core edge through the whole reset,
+       the gate held open for as long as the synchronized reset, the step
+       of row E6 and the first held-open edge at the fifth core edge.
+     - moderate
+     - Corrected, as is the interface's paragraph on the AXI4-Lite clock
+       and the integration notes' reset table.
+     - reading only
+   * - F3
+     - The project's spare cell check fails on the ECO's layout, because
+       the spare AO22's inputs no longer sit on the tie.
+     - moderate
+     - The ECO stage writes the spares that it used, and the check takes
+       them as in use: a group whose only shortfall is such a cell is
+       listed as spent and does not count towards the 20 groups.
+     - ``make eco-own-checks`` (spare_cells on the ECO's DEF); ``make
+       spare-cells-fails`` still fails on a DEF without a group
+   * - F4
+     - The plan said that ``port_open`` falls at the last marked edge or
+       the one before it. It falls at the last marked edge in every case.
+     - minor
+     - Corrected.
+     - the review's exhaustive run
+   * - F5
+     - The plan said that the length of the hold does not change. After
+       marks at 2 and 4 the hold starts one cycle later.
+     - minor
+     - Corrected. Its end and the release stretch are unchanged.
+     - reading only
+   * - F6
+     - The toggle becomes known at the end of the first cycle of
+       ``lite_hold``, not in it, and the four-state run checks the lite
+       registers at the end of ``lite_rst``, not at the pin's rise.
+     - minor
+     - Corrected.
+     - the four-state reset run on the patched RTL and the ECO's netlists
+   * - F7
+     - The interface's summaries gave the reset edge as 5 or 6, without the
+       late-fall case.
+     - minor
+     - Both now add edge 7 after a late fall.
+     - reading only
+   * - F8
+     - Wording: a target of 40 rerouted nets that the repository did not
+       name, the toggle's state "one cycle back", and the ECO
+       configuration's reason.
+     - note
+     - Corrected. The limit of 40 is named as release 1.4's.
+     - reading only
+   * - F9
+     - The fix also mends the AXI4-Lite inputs' budget at the reset entry:
+       with 1,000 ps of input delay they were sampled 909 ps after the last
+       mark at edge 5, and are now sampled 1,818 ps after it.
+     - note
+     - One sentence added to the plan.
+     - the sign-off's timing of the ECO's layout
+   * - F10
+     - A late fall can be simulated at zero delay by landing the fall just
+       after edge 1, which gives the synchronizer the same sequence. The
+       review's own traces agreed with the interface for both phases.
+     - note
+     - Not added to the project's benches in release 1.4, so the late-fall
+       rows stay worked by hand there (row E4).
+     - the review's trace run only
+   * - F11
+     - The lite reset entry bench of release 1.3 passes on release 1.3, so
+       it never saw row E6, and it fails on the patched RTL because the
+       reset edge was fixed at 5.
+     - note
+     - The ECO's bench patch sets the reset edge from the marks and adds
+       the spacing assertion. CI runs it on the patched RTL and on release
+       1.3's RTL, where it must fail.
+     - ``make eco-ci``

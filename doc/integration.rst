@@ -359,8 +359,8 @@ power-up both should be asserted.
    * - ``lite_rst_n`` (AXI4-Lite)
      - sets the iteration count back to 4 and drives every ready and valid
        output of the port low: the readies after the last lite edge that
-       ``lite_phase`` marks, the valids at the fifth ``clk`` edge after the
-       fall. ``lite_phase`` gives two more pulses and stays low while the
+       ``lite_phase`` marks, the valids at the second ``clk`` edge after it
+       (the fifth or sixth after the fall). ``lite_phase`` gives two more pulses and stays low while the
        reset is held, so a master enabled by it holds. A frame in progress
        keeps its count.
      - the lite edge at the ninth ``clk`` edge after the release, see below
@@ -369,11 +369,15 @@ From release 1.1, ``lite_rst_n`` reaches only its synchronizer, and the port
 keeps working through the lite edges that ``lite_phase`` still marks after
 the fall (edges 1 and 3, or 2 and 4, counting the rising edges of ``clk``
 after the fall). The readies are low after the last of them, and the
-AXI4-Lite registers take the reset at edge 5. A master that is reset by the
-same pin should treat every transfer it has in flight at the fall as lost.
+AXI4-Lite registers take the reset at the second ``clk`` edge after it, edge
+5 or 6. Release 1.3 and earlier took it at edge 5 in both cases, one core
+period after a mark at edge 4, which release 1.4 mends so that every lite
+edge with the port running is followed by a whole lite period. A master
+that is reset by the same pin should treat every transfer it has in flight
+at the fall as lost.
 The block never answers a write taken after the fall, nor a read taken at
 the last marked edge, although a write taken there does reach CONTROL until
-edge 5. Counting the rising edges of ``clk`` after ``lite_rst_n`` rises,
+the reset edge. Counting the rising edges of ``clk`` after ``lite_rst_n`` rises,
 ``lite_phase`` marks edge 5 and every second edge after it, the readies and
 valids are still low at edges 5 and 7, and edge 9 is the first lite edge at
 which a transfer can be taken. A master that keeps a valid high through the

@@ -53,8 +53,9 @@ changes its own inputs to the block only at core edges where ``lite_phase``
 was high in the cycle before. Such an edge is a lite edge, and every AXI4-Lite
 transfer takes place on one. Outside a lite reset the block's AXI4-Lite clock
 rises exactly at the lite edges, and the AXI4-Lite outputs change only there.
-During a lite reset that clock rises at every core edge, so that the AXI4-Lite
-registers take the reset, while ``lite_phase`` stays low (see Resets).
+During a lite reset, from the second core edge after the last marked one,
+that clock rises at every core edge, so that the AXI4-Lite registers take
+the reset, while ``lite_phase`` stays low (see Resets).
 
 Slope stream
 ------------
@@ -184,7 +185,8 @@ FRAMES, STATUS
 CONTROL          unaffected                                    iteration count back to 4
 AXI4-Lite port   unaffected                                    readies low after the last lite edge that
                                                                ``lite_phase`` marks, pending responses
-                                                               discarded at edge 5 or 6
+                                                               discarded at edge 5 or 6 (7 after a
+                                                               late fall)
 ``lite_phase``   unaffected                                    two more pulses (three after a late fall),
                                                                then low while the reset is held and up
                                                                to edge 4 after the rise
@@ -253,9 +255,12 @@ before, no lite edge comes at edge 5, and the reset comes at edge 6. In every
 case the reset comes at the second core edge after the last marked edge. A
 rise that lands close to an edge moves every later step by one edge.
 
-The AXI4-Lite registers first take the reset at edge 5 or 6, so at power-up
-the port's outputs are unknown until then, and a first low of ``lite_rst_n``
-shorter than six cycles can leave them unknown after the rise. Later, a
-shorter low may be missed by the synchronizer. Once it is taken, the port
-runs through the same sequence and stays closed until edge 9 after the
-synchronized rise.
+The AXI4-Lite registers first take the reset at edge 5 or 6 (7 after a late
+fall), so at power-up the port's outputs are unknown until then, and a first
+low of ``lite_rst_n`` shorter than six cycles can leave them unknown after
+the rise. Later, a
+shorter low may be missed by the synchronizer. A low that the synchronizer
+holds for two cycles or more runs through the same sequence, and the port
+stays closed until edge 9 after the synchronized rise. From release 1.4, a
+low that it holds for one cycle only, when ``lite_phase`` marks edges 2 and
+4, closes the port for about one lite cycle and resets no register.

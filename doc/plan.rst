@@ -362,8 +362,8 @@ buffer. The divider gate passes the high half of every second core cycle, so
 ps high pulse. ``lite_phase`` is a register copy of the divider's toggle. The
 gate's enable is the toggle or the third stage of the lite reset, so outside a lite
 reset ``lite_phase`` is high in exactly the core cycles that end with a rising
-``lite_clk`` edge, and during one ``lite_clk`` rises at every core edge while
-``lite_phase`` is low. An assertion in ``wfr_clocks`` checks in every testbench
+``lite_clk`` edge. During one, from its first held-open edge on, ``lite_clk``
+rises at every core edge while ``lite_phase`` is low. An assertion in ``wfr_clocks`` checks in every testbench
 run that ``lite_phase`` equals the toggle. Because both clocks come from one
 pin, paths between them are timed as one core period and need no exception.
 The only exceptions are the reset bounds below and the case analysis on
@@ -387,13 +387,14 @@ reset, and a master that enables its registers with ``lite_phase`` would then
 run at 1.1 GHz on paths timed for 1,818 ps. In the block as built the toggle
 stops one core cycle after the synchronized lite reset rises. ``lite_phase``
 then gives at most one more pulse and stays low while the reset is held, so
-the master holds. The divider gate is held open for as long as the
-synchronized reset lasts, two cycles later, so ``lite_clk`` has an edge in
-every core cycle and every lite register takes its reset, even from an
-unknown power-up state. Once the registers take the reset, no path with
-changing data runs at the faster rate, because every lite register is held
-by it. The one step at the faster rate is from the last marked lite edge to
-the first held-open one, one core period later (review row E6). A version
+the master holds. The divider gate is then held open until the
+synchronized reset ends, so ``lite_clk`` has an edge in every core cycle and
+every lite register takes its reset, even from an unknown power-up state.
+Once the registers take the reset, no path with changing data runs at the
+faster rate, because every lite register is held by it. In release 1.3 the
+first held-open edge could follow the last marked one by one core period
+(review row E6). From release 1.4 it comes two core edges after it, as the
+subsection Lite clock at a lite reset gives. A version
 that closed the gate during the reset left the lite registers unknown until
 five cycles after release in the four-state reset run.
 
@@ -404,9 +405,9 @@ divider gate open and resets the lite registers. The toggle therefore gives
 its last lite edge, at most one more, before the gate is held open, and the
 port closes at that edge: ``port_open`` falls at a lite edge where any of the
 three stages is high, so the readies are low at every edge where the registers
-take the reset. The first held-open edge, at the fifth core edge after the
-fall, is the first at which the registers take it, and ``lite_phase`` never
-marks it. A transfer taken at a marked edge after the fall is cleared there
+take the reset. The first held-open edge, at the second core edge after
+the last marked one (the fifth or sixth after the fall), is the first at
+which the registers take it, and ``lite_phase`` never marks it. A transfer taken at a marked edge after the fall is cleared there
 without a response, which the interface states. Release 1.0 instead ANDed
 the pin into the readies, without a clock, a path that the sign-off's reset
 rule forbids (run record Release 1.1).
@@ -648,8 +649,11 @@ the toggle gives its last edge at edge 4, the gate's hold starts one cycle
 later and the first held-open edge is edge 6. Otherwise it is edge 5, as
 before. In both cases the first held-open edge comes exactly two core edges
 after the last marked one. From the second cycle of ``lite_hold`` the stage
-follows ``lite_hold`` as before, so the length of the hold, its end and the
-release stretch do not change.
+follows ``lite_hold`` as before, so the hold starts one cycle later after
+marks at 2 and 4, and its end and the release stretch do not change. The
+AXI4-Lite inputs gain from it too: they have 1,000 ps of input delay and
+were sampled 909 ps after the last mark at edge 5, where they are now
+sampled 1,818 ps after it.
 
 .. list-table:: Lite edges after the fall of ``lite_rst_n``
    :header-rows: 1
@@ -675,27 +679,28 @@ registers with a reset take it whatever their data inputs do, so a value
 that they launched one core period earlier is never used. The three
 registers without a reset (``aw_addr_q``, ``w_data_q``, ``w_strb_q``) load
 only on ``aw_take`` and ``w_take``, which need ``port_open``. That register
-is low from the first lite edge after the synchronized reset rises, which is
-the last marked edge or the one before it, because ``lite_close`` is high
-from that cycle on. It stays low while ``lite_close`` is high, so their
-enables are low at every held-open edge and they hold. The
+falls at the last marked edge, the first lite edge after the synchronized
+reset rises, because ``lite_close`` is high from that cycle on. It stays low
+while ``lite_close`` is high, so their enables are low at every held-open
+edge and they hold. The
 inputs that change at the faster rate, ``lite_rst``, ``lite_close`` and
 ``lite_open``, come from core-clock registers and are timed at one core
 period already. After release the toggle restarts with a full lite period,
 and the held-open edge before it had ``lite_rst`` high.
 
-No register is added. The fix needs the toggle's state one cycle back, and
-in the first cycle of ``lite_hold`` the toggle itself is that state. The
+No register is added. The fix needs to know whether the toggle gave a lite
+edge at the end of the first cycle of ``lite_hold``, and the toggle's own
+value in that cycle says so. The
 spare flops hang on the stall-gated clock, so a stall at the reset entry
 would delay them, and the divider's registers are on the free-running clock.
 
 Power-up and short pulses. From an unknown state, ``lite_gate_hold`` is known
 one cycle after ``lite_hold`` and the toggle are, and ``lite_hold`` makes the
-toggle known in its first cycle, so the gate is held open one cycle later
-than in release 1.3 at most. The four-state reset run (section Clocks,
-resets and stall) checks that every lite register with a reset is known at
-the end of a ``lite_rst_n`` pulse of the interface's minimum, six core
-cycles. A synchronized reset of a single cycle that meets a high toggle now
+toggle known at the end of its first cycle, so the gate is held open one
+cycle later than in release 1.3 at most. The four-state reset run (section
+Clocks, resets and stall) checks that every lite register with a reset is
+known at the end of ``lite_rst``, after a ``lite_rst_n`` pulse of the
+interface's minimum, six core cycles. A synchronized reset of a single cycle that meets a high toggle now
 gives no gate hold and no register reset, only a closed port for a few
 cycles. Such a pulse is below that minimum.
 
@@ -708,8 +713,8 @@ output on D. It comes from the spare group nearest the three registers of
 the lite reset (group ``g02``, about 11 um from them in release 1.3). The
 change touches four nets: the one that drives D today, the toggle's QN, the
 group's tie and the new net on D. These are rerouted and nothing else, so
-the ECO's configuration holds the rerouted nets to four, inside the target
-of 40, with no cell added, removed, moved or resized. The four nets are
+the ECO's configuration holds the rerouted nets to four, well inside release
+1.4's limit of 40, with no cell added, removed, moved or resized. The four nets are
 routed on M2 to M4 with pin access on M1, so M5 to M9 and their vias stay
 as they are.
 
