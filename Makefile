@@ -189,14 +189,20 @@ ci: model-test
 # the project's own checks
 include mk/checks.mk
 include mk/spares.mk
+include mk/paths.mk
+include mk/eco.mk
 
 # The whole sign-off from a clean checkout: the layout to GDS and the
-# views, the sign-off command, then the project's own checks. Both parts
-# run, and the target fails if either failed.
-signoff: final gds views
+# views, the sign-off command, then the project's own checks, for release
+# 1.3 and for the ECO of release 1.4 on it. Every part runs, and the target
+# fails if any failed. Each level takes its own arguments, since a release
+# run can't follow a recording run of the same make.
+signoff: final gds views eco-synth eco-views
 	status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) $(ECO_SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k eco-own-checks || status=1; \
 	exit $$status
 
 clean:

@@ -80,16 +80,20 @@ lite-reset-entry:
 # The same run on a copy of the lite reset whose port close leaves out the
 # third stage, so that a low of one cycle reopens the port while the
 # AXI4-Lite registers are still in reset.
-LITE_ENTRY_FAULT := $(CHECKS_DIR)/faults/lite_reset_entry
+LITE_ENTRY_FAULT  := $(CHECKS_DIR)/faults/lite_reset_entry
+LITE_ENTRY_CLOCKS  = $(filter %/wfr_clocks.sv rtl/wfr_clocks.sv,$(LITE_ENTRY_FILES))
 
 .PHONY: lite-reset-entry-fails
 lite-reset-entry-fails:
 	@mkdir -p $(LITE_ENTRY_FAULT)
+	test -f "$(LITE_ENTRY_CLOCKS)"
 	sed 's/^  assign lite_close = lite_rst_sync | lite_hold | lite_gate_hold | ~stretch\[1\];/  assign lite_close = lite_rst_sync | lite_hold | ~stretch[1];/' \
-	    rtl/wfr_clocks.sv > $(LITE_ENTRY_FAULT)/wfr_clocks.sv
-	! cmp -s rtl/wfr_clocks.sv $(LITE_ENTRY_FAULT)/wfr_clocks.sv
+	    $(LITE_ENTRY_CLOCKS) > $(LITE_ENTRY_FAULT)/wfr_clocks.sv
+	! cmp -s $(LITE_ENTRY_CLOCKS) $(LITE_ENTRY_FAULT)/wfr_clocks.sv
 	$(call expect_fail,$(MAKE) --no-print-directory lite-reset-entry CHECKS_DIR=$(LITE_ENTRY_FAULT) \
-	    LITE_ENTRY_FILES="$(subst rtl/wfr_clocks.sv,$(LITE_ENTRY_FAULT)/wfr_clocks.sv,$(LITE_ENTRY_FILES))",$(LITE_ENTRY_FAULT)/check.log)
+	    LITE_ENTRY_FILES="$(patsubst $(LITE_ENTRY_CLOCKS),$(LITE_ENTRY_FAULT)/wfr_clocks.sv,$(LITE_ENTRY_FILES))",$(LITE_ENTRY_FAULT)/check.log)
+	@grep -m 3 '^FAIL trial' $(LITE_ENTRY_FAULT)/lite_reset_entry/sim.log \
+	    || { echo "no failing trial in $(LITE_ENTRY_FAULT)/lite_reset_entry/sim.log" >&2; exit 1; }
 
 # every clock gate open while its domain's reset is asserted (design review R3)
 GATE_RESET_PROOF = $(PYTHON) scripts/gate_reset_proof.py --design design.json

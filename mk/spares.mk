@@ -8,8 +8,11 @@ SPARE_FAULT := $(CHECKS_DIR)/faults/spare_group
 own-checks: spare-cells
 own-checks-fail: spare-cells-fails
 
+# spares that an ECO took into the function, whose inputs leave the tie
+SPARE_IN_USE ?=
+
 spare-cells: $(SPARE_DEF)
-	$(SPARE_CELLS) --work $(CHECKS_DIR)/spare_cells $(SPARE_DEF)
+	$(SPARE_CELLS) --work $(CHECKS_DIR)/spare_cells $(SPARE_DEF) $(addprefix --in-use ,$(SPARE_IN_USE))
 
 # The group taken out is the one whose loss leaves a register farthest from
 # the others, so that the copy misses the reach.

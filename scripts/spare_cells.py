@@ -191,7 +191,7 @@ def centre(masters, units, name, placed):
     return x / units + width / 2, y / units + height / 2
 
 
-def check(def_path, lefs, least_groups, reach):
+def check(def_path, lefs, least_groups, reach, in_use=()):
     """Listing lines, faults and the figure of the verdict."""
     masters = read_lef(lefs)
     units, components, nets = read_def(def_path)
@@ -218,6 +218,10 @@ def check(def_path, lefs, least_groups, reach):
         groups.setdefault(group, []).append((name, kind, master, centre(masters, units, name, placed)))
 
     lines = [f"{'group':8} {'x um':>7} {'y um':>7} {'spread':>7}  cells"]
+    spent = set()
+    unknown = sorted(set(in_use) - set(components))
+    if unknown:
+        raise Fault(f"cells named in use are not in the layout: {', '.join(unknown)}")
     positions = {}
     area = 0.0
     used = {}
@@ -228,16 +232,27 @@ def check(def_path, lefs, least_groups, reach):
         positions[group] = (x, y)
         spread = max(math.hypot(cell[3][0] - x, cell[3][1] - y) for cell in cells)
         counts = {}
+        taken = {}
         for name, kind, master, _ in cells:
-            counts[kind] = counts.get(kind, 0) + 1
+            if name in in_use:
+                taken[kind] = taken.get(kind, 0) + 1
+            else:
+                counts[kind] = counts.get(kind, 0) + 1
             used[master] = used.get(master, 0) + 1
             area += masters[master]["size"][0] * masters[master]["size"][1]
         listed = ", ".join(f"{kind} {counts[kind]}" for kind in KINDS if kind in counts)
+        if taken:
+            listed += "; in use by an ECO: " + ", ".join(f"{kind} {taken[kind]}" for kind in KINDS if kind in taken)
         lines.append(f"{group:8} {x:7.1f} {y:7.1f} {spread:7.1f}  {listed}")
+        # A group whose only shortfall is a cell that an ECO took is listed
+        # as spent, and does not count towards the least number of groups.
         for kinds, count in NEEDED:
             held = sum(counts.get(kind, 0) for kind in kinds)
             if held < count:
-                faults.append(f"group {group} holds {held} {' or '.join(kinds)}, needs {count}")
+                if held + sum(taken.get(kind, 0) for kind in kinds) >= count:
+                    spent.add(group)
+                else:
+                    faults.append(f"group {group} holds {held} {' or '.join(kinds)}, needs {count}")
 
     # Every spare of a kind is the same cell in all groups, so that a spare
     # which repair resized or swapped to another threshold voltage is found.
@@ -255,6 +270,8 @@ def check(def_path, lefs, least_groups, reach):
     # tied inputs
     for group, cells in sorted(groups.items()):
         for name, kind, master, _ in cells:
+            if name in in_use:
+                continue
             for pin in masters[master]["inputs"]:
                 net = net_of.get((name, pin))
                 if net is None:
@@ -283,12 +300,17 @@ def check(def_path, lefs, least_groups, reach):
         x, y = dict(registers)[register]
         lines.append(f"{len(registers)} registers, the farthest {distance:.1f} um from a group: "
                      f"{register} at {x:.1f} {y:.1f}, nearest {group}")
-    if len(groups) < least_groups:
-        faults.insert(0, f"{len(groups)} groups, fewer than {least_groups}")
+    complete = len(groups) - len(spent)
+    if spent:
+        lines.append(f"{len(spent)} groups spent by an ECO: {', '.join(sorted(spent))}")
+    if complete < least_groups:
+        faults.insert(0, f"{complete} complete groups, fewer than {least_groups}")
     if not positions or distance > reach:
         faults.append(f"register {register} lies {distance:.1f} um from the nearest group, over {reach:g} um"
                       if positions else "no group to measure registers by")
     figure = f"{len(groups)} groups, {len(registers)} registers within {distance:.1f} um of a group (limit {reach:g} um)"
+    if in_use:
+        figure += f", {len(in_use)} spare cells in use, {complete} groups complete"
     return lines, faults, figure
 
 
@@ -302,10 +324,12 @@ def main():
     parser.add_argument("--groups", type=int, default=20, help="least number of groups")
     parser.add_argument("--reach", type=float, default=40.0, help="largest distance of a register from a group, um")
     parser.add_argument("--work", help="folder for the listing and the verdict")
+    parser.add_argument("--in-use", action="append", default=[],
+                        help="spare cell that an ECO took into the function, repeated")
     args = parser.parse_args()
 
     try:
-        lines, faults, figure = check(args.def_file, args.lef or kit_lefs, args.groups, args.reach)
+        lines, faults, figure = check(args.def_file, args.lef or kit_lefs, args.groups, args.reach, args.in_use)
     except Fault as error:
         lines, faults, figure = [], [str(error)], "not run"
     except Exception as error:

@@ -153,6 +153,10 @@ foreach net $touched {
     puts "metal eco: wire removed from [$net getName] ([$net getITermCount] pins)"
 }
 
+set channel [open $results_dir/final/spares_in_use.txt w]
+puts $channel [$spare getName]
+close $channel
+
 set channel [open $work/touched_nets.txt w]
 foreach net $touched {
     puts $channel [$net getName]
