@@ -1293,10 +1293,17 @@ placed design, and the placed netlist was proved equal to the RTL with
 their D is constant and their QN reaches only a scan input, which that case
 holds off. The figures of the final layout will come from ``make spare-cells``.
 
-The sweep of gates that nothing reads in flow/huntsman_wfr/functional_eco.tcl
-skips every ``spare_*`` cell, since no spare output is connected and the sweep
-would otherwise remove them all. That script has not been run on a layout with
-spares.
+Release 1.4 is the first ECO on the spares: one AO22 of group ``g02``
+(subsection Lite clock at a lite reset). The ECO stage finds the divider's
+registers and the nearest free spare AO22 by query, moves the AO22's inputs
+from the group's tie to the nets it needs, and routes only the four nets
+that it touched, in a session in which every other net is held as special
+wiring. The functional ECO scripts of release 1.1, which copied a new
+netlist's cones into a routed database and placed and routed new cells, were
+retired in release 1.4. They were never run on a layout with spares, they
+needed an extraction command that no make target passed, and a change that
+adds cells can't be made in metal alone. Release 1.1's commit (97b9790)
+keeps them.
 
 Clock tree
 ----------
