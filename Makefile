@@ -177,7 +177,8 @@ model-test:
 	$(PYTHON) tests/model/test_model.py
 
 # The sign-off command's function checks on the sources, then the flow
-# through placement, its checks and the equivalence of the placed netlist.
+# through placement, its checks and the equivalence of the placed netlist,
+# then the same function checks on release 1.4's patched copy.
 ci: model-test
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN).ci
 	$(MAKE) lite-reset-entry
@@ -185,6 +186,7 @@ ci: model-test
 	$(MAKE) reset-x-sim-rtl reset-x-sim-fails
 	$(MAKE) ci-flow
 	$(MAKE) $(PLACED_EQUIVALENCE)
+	$(MAKE) eco-ci
 
 # the project's own checks
 include mk/checks.mk
