@@ -157,3 +157,17 @@ lef-equal-fails:
 	@mkdir -p $(CHECKS_DIR)/faults
 	$(BREAK_VIEW) --fault lef-pin $(BUILD)/handoff/$(DESIGN).lef $(CHECKS_DIR)/faults/lef_equal_pin.lef
 	$(call expect_fail,$(LEF_EQUAL) build/$(DESIGN)/handoff/$(DESIGN).lef $(CHECKS_DIR)/faults/lef_equal_pin.lef,$(CHECKS_DIR)/faults/lef_equal.log)
+
+# The ECO's cells and nets marked on its routed layout, for the run record:
+# make eco-picture RECORD=runs/release-1.4-
+ECO_PICTURE_CELLS = $$(cat $(ECO_BUILD)/final/spares_in_use.txt) u_clocks.lite_gate_hold?_DFF* \
+    u_clocks.lite_hold?_DFF* u_clocks.lite_toggle?_DFF*
+
+eco-picture: $(ECO_FINAL_DB)
+	test -n "$(RECORD)"
+	$(IMAGE_ENV) RESULTS_DIR=$(ECO_BUILD) IMAGE_STAGE=final IMAGE_WIDTH=800 IMAGE_FILE=$(RECORD)eco.png \
+	    IMAGE_ECO_CELLS="$(ECO_PICTURE_CELLS)" IMAGE_ECO_NETS="$$(cat $(ECO_BUILD)/final/work/touched_nets.txt)" \
+	    $(OPENROAD) -gui -no_init -no_splash flow/eco_image.tcl > $(ECO_BUILD)/final/eco_picture.log 2>&1 \
+	    || { tail -10 $(ECO_BUILD)/final/eco_picture.log; exit 1; }
+	grep '^picture:' $(ECO_BUILD)/final/eco_picture.log
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) run-pictures RECORD=$(RECORD)
