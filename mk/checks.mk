@@ -98,6 +98,9 @@ lite-reset-entry-fails:
 # every clock gate open while its domain's reset is asserted (design review R3)
 GATE_RESET_PROOF = $(PYTHON) scripts/gate_reset_proof.py --design design.json
 
+# the RTL folder that the faults below patch, the patched copy's for an ECO
+FAULT_RTL ?= rtl
+
 .PHONY: gate-reset-proof gate-reset-proof-fails
 gate-reset-proof:
 	$(GATE_RESET_PROOF) --work $(CHECKS_DIR)/gate_reset_proof
@@ -106,14 +109,16 @@ gate-reset-proof:
 # core reset, and the partial sums given the core reset behind their gate
 gate-reset-proof-fails:
 	@mkdir -p $(CHECKS_DIR)/faults/gate_reset_proof
-	patch -s -o - rtl/wfr_solver.sv tests/faults/datapath_gate_no_reset.patch > $(CHECKS_DIR)/faults/gate_reset_proof/wfr_solver.sv
-	! cmp -s rtl/wfr_solver.sv $(CHECKS_DIR)/faults/gate_reset_proof/wfr_solver.sv
+	patch -s -o - $(FAULT_RTL)/wfr_solver.sv tests/faults/datapath_gate_no_reset.patch > $(CHECKS_DIR)/faults/gate_reset_proof/wfr_solver.sv
+	! cmp -s $(FAULT_RTL)/wfr_solver.sv $(CHECKS_DIR)/faults/gate_reset_proof/wfr_solver.sv
 	$(call expect_fail,$(GATE_RESET_PROOF) --work $(CHECKS_DIR)/faults/gate_reset_proof \
-	    --replace rtl/wfr_solver.sv=$(CHECKS_DIR)/faults/gate_reset_proof/wfr_solver.sv,$(CHECKS_DIR)/faults/gate_reset_proof.log)
-	patch -s -o - rtl/wfr_intake.sv tests/faults/partial_gate_reset.patch > $(CHECKS_DIR)/faults/gate_reset_proof/wfr_intake.sv
-	! cmp -s rtl/wfr_intake.sv $(CHECKS_DIR)/faults/gate_reset_proof/wfr_intake.sv
+	    --replace $(FAULT_RTL)/wfr_solver.sv=$(CHECKS_DIR)/faults/gate_reset_proof/wfr_solver.sv,$(CHECKS_DIR)/faults/gate_reset_proof.log)
+	@! grep -q 'is not a design file' $(CHECKS_DIR)/faults/gate_reset_proof.log
+	patch -s -o - $(FAULT_RTL)/wfr_intake.sv tests/faults/partial_gate_reset.patch > $(CHECKS_DIR)/faults/gate_reset_proof/wfr_intake.sv
+	! cmp -s $(FAULT_RTL)/wfr_intake.sv $(CHECKS_DIR)/faults/gate_reset_proof/wfr_intake.sv
 	$(call expect_fail,$(GATE_RESET_PROOF) --work $(CHECKS_DIR)/faults/gate_reset_proof_partial \
-	    --replace rtl/wfr_intake.sv=$(CHECKS_DIR)/faults/gate_reset_proof/wfr_intake.sv,$(CHECKS_DIR)/faults/gate_reset_proof_partial.log)
+	    --replace $(FAULT_RTL)/wfr_intake.sv=$(CHECKS_DIR)/faults/gate_reset_proof/wfr_intake.sv,$(CHECKS_DIR)/faults/gate_reset_proof_partial.log)
+	@! grep -q 'is not a design file' $(CHECKS_DIR)/faults/gate_reset_proof_partial.log
 
 # four-state reset of the RTL and the netlists
 #
@@ -144,10 +149,10 @@ reset-x-sim-fails: $(CELL_MODELS)
 	@grep -q '^rtl: unknown register: u_csr\.' $(CHECKS_DIR)/faults/reset_x.log \
 	    || { echo "no AXI4-Lite register unknown in $(CHECKS_DIR)/faults/reset_x.log" >&2; exit 1; }
 	@mkdir -p $(RESET_X_FAULT)
-	patch -s -o - rtl/wfr_solver.sv tests/faults/datapath_gate_no_reset.patch > $(RESET_X_FAULT)/wfr_solver.sv
-	! cmp -s rtl/wfr_solver.sv $(RESET_X_FAULT)/wfr_solver.sv
+	patch -s -o - $(FAULT_RTL)/wfr_solver.sv tests/faults/datapath_gate_no_reset.patch > $(RESET_X_FAULT)/wfr_solver.sv
+	! cmp -s $(FAULT_RTL)/wfr_solver.sv $(RESET_X_FAULT)/wfr_solver.sv
 	$(call expect_fail,$(RESET_X) --work $(RESET_X_FAULT) --rtl \
-	    --replace rtl/wfr_solver.sv=$(RESET_X_FAULT)/wfr_solver.sv,$(RESET_X_FAULT).log)
+	    --replace $(FAULT_RTL)/wfr_solver.sv=$(RESET_X_FAULT)/wfr_solver.sv,$(RESET_X_FAULT).log)
 	@grep -q '^rtl: unknown register: u_solver\.u_lanes\.' $(RESET_X_FAULT).log \
 	    || { echo "no lane register unknown in $(RESET_X_FAULT).log" >&2; exit 1; }
 

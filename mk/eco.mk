@@ -124,6 +124,7 @@ ECO_CHECK_SETTINGS = CHECKS_DIR=$(ECO_CHECKS) SYNTH_NETLIST=$(ECO_NETLIST) \
     FLOORPLAN_DEF=$(BUILD)/floorplan/$(DESIGN).def PLACE_DEF=$(BUILD)/place/$(DESIGN).def \
     SIGNOFF_REPORT=build/signoff/$(ECO_NAME)/report.json LITE_ENTRY_FILES="$(ECO_LITE_ENTRY_FILES)" \
     RESET_X_DESIGN=$(ECO_DESIGN) RESET_X_HARNESS=$(ECO_SRC)/tb/reset_x/reset_x_tb.sv \
+    FAULT_RTL=$(ECO_SRC)/rtl \
     GATE_RESET_PROOF="$(PYTHON) scripts/gate_reset_proof.py --design $(ECO_DESIGN)" \
     SPARE_IN_USE="$$(cat $(ECO_BUILD)/final/spares_in_use.txt)"
 

@@ -18,7 +18,8 @@ spare-cells: $(SPARE_DEF)
 # the others, so that the copy misses the reach.
 spare-cells-fails: $(SPARE_DEF)
 	$(PYTHON) tests/faults/drop_spare_group.py $(SPARE_DEF) $(SPARE_FAULT).def
-	$(call expect_fail,$(SPARE_CELLS) --work $(SPARE_FAULT) $(SPARE_FAULT).def,$(SPARE_FAULT).log)
+	$(call expect_fail,$(SPARE_CELLS) --work $(SPARE_FAULT) $(SPARE_FAULT).def $(addprefix --in-use ,$(SPARE_IN_USE)),$(SPARE_FAULT).log)
+	@! grep -q 'which no tie cell drives' $(SPARE_FAULT).log
 
 # The placement stage creates the groups and the clock tree stage frees and
 # protects their flops, so both stamps also sum their script.
