@@ -16,16 +16,16 @@ huntsman_wfr,timed_endpoints,64360
 huntsman_wfr,wire_length_um,845642
 huntsman_wfr_eco,bench_latency_cycles,27966
 huntsman_wfr_eco,bench_turnaround_cycles,30
-huntsman_wfr_eco,cell_area_um2,13788.8
-huntsman_wfr_eco,core_area_um2,50545
-huntsman_wfr_eco,die_area_um2,52523.7
+huntsman_wfr_eco,cell_area_um2,12358.6
+huntsman_wfr_eco,core_area_um2,48120.7
+huntsman_wfr_eco,die_area_um2,50051.6
 huntsman_wfr_eco,excepted_endpoints,8
 huntsman_wfr_eco,exceptions,10
-huntsman_wfr_eco,hold_slack_ns,0.012637
+huntsman_wfr_eco,hold_slack_ns,0.013427
 huntsman_wfr_eco,max_delays_ns,0.909
 huntsman_wfr_eco,period_ns,0.909
-huntsman_wfr_eco,power_mw,96.3413
-huntsman_wfr_eco,setup_slack_ns,0.024803
-huntsman_wfr_eco,synth_cells,80514
-huntsman_wfr_eco,timed_endpoints,64268
-huntsman_wfr_eco,wire_length_um,909968
+huntsman_wfr_eco,power_mw,63.9647
+huntsman_wfr_eco,setup_slack_ns,0.015929
+huntsman_wfr_eco,synth_cells,81265
+huntsman_wfr_eco,timed_endpoints,64360
+huntsman_wfr_eco,wire_length_um,845677
