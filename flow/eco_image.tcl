@@ -26,7 +26,7 @@ set status [catch {
         gui::highlight_inst $name 4
         set box [$inst getBBox]
         gui::add_label [expr {[$box xMax] / 1e3 + 0.3}] [expr {([$box yMin] + [$box yMax]) / 2e3}] \
-            [regsub {\$_.*$} $name ""] left white 9
+            [regsub {\$_.*$} $name ""] "left center" white 9
         set area [expr {$area eq "" ? [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] :
             [list [expr {min([lindex $area 0], [$box xMin])}] [expr {min([lindex $area 1], [$box yMin])}] \
                   [expr {max([lindex $area 2], [$box xMax])}] [expr {max([lindex $area 3], [$box yMax])}]]}]
@@ -37,15 +37,16 @@ set status [catch {
         }
         gui::highlight_net $name 1
     }
-    gui::set_display_controls "Nets/Power" visible false
-    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Nets/*" visible false
     gui::set_display_controls "Instances/Physical/*" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
-    set margin 6.0
+    # a square around the cells, 8 um beyond them
     lassign $area x1 y1 x2 y2
+    set half [expr {max($x2 - $x1, $y2 - $y1) / 2e3 + 8.0}]
+    set x [expr {($x1 + $x2) / 2e3}]
+    set y [expr {($y1 + $y2) / 2e3}]
     save_image -width $::env(IMAGE_WIDTH) \
-        -area [list [expr {$x1 / 1e3 - $margin}] [expr {$y1 / 1e3 - $margin}] \
-                    [expr {$x2 / 1e3 + $margin}] [expr {$y2 / 1e3 + $margin}]] \
+        -area [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]] \
         $::env(IMAGE_FILE)
     puts "picture: [llength $::env(IMAGE_ECO_CELLS)] cells and [llength $::env(IMAGE_ECO_NETS)] nets marked"
 } message]
