@@ -11,19 +11,33 @@ Huntsman-WFR arithmetic. These notes are written for the top level, which
 places six copies of the block, and cover what it has to provide and what it
 gets.
 
-Figures from the layout are release 1.3's, from its release runs, d40dc63 (run record
-Release 1.3), except where the text names an earlier release. Figures of the
-project's own checks name the check.
+Figures from the layout are release 1.3's, from its release runs, d40dc63
+(run record Release 1.3), except where the text names another release.
+Release 1.4 changes four nets in metal and no figure of these notes by more
+than 0.1 ps (run record Release 1.4). Figures of the project's own checks
+name the check.
 
 Views
 -----
 
-The current views are those of release 1.3. ``make views`` collects them in
-``build/huntsman_wfr/handoff/`` with a ``MANIFEST.rst`` that names the
-release, each file's corner or mode, the commit and the log of the session
-that wrote it. ``make signoff`` rebuilds the layout from a clean checkout,
-collects the views, runs the sign-off command and the project's own checks,
-the three view checks among them, and fails if any of them fails.
+The current views are those of release 1.4. ``make eco-views`` collects
+them in ``build/huntsman_wfr_eco/handoff/`` with a ``MANIFEST.rst`` that
+names the release, each file's corner or mode, the commit and the log of
+the session that wrote it; ``make views`` collects release 1.3's in
+``build/huntsman_wfr/handoff/``. ``make signoff`` rebuilds both layouts from
+a clean checkout, collects the views, runs the sign-off command and the
+project's own checks on both, the three view checks among them, and fails
+if any of them fails.
+
+Release 1.4 is a metal-only ECO on release 1.3: one spare AO22 now holds
+the AXI4-Lite clock's divider gate open one cycle later after some resets,
+so that no AXI4-Lite clock edge follows a running one by less than a lite
+period. Its abstract is equal to release 1.3's (``make lef-equal``), and so
+are the outline, pins, port timing, clocks and SDC. The GDS, the netlists,
+the parasitics and the Liberty views must replace release 1.3's. The only
+change at the ports is the edge at which the AXI4-Lite registers take a
+lite reset, edge 5 or 6 after the fall where release 1.3 took edge 5 (see
+Resets below).
 
 Release 1.3 keeps release 1.2's outline and pins: ``make pins-equal``
 compares the hand-off abstract's size and every pin shape with release
