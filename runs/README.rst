@@ -36,6 +36,9 @@ release-1.3, flow as in sign-off  sign-off     +15.6  0      +14.4  0          0
 release-1.3, first (d40dc63)      sign-off     +16.3  0      +13.5  0          0     12,367   89,521
 release-1.3, record (65d359a)     sign-off     +15.9  0      +13.4  0          0     12,359   89,602
 release-1.3 (83732a1)             sign-off     +15.9  0      +13.4  0          0     12,359   89,602
+release-1.4, ECO trial, work copy sign-off     +15.9  0      +13.4  0          0     12,359   89,602
+release-1.4, ECO record (7d1a71f) sign-off     +15.9  0      +13.4  0          0     12,359   89,602
+release-1.4 (7cb6d52)             sign-off     +15.9  0      +13.4  0          0     12,359   89,602
 ================================= ============ ====== ====== ====== ========== ===== ======== ========
 
 Records: synth-1-lanes.rst (the lane count), layout-1-first-pass.rst (the
@@ -54,5 +57,8 @@ caught, and the third is the release), and release-1.3.rst (the gated
 macro and register clocks, the routed stages timed as the sign-off times,
 and the four-state reset run; the first release run failed the pins and
 joined-input hold checks, and the recording and release runs are of the
-fixed layout). Synthesis
+fixed layout), and release-1.4.rst (the metal-only ECO on release 1.3's
+spares; its trial run failed only on mutants, whose flattened design the
+bench's first probes could not reach, and on the record, which still held
+release 1.1's ECO figures). Synthesis
 slack is the synthesis estimate; ECO final is the ECO stage's own report.
