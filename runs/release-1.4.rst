@@ -323,8 +323,9 @@ committed in 7cb6d52). ``signoff run signoff/huntsman_wfr_eco.toml
 
 A first ``--release`` run, started beside ``make signoff``, was stopped by
 the kernel for lack of memory after nine minutes (equiv had passed), and
-was run again alone. The lock is not applicable in a clone outside the
-project's shared folder; ``signoff lock`` in the working copy passed. The
+was run again alone. The lock check is not applicable in a clone, which
+has no locked copy beside it; ``signoff lock`` in the working copy passed.
+The
 ``rtl`` check rests 1,267 of its 47,496 compare points (the lanes' product
 registers) on random simulation, as in earlier releases.
 
