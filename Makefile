@@ -1,7 +1,12 @@
 # Huntsman-WFR build
 
 DESIGN := huntsman_wfr
-BUILD  ?= build/$(DESIGN)
+
+# Speed grade: 1100 lays out release 1.3 in build/huntsman_wfr, 1200 the
+# 1,200 MHz grade of release 1.5 in build/huntsman_wfr_1200 (mk/grade.mk).
+GRADE  ?= 1100
+include mk/grade.mk
+BUILD  ?= $(LAYOUT_BUILD)
 
 include tools/tools.mk
 include tools/pnr.mk
@@ -13,7 +18,7 @@ PYTHON   ?= python3
 
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC     ?= $(SYNTH_SDC)
-FLOW_LIB     := flow/common.tcl flow/huntsman_wfr/setup.tcl
+FLOW_LIB     := flow/common.tcl flow/huntsman_wfr/setup.tcl $(GRADE_SETTINGS)
 FLOW_ENV      = RESULTS_DIR=$(BUILD) DESIGN_NETLIST=$(FLOW_NETLIST) DESIGN_SDC=$(FLOW_SDC) \
                 PARASITICS_COMMAND="$(OPENROAD)" TIMING_HOOK=$(PNR_TIMING_HOOK)
 IMAGE_ENV     = RESULTS_DIR=$(BUILD) QT_QPA_PLATFORM=offscreen
@@ -55,7 +60,7 @@ endef
 # The stages run only in the block's own folder. A make of another folder,
 # such as a later ECO's, takes its final database as given, so that what
 # depends on it is remade when it changes.
-ifeq ($(BUILD),build/$(DESIGN))
+ifeq ($(BUILD),$(LAYOUT_BUILD))
 
 # floorplan
 floorplan: $(FLOORPLAN_DB)

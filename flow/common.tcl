@@ -155,6 +155,13 @@ proc read_constraints {sdc args} {
         error "[llength $::unmatched_queries] constraints in $sdc match nothing"
     }
 
+    # The functional core clock runs at the grade's period (setup.tcl); the
+    # scan shift mode keeps its own.
+    set period [get_property [get_clocks core_clk] period]
+    if {abs($period - 10000) > 0.01 && abs($period - $::core_period_ps) > 0.01} {
+        error "constraints $sdc: core_clk period $period ps, the grade's is $::core_period_ps ps"
+    }
+
     if {"-as_written" ni $args} {
         # A freed enable is constant in function and has 4 ns of a 10 ns
         # shift cycle from the registers' mean clock arrival, as the shift

@@ -55,6 +55,41 @@ if {$status} {
 }
 
 # arrivals at every register and macro clock pin
+# gated branches
+#
+# Each sink belongs to the nearest clock gate up its tree, found by walking
+# back through the tree's buffers and inverters; a sink with no gate between
+# it and the clock pin is its own group.
+array set gate_of_net {}
+proc gate_of_net {net} {
+    global gate_of_net
+    set name [get_full_name $net]
+    if {[info exists gate_of_net($name)]} {
+        return $gate_of_net($name)
+    }
+    set gate_of_net($name) "(no gate)"
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {[string match ICG* $master]} {
+            set gate_of_net($name) [regsub {\.u_cell$} [get_full_name $cell] {}]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+                set gate_of_net($name) [gate_of_net [get_nets -of_objects $input]]
+            }
+        }
+    }
+    return $gate_of_net($name)
+}
+
+proc branch_of {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 0} {
+        stop "no clock net at [get_full_name $pin]"
+    }
+    return [gate_of_net $net]
+}
+
 set block [ord::get_db_block]
 array set sinks {}
 foreach pin [all_registers -clock_pins -rise_clock [all_clocks]] {
@@ -69,7 +104,7 @@ foreach pin [all_registers -clock_pins -rise_clock [all_clocks]] {
         continue
     }
     foreach clock [get_property $pin clocks] {
-        lappend sinks([get_name $clock]) [list [get_full_name $pin] $kind $arrival]
+        lappend sinks([get_name $clock]) [list [get_full_name $pin] $kind $arrival [branch_of $pin]]
     }
 }
 
@@ -126,6 +161,16 @@ foreach {clock insertion_limit skew_limit} $limits {
             $group_mean [expr {$group_high - $group_low}]]
     }
     puts $report [format "  %-10s %6d %8.1f %8.1f %8.1f %8.1f" all $count $low $high $mean $skew]
+
+    array unset branch
+    foreach entry $all {
+        lappend branch([lindex $entry 3]) $entry
+    }
+    puts $report [format "  %-40s %6s %8s %8s %8s" "gated branch" sinks min max mean]
+    foreach gate [lsort [array names branch]] {
+        lassign [stats $branch($gate)] branch_low branch_high branch_mean branch_count
+        puts $report [format "  %-40s %6d %8.1f %8.1f %8.1f" $gate $branch_count $branch_low $branch_high $branch_mean]
+    }
 
     set ordered [lsort -real -decreasing -index 2 $all]
     puts $report "  latest sinks"

@@ -40,12 +40,12 @@ proc slvt_share {} {
 # setup by threshold voltage
 #
 # The kit's flavours of a cell share its footprint and pins, so a swap
-# needs no new wire. Logic cells on the failing paths at the slow corner
+# needs no new wire. Logic cells on the paths under the target at the slow corner
 # go to SLVT, round by round, while the share stays under the ECO's cap.
 set swapped 0
 for {set round 0} {$round < $eco_vt_rounds} {incr round} {
     set paths [find_timing_paths -path_delay max -scene $slow -group_path_count 100000 \
-        -endpoint_path_count 1 -slack_max 0]
+        -endpoint_path_count 1 -slack_max $eco_vt_target]
     if {[llength $paths] == 0 || [slvt_share] >= $eco_slvt_cap} {
         break
     }

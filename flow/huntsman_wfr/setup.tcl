@@ -146,6 +146,7 @@ set route_repair_rounds 2
 
 # ECO
 set eco_vt_rounds 4
+set eco_vt_target 0.0
 set eco_slvt_cap 20.0
 set eco_recover_floors {150 100 60}
 # The sign-off's setup goal is 15 ps at SS. The routed stages time as the
@@ -159,6 +160,16 @@ set eco_setup_target 16.0
 # more than this under its target, in ps.
 set eco_recover_tolerance 0.5
 set eco_hold_target 11.0
+
+# speed grade
+#
+# The settings in this file are the 1,100 MHz grade's. A layout of another
+# grade (FLOW_GRADE, which make sets) sources that grade's file here, which
+# changes only what it names, each with its reason.
+set core_period_ps 909
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne "1100"} {
+    source [file join [file dirname [file normalize [info script]]] grade_$::env(FLOW_GRADE).tcl]
+}
 
 # final database
 #

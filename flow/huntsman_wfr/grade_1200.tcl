@@ -1,0 +1,12 @@
+# Huntsman-WFR 1,200 MHz grade (release 1.5): the settings that differ from
+# the 1,100 MHz grade's in setup.tcl, each with its reason. The outline,
+# pins, power grid, macro row, scan and spare cells are release 1.4's.
+
+# The grade's core period; the constraints that make writes for the grade
+# must match it.
+set core_period_ps 833
+
+# The Vt swap after routing takes every path under the setup target of the
+# ECO stage, not only those that fail: at 833 ps the routed layout ends
+# near +8 ps with no path failing, and the goal is +15 ps.
+set eco_vt_target $eco_setup_target
