@@ -183,7 +183,8 @@ model-test:
 
 # The sign-off command's function checks on the sources, then the flow
 # through placement, its checks and the equivalence of the placed netlist,
-# then the same function checks on release 1.4's patched copy.
+# then the same function checks on release 1.4's patched copy, and the
+# 1,200 MHz grade's synthesis and placement with their early checks.
 ci: model-test
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN).ci
 	$(MAKE) lite-reset-entry
@@ -192,24 +193,29 @@ ci: model-test
 	$(MAKE) ci-flow
 	$(MAKE) $(PLACED_EQUIVALENCE)
 	$(MAKE) eco-ci
+	$(MAKE) grade-ci
 
 # the project's own checks
 include mk/checks.mk
 include mk/spares.mk
 include mk/paths.mk
 include mk/eco.mk
+include mk/synth_units.mk
 
 # The whole sign-off from a clean checkout: the layout to GDS and the
 # views, the sign-off command, then the project's own checks, for release
-# 1.3 and for the ECO of release 1.4 on it. Every part runs, and the target
+# 1.3, for the ECO of release 1.4 on it and for the 1,200 MHz grade of
+# release 1.5. Every part runs, and the target
 # fails if any failed. Each level takes its own arguments, since a release
 # run can't follow a recording run of the same make.
-signoff: final gds views eco-synth eco-views
+signoff: final gds views eco-synth eco-views grade-views
 	status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) $(ECO_SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k eco-own-checks || status=1; \
+	$(SIGNOFF) run $(GRADE_CONFIG) $(GRADE_SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k grade-own-checks || status=1; \
 	exit $$status
 
 clean:

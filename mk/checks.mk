@@ -159,7 +159,8 @@ reset-x-sim-fails: $(CELL_MODELS)
 # clock insertion delay and skew, on the hand-off parasitics, which are
 # extracted as the sign-off extracts
 CLOCK_SPEF  ?= $(BUILD)/final/views/$(DESIGN).ss.spef
-CLOCK_REPORT = CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(CLOCK_SPEF) $(OPENROAD_RUN) scripts/clock_report.tcl
+CLOCK_REPORT = CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SDC=$(SDC_DIR)/$(DESIGN)_func.sdc \
+    $(OPENROAD_RUN) scripts/clock_report.tcl
 
 clock-report: $(FINAL_DEF) $(CLOCK_SPEF)
 	@mkdir -p $(CHECKS_DIR)/clock_report
@@ -310,7 +311,7 @@ JOINED_HOLD_ODB     ?=
 JOINED_HOLD_SS_SPEF ?= $(JOINED_HOLD_LAYOUT)/$(DESIGN).ss.spef
 JOINED_HOLD_FF_SPEF ?= $(JOINED_HOLD_LAYOUT)/$(DESIGN).ff.spef
 JOINED_HOLD_TT_SPEF ?= $(JOINED_HOLD_SS_SPEF)
-JOINED_HOLD_MODES     ?= $(foreach mode,func shift,--sdc $(mode)=constraints/$(DESIGN)_$(mode).sdc)
+JOINED_HOLD_MODES     ?= $(foreach mode,func shift,--sdc $(mode)=$(SDC_DIR)/$(DESIGN)_$(mode).sdc)
 JOINED_HOLD_DIR     ?= $(CHECKS_DIR)/joined_hold
 JOINED_HOLD_FAULTS   = $(JOINED_HOLD_DIR)/faults
 JOINED_HOLD_RUN      = $(PYTHON) scripts/joined_input_hold.py --pnr "$(PNR)" --hook $(PNR_VIEW_HOOK) \
@@ -330,9 +331,9 @@ joined-hold:
 joined-hold-fails:
 	@mkdir -p $(JOINED_HOLD_FAULTS)
 	for mode in func shift; do \
-	    sed 's/^set_clock_uncertainty -hold 8 /set_clock_uncertainty -hold 48 /' constraints/$(DESIGN)_$$mode.sdc \
+	    sed 's/^set_clock_uncertainty -hold 8 /set_clock_uncertainty -hold 48 /' $(SDC_DIR)/$(DESIGN)_$$mode.sdc \
 	        > $(JOINED_HOLD_FAULTS)/hold_uncertainty_$$mode.sdc; \
-	    ! cmp -s constraints/$(DESIGN)_$$mode.sdc $(JOINED_HOLD_FAULTS)/hold_uncertainty_$$mode.sdc || exit 1; \
+	    ! cmp -s $(SDC_DIR)/$(DESIGN)_$$mode.sdc $(JOINED_HOLD_FAULTS)/hold_uncertainty_$$mode.sdc || exit 1; \
 	done
 	$(call expect_fail,$(JOINED_HOLD_RUN) $(JOINED_HOLD_SPEFS) \
 	    $(foreach mode,func shift,--sdc $(mode)=$(JOINED_HOLD_FAULTS)/hold_uncertainty_$(mode).sdc) \
@@ -392,7 +393,9 @@ duty-fails: breakdown-instances
 	$(call expect_fail,$(DUTY) --activity $(BREAKDOWN_DIR)/faults/no_enables.tcl --power $(BREAKDOWN_POWER),$(BREAKDOWN_DIR)/faults/no_enables.log)
 
 # release 1.2's area and buffer targets
-RECOVERY_FIGURES = $(PYTHON) scripts/recovery_figures.py
+# the targets of the 1,100 MHz grade unless a grade names its own
+RECOVERY_LIMITS ?=
+RECOVERY_FIGURES = $(PYTHON) scripts/recovery_figures.py $(RECOVERY_LIMITS)
 
 .PHONY: recovery-figures recovery-figures-fails
 own-checks: recovery-figures

@@ -151,13 +151,15 @@ endif
 # The ECO keeps the release's abstract: same size, pins, layers and obstructions.
 LEF_EQUAL = $(PYTHON) scripts/compare_lef.py
 
+LEF_REFERENCE ?= build/$(DESIGN)/handoff/$(DESIGN).lef
+
 lef-equal:
-	$(LEF_EQUAL) build/$(DESIGN)/handoff/$(DESIGN).lef $(BUILD)/handoff/$(DESIGN).lef
+	$(LEF_EQUAL) $(LEF_REFERENCE) $(BUILD)/handoff/$(DESIGN).lef
 
 lef-equal-fails:
 	@mkdir -p $(CHECKS_DIR)/faults
 	$(BREAK_VIEW) --fault lef-pin $(BUILD)/handoff/$(DESIGN).lef $(CHECKS_DIR)/faults/lef_equal_pin.lef
-	$(call expect_fail,$(LEF_EQUAL) build/$(DESIGN)/handoff/$(DESIGN).lef $(CHECKS_DIR)/faults/lef_equal_pin.lef,$(CHECKS_DIR)/faults/lef_equal.log)
+	$(call expect_fail,$(LEF_EQUAL) $(LEF_REFERENCE) $(CHECKS_DIR)/faults/lef_equal_pin.lef,$(CHECKS_DIR)/faults/lef_equal.log)
 
 # The ECO's cells and nets marked on its routed layout, for the run record:
 # make eco-picture RECORD=runs/release-1.4-

@@ -49,3 +49,51 @@ $(GRADE_DESIGN): $(GRADE_RTL_DESIGN) scripts/grade_sources.py
 
 .PHONY: grade-sources
 grade-sources: $(GRADE_SDCS) $(GRADE_DESIGN)
+
+# The grade's layout, views and checks are made from the 1,100 MHz grade's
+# make, which builds release 1.4's patched sources and synthesis first.
+ifeq ($(GRADE),1100)
+
+GRADE_MAKE   = $(MAKE) --no-print-directory GRADE=1200
+GRADE_CHECKS := build/checks/grade_1200
+GRADE_CHECK_SETTINGS = CHECKS_DIR=$(GRADE_CHECKS) SYNTH_NETLIST=$(GRADE_NETLIST) \
+    RESET_X_RECORD=$(dir $(GRADE_NETLIST))reports/registers.tsv \
+    SIGNOFF_REPORT=build/signoff/$(GRADE_NAME)/report.json LITE_ENTRY_FILES="$(ECO_LITE_ENTRY_FILES)" \
+    RESET_X_DESIGN=$(ECO_DESIGN) RESET_X_HARNESS=$(ECO_SRC)/tb/reset_x/reset_x_tb.sv \
+    FAULT_RTL=$(ECO_SRC)/rtl \
+    GATE_RESET_PROOF="$(PYTHON) scripts/gate_reset_proof.py --design $(ECO_DESIGN)" \
+    RECOVERY_LIMITS="--area-limit 11690 --buffer-limit 10000" \
+    LEF_REFERENCE=$(ECO_BUILD)/handoff/$(DESIGN).lef
+
+.PHONY: grade-layout grade-views grade-own-checks grade-own-checks-fail grade-ci
+
+grade-layout: grade-sources
+	$(MAKE) --no-print-directory eco-synth
+	$(GRADE_MAKE) final gds
+
+# the hand-off views, and release 1.4's abstract, which the grade's must equal
+grade-views: grade-layout
+	$(MAKE) --no-print-directory eco-views
+	$(GRADE_MAKE) views
+
+grade-own-checks: grade-sources
+	status=0; \
+	$(GRADE_MAKE) -k $(GRADE_CHECK_SETTINGS) own-checks lef-equal || status=1; \
+	$(MAKE) --no-print-directory eco-lite-reset-entry-netlist ECO_CHECKS=$(GRADE_CHECKS) \
+	    ECO_ENTRY_NETLIST=$(GRADE_BUILD)/final/$(DESIGN).v || status=1; \
+	exit $$status
+
+grade-own-checks-fail: grade-sources
+	status=0; \
+	$(GRADE_MAKE) -k $(GRADE_CHECK_SETTINGS) own-checks-fail lef-equal-fails || status=1; \
+	$(MAKE) --no-print-directory -k eco-lite-reset-entry-netlist-fails ECO_CHECKS=$(GRADE_CHECKS) || status=1; \
+	exit $$status
+
+# CI: the grade's synthesis and placement, with the sign-off's early checks
+# and the floorplan check
+grade-ci: grade-sources
+	$(MAKE) --no-print-directory eco-synth
+	$(GRADE_MAKE) place check-floorplan
+	$(SIGNOFF) run $(GRADE_CONFIG) --early $(GRADE_BUILD)/place/$(DESIGN).def --out build/signoff/$(GRADE_NAME).early
+
+endif

@@ -29,3 +29,23 @@ worst-paths-fails:
 	    --out $(WORST_FAULTS)/no_hold.rst,$(WORST_FAULTS)/no_hold.log)
 	$(call expect_fail,$(WORST_PATHS) --count 6 --signoff $(SIGNOFF_OUT) \
 	    --out $(WORST_FAULTS)/sixth.rst,$(WORST_FAULTS)/sixth.log)
+
+# Worst setup and hold slack by class of path (ports, macros, all) of the
+# final layout, on the hand-off parasitics, and the same on parasitics that
+# do not exist
+PATH_CLASSES_CORNER ?= ss
+PATH_CLASSES = PATHS_DEF=$(BUILD)/final/$(DESIGN).def PATHS_SDC=$(SDC_DIR)/$(DESIGN)_func.sdc \
+    PATHS_CORNER=$(PATH_CLASSES_CORNER) $(OPENROAD_RUN) scripts/path_classes.tcl
+
+.PHONY: path-classes path-classes-fails
+
+path-classes:
+	@mkdir -p $(CHECKS_DIR)/path_classes
+	PATHS_SPEF=$(BUILD)/final/views/$(DESIGN).$(PATH_CLASSES_CORNER).spef \
+	    PATHS_OUT=$(CHECKS_DIR)/path_classes/$(PATH_CLASSES_CORNER).txt $(PATH_CLASSES) \
+	    > $(CHECKS_DIR)/path_classes/$(PATH_CLASSES_CORNER).log 2>&1; \
+	    status=$$?; sed -n '/^class /,$$p' $(CHECKS_DIR)/path_classes/$(PATH_CLASSES_CORNER).log; exit $$status
+
+path-classes-fails:
+	$(call expect_fail,PATHS_SPEF=$(CHECKS_DIR)/faults/missing.spef PATHS_OUT=$(CHECKS_DIR)/faults/path_classes.txt \
+	    $(PATH_CLASSES),$(CHECKS_DIR)/faults/path_classes.log)

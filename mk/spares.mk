@@ -23,7 +23,7 @@ spare-cells-fails: $(SPARE_DEF)
 
 # The placement stage creates the groups and the clock tree stage frees and
 # protects their flops, so both stamps also sum their script.
-ifeq ($(BUILD),build/$(DESIGN))
+ifeq ($(BUILD),$(LAYOUT_BUILD))
 $(BUILD)/place/inputs.sha256: flow/$(DESIGN)/spares.tcl
 $(BUILD)/cts/inputs.sha256: flow/$(DESIGN)/spares.tcl
 endif

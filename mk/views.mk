@@ -43,7 +43,7 @@ $(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_PHYSICAL) &: $(FINAL_DB) $(FLOW_LIB) $(VIEW_S
 
 # Timing models come from constraints without the port drivers, which the
 # model would otherwise count into every arc from the clock port.
-$(MODEL_SDC): constraints/$(DESIGN)_func.sdc
+$(MODEL_SDC): $(SDC_DIR)/$(DESIGN)_func.sdc
 	@mkdir -p $(dir $@)
 	grep -v '^ *set_driving_cell' $< > $@
 
@@ -54,7 +54,7 @@ $(VIEWS)/$(DESIGN)_%.lib: $(FINAL_DB) $(VIEW_SPEF) $(MODEL_SDC) $(FLOW_LIB) $(VI
 
 # Constraints are written from a session with both corners, so that each
 # port budget's reference register is the one nearest the mean at both.
-$(VIEWS)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(FINAL_DB) $(VIEW_SPEF) $(FLOW_LIB) $(VIEW_SCRIPT)
+$(VIEWS)/$(DESIGN)_%.sdc: $(SDC_DIR)/$(DESIGN)_%.sdc $(FINAL_DB) $(VIEW_SPEF) $(FLOW_LIB) $(VIEW_SCRIPT)
 	$(call view_session,constraints_$*,VIEW_CORNERS="$(CORNERS)" VIEW_SDC=$< VIEW_CONSTRAINTS=$@)
 	test -s $@
 	! grep -n '^ *\(source\|proc\) ' $@

@@ -1,14 +1,14 @@
 #!/usr/bin/env python3
-"""Area and buffer figures of release 1.2's recovery, against its targets.
+"""Area and buffer figures of a layout's recovery, against its targets.
 
 Standard-cell area at the floorplan: every standard cell of the floorplan DEF,
 which holds the synthesized netlist with the scan swap, but not taps, fill,
-decaps or spare cells; at most 11,500 um2.
+decaps or spare cells; at most 11,500 um2 (--area-limit).
 
 Buffers that repair and hold fixing add: the buffers, delay cells and
 inverters of the final DEF that the layout's repair made, known by the names
 that repair gives them (rebuffer, load_slew, fanout, split, wire, max_*,
-hold); at most 9,000. Clock tree buffers, port buffers (the scan inputs' among
+hold); at most 9,000 (--buffer-limit). Clock tree buffers, port buffers (the scan inputs' among
 them), synthesis cells, scan output gates and spare cells don't count, and any other name on such a cell
 stops the check, so that a new kind of name is never left out unseen.
 """
@@ -94,6 +94,8 @@ def main():
     parser.add_argument("--final", required=True, help="final DEF")
     parser.add_argument("--lef", action="append", help="cell and macro LEF, repeated; the kit's by default")
     parser.add_argument("--figures", help="write the figures here too")
+    parser.add_argument("--area-limit", type=float, default=AREA_LIMIT, help="um2 at the floorplan")
+    parser.add_argument("--buffer-limit", type=int, default=BUFFER_LIMIT, help="repair and hold buffers")
     args = parser.parse_args()
 
     lines = []
@@ -112,9 +114,9 @@ def main():
             area += width * height
             cells += 1
         lines.append(f"standard-cell area at the floorplan: {area:,.1f} um2 in {cells:,} cells, "
-                     f"at most {AREA_LIMIT:,.0f} um2 (taps, fill and spares left out)")
-        if area > AREA_LIMIT:
-            misses.append(f"standard-cell area {area:,.1f} um2 over {AREA_LIMIT:,.0f} um2")
+                     f"at most {args.area_limit:,.0f} um2 (taps, fill and spares left out)")
+        if area > args.area_limit:
+            misses.append(f"standard-cell area {area:,.1f} um2 over {args.area_limit:,.0f} um2")
 
         repair = hold = 0
         for name, master in components(args.final):
@@ -127,9 +129,9 @@ def main():
             elif not OTHER.match(name):
                 raise Fault(f"buffer {name} ({master}) has a name of no known maker")
         lines.append(f"buffers that repair and hold fixing add: {repair + hold:,} "
-                     f"({repair:,} repair, {hold:,} hold), at most {BUFFER_LIMIT:,}")
-        if repair + hold > BUFFER_LIMIT:
-            misses.append(f"{repair + hold:,} repair and hold buffers, over {BUFFER_LIMIT:,}")
+                     f"({repair:,} repair, {hold:,} hold), at most {args.buffer_limit:,}")
+        if repair + hold > args.buffer_limit:
+            misses.append(f"{repair + hold:,} repair and hold buffers, over {args.buffer_limit:,}")
     except Fault as error:
         lines.append(str(error))
         misses = [f"not run: {error}"]
