@@ -1578,6 +1578,183 @@ The flow caps the loads of one net at 64 (neither Liberty nor the constraints
 limit fanout). At 24 the scan enable's tree alone took 1,046 buffers for its
 15,300 loads.
 
+Speed grade of 1,200 MHz
+------------------------
+
+Release 1.5 is a faster grade of release 1.4. It has the same function, the
+patched sources of release 1.4 and their synthesis, laid out afresh with the
+core clock at 833 ps and the AXI4-Lite clock at 1,666 ps. The outline, pins,
+macro row, power grid, scan and spare cells are release 1.4's, so its
+abstract is the same and the top level can place either grade. The grade's
+limits keep the port budgets as absolute figures (364, 455 and 1,000 ps),
+because the neighbours' delays at the ports don't change with the grade.
+They also keep the uncertainty, layers and cycle goals, and they bound the
+reset pins at 833 ps in every mode.
+
+make writes the grade's constraints from the 1,100 MHz grade's, so the two
+can't drift apart. scripts/grade_sources.py replaces the functional core
+period and the two reset bounds of each mode, and fails unless it finds
+exactly those lines. It also writes a design description with the clock at
+0.833 ns, so that the sign-off runs the workload, and takes its power, at
+the grade's period. The layout runs the same scripts at the same four
+threads, with ``GRADE=1200``. The grade's own settings are in
+flow/huntsman_wfr/grade_1200.tcl, each with its reason, and the layout flow
+stops if the constraints' period differs from the grade's.
+
+Where the time comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 909 ps the worst setup path of release 1.4 keeps +15.9 ps, so at 833 ps
+it needs about 76 ps more to keep the same +15 ps. The first run of the
+grade (attempt 1 in the run record Release 1.5) laid the grade out with
+release 1.4's settings and only the period changed, before this section
+was written, to see how much of that the repair gives unasked. It reached
++7.7 ps of setup at the slow corner after the ECO stage. The repair after
+placement, after the tree and on global routes sized cells and took LVT
+where it needed them, and it added about 5,500 cells against release 1.4's
+layout. The ECO stage's swap to SLVT took only failing paths, and none
+failed, so the last 8 ps were left. The table gives the budget by class of
+path, and what the attempts gave.
+
+.. list-table:: Setup budget at 833 ps by class of path, slow corner
+   :header-rows: 1
+   :widths: 22 14 30 34
+
+   * - Class
+     - Release 1.4 at 909 ps
+     - Source of the time at 833 ps
+     - Attempts at 833 ps (sign-off, or path_classes.tcl on the flow's extraction)
+   * - register to register in ``u_solver``
+     - +15.9 ps
+     - repair by sizing and LVT at placement, after the tree and on global
+       routes; then the ECO stage swaps logic on every path under 16 ps to
+       SLVT
+     - attempt 1 +7.7 ps (flow); attempt 2 +16.1 ps (sign-off)
+   * - clock branches (finding M5)
+     - 28 to 44 ps lost by four of the five worst paths
+     - the tree built to a tighter skew, see below
+     - attempt 2 loses 11 to 23 ps on the five worst paths
+   * - slope stream inputs and scan inputs
+     - about +44 ps
+     - repair sizes the port buffer and the first gate, as on any path
+     - attempt 2 +20.4 and +20.3 ps
+   * - ``m_axis_tready`` into the output unit
+     - over +44 ps
+     - as above
+     - attempt 2 +33.6 ps
+   * - ready and phase outputs
+     - over +44 ps
+     - as above
+     - attempt 2 +65.1 ps (``s_axis_tready``), +72.4 ps (``m_axis_*``)
+   * - AXI4-Lite ports, ``lite_phase``
+     - over +100 ps
+     - the lite clock doubles with the core clock, and its budget stays 1,000 ps
+     - attempt 2 +200.7 ps and more
+   * - macro reads
+     - over +100 ps
+     - none needed
+     - attempt 2 +173.5 ps
+   * - macro writes
+     - over +40 ps
+     - repair, as on any path
+     - attempt 2 +30.7 ps
+
+No port path was below +15 ps at 833 ps in attempt 2, so none needs its own
+fix. The port paths closest to their budget are the slope stream's inputs and
+the scan inputs (+20 ps), which the repair sizes like any other path. The
+estimate of about -32 ps for the worst port path scaled release 1.4's slack
+and left out the repair.
+
+The macro's clock-to-output is 218 ps, or 240 ps with its 10% derate, and
+its setup is 50 ps. A read leaves the macro at about 325 ps of clock
+latency, so its data is out at about 565 ps and reaches a read register in
+the channel within one core period with some 170 ps to spare (+173.5 ps in
+attempt 2). A write is timed from a register to the macro's input with the
+macro's 50 ps of setup, and keeps +30.7 ps.
+
+Clock tree and finding M5
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree keeps release 1.4's structure: the root gates at the clock pin,
+each unit gate at the centre of its registers, and each macro's gate beside
+the leaf buffer nearest to it. In release 1.4 four of the five worst setup
+paths ended behind ``u_restrict_gate``, whose registers were clocked 28 to
+44 ps earlier than the launching registers once the reconvergence credit is
+taken off. We measure this loss on each of the five worst setup paths as the
+launch clock arrival less the capture clock arrival less the reconvergence
+credit, from the sign-off's own report (make worst-paths). The arrivals are
+timed late and early with the 5% derate, so the loss holds the branches'
+real difference and the derate on the part of the tree that the two
+registers don't share. M5 is closed when no path of the five loses more than
+10 ps. No skew is set on purpose in this grade.
+
+A tighter skew for the tree is the first fix, because it pulls in the late
+registers that launch most of the worst paths (attempt 3). The clock report
+gives each gate's branch, its registers and their earliest, latest and mean
+arrival, from the sign-off's extraction.
+
+Vt mix, sizing and placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Repair takes LVT and RVT only, as in release 1.4, and SLVT comes only from
+the ECO stage's swap. The swap's target for the grade is the ECO stage's
+setup target of 16 ps, 1 ps over the goal, in place of 0 ps, and its cap
+stays at 20% of the cells. The plan aims at no more than 20% SLVT against
+the limit of 25%, and attempt 2 took 1.6%. The recovery after routing keeps
+its aim of 16 ps, which is the grade's goal plus 1 ps, so it is aimed at the
+grade and not at 1,100 MHz.
+
+Repair may upsize any logic cell and add buffers. No macro, unit region or
+pin-side register moves: the floorplan script fixes the macros and pins,
+and placement has the same settings as release 1.4. The standard cells at
+the floorplan take 11,294 um2 with the scan flops swapped in (53.2% of the
+fixed outline's core, against 53% plus or minus 1 point, which is at most
+11,690 um2), so the grade needs no larger synthesis. After repair the
+layout held 12,760 um2 of cells in attempt 2.
+
+Hold and buffers
+~~~~~~~~~~~~~~~~
+
+The faster clock shortens no path, and the cells that repair makes faster
+shorten some. The hold repair keeps its margins (5 ps before routing and 11
+ps at the ECO stage, against the goal of 10 ps at FF). The budget of
+buffers that repair and hold fixing add is 10,000, against 8,715 in release
+1.4 (7,811 for repair, 904 for hold).
+
+Power
+~~~~~
+
+Release 1.4 takes 64.0 mW at 1,100 MHz. Of that, 30.0 mW is what the
+sign-off adds for the ten macros and 1.6 mW is leakage, and neither scales
+with the clock. The internal and switching power, 32.4 mW, scales to 35.3
+mW, so the base at 1,200 MHz is 66.9 mW. The grade adds to it:
+
+.. list-table:: Power at 1,200 MHz against release 1.4, slow corner
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Estimate
+     - Attempt 2 (sign-off)
+   * - release 1.4 at 1,200 MHz
+     - 66.9 mW
+     -
+   * - about 5,500 more cells from repair and the medium-effort synthesis
+       (about 6% more logic and buffers switching)
+     - +0.8 mW
+     -
+   * - SLVT from 1.0% to 2% of the cells, 900 cells at 60 nW more each
+     - +0.05 mW
+     -
+   * - more LVT, which recovery could not return to RVT at 833 ps
+     - +0.5 mW
+     -
+   * - total
+     - 68.3 mW
+     - 68.0 mW
+
+The goal is at most 75.0 mW.
+
 Targets and where they are measured
 -----------------------------------
 
