@@ -201,6 +201,7 @@ include mk/spares.mk
 include mk/paths.mk
 include mk/eco.mk
 include mk/synth_units.mk
+include mk/latency.mk
 
 # The whole sign-off from a clean checkout: the layout to GDS and the
 # views, the sign-off command, then the project's own checks, for release
