@@ -22,7 +22,13 @@ AXI4-Lite reset and the patch, and worked a reset entry at each toggle
 phase, short pulses, a new reset in the release stretch, power-up, core
 reset, scan, a stall and transfers in flight through the patched RTL, in
 an exhaustive run of every 12-cycle ``lite_rst_n`` sequence and a random
-run of its own. Rows 1a, 1b, 2a and 2b are changes to the arithmetic
+run of its own. Rows P1 to P5 are faults of the 1,200 MHz grade's work
+order that were found before it was filed, row N1 a finding of the release
+1.4 review, and rows G1 to G5 come from the independent review of the
+grade's plan, which got the requirements, the plan's sections on the
+floorplan, clocking, clock tree and Vt mix and its section Speed grade of
+1,200 MHz, and worked the budgets through the measured paths of the
+grade's second attempt. Rows 1a, 1b, 2a and 2b are changes to the arithmetic
 that followed from cases 1 and 2 when the model's tests ran. Each row gives
 the failing case, its severity, what was done and what covers it. Runs of the
 testbench are named by their ``+test=`` argument and model tests by their name
@@ -639,3 +645,104 @@ passes, and tb/lite_reset_entry_tb.sv is run by ``make lite-reset-entry``.
        the spacing assertion. CI runs it on the patched RTL and on release
        1.3's RTL, where it must fail.
      - ``make eco-ci``
+   * - P1
+     - The 1,200 MHz grade's limits bound the reset pins at 833 ps in every
+       mode, and the shift mode's constraints bound them at 909 ps, so the
+       grade would fail the sign-off's constraint check in mode shift.
+     - serious
+     - make writes both modes' constraints of the grade from the 1,100 MHz
+       grade's with the reset bounds at the grade's core period
+       (scripts/grade_sources.py), and the 1,100 MHz grade keeps 909 ps.
+     - the grade's sign-off run, mode shift
+   * - P2
+     - A budget of 12,000 um2 of standard cells at the floorplan lies
+       outside the floorplan check's 53% plus or minus 1 point of the fixed
+       outline, which is at most 11,690 um2.
+     - serious
+     - The target is at most 11,690 um2, and the speed comes from the
+       layout's Vt swap and sizing. The final area is recorded.
+     - ``make grade-ci`` (floorplan check on the grade), ``make recovery-figures``
+       on the grade with its limit of 11,690 um2
+   * - P3
+     - A whole ``make signoff`` can't pass before the grade has a row in
+       runs/signoff.csv, because the record check needs one.
+     - serious
+     - The grade is recorded first in a clean clone, then ``make signoff``
+       and ``--release`` run on that commit.
+     - the release runs of release 1.5
+   * - P4
+     - Scaling all of release 1.4's 64.0 mW with the clock counts the 30.0
+       mW that the sign-off adds for the macros and the 1.6 mW of leakage,
+       which don't scale, so the base would be 69.8 mW and not 66.9 mW.
+     - moderate
+     - The plan's base is 66.9 mW, it itemizes the grade's costs on it, and
+       the goal is at most 75.0 mW.
+     - the grade's power goal in its sign-off run
+   * - P5
+     - A lite reset entry check at a spacing of 1,666 ps needs a change to
+       the locked bench, and the main bench takes its period from the locked
+       design description at 0.909 ns, so the grade's workload would run
+       slower than its sign-off period.
+     - moderate
+     - The lite reset entry bench runs unchanged, with its rule of two core
+       periods at zero delay. The grade's configuration points at a design
+       description that make writes with the clock at 0.833 ns.
+     - the grade's own checks (lite reset entry), and its sign-off run
+       (bench and power at 833 ps)
+   * - N1
+     - The patched copy's synthesis has 81,265 cells against 77,464 for
+       release 1.3's RTL, after a one-line change, with no cause given.
+     - minor
+     - The cause is which build synthesis kept: with release 1.3's operator
+       choices the medium-effort build rated better and stood, with 4.9%
+       more cells in every unit but an estimated miss of 89 ps against 142
+       ps. Without the choices the patched copy gives 78,019 cells and an
+       estimated miss of 192 ps. The grade keeps the patched copy's
+       synthesis for its speed (run record Release 1.5).
+     - ``make synth-units`` and its ``-fails`` run
+   * - G1
+     - The plan's read margin compared the data's 565 ps with one core
+       period and left out the capture clock's latency and the wire. On the
+       worst read path the register's clock arrives at 1,104.3 ps and 320 ps
+       lie between the macro's ``rd_out[12]`` and its register, which
+       placement put 132 um from the macro. The plan's floorplan also said
+       that the channels hold every read register, and 61 of r0's 128 and
+       111 of x0's lie over 20 um away.
+     - moderate
+     - Both sections corrected with the measured path. No change to the
+       layout, since the read paths keep +173.5 ps at 833 ps.
+     - ``make path-classes`` on the grade (macro reads)
+   * - G2
+     - The worst macro write path (+30.7 ps) holds two hold buffers of
+       105.9 ps at SS while its pin keeps +54.8 ps of hold at FF, and setup
+       repair does not take hold buffers out.
+     - minor
+     - The plan says so. No change in this grade, since the path meets
+       the goal with 15 ps to spare.
+     - the sign-off's slack check on the grade
+   * - G3
+     - ``lite_phase`` stood in the AXI4-Lite row of the plan's budget, but
+       it is timed on ``core_clk`` with 455 ps outside and keeps +190.2 ps,
+       not +200.7 ps.
+     - minor
+     - Corrected: a row of its own with the scan outputs.
+     - ``make path-classes`` on the grade
+   * - G4
+     - The plan said that SLVT comes only from the ECO stage's swap and
+       that clock gates stay LVT. Synthesis gives 1,430 SLVT cells, the
+       tree builder sizes 10 of the 20 clock gates to SLVT (as in release
+       1.4), and the swap adds about 150.
+     - minor
+     - The plan's Vt mix sections state where SLVT comes from, and that
+       the tree builder's SLVT gates stay. The share is 1.6%.
+     - ``make design-figures`` on the grade (SLVT share)
+   * - G5
+     - The plan's first power item named a medium-effort synthesis as a
+       cost and did not add up: 6% more switching would be about 2 mW, not
+       0.8 mW.
+     - minor
+     - The table now takes the measured internal and switching power
+       (36.3 against the base's 35.3 mW) and gives the cells and Vt counts
+       behind it.
+     - the grade's power goal in its sign-off run
+

@@ -4,8 +4,8 @@ Huntsman-WFR integration notes
 Huntsman-WFR is a hard macro that turns one frame of wavefront-sensor slopes
 into one frame of phase. The slope source feeds it on the west edge, the phase
 leaves on the east edge, and the controller reaches its registers over
-AXI4-Lite on the south edge. It runs from one clock, ``clk``, at 909 ps, and
-divides the AXI4-Lite clock from it inside. The ports, registers, resets and
+AXI4-Lite on the south edge. It runs from one clock, ``clk``, at 909 ps (833
+ps in the 1,200 MHz grade), and divides the AXI4-Lite clock from it inside. The ports, registers, resets and
 stall are specified in Huntsman-WFR interface, and the arithmetic in
 Huntsman-WFR arithmetic. These notes are written for the top level, which
 places six copies of the block, and cover what it has to provide and what it
@@ -15,7 +15,8 @@ Figures from the layout are release 1.3's, from its release runs, d40dc63
 (run record Release 1.3), except where the text names another release.
 Release 1.4 changes four nets in metal and no figure of these notes by more
 than 0.1 ps (run record Release 1.4). Figures of the project's own checks
-name the check.
+name the check. The 1,200 MHz grade's figures are in section Speed grades
+and its run record Release 1.5.
 
 Views
 -----
@@ -24,10 +25,12 @@ The current views are those of release 1.4. ``make eco-views`` collects
 them in ``build/huntsman_wfr_eco/handoff/`` with a ``MANIFEST.rst`` that
 names the release, each file's corner or mode, the commit and the log of
 the session that wrote it; ``make views`` collects release 1.3's in
-``build/huntsman_wfr/handoff/``. ``make signoff`` rebuilds both layouts from
-a clean checkout, collects the views, runs the sign-off command and the
-project's own checks on both, the three view checks among them, and fails
-if any of them fails.
+``build/huntsman_wfr/handoff/``. ``make grade-views`` collects the 1,200 MHz
+grade's in ``build/huntsman_wfr_1200/handoff/``, with a manifest that names
+release 1.5. ``make signoff`` rebuilds the three layouts from a clean
+checkout, collects the views, runs the sign-off command and the project's
+own checks on each, the three view checks among them, and fails if any of
+them fails.
 
 Release 1.4 is a metal-only ECO on release 1.3: one spare AO22 now holds
 the AXI4-Lite clock's divider gate open one cycle later after some resets,
@@ -142,6 +145,57 @@ out of the ``GCLK`` timing of the ICG cells
 run time, outside the repository, and with it the written shift SDC gives
 35.1 ps of hold at SS and 14.1 ps at FF, the sign-off command's figures
 (release run).
+
+Speed grades
+------------
+
+The block comes in two speed grades of the same function (release 1.4's)
+and the same abstract. The 1,200 MHz grade (release 1.5, level
+``huntsman_wfr_1200``) is laid out afresh for a core clock of 833 ps. Its
+LEF equals release 1.4's (``make lef-equal`` against it), so the outline,
+pins, layers and obstructions are the same and the top level can place
+either grade in the same site. What the top level must take from the grade
+is its clock period and its own views.
+
+.. list-table:: What differs between the grades
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - 1,100 MHz (release 1.4)
+     - 1,200 MHz (release 1.5)
+   * - ``clk`` period, AXI4-Lite clock
+     - 909 ps, 1,818 ps
+     - 833 ps, 1,666 ps
+   * - reset pins into their synchronizers, both modes
+     - 909 ps
+     - 833 ps
+   * - port budgets outside the block
+     - 364, 455 and 1,000 ps
+     - the same
+   * - LEF, pins, outline
+     - release 1.3's
+     - equal to release 1.4's
+   * - GDS, netlists, SPEF, Liberty, SDC
+     - ``build/huntsman_wfr_eco/handoff/``
+     - ``build/huntsman_wfr_1200/handoff/``, from ``make grade-views``
+   * - frame latency, four iterations (27,966 cycles)
+     - 25.42 us
+     - 23.30 us
+   * - frame latency, five iterations (34,697 cycles)
+     - 31.54 us, over the 30 us budget
+     - 28.90 us, within it
+   * - power, workload at SS
+     - 64.0 mW
+     - GRADE_POWER
+
+The frame latencies come from ``make frame-latency``, which runs the
+testbench's workload at four iterations and the workload's first three
+frames at five, on release 1.4's patched RTL, and takes the worst frame of
+each; cycles don't depend on the period. The 1,200 MHz grade was signed off
+at 833 ps only. Its Liberty views give the grade's own clock-to-output and
+setup times at the ports, which the top level must time with, and its SDC
+views carry the 833 ps clock.
 
 Pins
 ----
@@ -421,8 +475,9 @@ stalled for k cycles in all takes exactly k cycles longer and gives the same
 phase words.
 
 At four iterations the last phase beat follows the last slope beat by 27,966
-cycles (25.4 us) in the testbench's workload run, against a limit of 33,000
-cycles. Each further iteration adds about 6,800 cycles.
+cycles (25.4 us at 909 ps) in the testbench's workload run, against a limit
+of 33,000 cycles. Each further iteration adds 6,731 cycles, and five take
+34,697 cycles (``make frame-latency``, section Speed grades).
 
 Power
 -----

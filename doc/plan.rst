@@ -1066,8 +1066,10 @@ on the core edges and the gaps between pairs taking what the channels leave
      - ``u_sram_x1``
 
 Channels. A channel is 10 um wide. After the halos its rows are about 8 um long
-and hold the 256 read registers of the pair and the hold buffers of its input
-pins in about a quarter of their area. The 534 signal pins of a pair face the
+and hold the hold buffers of the pair's input pins and part of its 256 read
+registers. Placement puts the other read registers by their loads: in the
+grade's attempt 2 layout 61 of r0's 128 and 111 of x0's lie more than 20 um
+from their macro, as in release 1.4. The 534 signal pins of a pair face the
 channel on M4, and their nets leave upward to M5 and M7, which may also run
 over the macros, since the macros block only M1 to M4. The stock tap placement
 leaves rows that short without a tap, and the floorplan script puts one at the
@@ -1176,7 +1178,8 @@ the scalar unit and sequencer below it and a smaller part beside the lanes in
 the east. The stencil fills the middle of the south half, the lanes lie east
 of it under the Ce, p and x macros, and the grid transfer is split between the
 z macros and the south edge. The output is in the north-east corner below the
-x pair, and the read registers fill the pin channels.
+x pair, and the read registers lie partly in the pin channels and partly
+out by their loads.
 
 Spare cells
 -----------
@@ -1544,9 +1547,11 @@ routed stages time on parasitics extracted as the sign-off extracts them,
 with the router timing the inputs of a gate one at a time as the sign-off
 does, so the flow's final setup and hold agree with the sign-off's and the
 recovery holds the sign-off's slack at its aim.
-Clock buffers and clock gates stay LVT, since RVT would take the core clock's
-insertion delay, about 310 to 345 ps from the tree to routing, past its 350 ps
-limit. SLVT may be at most 25% of the standard cells, taps and fill not
+Clock buffers stay LVT, since RVT would take the core clock's insertion
+delay, about 310 to 345 ps from the tree to routing, past its 350 ps limit.
+The tree builder sizes the clock gates and takes SLVT for 10 of the 20 (the
+stall and divider gates among them), and the recovery leaves every clock
+cell as built. SLVT may be at most 25% of the standard cells, taps and fill not
 counted, and scripts/design_figures.py measures the share for sign-off.
 
 At the sign-off's workload an RVT scan flop of the same size takes about three
@@ -1646,9 +1651,13 @@ path, and what the attempts gave.
      - over +44 ps
      - as above
      - attempt 2 +65.1 ps (``s_axis_tready``), +72.4 ps (``m_axis_*``)
-   * - AXI4-Lite ports, ``lite_phase``
+   * - ``lite_phase`` and scan outputs on ``core_clk``, 455 ps outside
      - over +100 ps
-     - the lite clock doubles with the core clock, and its budget stays 1,000 ps
+     - 351 ps inside at 833 ps
+     - attempt 2 +190.2 ps
+   * - AXI4-Lite ports on ``lite_clk``, 1,000 ps outside
+     - over +100 ps
+     - 639 ps inside at 1,666 ps
      - attempt 2 +200.7 ps and more
    * - macro reads
      - over +100 ps
@@ -1656,7 +1665,8 @@ path, and what the attempts gave.
      - attempt 2 +173.5 ps
    * - macro writes
      - over +40 ps
-     - repair, as on any path
+     - repair, as on any path; two hold buffers on the worst path take
+       106 ps of it
      - attempt 2 +30.7 ps
 
 No port path was below +15 ps at 833 ps in attempt 2, so none needs its own
@@ -1666,11 +1676,18 @@ estimate of about -32 ps for the worst port path scaled release 1.4's slack
 and left out the repair.
 
 The macro's clock-to-output is 218 ps, or 240 ps with its 10% derate, and
-its setup is 50 ps. A read leaves the macro at about 325 ps of clock
-latency, so its data is out at about 565 ps and reaches a read register in
-the channel within one core period with some 170 ps to spare (+173.5 ps in
-attempt 2). A write is timed from a register to the macro's input with the
-macro's 50 ps of setup, and keeps +30.7 ps.
+its setup is 50 ps. On the worst read path of attempt 2 the macro's clock
+arrives at 330.7 ps and the data is out at 570.5 ps. The read register's
+clock arrives 271 ps after the next edge, at 1,104.3 ps, so less the 27 ps
+of uncertainty and the register's setup the read has about 490 ps for its
+wire and the register's input mux. It keeps +173.5 ps, because 320 ps lie
+between ``rd_out[12]`` of ``u_sram_r0`` and its register, which placement
+put 132 um east of the macro's pins. The read paths need no change at 833
+ps. A write is timed from a register to the macro's input with the macro's
+50 ps of setup. The worst (``u_sequencer.pass[2]`` to ``wd_in[77]`` of
+``u_sram_ce``) keeps +30.7 ps, and two hold buffers on it take 105.9 ps at
+SS while the same pin keeps +54.8 ps of hold at FF. Setup repair doesn't
+remove hold buffers, so that time stays unused in this grade.
 
 Clock tree and finding M5
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1696,11 +1713,14 @@ arrival, from the sign-off's extraction.
 Vt mix, sizing and placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Repair takes LVT and RVT only, as in release 1.4, and SLVT comes only from
-the ECO stage's swap. The swap's target for the grade is the ECO stage's
-setup target of 16 ps, 1 ps over the goal, in place of 0 ps, and its cap
-stays at 20% of the cells. The plan aims at no more than 20% SLVT against
-the limit of 25%, and attempt 2 took 1.6%. The recovery after routing keeps
+Repair takes LVT and RVT only, as in release 1.4. SLVT cells come from
+synthesis (1,430 in the placed layout of attempt 2), from the tree builder,
+which sizes 10 of the 20 clock gates to SLVT as in release 1.4 (the stall
+and divider gates among them), and from the ECO stage's swap (about 150 in
+attempt 2). The swap's target for the grade is the ECO stage's setup target
+of 16 ps, 1 ps over the goal, in place of 0 ps, and its cap stays at 20% of
+the cells. The plan aims at no more than 20% SLVT against the limit of 25%,
+and attempt 2 took 1.6% (1,508 of 95,072 cells). The recovery after routing keeps
 its aim of 16 ps, which is the grade's goal plus 1 ps, so it is aimed at the
 grade and not at 1,100 MHz.
 
@@ -1727,30 +1747,31 @@ Power
 Release 1.4 takes 64.0 mW at 1,100 MHz. Of that, 30.0 mW is what the
 sign-off adds for the ten macros and 1.6 mW is leakage, and neither scales
 with the clock. The internal and switching power, 32.4 mW, scales to 35.3
-mW, so the base at 1,200 MHz is 66.9 mW. The grade adds to it:
+mW, so the base at 1,200 MHz is 66.9 mW. The grade's costs on that base
+come from the cells that the repair adds and sizes up for 833 ps, and from
+the Vt mix.
 
 .. list-table:: Power at 1,200 MHz against release 1.4, slow corner
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 52 24 24
 
    * - Item
-     - Estimate
-     - Attempt 2 (sign-off)
-   * - release 1.4 at 1,200 MHz
+     - Size
+     - Power
+   * - release 1.4 scaled to 1,200 MHz (base)
+     -
      - 66.9 mW
+   * - more and larger cells: 5,470 more than release 1.4 (95,072 against
+       89,602), and 11,600 more LVT cells, which the recovery could not
+       return to RVT at 833 ps
+     - 6% more cells, LVT from 21% to 32%
+     - +1.0 mW of internal and switching power in attempt 2 (36.3 against
+       35.3 mW)
+   * - SLVT from 917 to 1,508 cells, about 60 nW more leakage each at SS
+     - 591 cells
+     - +0.04 mW
+   * - total in attempt 2 (sign-off)
      -
-   * - about 5,500 more cells from repair and the medium-effort synthesis
-       (about 6% more logic and buffers switching)
-     - +0.8 mW
-     -
-   * - SLVT from 1.0% to 2% of the cells, 900 cells at 60 nW more each
-     - +0.05 mW
-     -
-   * - more LVT, which recovery could not return to RVT at 833 ps
-     - +0.5 mW
-     -
-   * - total
-     - 68.3 mW
      - 68.0 mW
 
 The goal is at most 75.0 mW.

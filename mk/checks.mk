@@ -350,9 +350,10 @@ joined-hold-fails:
 BREAKDOWN_ODB    ?= $(BUILD)/final/$(DESIGN).odb
 BREAKDOWN_POWER  ?= build/signoff/$(DESIGN)/power/instances.tsv
 BREAKDOWN_REPORT ?= build/signoff/$(DESIGN)/report.json
+BREAKDOWN_LIMITS ?= signoff/$(DESIGN).limits.toml
 BREAKDOWN_DIR    := $(BUILD)/breakdown
 BREAKDOWN         = $(PYTHON) scripts/breakdown.py --instances $(BREAKDOWN_DIR)/instances.tsv \
-                        --report $(BREAKDOWN_REPORT) --limits signoff/$(DESIGN).limits.toml
+                        --report $(BREAKDOWN_REPORT) --limits $(BREAKDOWN_LIMITS)
 
 .PHONY: breakdown breakdown-instances breakdown-fails
 

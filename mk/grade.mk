@@ -33,6 +33,7 @@ SDC_DIR         := $(GRADE_SDC_DIR)
 FLOW_NETLIST    := $(GRADE_NETLIST)
 FLOW_SDC        := $(GRADE_SDC_DIR)/huntsman_wfr_func.sdc
 RELEASE         := $(GRADE_RELEASE)
+GRADE_LABEL     := , the 1,200 MHz speed grade (level huntsman_wfr_1200, core clock 833 ps)
 else
 $(error GRADE is 1100 or 1200, not $(GRADE))
 endif

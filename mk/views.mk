@@ -72,7 +72,7 @@ views: $(HANDOFF_FILES) model/wfr_model.py model/gen_cases.py doc/integration.rs
 	cp tests/cases/* $(HANDOFF)/tests/cases/
 	row() { printf '   * - ``%s``\n     - %s\n     - %s\n     - %s\n' "$$1" "$$2" "$$3" "$$4"; }; \
 	{ echo 'Huntsman-WFR $(RELEASE) hand-off views'; echo '==============================='; echo; \
-	  echo "Release $(RELEASE), commit $(VIEW_COMMIT), layout run in $(BUILD), collected $$(date -u '+%Y-%m-%d %H:%M UTC')."; \
+	  echo "Release $(RELEASE)$(GRADE_LABEL), commit $(VIEW_COMMIT), layout run in $(BUILD), collected $$(date -u '+%Y-%m-%d %H:%M UTC')."; \
 	  echo 'Each log named below is in that run folder.'; echo; \
 	  echo '.. list-table::'; echo '   :header-rows: 1'; echo; \
 	  row File View 'Corner or mode' 'Made by'; \
