@@ -14,6 +14,21 @@ huntsman_wfr,setup_slack_ns,0.015929
 huntsman_wfr,synth_cells,77464
 huntsman_wfr,timed_endpoints,64360
 huntsman_wfr,wire_length_um,845642
+huntsman_wfr_1200,bench_latency_cycles,27966
+huntsman_wfr_1200,bench_turnaround_cycles,30
+huntsman_wfr_1200,cell_area_um2,12759.6
+huntsman_wfr_1200,core_area_um2,48120.7
+huntsman_wfr_1200,die_area_um2,50051.6
+huntsman_wfr_1200,excepted_endpoints,8
+huntsman_wfr_1200,exceptions,10
+huntsman_wfr_1200,hold_slack_ns,0.013366
+huntsman_wfr_1200,max_delays_ns,0.833
+huntsman_wfr_1200,period_ns,0.833
+huntsman_wfr_1200,power_mw,68.0252
+huntsman_wfr_1200,setup_slack_ns,0.016143
+huntsman_wfr_1200,synth_cells,81265
+huntsman_wfr_1200,timed_endpoints,64356
+huntsman_wfr_1200,wire_length_um,835885
 huntsman_wfr_eco,bench_latency_cycles,27966
 huntsman_wfr_eco,bench_turnaround_cycles,30
 huntsman_wfr_eco,cell_area_um2,12358.6
