@@ -187,7 +187,7 @@ is its clock period and its own views.
      - 28.90 us, within it
    * - power, workload at SS
      - 64.0 mW
-     - GRADE_POWER
+     - 68.0 mW
 
 The frame latencies come from ``make frame-latency``, which runs the
 testbench's workload at four iterations and the workload's first three

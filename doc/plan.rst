@@ -1705,10 +1705,19 @@ real difference and the derate on the part of the tree that the two
 registers don't share. M5 is closed when no path of the five loses more than
 10 ps. No skew is set on purpose in this grade.
 
-A tighter skew for the tree is the first fix, because it pulls in the late
-registers that launch most of the worst paths (attempt 3). The clock report
-gives each gate's branch, its registers and their earliest, latest and mean
-arrival, from the sign-off's extraction.
+A tighter skew for the tree was the first fix tried, to pull in the late
+registers that launch most of the worst paths (attempt 3). The builder
+kept about 50 ps back for legalizing and routing, so at 20 ps it padded
+every branch later instead, to 404.6 ps of insertion, over the limit. The
+builder's useful skew (attempt 4) spent nothing and left the tree as it
+was. The release keeps release 1.4's tree settings, and its five worst
+setup paths lose 10.6 to 22.6 ps, so M5 stays open. Three of them launch
+and capture under one gate, where the unshared part of the subtree alone
+costs over 10 ps, so balancing the gates' branches can't close it. That
+needs the unit gates lower in the tree, nearer their registers, which is
+left to a later release. The clock report gives each gate's branch, its
+registers and their earliest, latest and mean arrival, from the sign-off's
+extraction.
 
 Vt mix, sizing and placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

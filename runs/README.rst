@@ -39,6 +39,13 @@ release-1.3 (83732a1)             sign-off     +15.9  0      +13.4  0          0
 release-1.4, ECO trial, work copy sign-off     +15.9  0      +13.4  0          0     12,359   89,602
 release-1.4, ECO record (7d1a71f) sign-off     +15.9  0      +13.4  0          0     12,359   89,602
 release-1.4 (7cb6d52)             sign-off     +15.9  0      +13.4  0          0     12,359   89,602
+release-1.5, attempt 1            final        +7.7   0      +13.4  0          0     12,759   95,070
+release-1.5, attempt 2, partial   sign-off     +16.1  0      +13.4  0          0     12,760   95,072
+release-1.5, attempt 3, skew 20   clock tree   +0.4   0      +7.4   n/a        n/a   12,641   94,069
+release-1.5, attempt 4, useful    clock tree   +2.4   0      +7.4   n/a        n/a   12,514   93,176
+release-1.5, record 1 (d279fbc)   sign-off     +16.1  0      +13.4  0          0     12,760   95,072
+release-1.5, record (d279fbc)     sign-off     +16.1  0      +13.4  0          0     12,760   95,072
+release-1.5 (43eb437)             sign-off     +16.1  0      +13.4  0          0     12,760   95,072
 ================================= ============ ====== ====== ====== ========== ===== ======== ========
 
 Records: synth-1-lanes.rst (the lane count), layout-1-first-pass.rst (the
@@ -60,5 +67,9 @@ joined-input hold checks, and the recording and release runs are of the
 fixed layout), and release-1.4.rst (the metal-only ECO on release 1.3's
 spares; its trial run failed only on mutants, whose flattened design the
 bench's first probes could not reach, and on the record, which still held
-release 1.1's ECO figures). Synthesis
+release 1.1's ECO figures), and release-1.5.rst (the 1,200 MHz grade:
+attempt 1 kept release 1.4's settings at 833 ps, attempt 2 swapped to SLVT
+below the ECO stage's target, attempts 3 and 4 tried the tree for finding
+M5 and were stopped after it; the first recording run failed only on its
+faults, which could not copy the project to a full disk). Synthesis
 slack is the synthesis estimate; ECO final is the ECO stage's own report.
