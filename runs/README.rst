@@ -46,6 +46,7 @@ release-1.5, attempt 4, useful    clock tree   +2.4   0      +7.4   n/a        n
 release-1.5, record 1 (d279fbc)   sign-off     +16.1  0      +13.4  0          0     12,760   95,072
 release-1.5, record (d279fbc)     sign-off     +16.1  0      +13.4  0          0     12,760   95,072
 release-1.5 (43eb437)             sign-off     +16.1  0      +13.4  0          0     12,760   95,072
+release-1.5, --release (43eb437)  sign-off     +16.1  0      +13.4  0          0     12,760   95,072
 ================================= ============ ====== ====== ====== ========== ===== ======== ========
 
 Records: synth-1-lanes.rst (the lane count), layout-1-first-pass.rst (the

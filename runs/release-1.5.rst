@@ -692,10 +692,17 @@ hold; limit 10,000). The fault runs of the own checks (``make
 grade-own-checks-fail``) ran in the working build, where every check
 failed on its bad input.
 
-``signoff run signoff/huntsman_wfr_1200.toml --release`` runs alone in a
-second clean clone of 43eb437, after ``make grade-layout``, once ``make
-signoff`` has ended, because a release run beside ``make signoff`` ran out
-of memory in release 1.4. Its result is added here when it ends.
+``signoff run signoff/huntsman_wfr_1200.toml --release`` ran alone in a
+second clean clone of 43eb437 with an empty home, after ``make
+grade-layout`` and once ``make signoff`` had ended, because a release run
+beside ``make signoff`` ran out of memory in release 1.4. Its final DEF had
+the same SHA-256 (ff31f30e ... 8d6b), and it ended in 38 minutes with
+nothing open::
+
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  faults       4 of 4 items passed, 26 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS huntsman_wfr_1200: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
 
 CI (``.ci/run``) on a clean clone of 56646c0 with an empty home passed in
 26 minutes, beside the recording run and a layout build, with ``make

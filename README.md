@@ -40,8 +40,9 @@ Targets are those of the requirements, the locked limits and the
 releases' own, at SS (0.63 V, 100 C) with 5% OCV, hold also at FF. Where a
 limit differs between the grades, the 1,200 MHz grade's is given second.
 Release 1.5's figures come from its recording run (d279fbc) and its
-release runs (43eb437), which gave the same figures and the same final
-DEF, and its own checks in `make signoff`. Release 1.4's come from its release
+release runs (43eb437: `make signoff` and `--release`, both SIGNOFF PASS),
+which gave the same figures and the same final DEF, and its own checks in
+`make signoff`. Release 1.4's come from its release
 runs (7cb6d52) and its own checks.
 
 | target | limit | release 1.5, 1,200 MHz | release 1.4, 1,100 MHz |
