@@ -704,10 +704,11 @@ nothing open::
   PASS  record       17 of 17 items passed, 0 s
   SIGNOFF PASS huntsman_wfr_1200: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
 
-CI (``.ci/run``) on a clean clone of 56646c0 with an empty home passed in
-26 minutes, beside the recording run and a layout build, with ``make
-grade-ci`` at its end. The commits after 56646c0 change documents, the
-pictures and ``runs/signoff.csv`` only.
+CI (``.ci/run``) passed on a clean clone of 56646c0 with an empty home in
+26 minutes, beside the recording run and a layout build, and again on
+3962054, the last commit before this line, in 17 minutes with nothing
+beside it, each with ``make grade-ci`` at its end. The commits after
+56646c0 change documents, the pictures and ``runs/signoff.csv`` only.
 
 What was not run
 ----------------
