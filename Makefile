@@ -183,8 +183,9 @@ model-test:
 
 # The sign-off command's function checks on the sources, then the flow
 # through placement, its checks and the equivalence of the placed netlist,
-# then the same function checks on release 1.4's patched copy, and the
-# 1,200 MHz grade's synthesis and placement with their early checks.
+# then the same function checks and the early checks on release 1.4's
+# patched copy, and the 1,200 MHz grade's synthesis and placement with their
+# early checks.
 ci: model-test
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN).ci
 	$(MAKE) lite-reset-entry

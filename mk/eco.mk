@@ -140,10 +140,12 @@ eco-own-checks-fail: $(ECO_DESIGN) $(ECO_NETLIST) $(ECO_GDS)
 	$(MAKE) --no-print-directory -k eco-lite-reset-entry-fails eco-lite-reset-entry-netlist-fails eco-changes-fails || status=1; \
 	exit $$status
 
-# CI: the sign-off command's function checks on the patched copy, and the
-# lite reset entry bench on it and on release 1.3's RTL
-eco-ci: $(ECO_DESIGN)
+# CI: the sign-off command's function checks on the patched copy, its early
+# checks on the patched copy's synthesis, and the lite reset entry bench on
+# the patched RTL and on release 1.3's
+eco-ci: $(ECO_DESIGN) $(ECO_NETLIST)
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(ECO_NAME).ci
+	$(SIGNOFF) run $(ECO_CONFIG) --early $(ECO_NETLIST) --out build/signoff/$(ECO_NAME).early
 	$(MAKE) --no-print-directory eco-lite-reset-entry eco-lite-reset-entry-fails
 
 endif

@@ -88,8 +88,10 @@ the clock gates' reset proof and the four-state reset run of the RTL with
 their runs on bad inputs, synthesis and the layout through placement with
 its checks (`signoff --early`, `scripts/check_floorplan.py`), the
 equivalence of the placed netlist with the RTL, `make eco-ci`: the same
-function checks on release 1.4's patched copy and its lite reset entry
-bench on the patched RTL and on release 1.3's, where it must fail, and
+function checks on release 1.4's patched copy, `signoff --early` on that
+copy's synthesis (a level that CI doesn't place, so no taps are judged),
+and its lite reset entry bench on the patched RTL and on release 1.3's,
+where it must fail, and
 `make grade-ci`: the 1,200 MHz grade's synthesis and placement with
 `signoff --early` and the floorplan check.
 
