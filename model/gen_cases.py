@@ -1,6 +1,7 @@
 # Writes the testbench cases: python3 model/gen_cases.py tests/cases
 """Slope sequences for the testbench and the expected phase from the model."""
 
+import math
 import os
 import random
 import sys
@@ -85,6 +86,18 @@ def tilt_frame(sx, sy=0):
     return slopes
 
 
+def cosine_frame(amplitude=1400, half_period=30):
+    """sx = p(X + 1) - p(X) with p(X) = amplitude cos(pi (X - 30) / half_period), sy = 0.
+
+    Differences round half away from zero, and every row is the same.
+    """
+    phase = [amplitude * math.cos(math.pi * (x - 30) / half_period) for x in range(SUBAPERTURES + 1)]
+    steps = [phase[x + 1] - phase[x] for x in range(SUBAPERTURES)]
+    slopes = np.zeros((SUBAPERTURES, SUBAPERTURES, 2), dtype=np.int64)
+    slopes[:, :, 0] = [int(math.copysign(math.floor(abs(step) + 0.5), step)) for step in steps]
+    return slopes
+
+
 def waffle_frame():
     """Full-scale slopes alternating by column (sx) and row (sy), which clamp b."""
     index = np.arange(SUBAPERTURES)
@@ -124,6 +137,9 @@ def sequences():
     # a still screen, then exactly 16 times its slopes
     quiet = screen_frames(7, 1, 300, drift=(0, 0))[0]
     loud = 16 * quiet
+
+    # a phase whose step saturates F0 in the frame after it, at 4 and 8 iterations
+    cosine = cosine_frame()
     return {
         "workload": [(slopes, 4, f == 0) for f, slopes in enumerate(workload)],
         "iters": [(slopes, count, f == 0) for f, (slopes, count) in enumerate(zip(iterations, (1, 8, 4, 2)))],
@@ -134,6 +150,8 @@ def sequences():
         "small_tilt": [(tilt_frame(*tilt), 4, f == 0) for f, tilt in enumerate(small_tilts)],
         "steps": [(quiet, 8, True), (quiet, 8, False), (loud, 4, False), (loud, 4, False),
                   (loud, 8, False), (loud, 8, False)],
+        "recovery": [(cosine, 4, True), (cosine, 4, False)] + [(16 * cosine, 4, False)] * 3,
+        "recovery_8": [(cosine, 8, True), (cosine, 8, False)] + [(12 * cosine, 8, False)] * 3,
     }
 
 

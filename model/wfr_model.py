@@ -24,10 +24,11 @@ PHASE_BEATS = 488
 X_EXPONENT = 4
 RESET_EXPONENT = 7
 MAX_ITERATIONS = 8
-# A new exponent leaves bitlen(M) - HEADROOM bits, or two bits more once the
-# frame has saturated before the pass.
+# A new exponent leaves bitlen(M) - HEADROOM bits. A site that runs after a
+# saturation of its frame narrows WIDENING bits higher, and every site that
+# learned in a frame that saturated starts the next frame WIDENING higher.
 HEADROOM = 14
-SATURATED_HEADROOM = 11
+WIDENING = 3
 SWEEPS = 8
 PISTON_NUMERATOR = 4509
 COARSE_BASE = {32: 0, 16: 128, 8: 160}
@@ -242,6 +243,7 @@ class FrameResult:
         self.iterations = []
         self.residual_norms = []
         self.saturations = 0
+        self.learned = set()
         self.intake_saturations = 0
         self.output_saturations = 0
         self.skipped_f0 = False
@@ -286,15 +288,16 @@ class WfrModel:
 
     def _site(self, name, k, level, value, vector, buffer=0, saturated_before=None):
         key = self._key(name, k)
-        exponent = self.exponents[key]
-        value = np.where(MASK[level], value, 0)
-        largest = int(np.max(np.abs(value)))
+        held = self.exponents[key]
         if saturated_before is None:
             saturated_before = self.result.saturations > 0
+        exponent = min(held + WIDENING, 15) if saturated_before else held
+        value = np.where(MASK[level], value, 0)
+        largest = int(np.max(np.abs(value)))
         mantissa, saturated = self._narrow(value, exponent)
         if largest:
-            headroom = SATURATED_HEADROOM if saturated_before else HEADROOM
-            self.exponents[key] = min(max(largest.bit_length() - headroom, 0), 15)
+            self.exponents[key] = min(max(largest.bit_length() - HEADROOM, 0), 15)
+            self.result.learned.add(key)
         self.result.saturations += saturated
         self.result.passes.append({
             "site": name, "k": k, "level": level, "vector": vector, "buffer": buffer,
@@ -407,10 +410,15 @@ class WfrModel:
 
         # output pass with piston removal
         result.mean_x = (result.sum_x * PISTON_NUMERATOR) >> 24
-        phase, saturated = self._sat16(self.x - result.mean_x)
-        self.x = np.where(mask, phase, 0)
+        phase, saturated = self._sat16(np.where(mask, self.x - result.mean_x, 0))
+        self.x = phase
         result.saturations += saturated
         result.output_saturations = saturated
+
+        # exponents learned in a frame that saturated start the next one wider
+        if result.saturations:
+            for key in result.learned:
+                self.exponents[key] = min(self.exponents[key] + WIDENING, 15)
         result.phase = self.x.copy()
         result.beats = phase_beats(self.x)
         return result

@@ -239,7 +239,8 @@ def test_shared_exponents_saturate():
     counts = [result.saturations for kind, steady, result in run_exponent_sequence(True)
               if steady and kind == "large"]
     print("    one exponent per pass: SAT_COUNT of the steady large frames %s" % counts)
-    assert min(counts) > 0
+    # The wider start after a saturated frame lets every second one through.
+    assert 2 * sum(1 for count in counts if count) >= len(counts), counts
 
 
 # Review case L1: small tilts
@@ -270,11 +271,15 @@ def step_sequences():
     stepped = screen[:6] + [16 * slopes for slopes in screen[6:]]
     small = gen_cases.screen_frames(4, 6, 16, drift=(512, 256))
     large = gen_cases.screen_frames(3, 12, 15000, tilt=(40, 25), drift=(512, 256))
+    # F0 learns from a frame whose later passes saturate
+    cosine = gen_cases.cosine_frame()
     return {
         "step at 4": [(slopes, 4) for slopes in stepped],
         "step at 8": [(slopes, 8) for slopes in stepped],
         "8, 4, 8": [(slopes, 8) for slopes in small] + [(slopes, 4) for slopes in large[:6]]
                    + [(slopes, 8) for slopes in large[6:]],
+        "cosine, 16 at 4": [(cosine, 4)] * 2 + [(16 * cosine, 4)] * 3,
+        "cosine, 12 at 8": [(cosine, 8)] * 2 + [(12 * cosine, 8)] * 3,
     }
 
 
