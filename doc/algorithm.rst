@@ -47,7 +47,7 @@ and its internal value is ``m * 2^s``:
 vector     exponent    notes
 ========== =========== =====================================
 x          4, fixed    x is a 16-bit integer at the phase LSB
-b (in r)   per site    0 to 9, written by the intake
+b (in r)   per site    0 to 12, written by the intake
 r, p, z    per site    0 to 15
 Cb, Ce     per site    0 to 15
 ========== =========== =====================================
@@ -86,21 +86,28 @@ rest of its sites and keeps no exponent for them. That is 16 setup exponents
 and 16 x 7 + 1 iteration exponents, 129 in all, each 4 bits. The intake holds
 the exponent of b and the sequencer the other 128.
 
-A site narrows with the exponent that it holds when it runs. While it runs it
+A site narrows with the exponent ``s`` that it holds when it runs, or with
+``min(s + 3, 15)`` when a narrowing of an earlier pass of the same frame has
+saturated, the intake's included. The narrowings of the site's own pass do not
+count here, so F2.r does not see the x narrowing of its own F2. Readers of the
+vector use the exponent that it was written with. While the site runs it
 tracks ``M``, the largest magnitude ``|v|`` of the values it narrows at active
 points. When it ends, its exponent becomes
 
-``s_new = s_old`` if ``M = 0``, else ``clamp(bitlen(M) - h, 0, 15)``
+``s_new = s_old`` if ``M = 0``, else ``clamp(bitlen(M) - 14, 0, 15)``
 
 where ``bitlen(M)`` is the number of bits of ``M`` (``bitlen(1) = 1``). The
-headroom ``h`` is 14, which leaves a factor of two to four, so a frame a little
-larger than the one before does not saturate. It is 11 (a factor of 16 to 32)
-when a narrowing of an earlier pass of the same frame has saturated, the
-intake's included. The narrowings of the site's own pass do not count here, so
-F2.r does not see the x narrowing of its own F2. A site's own ``M`` is taken
-before the clamp and is exact, but the sites below a clamped one see clamped
-values, and without the wider headroom they would learn exponents that are too
-small and saturate again in the next frame.
+headroom of 14 bits leaves a factor of two to four, so a frame a little larger
+than the one before does not saturate.
+
+At the end of a frame whose SAT_COUNT is above 0, the output pass's
+saturations included, every site that learned in that frame (``M`` not 0),
+intake.b included, adds 3 to its new exponent, to at most 15. A site's own
+``M`` is taken before the clamp and is exact, but in a saturating frame the
+passes after a clamp see clamped values, and x can end the frame further from
+the solution than it started. The next frame's values can then be many times
+those that any site saw, F0.r's first of all, and the three bits (a factor of
+16 to 32) cover that.
 
 The new exponent serves the same site in the next frame, so each iteration
 number learns from the same iteration of the frame before. The narrowing of x
@@ -120,13 +127,22 @@ of its ramp from frame 4 (``test_small_tilt``).
 
 Recovery from a step. A frame whose values are up to 16 times those its
 exponents were learned from saturates, because the headroom is only two to
-four. The block must recover from such a step within two frames: the next
-frame must have no saturation event, and from the second frame after the step
-on every phase point must lie within 32 LSB of the same arithmetic solved
-without the clamp of ``sat16``. Iterations that a frame does not run keep the
-exponents of the last frame that ran them, and the same bound holds when the
-count goes from 8 to 4 and back. The model test ``test_step_recovery`` checks
-this on a step of 16 at 4 and at 8 iterations and on the count change.
+four. At four to eight iterations, and while the same arithmetic solved
+without the clamp of ``sat16`` keeps every phase point within x's range
+(-32,768 to 32,767), the block must recover from such a step within two
+frames: the next frame must have no saturation event, and from the second
+frame after the step on every phase point must lie within 32 LSB of that
+unclamped solve. At one to three iterations the next frame must still have no
+saturation event, but the phase can take more frames to come within 32 LSB,
+because each frame then removes less of what the step frame's clamps left in
+x. Iterations that a frame does not run keep the exponents of the last frame
+that ran them, and the same bound holds when the count goes from 8 to 4 and
+back. The model test ``test_step_recovery`` checks this on a step of 16 at 4
+and at 8 iterations, on the count change, and on a cosine phase of 1,400 LSB
+along x (``cosine_frame`` in the case generator) with a step of 16 at 4
+iterations and of 12 at 8. There the step frame saturates only in the setup
+V-cycle's D32.Cb16 (216 events at 4 iterations, 180 at 8), every later pass of
+it narrows three bits wider, and the next frame has none.
 
 Operators
 ---------

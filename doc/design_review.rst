@@ -28,7 +28,9 @@ order that were found before it was filed, row N1 a finding of the release
 grade's plan, which got the requirements, the plan's sections on the
 floorplan, clocking, clock tree and Vt mix and its section Speed grade of
 1,200 MHz, and worked the budgets through the measured paths of the
-grade's second attempt. Rows 1a, 1b, 2a and 2b are changes to the arithmetic
+grade's second attempt. Rows K1 and K2 are faults of release 1.4's function,
+found in both grades after release 1.5 and mended in release 1.6. Rows 1a,
+1b, 2a and 2b are changes to the arithmetic
 that followed from cases 1 and 2 when the model's tests ran. Each row gives
 the failing case, its severity, what was done and what covers it. Runs of the
 testbench are named by their ``+test=`` argument and model tests by their name
@@ -745,4 +747,37 @@ passes, and tb/lite_reset_entry_tb.sv is run by ``make lite-reset-entry``.
        (36.3 against the base's 35.3 mW) and gives the cells and Vt counts
        behind it.
      - the grade's power goal in its sign-off run
-
+   * - K1
+     - ``rst_n`` falls in the cycle in which beat 1,798 of a frame is
+       offered, with ``s_axis_tvalid`` high. The synchronized reset is high
+       from edge 2, and the intake takes it at edge 3, but
+       ``s_axis_tready`` is still high there, so beat 1,800 (with
+       ``s_axis_tlast``) is taken and dropped. The discard after the reset
+       then runs to the end of the next frame, which is lost although all
+       of it was sent after the reset. A flush beat offered during the
+       power-up reset is lost the same way.
+     - serious
+     - ``s_axis_tready`` also needs the core reset low, so no slope beat is
+       taken from the edge at which the reset acts (Huntsman-WFR interface,
+       section Resets). The AXI4-Lite port already closed before its
+       registers reset, and ``m_axis_tvalid`` hands over a valid word.
+     - ``slope_reset``, ``power_up_flush``, and the port rule of every run
+       (``s_axis_tready`` low from edge 3 of a held core reset); fault
+       ``slope_ready_through_reset`` of the sign-off configuration
+   * - K2
+     - A cosine phase of 1,400 LSB along x at 4 iterations, then 16 times
+       its slopes. F0.r runs first in the step frame and learned exponent 0
+       from 7,808 with headroom 14; that frame saturated 16,231 times and
+       left x further from the solution, so in the next frame F0's residual
+       reached 136,121 and the frame saturated 4,622 times (364 LSB from
+       the unclamped solve in the frame after). At 8 iterations and a step
+       of 12: 14,524 saturations in the frame after the step.
+     - serious
+     - A pass after a saturation of its frame narrows three bits wider, and
+       every site that learned in a frame that saturated adds three at its
+       end (Huntsman-WFR arithmetic, section Write sites and exponents),
+       in the model and the RTL. The same case now gives 216, 0 and 0
+       saturations (180, 0, 0 at 8 iterations).
+     - model test ``test_step_recovery`` (cosine cases), ``recovery`` and
+       ``recovery_8``, each also with stalls; faults
+       ``frame_end_widening_lost`` and ``pass_widening_lost``

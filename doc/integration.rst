@@ -470,9 +470,9 @@ drive ``m_axis_tready`` high whenever it can take a beat, without waiting for
 ``m_axis_tvalid``. A consumer that raises ready only after it sees valid
 deadlocks the block, because a held block cannot produce the beat that would
 raise valid. While ready is low, ``s_axis_tready`` is low as well, so the
-slope source must accept back-pressure that starts at the phase side. A frame
-stalled for k cycles in all takes exactly k cycles longer and gives the same
-phase words.
+slope source must accept back-pressure that starts at the phase side. Which
+low cycles a stalled frame adds to its time is given in Huntsman-WFR
+interface, section Stall.
 
 At four iterations the last phase beat follows the last slope beat by 27,966
 cycles (25.4 us at 909 ps) in the testbench's workload run, against a limit

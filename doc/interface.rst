@@ -109,7 +109,10 @@ output). The AXI4-Lite port, ``lite_phase`` and the output's two-entry skid
 buffer keep running. The consumer must therefore drive ``m_axis_tready`` high
 whenever it can take a beat, without waiting for ``m_axis_tvalid``; a consumer
 that waits deadlocks the block. A frame stalled for ``k`` cycles in all takes
-exactly ``k`` cycles longer and gives the same phase words.
+exactly ``k`` cycles longer and gives the same phase words. Every low sample
+from the last slope beat taken to the last phase beat taken counts in ``k``,
+except that a low sample at the edge that hands the frame's last word to an
+empty skid buffer holds nothing and is not counted.
 
 Registers
 ---------
@@ -127,23 +130,28 @@ offset  name         access contents
 0x0C    SAT_COUNT    RO     saturation events in the last finished frame
 0x10    LATENCY      RO     cycles of the last finished frame, from the last slope
                             beat taken to the last phase beat taken
-0x14    TURNAROUND   RO     largest scalar turnaround of the last finished frame
+0x14    TURNAROUND   RO     largest scalar turnaround of the last finished frame;
+                            stalled cycles are not counted
 0x18    FRAMES       RO     frames finished since the core reset, modulo 2^32
 ======= ============ ====== ========================================================
 
 Every writable field lies in byte 0, so only byte 0 of a write is used.
 ``wstrb[3:1]`` and ``wdata[31:8]`` are ignored, and so are the bits of byte 0
-outside the fields. A write to CONTROL with ``wstrb[0]`` high and a count
-outside 1 to 8 gets SLVERR and leaves the count unchanged. A write with
-``wstrb[0]`` low changes nothing and gets OKAY. A write to a read-only register
-changes nothing and gets OKAY. The count is copied on the edge that takes the
+outside the fields. Bits outside the fields read as 0. A write to CONTROL
+with ``wstrb[0]`` high and a count outside 1 to 8 gets SLVERR and leaves the
+count unchanged. A write with ``wstrb[0]`` low to an address in the table
+changes nothing and gets OKAY. A write to a read-only register changes
+nothing and gets OKAY. The count is copied on the edge that takes the
 first beat of a frame, so a write during a frame takes effect on the next one.
 
-STATUS.busy is high from the start of the solve to the end of the output
-pass. It is low while the block waits for or takes in a frame. SAT_COUNT is
-loaded when the last phase word of a frame is handed to the output buffer, and
-it counts the saturations of the intake as well as those of the solve and the
-output pass. The saturations of a frame dropped for its framing are not
+STATUS.busy rises 60 cycles after the last slope beat is taken, plus any
+stalled cycles, and falls one cycle before ``s_axis_tready`` can rise for the
+next frame. It is low while the block waits for or takes in a frame.
+SAT_COUNT is loaded when the last phase word of a frame is handed to the
+output buffer, and it counts the saturations of the intake as well as those
+of the solve and the output pass. STATUS.saturated is set when SAT_COUNT is
+loaded with a count above 0. LATENCY and FRAMES are loaded at the edge that
+takes the last phase beat. The saturations of a frame dropped for its framing are not
 counted, in that frame or the next, so they never reach SAT_COUNT or
 STATUS.saturated.
 
@@ -159,8 +167,8 @@ to be taken, the port takes no new address in its direction, so
 high. A read and a write that complete on the same lite edge to the same
 register return the old value. When
 a write of 1 to a sticky STATUS bit meets a new event that sets it, the bit
-stays set. A CONTROL write that completes on the edge at which a frame copies
-the count is seen by the next frame.
+stays set. A CONTROL write or a lite reset that takes effect on the edge at
+which a frame copies the count is seen by the next frame.
 
 Resets
 ------
@@ -192,8 +200,12 @@ AXI4-Lite port   unaffected                                    readies low after
                                                                to edge 4 after the rise
 ================ ============================================= ==============================================
 
-The first slope beat after a core reset can be taken in the cycle after
-``s_axis_tready`` rises.
+A core reset acts at edge 3 after ``rst_n`` falls (edge 4 after a late
+fall), counting the rising edges of ``clk``. From that edge no slope beat is
+taken, ``m_axis_tvalid`` is low after it, and SAT_COUNT, LATENCY, TURNAROUND,
+FRAMES and STATUS are cleared there. At power-up ``s_axis_tready`` and
+``m_axis_tvalid`` are unknown until the core reset acts. The first slope beat
+after a core reset can be taken in the cycle after ``s_axis_tready`` rises.
 
 AXI4-Lite reset
 ~~~~~~~~~~~~~~~
@@ -245,6 +257,10 @@ Transfers taken at the marked edges after the fall are handled as follows.
 
 A master that keeps a valid high through the reset has that transfer taken
 at edge 9 after the rise.
+
+After a fall before edge 9 after a rise, ``lite_phase`` marks, in edges 1 to
+4, only the edges that it would mark without the fall, and the port takes
+transfers at them only from edge 9 after that rise.
 
 A fall that lands within the setup time of a ``clk`` edge can be taken one
 edge later. The marks of ``lite_phase`` stay where they are, and the close and

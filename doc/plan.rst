@@ -318,12 +318,18 @@ the largest 16 G of the previous frame like every other site. At the fixed
 exponent 7 that b had before, only multiples of 8 of G survived, and a tilt of
 sx = 2 came out flat. In hardware this is a shifter in front of the intake's
 three narrowings and a 20-bit OR of their magnitudes, off the lanes' datapath.
-A site learns with bitlen(M) - 11 instead of bitlen(M) - 14 when an earlier
-pass of its frame saturated. A site's own M is exact, but the sites below a
-clamped one see clamped values, and after a step of 16 they learned exponents
-that saturated again in the next frame. The sequencer samples whether the
-frame's saturation count is non-zero when a pass starts, by which time every
-event of the passes before has been counted.
+A pass that starts after a saturation of its frame narrows three bits above
+its site's exponent, and a frame that saturates widens every exponent that
+it taught by three at its end. A site's own M is exact, but after a clamp the
+later passes see clamped values, x can end the frame further from the
+solution than it started, and the next frame's values can then be many times
+those that any site saw. The sequencer samples whether the frame's
+saturation count is non-zero when a pass starts, by which time every event
+of the passes before has been counted. One flag per site marks the sites
+that learned in the frame, and in the cycle in which the frame ends the
+sequencer adds three to each marked exponent if SAT_COUNT is above 0, and
+tells the intake to do the same for b's. That costs 129 flops and about 140
+um2 of cells, and no cycle.
 
 Clocks, resets and stall
 ------------------------
@@ -794,8 +800,10 @@ A frame thus takes about 28,000 cycles (25.4 us) from the last slope to the
 last phase word, which leaves 15% of margin against 33,000 cycles (30 us). The
 sign-off goals check holds the workload run's figure to 33,000. Each further
 iteration adds about 6,800 cycles, so the 30 us budget holds up to four
-iterations, and eight take about 55,700 cycles (51 us). At LANES = 8 the
-workload run measured 16,506 cycles.
+iterations, and eight take about 55,700 cycles (51 us). At LANES = 8 every
+frame that runs F0 takes 16,286 cycles at four iterations in the workload
+run, and each further iteration adds 3,935 (the tilt run at five
+iterations, as in ``make frame-latency``).
 
 Scalar turnaround
 -----------------
