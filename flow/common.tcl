@@ -174,9 +174,28 @@ proc read_constraints {sdc args} {
             unset_case_analysis [get_ports $port]
             set_input_delay 0 {*}[at_mean_arrival core_clk] [get_ports $port]
         }
+        hold_scan_outputs
     }
     set_dont_use $dont_use
     source $platform_dir/setRC.tcl
+}
+
+# The scan outputs are the chain ends ANDed with scan_en, so in function,
+# where the constraints hold scan_en at 0, they are constant. The flow frees
+# scan_en for its buffer tree, which would leave the paths from it and from
+# the chain ends to the scan output ports timed at the functional clock,
+# where the sign-off never times them. They then ran over 300 ps late after
+# placement, and at 833 ps the repair took the target for out of reach and
+# left the real paths short (release 1.6), so the gates keep the case
+# analysis of scan_en at their enable pins. The shift mode times them.
+proc hold_scan_outputs {} {
+    if {abs([get_property [get_clocks core_clk] period] - 10000) < 0.01} {
+        return
+    }
+    set gates [get_cells -quiet scan_out_gate_*]
+    if {[llength $gates] > 0} {
+        set_case_analysis 0 [get_pins -of_objects $gates -filter "direction == input && name == B"]
+    }
 }
 
 # Hold repair may take the delay cells, which setup repair leaves out.

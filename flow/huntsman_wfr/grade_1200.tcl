@@ -10,3 +10,8 @@ set core_period_ps 833
 # ECO stage, not only those that fail: at 833 ps the routed layout ends
 # near +8 ps with no path failing, and the goal is +15 ps.
 set eco_vt_target $eco_setup_target
+
+# In release 1.6 the swap's fourth round still found 6 ends under the target
+# and the layout ended at +14.0 ps, with SLVT at 3.0% against the cap, so the
+# swap gets rounds until no end is left under the target or the cap stops it.
+set eco_vt_rounds 8

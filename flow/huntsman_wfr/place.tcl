@@ -25,6 +25,7 @@ place_spare_cells
 # scan chains
 stitch_scan_chains
 spare_flops_touch 0
+hold_scan_outputs
 
 # The scan enable and the new chain nets get their buffers here, with the
 # rest of the electrical repair.

@@ -142,7 +142,11 @@ set route_congestion_rounds 100
 set route_least_slack -30.0
 set route_retry_markers 20
 set route_retry_reach 3.0
-set route_repair_rounds 2
+# Each round's changed nets are routed again only at its end, which can
+# cost tens of ps: release 1.6's second round ended at +11.7 ps by the
+# repair's estimate and at -33.0 ps on its new routes (a macro write path
+# whose hold buffers took detours), so a third round repairs on those.
+set route_repair_rounds 3
 
 # ECO
 set eco_vt_rounds 4
