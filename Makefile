@@ -181,19 +181,18 @@ check-floorplan-fails: $(PLACE_DEF)
 model-test:
 	$(PYTHON) tests/model/test_model.py
 
-# The sign-off command's function checks on the sources, then the flow
-# through placement, its checks and the equivalence of the placed netlist,
-# then the same function checks and the early checks on release 1.4's
-# patched copy, and the 1,200 MHz grade's synthesis and placement with their
-# early checks.
+# The sign-off command's function checks on the patched copy, then the
+# 1,100 MHz grade's flow through placement, its checks and the equivalence of
+# the placed netlist with the patched RTL, and the 1,200 MHz grade's
+# placement with its early checks.
 ci: model-test
+	$(MAKE) eco-sources
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN).ci
-	$(MAKE) lite-reset-entry
+	$(MAKE) eco-lite-reset-entry eco-lite-reset-entry-fails
 	$(MAKE) gate-reset-proof gate-reset-proof-fails
 	$(MAKE) reset-x-sim-rtl reset-x-sim-fails
 	$(MAKE) ci-flow
-	$(MAKE) $(PLACED_EQUIVALENCE)
-	$(MAKE) eco-ci
+	$(MAKE) ECO_INNER=1 SYNTH_DIR=$(ECO_SYNTH) SYNTH_RTL="$(ECO_RTL)" $(PLACED_EQUIVALENCE)
 	$(MAKE) grade-ci
 
 # the project's own checks
@@ -204,18 +203,17 @@ include mk/eco.mk
 include mk/synth_units.mk
 include mk/latency.mk
 
-# The whole sign-off from a clean checkout: the layout to GDS and the
-# views, the sign-off command, then the project's own checks, for release
-# 1.3, for the ECO of release 1.4 on it and for the 1,200 MHz grade of
-# release 1.5. Every part runs, and the target
-# fails if any failed. Each level takes its own arguments, since a release
-# run can't follow a recording run of the same make.
-signoff: final gds views eco-synth eco-views grade-views
+# The whole sign-off from a clean checkout: the layout of each grade to GDS
+# and the views, the sign-off command, then the project's own checks. Every
+# part runs, and the target fails if any failed. Each level takes its own
+# arguments, since a release run can't follow a recording run of the same
+# make.
+signoff: final gds views grade-views
 	status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) $(ECO_SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-lite-reset-entry-netlist ECO_CHECKS=$(CHECKS_DIR) \
+	    ECO_ENTRY_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(SIGNOFF) run $(GRADE_CONFIG) $(GRADE_SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k grade-own-checks || status=1; \
 	exit $$status

@@ -64,8 +64,10 @@ scan-shift-sim-fails: $(CELL_MODELS) $(SCAN_NETLIST)
 
 # AXI4-Lite transfers offered in every cycle around the entry of a lite reset
 LITE_ENTRY_DIR   := $(CHECKS_DIR)/lite_reset_entry
+ifndef LITE_ENTRY_FILES
 LITE_ENTRY_FILES := $(shell $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["files"])') \
                     tb/lite_reset_entry_tb.sv tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x128.v
+endif
 
 .PHONY: lite-reset-entry
 lite-reset-entry:
@@ -96,7 +98,7 @@ lite-reset-entry-fails:
 	    || { echo "no failing trial in $(LITE_ENTRY_FAULT)/lite_reset_entry/sim.log" >&2; exit 1; }
 
 # every clock gate open while its domain's reset is asserted (design review R3)
-GATE_RESET_PROOF = $(PYTHON) scripts/gate_reset_proof.py --design design.json
+GATE_RESET_PROOF ?= $(PYTHON) scripts/gate_reset_proof.py --design design.json
 
 # the RTL folder that the faults below patch, the patched copy's for an ECO
 FAULT_RTL ?= rtl

@@ -1,11 +1,15 @@
-# Release 1.4: the metal-only ECO on release 1.3's routed database; included by the Makefile
+# The patched copy of the sources and its synthesis, which both grades lay
+# out, and release 1.4's metal-only ECO; included by the Makefile
 #
-# Release 1.3's RTL, benches and layout scripts stay as they are, so the
-# block's own folder rebuilds its database. The patches in eco/ go onto a
-# copy of the sources under build/, and the ECO stage makes the change on
-# the routed database with spare cells alone.
+# Release 1.3's RTL and benches stay as they are. The patches in eco/ go
+# onto a copy of the sources under build/: release 1.4's fix of the lite
+# clock's spacing and release 1.6's mend of the slope port and the exponent
+# rule. Release 1.4's metal-only ECO stage on release 1.3's routed database
+# (eco-layout, eco-views, eco-own-checks, eco-ci) no longer fits the patched
+# function and is out of the build; commit 84c71dd runs it.
 
-ECO_PATCHES := eco/lite_edge_spacing.patch eco/lite_edge_spacing_bench.patch
+ECO_PATCHES := eco/lite_edge_spacing.patch eco/lite_edge_spacing_bench.patch \
+               eco/slope_reset_step_recovery.patch eco/slope_reset_step_recovery_bench.patch
 ECO_NAME    := $(DESIGN)_eco
 ECO_BUILD   := build/$(ECO_NAME)
 ECO_SRC     := $(ECO_BUILD)/src
@@ -36,13 +40,14 @@ $(ECO_SRC)/inputs.sha256: $(ECO_SOURCES) FORCE
 	$(write_stamp)
 
 $(ECO_DESIGN): $(ECO_SRC)/inputs.sha256
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_DESIGN)
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_DESIGN) $(ECO_SRC)/design.json.base
 	cp -r rtl tb $(ECO_SRC)/
+	cp design.json $(ECO_SRC)/design.json.base
 	for patch in $(ECO_PATCHES); do \
 	    patch -s -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
 	done
 	$(PYTHON) -c 'import json, sys; \
-	    d = json.load(open("design.json")); p = sys.argv[1] + "/"; \
+	    d = json.load(open(sys.argv[1] + "/design.json.base")); p = sys.argv[1] + "/"; \
 	    d["files"] = [p + f for f in d["files"]]; \
 	    d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
 	    json.dump(d, open(sys.argv[1] + "/design.json.new", "w"), indent=2)' $(ECO_SRC)

@@ -3,12 +3,13 @@
 ECO_ENTRY_BENCH       = $(ECO_SRC)/tb/lite_reset_entry_tb.sv
 ECO_ENTRY_MODELS      = $(ECO_SRC)/tb/models/ICGx2_ASAP7_75t_L.sv $(ECO_SRC)/tb/models/fakeram_256x128.v
 ECO_ENTRY_GATES       = +define+LITE_NETLIST $(CELL_MODELS) $(ECO_SRC)/tb/models/fakeram_256x128.v
-ECO_ENTRY_RELEASE_RTL = $(filter rtl/%,$(LITE_ENTRY_FILES))
+ECO_ENTRY_RELEASE_RTL := $(shell $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["files"])')
 ECO_ENTRY_FAULTS      = $(ECO_CHECKS)/faults
 
-# netlists: the ECO's routed netlist, and release 1.3's
+# netlists: a routed netlist of the patched function, and release 1.3's
+# synthesis, which must fail
 ECO_ENTRY_NETLIST     ?= $(ECO_BUILD)/final/$(DESIGN).v
-RELEASE_ENTRY_NETLIST ?= $(FINAL_NETLIST)
+RELEASE_ENTRY_NETLIST ?= build/$(DESIGN)/synth/$(DESIGN).v
 
 # The spacing failures of the bench carry this text.
 SPACING_FAILURE = lite clock spacing: lite_clk rose

@@ -1,23 +1,25 @@
 # Speed grades; included by the Makefile before anything else
 #
-# Release 1.5 is a 1,200 MHz grade of release 1.4: release 1.4's patched
-# sources and their synthesis, laid out afresh with the same scripts, in the
-# same outline and pins. A make with GRADE=1200 runs the layout stages in the
-# grade's folder, with constraints that make writes from the 1,100 MHz
-# grade's (so that the two can't drift apart) and the grade's settings in
+# Both grades lay out release 1.6's function, which is release 1.3's RTL with
+# the patches in eco/ applied to a copy, and that copy's synthesis, in the
+# same outline and pins. The default GRADE=1100 runs the layout stages in
+# build/huntsman_wfr at 909 ps. GRADE=1200 runs them in the grade's folder,
+# with constraints that make writes from the 1,100 MHz grade's (so that the
+# two can't drift apart) and the grade's settings in
 # flow/huntsman_wfr/grade_1200.tcl. Every child of make sees the grade as
 # FLOW_GRADE, which the flow's settings read.
 
 GRADE_NAME      := huntsman_wfr_1200
 GRADE_BUILD     := build/$(GRADE_NAME)
 GRADE_PERIOD_PS := 833
-GRADE_RELEASE   := 1.5
+GRADE_RELEASE   := 1.6
 GRADE_CONFIG    := signoff/$(GRADE_NAME).toml
 GRADE_SDC_DIR   := $(GRADE_BUILD)/constraints
 GRADE_SDCS      := $(GRADE_SDC_DIR)/huntsman_wfr_func.sdc $(GRADE_SDC_DIR)/huntsman_wfr_shift.sdc
 GRADE_DESIGN    := $(GRADE_BUILD)/src/design.json
-# release 1.4's patched sources and their synthesis (mk/eco.mk)
-GRADE_RTL_DESIGN := build/huntsman_wfr_eco/src/design.json
+# the patched sources and their synthesis (mk/eco.mk), which both grades lay out
+GRADE_RTL_SRC    := build/huntsman_wfr_eco/src
+GRADE_RTL_DESIGN := $(GRADE_RTL_SRC)/design.json
 GRADE_NETLIST    := build/huntsman_wfr_eco/synth/huntsman_wfr.v
 
 export FLOW_GRADE := $(GRADE)
@@ -26,6 +28,17 @@ ifeq ($(GRADE),1100)
 LAYOUT_BUILD    := build/huntsman_wfr
 GRADE_SETTINGS  :=
 SDC_DIR         := constraints
+FLOW_NETLIST    := $(GRADE_NETLIST)
+RELEASE         := 1.6
+GRADE_LABEL     := , the 1,100 MHz grade (level huntsman_wfr, core clock 909 ps)
+# The own checks of the function take the patched copy, not rtl/.
+RESET_X_DESIGN   = $(GRADE_RTL_DESIGN)
+RESET_X_HARNESS  = $(GRADE_RTL_SRC)/tb/reset_x/reset_x_tb.sv
+RESET_X_RECORD   = $(dir $(GRADE_NETLIST))reports/registers.tsv
+RESET_X_NETLISTS = synth=$(GRADE_NETLIST) layout=$(FINAL_NETLIST)
+FAULT_RTL        = $(GRADE_RTL_SRC)/rtl
+GATE_RESET_PROOF = $(PYTHON) scripts/gate_reset_proof.py --design $(GRADE_RTL_DESIGN)
+LITE_ENTRY_FILES = $(ECO_LITE_ENTRY_FILES)
 else ifeq ($(GRADE),1200)
 LAYOUT_BUILD    := $(GRADE_BUILD)
 GRADE_SETTINGS  := flow/huntsman_wfr/grade_1200.tcl
@@ -52,7 +65,7 @@ $(GRADE_DESIGN): $(GRADE_RTL_DESIGN) scripts/grade_sources.py
 grade-sources: $(GRADE_SDCS) $(GRADE_DESIGN)
 
 # The grade's layout, views and checks are made from the 1,100 MHz grade's
-# make, which builds release 1.4's patched sources and synthesis first.
+# make, which builds the patched sources and their synthesis first.
 ifeq ($(GRADE),1100)
 
 GRADE_MAKE   = $(MAKE) --no-print-directory GRADE=1200
@@ -64,7 +77,7 @@ GRADE_CHECK_SETTINGS = CHECKS_DIR=$(GRADE_CHECKS) SYNTH_NETLIST=$(GRADE_NETLIST)
     FAULT_RTL=$(ECO_SRC)/rtl \
     GATE_RESET_PROOF="$(PYTHON) scripts/gate_reset_proof.py --design $(ECO_DESIGN)" \
     RECOVERY_LIMITS="--area-limit 11690 --buffer-limit 10000" \
-    LEF_REFERENCE=$(ECO_BUILD)/handoff/$(DESIGN).lef
+    LEF_REFERENCE=$(LAYOUT_BUILD)/handoff/$(DESIGN).lef
 
 .PHONY: grade-layout grade-views grade-own-checks grade-own-checks-fail grade-ci
 
@@ -72,9 +85,10 @@ grade-layout: grade-sources
 	$(MAKE) --no-print-directory eco-synth
 	$(GRADE_MAKE) final gds
 
-# the hand-off views, and release 1.4's abstract, which the grade's must equal
+# the hand-off views, and the 1,100 MHz grade's abstract, which the grade's
+# must equal
 grade-views: grade-layout
-	$(MAKE) --no-print-directory eco-views
+	$(MAKE) --no-print-directory views
 	$(GRADE_MAKE) views
 
 grade-own-checks: grade-sources

@@ -1,9 +1,11 @@
-# Huntsman-WFR sign-off configuration; the specification's limits are included
+# Huntsman-WFR release 1.6, the 1,100 MHz grade: release 1.3's RTL with the
+# patches in eco/, which make applies to a copy (mk/eco.mk), laid out
+# afresh; the specification's limits are included.
 include = "signoff/huntsman_wfr.limits.toml"
-design = "design.json"
+design = "build/huntsman_wfr_eco/src/design.json"
 
 [files]
-synth = "build/huntsman_wfr/synth/huntsman_wfr.v"
+synth = "build/huntsman_wfr_eco/synth/huntsman_wfr.v"
 def = "build/huntsman_wfr/final/huntsman_wfr.def"
 gds = "build/huntsman_wfr/final/huntsman_wfr.gds"
 
@@ -24,7 +26,7 @@ model = ["tb/models/fakeram_256x128.v"]
 # AXI4-Lite transfers around the entry and the end of a lite reset
 [[extra_bench]]
 top = "lite_reset_entry_tb"
-files = ["tb/lite_reset_entry_tb.sv", "tb/models/ICGx2_ASAP7_75t_L.sv", "tb/models/fakeram_256x128.v"]
+files = ["build/huntsman_wfr_eco/src/tb/lite_reset_entry_tb.sv", "tb/models/ICGx2_ASAP7_75t_L.sv", "tb/models/fakeram_256x128.v"]
 timescale = "1ns/1ps"
 plusargs = ["+test=sweep", "+test=fall_edges", "+test=write_response", "+test=read_pending", "+test=core_reset", "+test=short_pulse", "+test=status_clear", "+test=first_access"]
 
@@ -51,9 +53,10 @@ names = [
 ]
 reason = "every writable field lies in bits 3:0 (the iteration count of CONTROL and the clear bits of STATUS), so write data bits 31:4 and the strobes of bytes 1 to 3 are reserved and ignored, as the interface's register table states"
 
-# faults of this block
+# faults of this block, planted in rtl/ and carried into the patched copy
 [[fault]]
 patch = "tests/faults/stall_gate_late.patch"
+build = "make eco-sources"
 fails = "bench"
 
 # The fault shows only from a power-up state: every testbench run passes
@@ -64,23 +67,27 @@ fails = "bench"
 [[fault]]
 name = "datapath_gate_no_reset"
 patch = "tests/faults/datapath_gate_no_reset.patch"
+build = "make eco-sources"
 command = "make reset-x-sim-rtl"
 says = "reset_x_sim: FAIL"
 
 [[fault]]
 name = "datapath_gate_no_reset_proof"
 patch = "tests/faults/datapath_gate_no_reset.patch"
+build = "make eco-sources"
 command = "make gate-reset-proof"
 says = "gate_reset_proof: FAIL"
 
 [[fault]]
 patch = "tests/faults/lite_phase_through_reset.patch"
+build = "make eco-sources"
 fails = "bench"
 
 # A macro gate held open changes no result, only power, so the testbench
 # catches it through the assertion on each gated clock's enable.
 [[fault]]
 patch = "tests/faults/macro_gate_open.patch"
+build = "make eco-sources"
 fails = "bench"
 
 # The lite reset entry bench is an extra bench, which the bench check does
@@ -88,14 +95,37 @@ fails = "bench"
 [[fault]]
 name = "short_reset_reopens"
 patch = "tests/faults/short_reset_reopens.patch"
+build = "make eco-sources"
 command = "make lite-reset-entry"
 says = "lite_reset_entry: FAIL"
 
 [[fault]]
 name = "status_clear_twice"
 patch = "tests/faults/status_clear_twice.patch"
+build = "make eco-sources"
 command = "make lite-reset-entry"
 says = "lite_reset_entry: FAIL"
+
+# The mend of release 1.6 undone in part, in the patch that make applies to
+# the copy: the slope port's ready without the reset, and each of the two
+# widenings of the exponent rule.
+[[fault]]
+name = "slope_ready_through_reset"
+patch = "tests/faults/slope_ready_through_reset.patch"
+build = "make eco-sources"
+fails = "bench"
+
+[[fault]]
+name = "frame_end_widening_lost"
+patch = "tests/faults/frame_end_widening_lost.patch"
+build = "make eco-sources"
+fails = "bench"
+
+[[fault]]
+name = "pass_widening_lost"
+patch = "tests/faults/pass_widening_lost.patch"
+build = "make eco-sources"
+fails = "bench"
 
 # The own checks run with the layout databases marked old (make -o), so that
 # a copy whose sources look newer than its build never redoes a stage.
@@ -120,8 +150,8 @@ command = "make -o build/huntsman_wfr/floorplan/huntsman_wfr.odb -o build/huntsm
 says = "design_figures: FAIL"
 needs = ["build/huntsman_wfr/floorplan/huntsman_wfr.def", "build/huntsman_wfr/place/huntsman_wfr.def", "build/huntsman_wfr/final/huntsman_wfr.def"]
 
-# Targets that the sign-off measures. Power is held at what release 1.3
-# reaches (64.0 mW), so that a regression shows. The standard-cell area, the
+# Targets that the sign-off measures. Power is held near what release 1.3
+# reached (64.0 mW), so that a regression shows. The standard-cell area, the
 # repair and hold buffers and the spare groups are own checks (make
 # recovery-figures and make spare-cells).
 [[goal]]

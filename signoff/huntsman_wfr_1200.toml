@@ -1,6 +1,7 @@
-# Huntsman-WFR release 1.5, the 1,200 MHz grade: release 1.4's patched sources
-# laid out afresh; the grade's limits are included. make writes the design
-# description and both modes' constraints at the grade's period (mk/grade.mk).
+# Huntsman-WFR release 1.6, the 1,200 MHz grade: the patched sources of the
+# 1,100 MHz grade laid out afresh; the grade's limits are included. make
+# writes the design description and both modes' constraints at the grade's
+# period (mk/grade.mk).
 include = "signoff/huntsman_wfr_1200.limits.toml"
 design = "build/huntsman_wfr_1200/src/design.json"
 
