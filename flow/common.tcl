@@ -188,13 +188,19 @@ proc read_constraints {sdc args} {
 # placement, and at 833 ps the repair took the target for out of reach and
 # left the real paths short (release 1.6), so the gates keep the case
 # analysis of scan_en at their enable pins. The shift mode times them.
-proc hold_scan_outputs {} {
+proc hold_scan_outputs {{hold 1}} {
     if {abs([get_property [get_clocks core_clk] period] - 10000) < 0.01} {
         return
     }
     set gates [get_cells -quiet scan_out_gate_*]
-    if {[llength $gates] > 0} {
-        set_case_analysis 0 [get_pins -of_objects $gates -filter "direction == input && name == B"]
+    if {[llength $gates] == 0} {
+        return
+    }
+    set pins [get_pins -of_objects $gates -filter "direction == input && name == B"]
+    if {$hold} {
+        set_case_analysis 0 $pins
+    } else {
+        unset_case_analysis $pins
     }
 }
 

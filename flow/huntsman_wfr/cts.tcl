@@ -15,7 +15,11 @@ set block [ord::get_db_block]
 #
 # Every port that switches needs a buffer of its own between the pin and
 # the logic, and placement leaves some ports straight on a gate or register.
+# The scan outputs are constant under the functional case analysis, which
+# buffer_ports passes over, so it is lifted from them for this step.
+hold_scan_outputs 0
 buffer_ports -buffer_cell $port_buffer
+hold_scan_outputs
 
 # root gates
 #

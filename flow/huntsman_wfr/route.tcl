@@ -30,7 +30,6 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $setup_margin
-    repair_hold $hold_margin
     detailed_placement
     global_route -end_incremental -congestion_report_file $results_dir/route/congestion_repaired.rpt
     estimate_parasitics -global_routing
@@ -40,6 +39,13 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
         break
     }
 }
+
+# hold on global routes, once the setup rounds are done
+global_route -start_incremental
+repair_hold $route_hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $results_dir/route/congestion_repaired.rpt
+estimate_parasitics -global_routing
 check_placement -verbose
 
 # Detailed routing starts only once the global routes come near timing.

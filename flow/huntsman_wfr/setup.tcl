@@ -147,6 +147,13 @@ set route_retry_reach 3.0
 # repair's estimate and at -33.0 ps on its new routes (a macro write path
 # whose hold buffers took detours), so a third round repairs on those.
 set route_repair_rounds 3
+# Hold repair on global routes runs once, after the setup rounds, and
+# without padding of ends that meet hold narrowly: the ECO stage repairs
+# hold to its own target on the extracted layout. Run in every round and
+# padded, it put 858 hold buffers on paths that the later rounds changed at
+# 833 ps, and 1,023 hold buffers took release 1.6's 1,100 MHz layout to
+# 9,005 repair and hold buffers against its limit of 9,000.
+set route_hold_margin -0.1
 
 # ECO
 set eco_vt_rounds 4
