@@ -192,8 +192,15 @@ ci: model-test
 	$(MAKE) gate-reset-proof gate-reset-proof-fails
 	$(MAKE) reset-x-sim-rtl reset-x-sim-fails
 	$(MAKE) ci-flow
-	$(MAKE) ECO_INNER=1 SYNTH_DIR=$(ECO_SYNTH) SYNTH_RTL="$(ECO_RTL)" $(PLACED_EQUIVALENCE)
+	$(MAKE) placed-equivalence
 	$(MAKE) grade-ci
+
+# The placed netlist against the patched RTL, with the patched copy's
+# synthesis as the reference's guide. The copy's file list is read when
+# this runs, after make eco-sources has written it.
+.PHONY: placed-equivalence
+placed-equivalence: $(PLACED_NETLIST)
+	$(MAKE) ECO_INNER=1 SYNTH_DIR=$(ECO_SYNTH) SYNTH_RTL="$(ECO_RTL)" $(PLACED_EQUIVALENCE)
 
 # the project's own checks
 include mk/checks.mk
