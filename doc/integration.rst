@@ -11,26 +11,37 @@ Huntsman-WFR arithmetic. These notes are written for the top level, which
 places six copies of the block, and cover what it has to provide and what it
 gets.
 
-Figures from the layout are release 1.3's, from its release runs, d40dc63
-(run record Release 1.3), except where the text names another release.
-Release 1.4 changes four nets in metal and no figure of these notes by more
-than 0.1 ps (run record Release 1.4). Figures of the project's own checks
-name the check. The 1,200 MHz grade's figures are in section Speed grades
-and its run record Release 1.5.
+The current release is 1.6 at both grades. Its layouts are new, and their
+figures are in the README and the run record Release 1.6. The other figures
+from the layout in these notes are release 1.3's, from its release runs,
+d40dc63 (run record Release 1.3), except where the text names another
+release, and were not measured again on release 1.6. Figures of the
+project's own checks name the check.
 
 Views
 -----
 
-The current views are those of release 1.4. ``make eco-views`` collects
-them in ``build/huntsman_wfr_eco/handoff/`` with a ``MANIFEST.rst`` that
-names the release, each file's corner or mode, the commit and the log of
-the session that wrote it; ``make views`` collects release 1.3's in
-``build/huntsman_wfr/handoff/``. ``make grade-views`` collects the 1,200 MHz
-grade's in ``build/huntsman_wfr_1200/handoff/``, with a manifest that names
-release 1.5. ``make signoff`` rebuilds the three layouts from a clean
-checkout, collects the views, runs the sign-off command and the project's
-own checks on each, the three view checks among them, and fails if any of
-them fails.
+The current views are those of release 1.6. ``make views`` collects the
+1,100 MHz grade's in ``build/huntsman_wfr/handoff/`` with a
+``MANIFEST.rst`` that names the release and grade, each file's corner or
+mode, the commit and the log of the session that wrote it, and ``make
+grade-views`` collects the 1,200 MHz grade's in
+``build/huntsman_wfr_1200/handoff/``. ``make signoff`` rebuilds both
+layouts from a clean checkout, collects the views, runs the sign-off
+command and the project's own checks on each, the three view checks among
+them, and fails if any of them fails.
+
+Release 1.6 changes the function at two ports against releases 1.4 and
+1.5. ``s_axis_tready`` is low from the edge at which a core reset acts
+(edge 3 after ``rst_n`` falls), so a slope beat offered then is held
+through the reset, where releases 1.4 and 1.5 took and dropped it and then
+discarded the next frame. After a frame that saturates, the exponents are
+widened, so SAT_COUNT and the phase of the frames after a step differ from
+releases 1.4 and 1.5 (Huntsman-WFR arithmetic, section Write sites and
+exponents). Both grades are laid out afresh from the same netlist, in
+release 1.4's outline and pins, and every view must replace release 1.4's
+and 1.5's. The port timing budgets, clocks, resets, scan ports and SDC are
+unchanged.
 
 Release 1.4 is a metal-only ECO on release 1.3: one spare AO22 now holds
 the AXI4-Lite clock's divider gate open one cycle later after some resets,
@@ -149,21 +160,22 @@ run time, outside the repository, and with it the written shift SDC gives
 Speed grades
 ------------
 
-The block comes in two speed grades of the same function (release 1.4's)
-and the same abstract. The 1,200 MHz grade (release 1.5, level
-``huntsman_wfr_1200``) is laid out afresh for a core clock of 833 ps. Its
-LEF equals release 1.4's (``make lef-equal`` against it), so the outline,
-pins, layers and obstructions are the same and the top level can place
-either grade in the same site. What the top level must take from the grade
-is its clock period and its own views.
+The block comes in two speed grades of the same function (release 1.6's)
+and the same abstract. The 1,100 MHz grade (level ``huntsman_wfr``) is laid
+out for a core clock of 909 ps and the 1,200 MHz grade (level
+``huntsman_wfr_1200``) for 833 ps. The 1,200 MHz grade's LEF equals the
+1,100 MHz grade's (``make lef-equal`` against it), so the outline, pins,
+layers and obstructions are the same and the top level can place either
+grade in the same site. What the top level must take from the grade is its
+clock period and its own views.
 
 .. list-table:: What differs between the grades
    :header-rows: 1
    :widths: 34 33 33
 
    * - Item
-     - 1,100 MHz (release 1.4)
-     - 1,200 MHz (release 1.5)
+     - 1,100 MHz (release 1.6)
+     - 1,200 MHz (release 1.6)
    * - ``clk`` period, AXI4-Lite clock
      - 909 ps, 1,818 ps
      - 833 ps, 1,666 ps
@@ -174,10 +186,10 @@ is its clock period and its own views.
      - 364, 455 and 1,000 ps
      - the same
    * - LEF, pins, outline
-     - release 1.3's
-     - equal to release 1.4's
+     - pins and outline of release 1.2 (``make pins-equal``)
+     - equal to the 1,100 MHz grade's
    * - GDS, netlists, SPEF, Liberty, SDC
-     - ``build/huntsman_wfr_eco/handoff/``
+     - ``build/huntsman_wfr/handoff/``, from ``make views``
      - ``build/huntsman_wfr_1200/handoff/``, from ``make grade-views``
    * - frame latency, four iterations (27,966 cycles)
      - 25.42 us
@@ -187,11 +199,11 @@ is its clock period and its own views.
      - 28.90 us, within it
    * - power, workload at SS
      - 64.0 mW
-     - 68.0 mW
+     - 68.1 mW
 
 The frame latencies come from ``make frame-latency``, which runs the
 testbench's workload at four iterations and the workload's first three
-frames at five, on release 1.4's patched RTL, and takes the worst frame of
+frames at five, on the patched RTL, and takes the worst frame of
 each; cycles don't depend on the period. The 1,200 MHz grade was signed off
 at 833 ps only. Its Liberty views give the grade's own clock-to-output and
 setup times at the ports, which the top level must time with, and its SDC

@@ -1240,7 +1240,7 @@ flop, is on the group's tie net ``spare_<group>_tie``, so the spare gates hold
 constant values. The gates, the tie cells and the tie nets are set dont_touch
 when the groups are placed, which keeps repair from resizing, buffering or
 removing them. Repair reports each tie as a constant output that dont_touch
-keeps as it is (RSZ-9918). The flops become dont_touch once the chains are
+keeps as it is. The flops become dont_touch once the chains are
 stitched. The clock tree stage frees them while the tree builder connects
 their clock pins and the chains are stitched again by clock leaf, since the
 builder stops with ODB-0370 on a dont_touch sink, and protects them again
@@ -1593,6 +1593,13 @@ limit fanout). At 24 the scan enable's tree alone took 1,046 buffers for its
 
 Speed grade of 1,200 MHz
 ------------------------
+
+From release 1.6 both grades are laid out afresh from one netlist, the
+synthesis of release 1.3's RTL with the patches of releases 1.4 and 1.6,
+with the same scripts, the 1,100 MHz grade at 909 ps and the 1,200 MHz
+grade at 833 ps. The 1,200 MHz grade's abstract is held equal to the 1,100
+MHz grade's. The section below was written for release 1.5, whose 1,100 MHz
+grade was release 1.4, and its figures are release 1.5's.
 
 Release 1.5 is a faster grade of release 1.4. It has the same function, the
 patched sources of release 1.4 and their synthesis, laid out afresh with the

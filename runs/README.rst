@@ -47,6 +47,19 @@ release-1.5, record 1 (d279fbc)   sign-off     +16.1  0      +13.4  0          0
 release-1.5, record (d279fbc)     sign-off     +16.1  0      +13.4  0          0     12,760   95,072
 release-1.5 (43eb437)             sign-off     +16.1  0      +13.4  0          0     12,760   95,072
 release-1.5, --release (43eb437)  sign-off     +16.1  0      +13.4  0          0     12,760   95,072
+release-1.6, 1,100 attempt 1      global route -33.0  n/a    n/a    n/a        n/a   n/a      n/a
+release-1.6, 1,200 attempt 1      global route -54.1  n/a    n/a    n/a        n/a   n/a      n/a
+release-1.6, 1,100 attempt 3      sign-off     +15.6  0      +12.7  0          0     12,650   94,098
+release-1.6, 1,200 attempt 3      final        +14.0  0      +13.3  0          0     12,935   97,133
+release-1.6, 1,200 attempt 4      final        +15.6  0      +13.3  0          0     12,935   97,133
+release-1.6, 1,100 attempt 4      final        +16.2  0      +13.4  0          0     12,566   94,502
+release-1.6, 1,200 attempt 5      final        +15.6  0      +13.3  0          0     12,896   96,920
+release-1.6, 1,200 trial -15 ps   global route -40.3  n/a    n/a    n/a        n/a   n/a      n/a
+release-1.6, 1,200 trial no buf   global route -47.5  n/a    n/a    n/a        n/a   n/a      n/a
+release-1.6, 1,200 attempt 6      final        +16.3  0      +13.1  0          0     12,847   96,282
+release-1.6, 1,100 attempt 5      final        +16.8  0      +13.0  0          0     12,617   94,452
+release-1.6, 1,100 rec (05a279a)  sign-off     +16.9  0      +13.0  0          0     12,617   94,452
+release-1.6, 1,200 rec (05a279a)  sign-off     +16.3  0      +13.1  0          0     12,847   96,282
 ================================= ============ ====== ====== ====== ========== ===== ======== ========
 
 Records: synth-1-lanes.rst (the lane count), layout-1-first-pass.rst (the
@@ -72,5 +85,10 @@ release 1.1's ECO figures), and release-1.5.rst (the 1,200 MHz grade:
 attempt 1 kept release 1.4's settings at 833 ps, attempt 2 swapped to SLVT
 below the ECO stage's target, attempts 3 and 4 tried the tree for finding
 M5 and were stopped after it; the first recording run failed only on its
-faults, which could not copy the project to a full disk). Synthesis
+faults, which could not copy the project to a full disk), and
+release-1.6.rst (the mend of the slope port and the exponent rule, laid out
+at both grades: attempts 1 stopped at global routes, where a path that only
+the flow timed hid the real ones at 833 ps; attempts 3 to 6 closed the
+scan outputs' timing, port buffers, the swap's rounds and the buffer
+limits, and two trials at 833 ps were stopped at global routes). Synthesis
 slack is the synthesis estimate; ECO final is the ECO stage's own report.
