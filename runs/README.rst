@@ -60,6 +60,8 @@ release-1.6, 1,200 attempt 6      final        +16.3  0      +13.1  0          0
 release-1.6, 1,100 attempt 5      final        +16.8  0      +13.0  0          0     12,617   94,452
 release-1.6, 1,100 rec (05a279a)  sign-off     +16.9  0      +13.0  0          0     12,617   94,452
 release-1.6, 1,200 rec (05a279a)  sign-off     +16.3  0      +13.1  0          0     12,847   96,282
+release-1.6, 1,100 rel (f31e120)  sign-off     +16.9  0      +13.0  0          0     12,617   94,452
+release-1.6, 1,200 rel (f31e120)  sign-off     +16.3  0      +13.1  0          0     12,847   96,282
 ================================= ============ ====== ====== ====== ========== ===== ======== ========
 
 Records: synth-1-lanes.rst (the lane count), layout-1-first-pass.rst (the

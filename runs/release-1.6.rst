@@ -306,8 +306,24 @@ and ``runs/release-1.6-congestion.png`` at 1,100 MHz,
 ``runs/release-1.6-1200-layout.png`` and ``runs/release-1.6-1200-congestion.png``
 at 1,200 MHz.
 
-``--release`` on both levels runs on the release commit, which adds this
-record; its results follow in the next commit of this record.
+``--release`` ran on both levels in the same clone at the release commit
+f31e120, which adds the recorded figures, this record and the documents to
+05a279a, with an empty HOME. Both gave SIGNOFF PASS with nothing open,
+30 checks passed at each level, the record check among them (17 of 17
+figures within 2% at each level), in 38 min at 1,100 MHz and 32 min at 1,200
+MHz::
+
+    SIGNOFF PASS huntsman_wfr: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS huntsman_wfr_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+CI (``.ci/run``) on a clean clone of f31e120 with an empty HOME passed in
+21 min 1 s: model tests 15 of 15, the function checks on the patched copy
+(lock N/A outside the shared folder; design, bench, coverage, mutants
+PASS), the lite reset entry bench and its fault run, the reset proof and
+run with their fault runs, the 1,100 MHz flow through placement with
+``--early`` and the floorplan check, the placed netlist EQUIVALENT to the
+patched RTL, and the 1,200 MHz grade's placement with ``--early`` and the
+floorplan check.
 
 What was run and what was not
 -----------------------------

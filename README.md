@@ -21,8 +21,8 @@ path; the plan's section Floorplan gives the key).
 
 | release | grade | verdict | commit | record |
 |---|---|---|---|---|
-| 1.6 | 1,100 MHz (`huntsman_wfr`, core clock 909 ps) | SIGNOFF PASS | 05a279a | `runs/release-1.6.rst` |
-| 1.6 | 1,200 MHz (`huntsman_wfr_1200`, core clock 833 ps) | SIGNOFF PASS | 05a279a | `runs/release-1.6.rst` |
+| 1.6 | 1,100 MHz (`huntsman_wfr`, core clock 909 ps) | SIGNOFF PASS | f31e120 | `runs/release-1.6.rst` |
+| 1.6 | 1,200 MHz (`huntsman_wfr_1200`, core clock 833 ps) | SIGNOFF PASS | f31e120 | `runs/release-1.6.rst` |
 
 Release 1.6 mends two faults of the function that releases 1.4 and 1.5
 share, and lays the mended function out afresh at both grades in release
@@ -45,8 +45,10 @@ releases' own, at SS (0.63 V, 100 C) with 5% OCV, hold also at FF. Where a
 limit differs between the grades, the 1,200 MHz grade's is given second.
 Release 1.6's figures come from `make signoff` in a clean clone of 05a279a,
 which recorded both levels (`--record`), gave SIGNOFF PASS at both and ran
-every own check with status 0; the recorded figures are committed in the
-release commit that the status table names.
+every own check with status 0. The release commit f31e120 adds the
+recorded figures and the documents, and `--release` on both levels in the
+same clone at f31e120 gave SIGNOFF PASS with nothing open (30 checks passed
+at each level) and the same figures.
 
 | target | limit | 1,100 MHz | 1,200 MHz |
 |---|---|---|---|
