@@ -86,32 +86,53 @@ rest of its sites and keeps no exponent for them. That is 16 setup exponents
 and 16 x 7 + 1 iteration exponents, 129 in all, each 4 bits. The intake holds
 the exponent of b and the sequencer the other 128.
 
-A site narrows with the exponent ``s`` that it holds when it runs, or with
-``min(s + 3, 15)`` when a narrowing of an earlier pass of the same frame has
-saturated, the intake's included. The narrowings of the site's own pass do not
-count here, so F2.r does not see the x narrowing of its own F2. Readers of the
-vector use the exponent that it was written with. While the site runs it
-tracks ``M``, the largest magnitude ``|v|`` of the values it narrows at active
-points. When it ends, its exponent becomes
+While a site runs it tracks ``M``, the largest magnitude ``|v|`` of the
+values it narrows at active points. When it ends, its exponent becomes
 
-``s_new = s_old`` if ``M = 0``, else ``clamp(bitlen(M) - 14, 0, 15)``
+``s_new = s_old`` if ``M = 0``, else ``clamp(bitlen(M) - h, 0, 15)``
 
 where ``bitlen(M)`` is the number of bits of ``M`` (``bitlen(1) = 1``). The
-headroom of 14 bits leaves a factor of two to four, so a frame a little larger
-than the one before does not saturate.
+headroom ``h`` is 14 bits at every site but intake.b, whose 11 are explained
+under Slope intake. Fourteen bits leave a factor of two to four, so a frame a
+little larger than the one before does not saturate. The new exponent serves
+the same site in the next frame, so each iteration number learns from the same
+iteration of the frame before. Iterations that a frame does not run keep the
+exponents of the last frame that ran them.
 
-At the end of a frame whose SAT_COUNT is above 0, the output pass's
-saturations included, every site that learned in that frame (``M`` not 0),
-intake.b included, adds 3 to its new exponent, to at most 15. A site's own
-``M`` is taken before the clamp and is exact, but in a saturating frame the
-passes after a clamp see clamped values, and x can end the frame further from
-the solution than it started. The next frame's values can then be many times
-those that any site saw, F0.r's first of all, and the three bits (a factor of
-16 to 32) cover that.
+A learned exponent fits a frame like the one it was learned from, but a pass's
+values follow the residual that feeds it, and after a step the residual can be
+thousands of times that of the settled frame before. So every site has a floor
+taken from the frame's *lead*, and narrows at ``max(s, clamp(f, 0, 15))``.
+The lead ``l`` is a bit length. Each frame starts with ``l = bitlen(M)`` of
+intake.b, and F0.r and every F2.r set ``l`` to ``bitlen(M)`` of their own values
+when they end. A pass takes its floor ``f`` from the lead that holds when it
+starts:
 
-The new exponent serves the same site in the next frame, so each iteration
-number learns from the same iteration of the frame before. The narrowing of x
-in F2 and in the output pass counts its saturations but is not a site.
+================== ===================================================
+site               f
+================== ===================================================
+F0.r               ``max(l, s_b + 11) - 14``, where ``s_b`` is the
+                   exponent that b was narrowed with
+F2.r               ``l - 14``
+F3.Cb32            ``l + 3 - 15``
+D32.Cb16           ``l + 5 - 15``
+every other site   ``l + 7 - 15``
+================== ===================================================
+
+A floor of ``l + g - 15`` leaves room for values of up to ``2^g`` times the lead.
+Each restriction carries a factor of four, so for a smooth residual Cb32, Cb16
+and Cb8 come to about 4, 16 and 64 times r, and the sweeps, the way up, z and
+p stay near Ce8's size. On the model their largest values lie 2, 4 and 6 bits
+above the lead (p up to 8 when beta is large, where p's own exponent covers
+it), and the gains 3, 5 and 7 keep one bit more. F0's r is b less ``A x``, and
+``A x`` is about the previous frame's b, whose length ``s_b + 11`` bounds, so
+its floor leaves room for twice the larger of the two. F2.r leaves room for
+twice the residual before it. The floors also cover the iterations that the
+last frame did not run. In a steady frame the floors lie mostly below the
+learned exponents. Where a floor lies above, the pass keeps fewer bits of its
+values than the learned exponent would have kept, and that is the cost of the
+rule (see below). The narrowing of x in F2 and in the output pass counts its
+saturations but is not a site and has no floor.
 
 After a core reset every exponent is 7. Values of magnitude 64 or less then
 narrow to zero, so the first frame after a reset converges more slowly than
@@ -119,30 +140,37 @@ later ones, and a very small input can come out flat for the first few frames.
 F0 is skipped in that frame, so F0.r still narrows at 7 in the second frame. In
 the model test ``test_frames_after_reset`` (workload frames 0 to 2 from a
 reset), the residual of frame 0 falls from 102,250 to 14,718 internal units
-over four iterations, against 1,724 with exponents learned from the same frame,
-and its phase differs from that solve by up to 166 LSB. Frame 1 differs by up
-to 40 LSB, and from frame 2 on the phase must lie within 8 LSB of it. A uniform
+over four iterations, against 1,836 with exponents learned from the same frame,
+and its phase differs from that solve by up to 165 LSB. Frame 1 differs by up
+to 39 LSB, and from frame 2 on the phase must lie within 8 LSB of it. A uniform
 tilt of sx = 2 comes out flat in frames 0 to 2 after a reset and within 4 LSB
 of its ramp from frame 4 (``test_small_tilt``).
 
-Recovery from a step. A frame whose values are up to 16 times those its
-exponents were learned from saturates, because the headroom is only two to
-four. At four to eight iterations, and while the same arithmetic solved
-without the clamp of ``sat16`` keeps every phase point within x's range
-(-32,768 to 32,767), the block must recover from such a step within two
-frames: the next frame must have no saturation event, and from the second
-frame after the step on every phase point must lie within 32 LSB of that
-unclamped solve. At one to three iterations the next frame must still have no
-saturation event, but the phase can take more frames to come within 32 LSB,
-because each frame then removes less of what the step frame's clamps left in
-x. Iterations that a frame does not run keep the exponents of the last frame
-that ran them, and the same bound holds when the count goes from 8 to 4 and
-back. The model test ``test_step_recovery`` checks this on a step of 16 at 4
-and at 8 iterations, on the count change, and on a cosine phase of 1,400 LSB
-along x (``cosine_frame`` in the case generator) with a step of 16 at 4
-iterations and of 12 at 8. There the step frame saturates only in the setup
-V-cycle's D32.Cb16 (216 events at 4 iterations, 180 at 8), every later pass of
-it narrows three bits wider, and the next frame has none.
+Recovery from a step. The block must recover within two frames from a frame
+whose slopes are up to 16 times those of the frame that its exponents were
+learned from, at every iteration count from 1 to 8 and when the count goes
+from 8 to 4 and back, while the same arithmetic solved without the clamp of
+``sat16`` keeps every phase point within x's range (-32,768 to 32,767). The
+next frame must have no saturation event, and from the second frame after the
+step on every phase point must lie within 32 LSB of that unclamped solve. With
+the floors, such a step does not saturate even in the step frame, and the
+clamped and unclamped solves stay equal bit for bit. The model test
+``test_step_recovery`` checks steps of 16 on screens and on a cosine phase of
+1,400 LSB (``cosine_frame`` in the case generator) at 1, 2, 4 and 8
+iterations, cosine phases of 1,086 to 1,793 LSB with half periods of 8 to 12
+columns along x and along y with steps of 8 to 16 at 2, 6 and 8 iterations,
+and the count going from 8 to 4 and back. ``tests/model/step_search.py`` runs
+24,000 random cases of cosines and screens with steps of 2 to 16 at every
+count and over the count change, and no case in the promise misses.
+
+What the rule costs. Against the same arithmetic with every exponent 0 and no
+clamp, which keeps every bit, ``tests/model/floor_cost.py`` finds the workload
+screens (1,700 LSB) within 2 to 4 LSB and the small screens (16 LSB) within 2
+to 5 LSB at 1 to 8 iterations, as with exponents that are learned alone. Large
+screens (15,000 LSB with a tilt of 40 and 25 LSB) lose more, up to 54 LSB at
+one iteration and 25 LSB at four to eight, against 2 to 6 LSB for learned
+exponents alone. There b keeps three bits fewer, and the floors of the coarse
+passes lie above what the rough residual of a steady frame needs.
 
 Operators
 ---------
@@ -200,7 +228,10 @@ writes ``b = narrow(G * 16, s_b)`` into the r banks for all 64 rows (zeros at
 inactive points), where ``s_b`` is the exponent of the site intake.b. These
 saturations count too. The site learns from ``M``, the largest ``|16 G|`` of the
 frame, like the others, and only a frame that the intake completes updates it.
-Because ``|G| < 2^19``, ``s_b`` is at most 9, and at 9 no b can saturate. A
+It keeps 11 bits of headroom, not 14, which is room for exactly 16 times the
+frame. ``16 G`` is a multiple of 16, so a largest ``M`` of ``L`` bits is at most
+``2^L - 16``, and 16 times that narrows at ``L - 11`` to at most 32,767. Because
+``|G| < 2^19``, ``s_b`` is at most 12, and at 9 or above no b can saturate. A
 frame dropped for its framing changes neither ``s_b`` nor the count of the next
 frame.
 

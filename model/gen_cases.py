@@ -138,8 +138,13 @@ def sequences():
     quiet = screen_frames(7, 1, 300, drift=(0, 0))[0]
     loud = 16 * quiet
 
-    # a phase whose step saturates F0 in the frame after it, at 4 and 8 iterations
+    # cosine phases and steps of 12 to 16 times their slopes
     cosine = cosine_frame()
+    # These three steps saturated in the frame after the step while a
+    # saturation widened the exponents by a fixed three.
+    short_cosine = cosine_frame(1086, 12)
+    steep_cosine = cosine_frame(1793, 8)
+    narrow_cosine = cosine_frame(1535, 11)
     return {
         "workload": [(slopes, 4, f == 0) for f, slopes in enumerate(workload)],
         "iters": [(slopes, count, f == 0) for f, (slopes, count) in enumerate(zip(iterations, (1, 8, 4, 2)))],
@@ -152,6 +157,10 @@ def sequences():
                   (loud, 8, False), (loud, 8, False)],
         "recovery": [(cosine, 4, True), (cosine, 4, False)] + [(16 * cosine, 4, False)] * 3,
         "recovery_8": [(cosine, 8, True), (cosine, 8, False)] + [(12 * cosine, 8, False)] * 3,
+        "recovery_6": [(short_cosine, 6, True), (short_cosine, 6, False)] + [(13 * short_cosine, 6, False)] * 3,
+        "recovery_mix": [(steep_cosine, 8, True), (steep_cosine, 8, False)]
+                        + [(15 * steep_cosine, count, False) for count in (4, 8, 4)],
+        "recovery_2": [(narrow_cosine, 2, True), (narrow_cosine, 2, False)] + [(16 * narrow_cosine, 2, False)] * 3,
     }
 
 

@@ -24,11 +24,15 @@ PHASE_BEATS = 488
 X_EXPONENT = 4
 RESET_EXPONENT = 7
 MAX_ITERATIONS = 8
-# A new exponent leaves bitlen(M) - HEADROOM bits. A site that runs after a
-# saturation of its frame narrows WIDENING bits higher, and every site that
-# learned in a frame that saturated starts the next frame WIDENING higher.
+# A new exponent leaves bitlen(M) - HEADROOM bits, b's B_HEADROOM, which is
+# room for exactly 16 times the frame that it learned from.
 HEADROOM = 14
-WIDENING = 3
+B_HEADROOM = 11
+# Floors under a site's exponent, from the length of the frame's lead (b, then
+# the newest residual): a pass after the lead narrows at no less than
+# lead + gain - 15, F0.r and F2.r at no less than their lead - 14.
+LEAD_GAIN = {"F3": 3, "D32": 5}
+OTHER_GAIN = 7
 SWEEPS = 8
 PISTON_NUMERATOR = 4509
 COARSE_BASE = {32: 0, 16: 128, 8: 160}
@@ -243,7 +247,6 @@ class FrameResult:
         self.iterations = []
         self.residual_norms = []
         self.saturations = 0
-        self.learned = set()
         self.intake_saturations = 0
         self.output_saturations = 0
         self.skipped_f0 = False
@@ -258,8 +261,9 @@ class WfrModel:
     """Solver state across frames: x, the 129 exponents and the F0 skip."""
 
     def __init__(self, shared_exponents=False, clamp=True):
-        # Test only: one exponent per pass and vector, updated at every run,
-        # which is the rule that saturated in the first iteration of each frame.
+        # Test only: one exponent per pass and vector, updated at every run and
+        # without the floors, which is the rule that saturated in the first
+        # iteration of each frame.
         self.shared_exponents = shared_exponents
         # Test only: without the clamp, mantissas keep every bit, which gives
         # the unsaturated solve that a saturating frame is measured against.
@@ -275,6 +279,7 @@ class WfrModel:
             for name in ITERATION_SITES if k < MAX_ITERATIONS else LAST_ITERATION_SITES:
                 self.exponents[self._key(name, k)] = RESET_EXPONENT
         self.skip_f0 = True
+        self.lead = 0
 
     def _key(self, name, k):
         return name if self.shared_exponents else (name, k)
@@ -286,22 +291,25 @@ class WfrModel:
     def _narrow(self, value, shift):
         return self._sat16(rne_shift(value, shift))
 
-    def _site(self, name, k, level, value, vector, buffer=0, saturated_before=None):
+    def _site(self, name, k, level, value, vector, buffer=0, floor=None, headroom=HEADROOM, lead=False):
         key = self._key(name, k)
         held = self.exponents[key]
-        if saturated_before is None:
-            saturated_before = self.result.saturations > 0
-        exponent = min(held + WIDENING, 15) if saturated_before else held
+        if self.shared_exponents:
+            floor = 0
+        elif floor is None:
+            floor = self.lead + LEAD_GAIN.get(name.split(".")[0], OTHER_GAIN) - 15
+        exponent = max(held, min(max(floor, 0), 15))
         value = np.where(MASK[level], value, 0)
         largest = int(np.max(np.abs(value)))
         mantissa, saturated = self._narrow(value, exponent)
         if largest:
-            self.exponents[key] = min(max(largest.bit_length() - HEADROOM, 0), 15)
-            self.result.learned.add(key)
+            self.exponents[key] = min(max(largest.bit_length() - headroom, 0), 15)
+        if lead:
+            self.lead = largest.bit_length()
         self.result.saturations += saturated
         self.result.passes.append({
             "site": name, "k": k, "level": level, "vector": vector, "buffer": buffer,
-            "exponent": exponent, "largest": largest, "next": self.exponents[key],
+            "exponent": exponent, "floor": floor, "largest": largest, "next": self.exponents[key],
             "saturations": saturated, "mantissa": mantissa})
         return Vector(mantissa, exponent)
 
@@ -343,7 +351,10 @@ class WfrModel:
         g[0:60, 1:61] += v
         g[1:61, 0:60] -= v
         assert np.max(np.abs(g)) < 1 << 19
-        b = self._site("intake.b", 0, 64, g * 16, "r")
+        used = self.exponents[self._key("intake.b", 0)]
+        b = self._site("intake.b", 0, 64, g * 16, "r", floor=0, headroom=B_HEADROOM, lead=True)
+        # F0's r is b - A x, and A x is about the last frame's b
+        self.f0_floor = max(self.lead, used + B_HEADROOM) - 14
         return b, self.result.passes[-1]["saturations"]
 
     def run_frame(self, slopes, iterations):
@@ -362,7 +373,7 @@ class WfrModel:
             r = Vector(b.mantissa.copy(), b.exponent)
             result.skipped_f0 = True
         else:
-            r = self._site("F0.r", 0, 64, b.internal() - stencil16(self.x, 64), "r")
+            r = self._site("F0.r", 0, 64, b.internal() - stencil16(self.x, 64), "r", floor=self.f0_floor, lead=True)
         self.skip_f0 = False
 
         # The report follows r as stored, which is not b - A x once x rounds.
@@ -386,7 +397,6 @@ class WfrModel:
             step.update(pq=pq, alpha=alpha, alpha_exponent=alpha_exponent, p_exponent=p.exponent)
 
             # F2, whose x narrowing has no site but counts its saturations
-            saturated_before = result.saturations > 0
             tx = scale(alpha * p.mantissa, alpha_exponent + p.exponent)
             tq = scale(alpha * q16, alpha_exponent + p.exponent - 4)
             x, saturated = self._narrow(np.where(mask, (self.x << X_EXPONENT) + tx, 0), X_EXPONENT)
@@ -394,7 +404,7 @@ class WfrModel:
             result.saturations += saturated
             step["x_saturations"] = saturated
             result.sum_x = int(np.sum(self.x))
-            r = self._site("F2.r", k, 64, r.internal() - tq, "r", saturated_before=saturated_before)
+            r = self._site("F2.r", k, 64, r.internal() - tq, "r", floor=self.lead - 14, lead=True)
             result.residual_norms.append(norm(r.mantissa, r.exponent))
             result.iterations.append(step)
             if k == iterations:
@@ -415,10 +425,6 @@ class WfrModel:
         result.saturations += saturated
         result.output_saturations = saturated
 
-        # exponents learned in a frame that saturated start the next one wider
-        if result.saturations:
-            for key in result.learned:
-                self.exponents[key] = min(self.exponents[key] + WIDENING, 15)
         result.phase = self.x.copy()
         result.beats = phase_beats(self.x)
         return result

@@ -1,12 +1,18 @@
 #!/usr/bin/env python3
-# Steps of 2 to 16 at 1 to 8 iterations on the model: python3 tests/model/step_search.py
-"""For each slope frame and step, two frames of the frame and four of the step,
-clamped and unclamped. A case misses when a frame after the step saturates, or
-when from the second frame after it a phase point lies over 32 LSB from the
-unclamped solve. Runs outside CI; about 10 minutes at 4 processes."""
+# Steps of 2 to 16 at 1 to 8 iterations on the model: python3 tests/model/step_search.py [CASES]
+"""Random cases, from a fixed seed, of a cosine phase (200 to 2,000 LSB, half
+period 7 to 60 columns, along x or y) or a smooth screen (200 to 2,000 LSB),
+two to six frames of it from a core reset, then three frames of a step of 2 to
+16 times its slopes. The count is fixed at 1 to 8 for a case, or goes from 8 to
+4 and back at the step. Each case runs clamped and unclamped. A case misses when
+the frame after the step saturates, or when the second frame after it lies more
+than 32 LSB from the unclamped solve at any phase point. A case whose unclamped
+solve leaves x's range, in F2 or in the output pass, is outside the promise and
+is counted apart. Runs outside CI; 24,000 cases take about 20 minutes at 14
+processes."""
 
-import math
 import os
+import random
 import sys
 from concurrent.futures import ProcessPoolExecutor
 
@@ -16,62 +22,99 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import gen_cases  # noqa: E402
 import wfr_model as wm  # noqa: E402
 
-STEPS = (2, 4, 8, 12, 16)
+CASES = 24000
+SEED = 36
+PROCESSES = int(os.environ.get("STEP_SEARCH_PROCESSES", "14"))
 TOLERANCE = 32
 
+# counts before the step, then in the step frame and the two after it
+COUNT_CHANGES = {"8, then 4, 8, 4": (8, [4, 8, 4]), "4, then 8, 4, 8": (4, [8, 4, 8]),
+                 "8, then 8, 4, 8": (8, [8, 4, 8])}
 
-def cosine(amplitude, half_period, axis):
-    frame = gen_cases.cosine_frame(amplitude, half_period)
+
+def slopes_of(kind, first, second, axis):
+    if kind == "screen":
+        return gen_cases.screen_frames(first, 1, second, tilt=(3, 2))[0]
+    frame = gen_cases.cosine_frame(first, second)
     if axis == 1:
         frame = np.stack([np.zeros_like(frame[:, :, 0]), frame[:, :, 0].T], axis=2)
     return frame
 
 
-def frames():
+def cases(count):
+    generator = random.Random(SEED)
     out = []
-    for amplitude, half_period, axis in ((1400, 30, 0), (700, 30, 1), (1400, 15, 0), (2000, 60, 1),
-                                         (300, 10, 0), (1000, 20, 1), (1900, 30, 1), (600, 7, 0)):
-        out.append(("cosine %d/%d/%s" % (amplitude, half_period, "xy"[axis]), cosine(amplitude, half_period, axis)))
-    for seed in (3, 5, 7):
-        for amplitude in (200, 1000, 1500):
-            out.append(("screen %d/%d" % (seed, amplitude), gen_cases.screen_frames(seed, 1, amplitude, tilt=(3, 2))[0]))
+    for _ in range(count):
+        if generator.random() < 0.8:
+            shape = ("cosine", generator.randint(200, 2000), generator.randint(7, 60), generator.randint(0, 1))
+        else:
+            shape = ("screen", generator.randint(1, 1000), generator.choice((200, 500, 1000, 1500, 2000)), 0)
+        before = generator.randint(2, 6)
+        step = generator.randint(2, 16)
+        if generator.random() < 0.5:
+            iterations = generator.randint(1, 8)
+            counts = ("%d" % iterations, [iterations] * (before + 3))
+        else:
+            name = generator.choice(sorted(COUNT_CHANGES))
+            held, after = COUNT_CHANGES[name]
+            counts = (name, [held] * before + after)
+        out.append((shape, before, step, counts))
     return out
 
 
-def run(job):
-    name, slopes, step, iterations = job
+def run(case):
+    shape, before, step, (count_name, counts) = case
+    slopes = slopes_of(*shape)
     clamped = wm.WfrModel()
     wide = wm.WfrModel(clamp=False)
     rows = []
-    for frame in [slopes] * 2 + [step * slopes] * 4:
+    outside = False
+    for frame, iterations in zip([slopes] * before + [step * slopes] * 3, counts):
         first = clamped.run_frame(frame, iterations)
         second = wide.run_frame(frame, iterations)
-        rows.append((first.saturations, int(np.max(np.abs(first.phase - second.phase))), int(np.max(np.abs(second.phase)))))
-    peak = max(row[2] for row in rows)
-    saturates = rows[3][0] > 0
-    far = any(row[0] > 0 or row[1] > TOLERANCE for row in rows[4:])
-    return name, step, iterations, peak, saturates, far
+        outside |= second.output_saturations > 0 or any(it["x_saturations"] for it in second.iterations)
+        rows.append((first.saturations, int(np.max(np.abs(first.phase - second.phase)))))
+    step_frame, next_frame, second_frame = rows[before:]
+    return case, outside, step_frame[0] > 0, next_frame[0] > 0, second_frame[1] > TOLERANCE, rows[before:]
 
 
-def main():
-    jobs = [(name, slopes, step, iterations) for name, slopes in frames() for step in STEPS for iterations in range(1, 9)]
-    counts = {}
-    with ProcessPoolExecutor(4) as pool:
-        for name, step, iterations, peak, saturates, far in pool.map(run, jobs, chunksize=4):
-            if peak > 32767:
-                print("%s, step %d, %d iterations: unclamped peak %d outside x's range, left out" % (name, step, iterations, peak))
+def describe(case):
+    (kind, first, second, axis), before, step, (count_name, _) = case
+    shape = ("cosine %d/%d along %s" % (first, second, "xy"[axis]) if kind == "cosine"
+             else "screen %d/%d" % (first, second))
+    return "%s, %d frames, step %d, count %s" % (shape, before, step, count_name)
+
+
+def main(argv):
+    count = int(argv[0]) if argv else CASES
+    totals = {}
+    with ProcessPoolExecutor(PROCESSES) as pool:
+        for case, outside, step_saturates, saturates, far, rows in pool.map(run, cases(count), chunksize=8):
+            count_name = case[3][0]
+            band = ("count from 8 to 4 and back" if count_name in COUNT_CHANGES
+                    else "1 to 3 iterations" if int(count_name) < 4 else "4 to 8 iterations")
+            if outside:
+                band = "outside x's range"
+            total = totals.setdefault(band, [0, 0, 0, 0])
+            total[0] += 1
+            if outside:
                 continue
-            band = "4 to 8" if iterations >= 4 else "1 to 3"
-            total, saturating, missing = counts.get(band, (0, 0, 0))
-            counts[band] = (total + 1, saturating + saturates, missing + far)
+            total[1] += step_saturates
+            total[2] += saturates
+            total[3] += far
             if saturates or far:
-                print("%s, step %d, %d iterations: %s" % (name, step, iterations,
-                      "saturates after the step" if saturates else "over %d LSB" % TOLERANCE))
-    for band, (total, saturating, missing) in sorted(counts.items()):
-        print("%s iterations: %d cases, %d saturate in the frame after the step, %d over %d LSB from the second frame"
-              % (band, total, saturating, missing, TOLERANCE))
-    return 0
+                print("miss: %s: SAT_COUNT/max |x - unclamped x| %s" % (describe(case), " ".join("%d/%d" % row for row in rows)))
+    misses = 0
+    for band, (total, step_saturates, saturates, far) in sorted(totals.items()):
+        if band == "outside x's range":
+            print("%s: %d cases left out" % (band, total))
+            continue
+        misses += saturates + far
+        print("%s: %d cases, %d saturate in the step frame, %d in the frame after it, %d over %d LSB in the second frame after it"
+              % (band, total, step_saturates, saturates, far, TOLERANCE))
+    print("step search: %s, %d misses" % ("PASS" if misses == 0 else "FAIL", misses))
+    return 1 if misses else 0
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    sys.exit(main(sys.argv[1:]))

@@ -239,7 +239,6 @@ def test_shared_exponents_saturate():
     counts = [result.saturations for kind, steady, result in run_exponent_sequence(True)
               if steady and kind == "large"]
     print("    one exponent per pass: SAT_COUNT of the steady large frames %s" % counts)
-    # The wider start after a saturated frame lets every second one through.
     assert 2 * sum(1 for count in counts if count) >= len(counts), counts
 
 
@@ -265,21 +264,42 @@ def test_small_tilt():
 
 # Review case L2: saturation after a step, and iterations that did not run
 
+def along_y(slopes):
+    """The same differences in sy along Y, with sx = 0."""
+    return np.stack([np.zeros_like(slopes[:, :, 0]), slopes[:, :, 0].T], axis=2)
+
+
+def cosine_step(slopes, before, counts, factor):
+    """A core reset, the frames before the step, then three frames of the step."""
+    if isinstance(counts, int):
+        counts = [counts] * (before + 3)
+    frames = [slopes] * before + [factor * slopes] * 3
+    return list(zip(frames, counts)), before
+
+
 def step_sequences():
-    """Each as a list of (slopes, iterations)."""
+    """Each as (list of (slopes, iterations), index of the step frame)."""
     screen = gen_cases.screen_frames(3, 12, 1000, tilt=(3, 2), drift=(512, 256))
     stepped = screen[:6] + [16 * slopes for slopes in screen[6:]]
     small = gen_cases.screen_frames(4, 6, 16, drift=(512, 256))
     large = gen_cases.screen_frames(3, 12, 15000, tilt=(40, 25), drift=(512, 256))
-    # F0 learns from a frame whose later passes saturate
     cosine = gen_cases.cosine_frame()
     return {
-        "step at 4": [(slopes, 4) for slopes in stepped],
-        "step at 8": [(slopes, 8) for slopes in stepped],
-        "8, 4, 8": [(slopes, 8) for slopes in small] + [(slopes, 4) for slopes in large[:6]]
-                   + [(slopes, 8) for slopes in large[6:]],
-        "cosine, 16 at 4": [(cosine, 4)] * 2 + [(16 * cosine, 4)] * 3,
-        "cosine, 12 at 8": [(cosine, 8)] * 2 + [(12 * cosine, 8)] * 3,
+        "step at 4": ([(slopes, 4) for slopes in stepped], 6),
+        "step at 8": ([(slopes, 8) for slopes in stepped], 6),
+        "8, 4, 8": ([(slopes, 8) for slopes in small] + [(slopes, 4) for slopes in large[:6]]
+                    + [(slopes, 8) for slopes in large[6:]], 6),
+        "cosine, 16 at 4": cosine_step(cosine, 2, 4, 16),
+        "cosine, 12 at 8": cosine_step(cosine, 2, 8, 12),
+        # steps that saturated with a fixed widening of three bits
+        "cosine 1086/12 x, 13 at 6": cosine_step(gen_cases.cosine_frame(1086, 12), 2, 6, 13),
+        "cosine 1760/12 y, 8 at 8": cosine_step(along_y(gen_cases.cosine_frame(1760, 12)), 2, 8, 8),
+        "cosine 1694/8 y, 12 at 6": cosine_step(along_y(gen_cases.cosine_frame(1694, 8)), 3, 6, 12),
+        "cosine 1793/8 x, 15 at 8, then 4, 8, 4": cosine_step(gen_cases.cosine_frame(1793, 8), 2,
+                                                           [8, 8, 4, 8, 4], 15),
+        "cosine 1535/11 x, 16 at 2": cosine_step(gen_cases.cosine_frame(1535, 11), 2, 2, 16),
+        "cosine, 16 at 1": cosine_step(cosine, 2, 1, 16),
+        "cosine, 16 at 2": cosine_step(cosine, 2, 2, 16),
     }
 
 
@@ -297,9 +317,8 @@ def recovery(frames):
 
 def test_step_recovery():
     misses = []
-    for name, frames in step_sequences().items():
+    for name, (frames, step) in step_sequences().items():
         rows = recovery(frames)
-        step = next(f for f, (saturations, difference) in enumerate(rows) if saturations)
         after = rows[step + 1:]
         good = [saturations == 0 and difference <= RECOVERY_TOLERANCE for saturations, difference in after]
         recovered = next((f + 1 for f in range(len(good)) if all(good[f:])), None)
