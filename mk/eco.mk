@@ -3,13 +3,23 @@
 #
 # Release 1.3's RTL and benches stay as they are. The patches in eco/ go
 # onto a copy of the sources under build/: release 1.4's fix of the lite
-# clock's spacing and release 1.6's mend of the slope port and the exponent
-# rule. Release 1.4's metal-only ECO stage on release 1.3's routed database
+# clock's spacing, release 1.6's mend of the slope port and of the exponent
+# rule, and release 1.7's floors under the exponents, which replace release
+# 1.6's widening. Release 1.4's metal-only ECO stage on release 1.3's routed database
 # (eco-layout, eco-views, eco-own-checks, eco-ci) no longer fits the patched
 # function and is out of the build; commit 84c71dd runs it.
 
 ECO_PATCHES := eco/lite_edge_spacing.patch eco/lite_edge_spacing_bench.patch \
-               eco/slope_reset_step_recovery.patch eco/slope_reset_step_recovery_bench.patch
+               eco/slope_reset_step_recovery.patch eco/slope_reset_step_recovery_bench.patch \
+               eco/exponent_floors.patch eco/exponent_floors_bench.patch
+
+# Release 1.6's function, rebuilt as release 1.6 synthesized it, whose
+# operator choices the current copy is synthesized with
+PREVIOUS_PATCHES := eco/lite_edge_spacing.patch eco/slope_reset_step_recovery.patch
+PREVIOUS_SRC     := build/$(DESIGN)_previous/src
+PREVIOUS_SYNTH   := build/$(DESIGN)_previous/synth
+PREVIOUS_NETLIST := $(PREVIOUS_SYNTH)/$(DESIGN).v
+PREVIOUS_RTL      = $(addprefix $(PREVIOUS_SRC)/,$(shell $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["files"])'))
 ECO_NAME    := $(DESIGN)_eco
 ECO_BUILD   := build/$(ECO_NAME)
 ECO_SRC     := $(ECO_BUILD)/src
@@ -57,9 +67,30 @@ $(ECO_DESIGN): $(ECO_SRC)/inputs.sha256
 # choices, is the netlist that the ECO's layout is proved against.
 eco-synth: $(ECO_NETLIST)
 
-$(ECO_NETLIST): $(ECO_DESIGN) $(SYNTH_SCRIPT) $(SYNTH_SDC) $(SYNTH_NETLIST)
+$(ECO_NETLIST): $(ECO_DESIGN) $(SYNTH_SCRIPT) $(SYNTH_SDC) $(PREVIOUS_NETLIST)
+	rm -f $@
 	$(MAKE) --no-print-directory synth ECO_INNER=1 SYNTH_DIR=$(ECO_SYNTH) SYNTH_NETLIST=$@ SYNTH_RTL="$(ECO_RTL)" \
-	    SYNTH_LIKE=$(SYNTH_DIR)/reports/choices.txt
+	    SYNTH_LIKE=$(PREVIOUS_SYNTH)/reports/choices.txt
+
+# Release 1.6 synthesized its copy with the choices of release 1.3's netlist.
+# Its own choices keep the operators that release 1.7 leaves alone as both
+# grades of release 1.6 had them: at 833 ps, release 1.3's choices left the
+# placed 1,200 MHz layout at -53.1 ps and these at +12.2 ps.
+$(PREVIOUS_SRC)/inputs.sha256: $(wildcard rtl/*.sv) $(PREVIOUS_PATCHES) FORCE
+	$(write_stamp)
+
+$(PREVIOUS_SRC)/patched: $(PREVIOUS_SRC)/inputs.sha256
+	rm -rf $(PREVIOUS_SRC)/rtl
+	cp -r rtl $(PREVIOUS_SRC)/
+	for patch in $(PREVIOUS_PATCHES); do \
+	    patch -s -p1 --no-backup-if-mismatch -d $(PREVIOUS_SRC) < $$patch || exit 1; \
+	done
+	touch $@
+
+$(PREVIOUS_NETLIST): $(PREVIOUS_SRC)/patched $(SYNTH_SCRIPT) $(SYNTH_SDC) $(SYNTH_NETLIST)
+	rm -f $@
+	$(MAKE) --no-print-directory synth ECO_INNER=1 SYNTH_DIR=$(PREVIOUS_SYNTH) SYNTH_NETLIST=$@ \
+	    SYNTH_RTL="$(PREVIOUS_RTL)" SYNTH_LIKE=$(SYNTH_DIR)/reports/choices.txt
 
 # the metal-only stage on release 1.3's final database
 eco-layout: $(ECO_FINAL_DB)

@@ -106,9 +106,10 @@ build = "make eco-sources"
 command = "make lite-reset-entry"
 says = "lite_reset_entry: FAIL"
 
-# The mend of release 1.6 undone in part, in the patch that make applies to
-# the copy: the slope port's ready without the reset, and each of the two
-# widenings of the exponent rule.
+# The mends of releases 1.6 and 1.7 undone in part, in the patches that make
+# applies to the copy: the slope port's ready without the reset, and the
+# exponent rule without its floors, with b's old headroom, or with a lead
+# that never follows the residual.
 [[fault]]
 name = "slope_ready_through_reset"
 patch = "tests/faults/slope_ready_through_reset.patch"
@@ -116,14 +117,20 @@ build = "make eco-sources"
 fails = "bench"
 
 [[fault]]
-name = "frame_end_widening_lost"
-patch = "tests/faults/frame_end_widening_lost.patch"
+name = "lead_floor_lost"
+patch = "tests/faults/lead_floor_lost.patch"
 build = "make eco-sources"
 fails = "bench"
 
 [[fault]]
-name = "pass_widening_lost"
-patch = "tests/faults/pass_widening_lost.patch"
+name = "b_headroom_fourteen"
+patch = "tests/faults/b_headroom_fourteen.patch"
+build = "make eco-sources"
+fails = "bench"
+
+[[fault]]
+name = "lead_not_followed"
+patch = "tests/faults/lead_not_followed.patch"
 build = "make eco-sources"
 fails = "bench"
 
