@@ -29,7 +29,8 @@ grade's plan, which got the requirements, the plan's sections on the
 floorplan, clocking, clock tree and Vt mix and its section Speed grade of
 1,200 MHz, and worked the budgets through the measured paths of the
 grade's second attempt. Rows K1 and K2 are faults of release 1.4's function,
-found in both grades after release 1.5 and mended in release 1.6. Rows 1a,
+found in both grades after release 1.5 and mended in release 1.6, and row K3
+a fault of release 1.6's exponent rule, mended in release 1.7. Rows 1a,
 1b, 2a and 2b are changes to the arithmetic
 that followed from cases 1 and 2 when the model's tests ran. Each row gives
 the failing case, its severity, what was done and what covers it. Runs of the
@@ -274,8 +275,9 @@ passes, and tb/lite_reset_entry_tb.sv is run by ``make lite-reset-entry``.
        to 4 iterations and back caused no saturation (2 saturations came
        only from the step in the same sequence).
      - moderate
-     - A site learns bitlen(M) - 11 instead of bitlen(M) - 14 when an
-       earlier pass of its frame saturated. The sequencer samples whether
+     - A site learned bitlen(M) - 11 instead of bitlen(M) - 14 when an
+       earlier pass of its frame saturated (release 1.0; rows K2 and K3
+       replace it). The sequencer samples whether
        the frame's count is non-zero when each pass starts. The exponents
        of iterations not run are left as they are. The specification
        requires recovery within two frames (Huntsman-WFR arithmetic,
@@ -773,11 +775,35 @@ passes, and tb/lite_reset_entry_tb.sv is run by ``make lite-reset-entry``.
        the unclamped solve in the frame after). At 8 iterations and a step
        of 12: 14,524 saturations in the frame after the step.
      - serious
-     - A pass after a saturation of its frame narrows three bits wider, and
-       every site that learned in a frame that saturated adds three at its
-       end (Huntsman-WFR arithmetic, section Write sites and exponents),
-       in the model and the RTL. The same case now gives 216, 0 and 0
-       saturations (180, 0, 0 at 8 iterations).
+     - Release 1.6 narrowed a pass after a saturation of its frame three
+       bits wider and added three at the frame's end to every site that
+       learned in it, which gave 216, 0 and 0 saturations here (180, 0, 0
+       at 8 iterations). Release 1.7 replaces both widenings with the
+       floors of row K3, and the same cases give 0, 0 and 0.
      - model test ``test_step_recovery`` (cosine cases), ``recovery`` and
-       ``recovery_8``, each also with stalls; faults
-       ``frame_end_widening_lost`` and ``pass_widening_lost``
+       ``recovery_8``, each also with stalls
+   * - K3
+     - A cosine phase of 1,086 LSB with a half period of 12 columns along
+       x, two frames at 6 iterations, then 13 times its slopes. The
+       settled frames had taught the sites exponent 0 from residuals of
+       8 to 10 bits, and b saturated first at exponent 0 against a 17-bit
+       16 G. Every later pass narrowed at 0 + 3 while its values reached
+       19 to 20 bits, x went to its rails (27,888 events in the step
+       frame), F0.r clamped 5 times in the next frame, and the frame after
+       was 314 LSB from the unclamped solve. Of 24,000 steps on the model,
+       7 of 7,951 missed at a fixed count of 4 to 8, 18 of 7,962 when the
+       count went from 8 to 4 and back, and 2,063 of 7,940 at 1 to 3
+       iterations, where even 216 events in the setup V-cycle left the
+       phase 323 LSB off two frames later.
+     - serious
+     - Every site narrows at no less than a floor from the frame's lead,
+       the length of b's largest 16 G and then of the newest residual, with
+       gains of 3, 5 and 7 bits for Cb32, Cb16 and the passes after, and
+       b learns with 11 bits of headroom, room for exactly 16 times the
+       frame. Both widenings are gone (Huntsman-WFR arithmetic, section
+       Write sites and exponents). The seven cases of the finding and a
+       search of 24,000 steps give no saturation after the step.
+     - model test ``test_step_recovery`` (the seven cases fail on release
+       1.6's model), ``tests/model/step_search.py``, the bench's step
+       cases in ``steps`` and ``stalls``; faults ``lead_floor_lost``,
+       ``b_headroom_fourteen`` and ``lead_not_followed``

@@ -11,17 +11,17 @@ Huntsman-WFR arithmetic. These notes are written for the top level, which
 places six copies of the block, and cover what it has to provide and what it
 gets.
 
-The current release is 1.6 at both grades. Its layouts are new, and their
-figures are in the README and the run record Release 1.6. The other figures
+The current release is 1.7 at both grades. Its layouts are new, and their
+figures are in the README and the run record Release 1.7. The other figures
 from the layout in these notes are release 1.3's, from its release runs,
 d40dc63 (run record Release 1.3), except where the text names another
-release, and were not measured again on release 1.6. Figures of the
+release, and were not measured again on release 1.7. Figures of the
 project's own checks name the check.
 
 Views
 -----
 
-The current views are those of release 1.6. ``make views`` collects the
+The current views are those of release 1.7. ``make views`` collects the
 1,100 MHz grade's in ``build/huntsman_wfr/handoff/`` with a
 ``MANIFEST.rst`` that names the release and grade, each file's corner or
 mode, the commit and the log of the session that wrote it, and ``make
@@ -31,14 +31,21 @@ layouts from a clean checkout, collects the views, runs the sign-off
 command and the project's own checks on each, the three view checks among
 them, and fails if any of them fails.
 
+Release 1.7 changes the exponent rule against release 1.6 (Huntsman-WFR
+arithmetic, section Write sites and exponents). Every pass narrows at no
+less than a floor from the frame's lead, b keeps 11 bits of headroom, and
+the widening after a saturation is gone, so the phase words and SAT_COUNT
+of most frames differ from release 1.6's, and a step of up to 16 no longer
+saturates. Ports, timing budgets, clocks, resets, scan ports, the outline,
+pins and SDC are those of release 1.6, both grades are laid out afresh
+from one netlist, and every view must replace release 1.6's.
+
 Release 1.6 changes the function at two ports against releases 1.4 and
 1.5. ``s_axis_tready`` is low from the edge at which a core reset acts
 (edge 3 after ``rst_n`` falls), so a slope beat offered then is held
 through the reset, where releases 1.4 and 1.5 took and dropped it and then
-discarded the next frame. After a frame that saturates, the exponents are
-widened, so SAT_COUNT and the phase of the frames after a step differ from
-releases 1.4 and 1.5 (Huntsman-WFR arithmetic, section Write sites and
-exponents). Both grades are laid out afresh from the same netlist, in
+discarded the next frame. It also changed the exponent rule, which release
+1.7 replaces. Both grades are laid out afresh from the same netlist, in
 release 1.4's outline and pins, and every view must replace release 1.4's
 and 1.5's. The port timing budgets, clocks, resets, scan ports and SDC are
 unchanged.
@@ -160,7 +167,7 @@ run time, outside the repository, and with it the written shift SDC gives
 Speed grades
 ------------
 
-The block comes in two speed grades of the same function (release 1.6's)
+The block comes in two speed grades of the same function (release 1.7's)
 and the same abstract. The 1,100 MHz grade (level ``huntsman_wfr``) is laid
 out for a core clock of 909 ps and the 1,200 MHz grade (level
 ``huntsman_wfr_1200``) for 833 ps. The 1,200 MHz grade's LEF equals the
@@ -174,8 +181,8 @@ clock period and its own views.
    :widths: 34 33 33
 
    * - Item
-     - 1,100 MHz (release 1.6)
-     - 1,200 MHz (release 1.6)
+     - 1,100 MHz (release 1.7)
+     - 1,200 MHz (release 1.7)
    * - ``clk`` period, AXI4-Lite clock
      - 909 ps, 1,818 ps
      - 833 ps, 1,666 ps

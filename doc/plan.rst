@@ -318,18 +318,21 @@ the largest 16 G of the previous frame like every other site. At the fixed
 exponent 7 that b had before, only multiples of 8 of G survived, and a tilt of
 sx = 2 came out flat. In hardware this is a shifter in front of the intake's
 three narrowings and a 20-bit OR of their magnitudes, off the lanes' datapath.
-A pass that starts after a saturation of its frame narrows three bits above
-its site's exponent, and a frame that saturates widens every exponent that
-it taught by three at its end. A site's own M is exact, but after a clamp the
-later passes see clamped values, x can end the frame further from the
-solution than it started, and the next frame's values can then be many times
-those that any site saw. The sequencer samples whether the frame's
-saturation count is non-zero when a pass starts, by which time every event
-of the passes before has been counted. One flag per site marks the sites
-that learned in the frame, and in the cycle in which the frame ends the
-sequencer adds three to each marked exponent if SAT_COUNT is above 0, and
-tells the intake to do the same for b's. That costs 129 flops and about 140
-um2 of cells, and no cycle.
+b learns with 11 bits of headroom, which is room for exactly 16 times the
+frame. A learned exponent fits a frame like the one it came from, but after
+a step the residual can be thousands of times that of the settled frame
+before, so every pass also narrows at no less than a floor from the frame's
+lead, the bit length of b's largest 16 G and then of the newest residual (F0
+or F2), with 3, 5 and 7 bits of gain for Cb32, Cb16 and the passes after
+them (Huntsman-WFR arithmetic, section Write sites and exponents, gives the
+rule and what it costs). In hardware the intake hands the sequencer b's
+length with its exponent, the sequencer keeps the lead in a 5-bit register
+that F0 and F2 load when their site learns, and the pass settings take the
+larger of the site's exponent and the floor in ST_START, where release 1.6
+added three after a saturation. The 129 flags and the widening at the end of
+a frame that release 1.6 added are gone, the standard-cell area at the
+floorplan is 11,346.4 um2 against release 1.6's 11,498.0, and no cycle
+changes.
 
 Clocks, resets and stall
 ------------------------
