@@ -153,15 +153,16 @@ from 8 to 4 and back, while the same arithmetic solved without the clamp of
 ``sat16`` keeps every phase point within x's range (-32,768 to 32,767). The
 next frame must have no saturation event, and from the second frame after the
 step on every phase point must lie within 32 LSB of that unclamped solve. With
-the floors, such a step does not saturate even in the step frame, and the
-clamped and unclamped solves stay equal bit for bit. The model test
+the floors, such a step seldom saturates even in the step frame, and where it
+does not, the clamped and unclamped solves stay equal bit for bit. The model test
 ``test_step_recovery`` checks steps of 16 on screens and on a cosine phase of
 1,400 LSB (``cosine_frame`` in the case generator) at 1, 2, 4 and 8
 iterations, cosine phases of 1,086 to 1,793 LSB with half periods of 8 to 12
 columns along x and along y with steps of 8 to 16 at 2, 6 and 8 iterations,
 and the count going from 8 to 4 and back. ``tests/model/step_search.py`` runs
 24,000 random cases of cosines and screens with steps of 2 to 16 at every
-count and over the count change, and no case in the promise misses.
+count and over the count change. Of the 23,745 whose unclamped solve stays
+within x's range, none misses, and one saturates in its step frame.
 
 What the rule costs. Against the same arithmetic with every exponent 0 and no
 clamp, which keeps every bit, ``tests/model/floor_cost.py`` finds the workload

@@ -8,8 +8,8 @@ two to six frames of it from a core reset, then three frames of a step of 2 to
 the frame after the step saturates, or when the second frame after it lies more
 than 32 LSB from the unclamped solve at any phase point. A case whose unclamped
 solve leaves x's range, in F2 or in the output pass, is outside the promise and
-is counted apart. Runs outside CI; 24,000 cases take about 20 minutes at 14
-processes."""
+is counted apart. Runs outside CI; 24,000 cases took about 40 minutes at 6
+processes (STEP_SEARCH_PROCESSES)."""
 
 import os
 import random
