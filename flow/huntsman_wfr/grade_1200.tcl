@@ -15,3 +15,10 @@ set eco_vt_target $eco_setup_target
 # and the layout ended at +14.0 ps, with SLVT at 3.0% against the cap, so the
 # swap gets rounds until no end is left under the target or the cap stops it.
 set eco_vt_rounds 8
+
+# At 833 ps release 1.7's netlist took 10,007 repair buffers with repair
+# held to LVT and RVT (10,610 with hold buffers, against the grade's limit
+# of 10,000), while SLVT stayed at 2.1% against the grade's aim of 20%. So
+# the grade's setup repair may also size into SLVT, and the ECO stage's cap
+# still holds the share.
+set repair_dont_use {INVxp*_ASAP7* HB*_ASAP7*}
