@@ -205,8 +205,8 @@ clock period and its own views.
      - 31.54 us, over the 30 us budget
      - 28.90 us, within it
    * - power, workload at SS
-     - 64.0 mW
-     - 68.1 mW
+     - 63.9 mW
+     - 68.4 mW
 
 The frame latencies come from ``make frame-latency``, which runs the
 testbench's workload at four iterations and the workload's first three

@@ -1545,7 +1545,8 @@ Vt mix
 
 Synthesis maps registers and clock gates to LVT and may pick any of RVT, LVT
 and SLVT for the rest. The repair after placement and after the clock tree
-takes LVT and RVT only, because it would otherwise swap most cells to SLVT.
+takes LVT and RVT only at 1,100 MHz, because it would otherwise swap most
+cells to SLVT (the 1,200 MHz grade's section gives its own rule).
 The repair itself turns most registers to RVT where they have slack. The ECO
 stage after routing may swap cells on failing paths to SLVT, round by round,
 while the share stays under 20%. It then recovers power: an LVT logic cell
@@ -1747,7 +1748,12 @@ and divider gates among them), and from the ECO stage's swap (about 150 in
 attempt 2). The swap's target for the grade is the ECO stage's setup target
 of 16 ps, 1 ps over the goal, in place of 0 ps, and its cap stays at 20% of
 the cells. The plan aims at no more than 20% SLVT against the limit of 25%,
-and attempt 2 took 1.6% (1,508 of 95,072 cells). The recovery after routing keeps
+and attempt 2 took 1.6% (1,508 of 95,072 cells). From release 1.7 the
+grade's setup repair also takes SLVT, because release 1.7's netlist took
+10,610 repair and hold buffers at 833 ps with repair held to LVT and RVT,
+over the grade's limit of 10,000. It then takes 6,905, and SLVT comes to
+17.7% (16,027 of 90,668 cells) within the aim (run record Release 1.7).
+The recovery after routing keeps
 its aim of 16 ps, which is the grade's goal plus 1 ps, so it is aimed at the
 grade and not at 1,100 MHz.
 

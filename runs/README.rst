@@ -62,6 +62,18 @@ release-1.6, 1,100 rec (05a279a)  sign-off     +16.9  0      +13.0  0          0
 release-1.6, 1,200 rec (05a279a)  sign-off     +16.3  0      +13.1  0          0     12,847   96,282
 release-1.6, 1,100 rel (f31e120)  sign-off     +16.9  0      +13.0  0          0     12,617   94,452
 release-1.6, 1,200 rel (f31e120)  sign-off     +16.3  0      +13.1  0          0     12,847   96,282
+release-1.7, 1,100 attempt 1      final        +15.5  0      +13.5  n/a        0     12,395   89,727
+release-1.7, 1,200 attempt 1      global route -56.1  n/a    n/a    n/a        n/a   n/a      n/a
+release-1.7, 1,200 trial choices  placement    +12.2  0      ideal  n/a        n/a   12,555   93,384
+release-1.7, 1,100 attempt 2      final        +19.0  0      +13.2  2,492      0     12,335   90,899
+release-1.7, 1,200 attempt 2      final        +15.5  0      +13.5  2,789      0     12,797   95,406
+release-1.7, 1,100 rec (4055ead)  sign-off     +19.1  0      +13.2  2,492      0     12,335   90,899
+release-1.7, 1,200 rec (4055ead)  sign-off     +15.6  0      +13.5  2,789      0     12,797   95,406
+release-1.7, 1,100 rel (4055ead)  sign-off     +19.1  0      +13.2  2,492      0     12,335   90,899
+release-1.7, 1,200 attempt 3      final        +15.6  0      +13.4  3,331      0     12,252   90,668
+release-1.7, 1,100 rec (43716e8)  sign-off     +19.1  0      +13.2  2,492      0     12,335   90,899
+release-1.7, 1,200 rec (43716e8)  sign-off     +15.5  0      +13.4  3,331      0     12,252   90,668
+release-1.7, 1,200 rel (43716e8)  sign-off     +15.5  0      +13.4  3,331      0     12,252   90,668
 ================================= ============ ====== ====== ====== ========== ===== ======== ========
 
 Records: synth-1-lanes.rst (the lane count), layout-1-first-pass.rst (the
@@ -92,5 +104,10 @@ release-1.6.rst (the mend of the slope port and the exponent rule, laid out
 at both grades: attempts 1 stopped at global routes, where a path that only
 the flow timed hid the real ones at 833 ps; attempts 3 to 6 closed the
 scan outputs' timing, port buffers, the swap's rounds and the buffer
-limits, and two trials at 833 ps were stopped at global routes). Synthesis
+limits, and two trials at 833 ps were stopped at global routes), and
+release-1.7.rst (the floors under the exponents, laid out at both grades:
+attempt 1 took release 1.3's choices file and stopped at global routes at
+833 ps, attempt 2 took release 1.6's and signed off, but its 1,200 MHz
+grade had 10,610 repair and hold buffers against 10,000, and attempt 3 lets
+that grade's setup repair take SLVT). Synthesis
 slack is the synthesis estimate; ECO final is the ECO stage's own report.

@@ -11,7 +11,7 @@ and its results are bit-exact against the model in `model/`.
 
 ![Final placement of huntsman_wfr, cells coloured by unit](doc/placement.png)
 
-The picture shows release 1.6's final placement at 1,100 MHz with routing and supplies hidden: the
+The picture shows release 1.7's final placement at 1,100 MHz with routing and supplies hidden: the
 macro row along the north edge, and the cells coloured by unit (green intake,
 cyan stencil, magenta grid transfer, yellow lanes, dark green scalar unit and
 sequencer, dark magenta registers and clocks, red output, blue memory read
@@ -21,19 +21,21 @@ path; the plan's section Floorplan gives the key).
 
 | release | grade | verdict | commit | record |
 |---|---|---|---|---|
-| 1.6 | 1,100 MHz (`huntsman_wfr`, core clock 909 ps) | SIGNOFF PASS | f31e120 | `runs/release-1.6.rst` |
-| 1.6 | 1,200 MHz (`huntsman_wfr_1200`, core clock 833 ps) | SIGNOFF PASS | f31e120 | `runs/release-1.6.rst` |
+| 1.7 | 1,100 MHz (`huntsman_wfr`, core clock 909 ps) | SIGNOFF PASS | 43716e8 | `runs/release-1.7.rst` |
+| 1.7 | 1,200 MHz (`huntsman_wfr_1200`, core clock 833 ps) | SIGNOFF PASS | 43716e8 | `runs/release-1.7.rst` |
 
-Release 1.6 mends two faults of the function that releases 1.4 and 1.5
-share, and lays the mended function out afresh at both grades in release
-1.4's outline and pins. The slope port no longer takes a beat at the edge at
-which a core reset acts, and the exponents after a frame that saturates are
-widened so that the block recovers from a step of 16 within two frames
-(review rows K1 and K2). Both grades take the same netlist: release 1.3's
-RTL with the patches in `eco/`, synthesized once. The 1,200 MHz grade's
-LEF equals the 1,100 MHz grade's (`make lef-equal`), so the top level can
-place either; the GDS, netlists, parasitics, Liberty and SDC are each
-grade's own. Releases 1.4 and 1.5 carry both faults and are superseded.
+Release 1.7 mends the exponent rule of release 1.6, under which a step of
+up to 16 could still saturate and leave the phase far from the unclamped
+solve, and lays the mended function out afresh at both grades in release
+1.4's outline and pins. Every pass now narrows at no less than a floor from
+the frame's lead (the bit length of b and then of the newest residual), and
+b keeps room for exactly 16 times its frame, so the block recovers from
+such a step at every iteration count (review row K3). Release 1.6's mend of
+the slope port (row K1) stays as it was. Both grades take the same netlist:
+release 1.3's RTL with the patches in `eco/`, synthesized once. The 1,200
+MHz grade's LEF equals the 1,100 MHz grade's (`make lef-equal`), so the top
+level can place either; the GDS, netlists, parasitics, Liberty and SDC are
+each grade's own. Release 1.6 carries the fault and is superseded.
 Earlier releases and their records are listed in
 [runs/README.rst](runs/README.rst), and the integration notes give what
 differs between the grades.
@@ -43,41 +45,42 @@ differs between the grades.
 Targets are those of the requirements, the locked limits and the
 releases' own, at SS (0.63 V, 100 C) with 5% OCV, hold also at FF. Where a
 limit differs between the grades, the 1,200 MHz grade's is given second.
-Release 1.6's figures come from `make signoff` in a clean clone of 05a279a,
+Release 1.7's figures come from `make signoff` in a clean clone of 43716e8,
 which recorded both levels (`--record`), gave SIGNOFF PASS at both and ran
-every own check with status 0. The release commit f31e120 adds the
-recorded figures and the documents, and `--release` on both levels in the
-same clone at f31e120 gave SIGNOFF PASS with nothing open (30 checks passed
-at each level) and the same figures.
+every own check with status 0. `--release` gave SIGNOFF PASS with nothing
+open at both levels: the 1,100 MHz level in a clean clone of 4055ead, whose
+files for that level are those of 43716e8, and the 1,200 MHz level in the
+recording clone. The release commit that follows 43716e8 adds the recorded
+figures and the documents.
 
 | target | limit | 1,100 MHz | 1,200 MHz |
 |---|---|---|---|
-| setup slack, `core_clk` at 909 / 833 ps, SS, 27 ps uncertainty | >= +15 ps | +16.9 ps (TT +155.3, FF +219.0) | +16.3 ps (TT +118.1, FF +163.3) |
-| hold slack, 8 ps uncertainty, FF / TT / SS | >= +10 ps at FF | +13.0 / +19.5 / +30.7 ps | +13.1 / +20.8 / +32.5 ps |
-| hold with the router's joined-input timing, FF / TT / SS | >= 0 | +13.0 / +19.5 / +30.7 ps, same as alone | +13.1 / +20.8 / +32.5 ps, same as alone |
-| setup slack in shift at 100 MHz, SS | >= 0 | +761.0 ps | +713.3 ps |
-| power, workload at SS | <= 66.0 / 75.0 mW | 64.0 mW (35.3 macros, 15.0 sequential, 4.9 clock, 8.8 logic) | 68.1 mW (35.7 macros, 16.7 sequential, 5.4 clock, 10.3 logic) |
+| setup slack, `core_clk` at 909 / 833 ps, SS, 27 ps uncertainty | >= +15 ps | +19.1 ps (TT +157.2, FF +214.7) | +15.5 ps (TT +119.8, FF +168.3) |
+| hold slack, 8 ps uncertainty, FF / TT / SS | >= +10 ps at FF | +13.2 / +21.3 / +35.6 ps | +13.4 / +19.6 / +28.1 ps |
+| hold with the router's joined-input timing, FF / TT / SS | >= 0 | +13.2 / +21.3 / +35.6 ps, same as alone | +13.4 / +19.6 / +28.1 ps, same as alone |
+| setup slack in shift at 100 MHz, SS | >= 0 | +791.9 ps | +682.0 ps |
+| power, workload at SS | <= 66.0 / 75.0 mW | 63.9 mW (35.4 macros, 15.0 sequential, 4.9 clock, 8.6 logic) | 68.4 mW (35.8 macros, 17.0 sequential, 5.4 clock, 10.3 logic) |
 | die area | <= 50,053 um2 | 254.988 x 196.290 um, 50,052 um2 | same |
 | abstract (LEF) | pins and outline of release 1.2; the 1,200 MHz grade's equal to the 1,100 MHz grade's | `make pins-equal` pass | `make lef-equal` pass |
-| standard-cell area at the floorplan, scan swap, no taps or spares | <= 11,500 / 11,690 um2 | 11,498.0 um2 (83,393 cells) | 11,498.0 um2 |
-| standard-cell area after repair, no taps or fill | recorded | 12,617 um2 | 12,847 um2 |
-| buffers that repair and hold fixing add | <= 9,000 / 10,000 | 8,906 (8,179 repair, 727 hold) | 9,576 (8,537 repair, 1,039 hold) |
-| spare cell groups | >= 20 complete, every register within 40 um | 33, each complete (none in use), every register within 33.3 um | 33, each complete (none in use), every register within 32.6 um |
-| reset registers unknown at the end of reset, four-state, three netlists | 0 | 0 of 1,202 (patched RTL), 0 of 1,200 (synthesized, routed; synthesis removes 2) | same |
-| insertion delay, `core_clk` / `lite_clk` | 350 / 420 ps | 334 / 305 ps | 340 / 300 ps |
-| clock skew | 80 ps | 45 / 1 ps | 56 / 1 ps |
-| static IR drop per net, estimate | 3% | 1.19% | 1.24% |
-| SLVT share of cells | 25% (the 1,200 MHz plan aims at 20%) | 1.2% (1,145 of 94,452) | 3.2% (3,037 of 96,282) |
-| cells (ceiling 100,000) | 100,000 | 83,403 synthesized, 94,452 placed | 96,282 placed |
+| standard-cell area at the floorplan, scan swap, no taps or spares | <= 11,500 / 11,690 um2 | 11,346.4 um2 (81,941 cells) | 11,346.4 um2 |
+| standard-cell area after repair, no taps or fill | recorded | 12,335 um2 | 12,252 um2 |
+| buffers that repair and hold fixing add | <= 9,000 / 10,000 | 7,831 (7,071 repair, 760 hold) | 6,905 (5,929 repair, 976 hold) |
+| spare cell groups | >= 20 complete, every register within 40 um | 33, each complete (none in use), every register within 34.2 um | 32, each complete (none in use), every register within 35.5 um |
+| reset registers unknown at the end of reset, four-state, three netlists | 0 | 0 of 1,082 (patched RTL), 0 of 1,080 (synthesized, routed; synthesis removes 2) | same |
+| insertion delay, `core_clk` / `lite_clk` | 350 / 420 ps | 325 / 292 ps | 319 / 281 ps |
+| clock skew | 80 ps | 45 / 2 ps | 52 / 2 ps |
+| static IR drop per net, estimate | 3% | 1.09% | 1.56% |
+| SLVT share of cells | 25% (the 1,200 MHz plan aims at 20%) | 1.5% (1,341 of 90,899) | 17.7% (16,027 of 90,668) |
+| cells (ceiling 100,000) | 100,000 | 81,941 synthesized, 90,899 placed | 90,668 placed |
 | last slope to last phase word, 4 iterations / turnaround | 33,000 / 33 cycles | 27,966 / 30 cycles, 25.4 us | 27,966 / 30 cycles, 23.3 us |
-| scan: 8 chains, full scan | flush and pattern pass | 1,932 to 1,933 flops, 15,461 with the spares | same |
+| scan: 8 chains, full scan | flush and pattern pass | 1,917 to 1,918 flops, 15,341 with the spares | 1,917 to 1,918 flops, 15,340 with the spares |
 | DRC / router violations | 0 | 0 / 0 | 0 / 0 |
-| coverage, lines / branches; mutants all / control | sign-off bars | 98.7 / 97.2%; 90.0 / 80.0% | same |
-| flow timing against the sign-off | within 5 ps | +16.8 against +16.9 ps setup, 13.0 against 13.0 ps hold | +16.3 against +16.3 ps setup, 13.1 against 13.1 ps hold |
-| view checks: lef_views / liberty_views / sdc_views | pass | pass / pass (within 3.4 ps SS, 3.1 ps FF) / pass (0.2 ps from the sign-off) | pass / pass (within 3.0 ps SS, 2.9 ps FF) / pass (0.6 ps from the sign-off) |
+| coverage, lines / branches; mutants all / control | sign-off bars | 98.4 / 96.8%; 93.3 / 80.0% | 98.4 / 96.8%; 93.3 / 75.0% |
+| flow timing against the sign-off | within 5 ps | +19.0 against +19.1 ps setup, 13.2 against 13.2 ps hold | +15.6 against +15.5 ps setup, 13.4 against 13.4 ps hold |
+| view checks: lef_views / liberty_views / sdc_views | pass | pass / pass (within 2.2 ps SS, 2.1 ps FF) / pass (1.2 ps from the sign-off) | pass / pass (within 2.4 ps SS, 2.2 ps FF) / pass (0.6 ps from the sign-off) |
 | equivalence: the sign-off's `rtl` and `equiv` | pass | pass, against the patched RTL | pass, against the patched RTL |
 | lite clock edges less than two core periods after an edge with `lite_rst` low, lite reset entry bench | 0 | 0 of 907 edges (patched RTL; the routed netlist too) | 0 of 907 edges (the routed netlist) |
-| recovery from a step of 16 (model, `test_step_recovery`, cosine case at 4 iterations) | no saturation in the next frame, <= 32 LSB from the second | SAT_COUNT 216, 0 and 0 in frames 2 to 4; frame 4 within 3 LSB | the same function |
+| recovery from a step of up to 16 at 1 to 8 iterations and over 8, 4, 8 (model: `test_step_recovery`, 12 sequences; `tests/model/step_search.py`, 24,000 cases) | no saturation in the next frame, <= 32 LSB from the unclamped solve from the second | each step of up to 16 in the test: SAT_COUNT 0 from the step frame on, equal to the unclamped solve (the step far beyond 16 saturates in its step frame only); search: 0 misses in 23,745 cases within x's range | the same function |
 
 Timing through fakeram_256x128, power and IR drop rest on the macro's
 typical-only view and are estimates, as the sign-off command notes.
@@ -91,7 +94,8 @@ The test command is `.ci/run`, which installs what it needs and runs
 bench, coverage, mutants), its lite reset entry bench on the patched RTL
 and on release 1.3's, where it must fail, the clock gates' reset proof
 and the four-state reset run of the patched RTL with their runs on bad
-inputs, the synthesis of the patched copy and the 1,100 MHz grade's
+inputs, the synthesis of the patched copy (with the operator choices of
+release 1.6's synthesis, which make rebuilds first) and the 1,100 MHz grade's
 layout through placement with its checks (`signoff --early`,
 `scripts/check_floorplan.py`), the equivalence of the placed netlist with
 the patched RTL, and `make grade-ci`: the 1,200 MHz grade's placement
@@ -148,7 +152,7 @@ use the tools listed, with versions, in [tools/README.rst](tools/README.rst).
 | `doc/` | the plan, arithmetic, interface, integration notes, review table, placement picture |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the top-level testbench, the lite reset entry bench, cell and macro models |
-| `eco/` | the patches of releases 1.4 and 1.6 to the RTL and the benches, which make applies to a copy |
+| `eco/` | the patches of releases 1.4, 1.6 and 1.7 to the RTL and the benches, which make applies to a copy |
 | `model/` | the bit-exact model and the case generator |
 | `tests/` | cases for the bench, model tests, fault inputs of the checks |
 | `constraints/` | SDC for the modes `func` and `shift`, from which make writes the 1,200 MHz grade's |
@@ -183,39 +187,44 @@ Closed, each with its record in `runs/` (the commits are listed there):
   acts) and K2 (saturation in the frame after a step of 16), both grades
   laid out again, and the early sign-off checks in CI for every level that
   `make signoff` builds: release 1.6 (`runs/release-1.6.rst`).
+- Review row K3 (a step of up to 16 saturating at any count, and the
+  promise narrowed to four to eight iterations), both grades laid out
+  again: release 1.7 (`runs/release-1.7.rst`).
 
 Open, or known weaknesses:
 
 - Finding M5 of the release 1.3 review (setup paths losing more than 10 ps
-  to their clock branches) stays open. In release 1.6's recording run at
-  1,100 MHz the five worst setup paths lose 25.6 to 28.1 ps after the
-  reconvergence credit, launched from the stencil's branches (`u_g2_gate`,
-  `u_datapath_gate`) at 304 to 307 ps and captured at 257 to 259 ps
-  (at 1,200 MHz 17.3 to 37.9 ps); release 1.5's lost 10.6 to 22.6 ps. No setting of the
-  tree was tried for it in release 1.6.
-- The 1,100 MHz grade's standard-cell area at the floorplan is 11,498.0
-  um2 against its limit of 11,500, so any further logic needs room from
-  elsewhere first.
-- Recovery from a step is promised at four to eight iterations. In a search
-  on the model (`tests/model/step_search.py`: 8 cosine phases and 9
-  screens, steps of 2 to 16, 1 to 8 iterations) no frame after a step
-  saturated at any count, but at one to three iterations 84 of 255 cases
-  stayed more than 32 LSB from the unclamped solve from the second frame
-  after it, 16 of 17 at one iteration and a step of 16 (Huntsman-WFR
-  arithmetic, section Write sites and exponents).
+  to their clock branches) stays open. In release 1.7's release run at
+  1,100 MHz the five worst setup paths lose 11.5 to 17.8 ps after the
+  reconvergence credit, launched from the scalar unit's and the datapath's
+  branches (`u_scalar_gate`, `u_datapath_gate`) at 284 to 295 ps and
+  captured at 242 to 246 ps; in the recording run at 1,200 MHz they lose
+  13.4 to 26.9 ps (`make worst-paths`). Release 1.6's lost 25.6 to 28.1 ps
+  and 17.3 to 37.9 ps. No setting of the tree was tried for it in release
+  1.7.
+- The exponent floors cost precision on large inputs. Against an exact
+  solve (`tests/model/floor_cost.py`), screens of 15,000 LSB with a tilt of
+  40 and 25 LSB lie up to 54 LSB off at one iteration and 25 LSB at four to
+  eight, where release 1.6's rule kept them within 6 LSB; the workload and
+  small screens are within 2 to 5 LSB as before.
 - In the bench's twelve runs the recovery sequence at four iterations
-  runs with stalls (`stalls +seed=2`) and recovery_8 without
-  (`steps`); recovery_8 with stalls runs only as a diagnostic run. A
+  runs with stalls (`stalls +seed=2`), and recovery_8 and the three step
+  cases of release 1.7 (recovery_6, recovery_mix, recovery_2) run without
+  them; with stalls they run only as diagnostic runs. No recovery sequence
+  saturates under the floors, and the bench checks SAT_COUNT on its own only
+  in the frame right after each step; the match with the unclamped solve is
+  the model test's alone. A
   core reset whose fall lands close to a `clk` edge, so that it acts at
   edge 4, is never simulated, since every run is at zero delay.
-- Synthesis builds 26 of the patched copy's 332 operators afresh, not as
-  release 1.3's choices file tells, and which ones was not found, since
-  synthesis reports only the count; the lanes have 574 more cells and the stencil 181 fewer than in
-  release 1.4's synthesis (`tools/README.rst`).
+- Synthesis builds 21 of the patched copy's 324 operators afresh, not as
+  release 1.6's choices file tells, and which ones was not found, since
+  synthesis reports only the count. With release 1.3's choices file, as in
+  release 1.6, the 1,200 MHz grade could not be routed (`tools/README.rst`,
+  `runs/release-1.7.rst`).
 - The layout figures of the integration notes (port arrivals, clock
   branches, power by unit) are release 1.3's and were not measured again on
-  release 1.6's layouts; the README's table and the run record Release
-  1.6 give release 1.6's.
+  release 1.7's layouts; the README's table and the run record Release
+  1.7 give release 1.7's.
 - Release 1.5's plan section was written, and reviewed, after its first
   two layout attempts, not before the first layout run as its work order
   asked. The 1,200 MHz grade was signed off at 833 ps only.
@@ -233,20 +242,18 @@ Open, or known weaknesses:
   one edge after a read.
 - The testbench never raises `scan_en`, so the scan-mode side of the four
   gated-clock assertions is not covered.
-- Seven mutants survive in release 1.6's recording run at 1,100 MHz
-  (90.0% of all and 80.0% of control mutants caught, against bars of 26 of
-  30 and 14 of 20). Five are release 1.3's, with their reasons in
-  `tb/README.rst`: bit 27 of the frame counter, the read-pending chip
-  enable of one SRAM wrapper, the restriction clock-gate enable, the
-  intake's zero-row restart value and a sequencer idle copy. Two are in the
-  mended logic and got no test: bit 0 of an exponent stuck at 0 in the
-  widening's comparison with 12, which shows only when an exponent of 13 is
-  widened (a site value of 2^26 internal units or more in a saturating
-  frame, which no case reaches), and one site's learned flag taking the
-  flag of every site's update, which differs only where that site does not
-  learn in a saturating frame in which others do. A run can't start a
-  counter near its carry, because the sign-off's bench rules keep a bench
-  out of the design's inside.
+- Six mutants survive in release 1.7's recording run at 1,100 MHz
+  (93.3% of all and 80.0% of control mutants caught, against bars of 85%
+  and 70%). Five are release 1.3's, with their reasons in `tb/README.rst`:
+  bit 27 of the frame counter, the read-pending chip enable of one SRAM
+  wrapper, the restriction clock-gate enable, the intake's zero-row restart
+  value and a sequencer idle copy. One is new to this draw and got no test:
+  bit 3 of level 16's active count inverted (16 read as 24) in the grid
+  transfer's row and column checks, so that row and column 16 of the
+  16-point level would count as active; why no run sees it was not worked
+  out. Release 1.6's two survivors in the widening logic went with that
+  logic. A run can't start a counter near its carry, because the
+  sign-off's bench rules keep a bench out of the design's inside.
 - After a core reset every exponent is 7, so a small input takes several
   frames to come through: a 2 LSB tilt straight after a reset gave ramps of
   0, 0, 5, 86 and 117 LSB over its first five frames in the model (the ideal
@@ -266,7 +273,7 @@ Open, or known weaknesses:
   simulation.
 - A frame at eight iterations takes longer than 33,000 cycles. The latency
   limit applies at four iterations only, as the requirements state.
-- The cell count (83,403 synthesized in release 1.6) is above the plan's
+- The cell count (81,941 synthesized in release 1.7) is above the plan's
   50,000 at the smallest lane count allowed, and below the 100,000
   ceiling.
 - A first version of release 1.1's ECO hung the new `clear_done` flop on
