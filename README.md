@@ -50,8 +50,8 @@ which recorded both levels (`--record`), gave SIGNOFF PASS at both and ran
 every own check with status 0. `--release` gave SIGNOFF PASS with nothing
 open at both levels: the 1,100 MHz level in a clean clone of 4055ead, whose
 files for that level are those of 43716e8, and the 1,200 MHz level in the
-recording clone. The release commit that follows 43716e8 adds the recorded
-figures and the documents.
+recording clone. The release commit 0f7bbd9 adds the recorded figures and
+the documents, and CI on a clean clone of 43716e8 passed in 13 min 1 s.
 
 | target | limit | 1,100 MHz | 1,200 MHz |
 |---|---|---|---|
