@@ -98,6 +98,11 @@ def cosine_frame(amplitude=1400, half_period=30):
     return slopes
 
 
+def along_y(slopes):
+    """The same differences in sy along Y, with sx = 0."""
+    return np.stack([np.zeros_like(slopes[:, :, 0]), slopes[:, :, 0].T], axis=2)
+
+
 def waffle_frame():
     """Full-scale slopes alternating by column (sx) and row (sy), which clamp b."""
     index = np.arange(SUBAPERTURES)
@@ -145,6 +150,9 @@ def sequences():
     short_cosine = cosine_frame(1086, 12)
     steep_cosine = cosine_frame(1793, 8)
     narrow_cosine = cosine_frame(1535, 11)
+    # At one iteration these residuals grew to 2.6 times their lead.
+    wide_cosine = cosine_frame(1790, 31)
+    wide_cosine_y = along_y(cosine_frame(1812, 31))
     return {
         "workload": [(slopes, 4, f == 0) for f, slopes in enumerate(workload)],
         "iters": [(slopes, count, f == 0) for f, (slopes, count) in enumerate(zip(iterations, (1, 8, 4, 2)))],
@@ -161,6 +169,8 @@ def sequences():
         "recovery_mix": [(steep_cosine, 8, True), (steep_cosine, 8, False)]
                         + [(15 * steep_cosine, count, False) for count in (4, 8, 4)],
         "recovery_2": [(narrow_cosine, 2, True), (narrow_cosine, 2, False)] + [(16 * narrow_cosine, 2, False)] * 3,
+        "recovery_1": [(wide_cosine, 1, f == 0) for f in range(6)] + [(16 * wide_cosine, 1, False)] * 3,
+        "recovery_1y": [(wide_cosine_y, 1, True), (wide_cosine_y, 1, False)] + [(16 * wide_cosine_y, 1, False)] * 3,
     }
 
 

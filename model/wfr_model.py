@@ -30,7 +30,7 @@ HEADROOM = 14
 B_HEADROOM = 11
 # Floors under a site's exponent, from the length of the frame's lead (b, then
 # the newest residual): a pass after the lead narrows at no less than
-# lead + gain - 15, F0.r and F2.r at no less than their lead - 14.
+# lead + gain - 15. F0.r and F2.r take theirs from bounds on their own values.
 LEAD_GAIN = {"F3": 3, "D32": 5}
 OTHER_GAIN = 7
 SWEEPS = 8
@@ -352,9 +352,11 @@ class WfrModel:
         g[1:61, 0:60] -= v
         assert np.max(np.abs(g)) < 1 << 19
         used = self.exponents[self._key("intake.b", 0)]
+        ended = self.lead
         b = self._site("intake.b", 0, 64, g * 16, "r", floor=0, headroom=B_HEADROOM, lead=True)
-        # F0's r is b - A x, and A x is about the last frame's b
-        self.f0_floor = max(self.lead, used + B_HEADROOM) - 14
+        # F0's r is b - A x, and A x is the last frame's b less the residual
+        # that frame ended with, so |r| < 2^l + 2^(s_b + 11) + 2^ended.
+        self.f0_floor = ((1 << self.lead) + (1 << (used + B_HEADROOM)) + (1 << ended) - 1).bit_length() - 15
         return b, self.result.passes[-1]["saturations"]
 
     def run_frame(self, slopes, iterations):
@@ -404,7 +406,13 @@ class WfrModel:
             result.saturations += saturated
             step["x_saturations"] = saturated
             result.sum_x = int(np.sum(self.x))
-            r = self._site("F2.r", k, 64, r.internal() - tq, "r", floor=self.lead - 14, lead=True)
+            # |alpha q16| scaled stays below 2^q_length, so |r - tq| < 2^(max + 1)
+            q_length = 0
+            if alpha and np.any(q16):
+                q_length = (abs(alpha).bit_length() + int(np.max(np.abs(q16))).bit_length()
+                            + alpha_exponent + p.exponent - 4)
+            step["q_length"] = q_length
+            r = self._site("F2.r", k, 64, r.internal() - tq, "r", floor=max(self.lead, q_length) - 14, lead=True)
             result.residual_norms.append(norm(r.mantissa, r.exponent))
             result.iterations.append(step)
             if k == iterations:

@@ -264,11 +264,6 @@ def test_small_tilt():
 
 # Review case L2: saturation after a step, and iterations that did not run
 
-def along_y(slopes):
-    """The same differences in sy along Y, with sx = 0."""
-    return np.stack([np.zeros_like(slopes[:, :, 0]), slopes[:, :, 0].T], axis=2)
-
-
 def cosine_step(slopes, before, counts, factor):
     """A core reset, the frames before the step, then three frames of the step."""
     if isinstance(counts, int):
@@ -293,13 +288,18 @@ def step_sequences():
         "cosine, 12 at 8": cosine_step(cosine, 2, 8, 12),
         # steps that saturated with a fixed widening of three bits
         "cosine 1086/12 x, 13 at 6": cosine_step(gen_cases.cosine_frame(1086, 12), 2, 6, 13),
-        "cosine 1760/12 y, 8 at 8": cosine_step(along_y(gen_cases.cosine_frame(1760, 12)), 2, 8, 8),
-        "cosine 1694/8 y, 12 at 6": cosine_step(along_y(gen_cases.cosine_frame(1694, 8)), 3, 6, 12),
+        "cosine 1760/12 y, 8 at 8": cosine_step(gen_cases.along_y(gen_cases.cosine_frame(1760, 12)), 2, 8, 8),
+        "cosine 1694/8 y, 12 at 6": cosine_step(gen_cases.along_y(gen_cases.cosine_frame(1694, 8)), 3, 6, 12),
         "cosine 1793/8 x, 15 at 8, then 4, 8, 4": cosine_step(gen_cases.cosine_frame(1793, 8), 2,
                                                            [8, 8, 4, 8, 4], 15),
         "cosine 1535/11 x, 16 at 2": cosine_step(gen_cases.cosine_frame(1535, 11), 2, 2, 16),
         "cosine, 16 at 1": cosine_step(cosine, 2, 1, 16),
         "cosine, 16 at 2": cosine_step(cosine, 2, 2, 16),
+        # pupil-wide cosines whose residual more than doubled in one iteration
+        "cosine 1790/31 x, 16 at 1": cosine_step(gen_cases.cosine_frame(1790, 31), 6, 1, 16),
+        "cosine 1812/31 y, 16 at 1": cosine_step(gen_cases.along_y(gen_cases.cosine_frame(1812, 31)), 2, 1, 16),
+        "cosine 1804/31 x, 16 at 1": cosine_step(gen_cases.cosine_frame(1804, 31), 4, 1, 16),
+        "cosine 2026/31 y, 14 at 1": cosine_step(gen_cases.along_y(gen_cases.cosine_frame(2026, 31)), 6, 1, 14),
     }
 
 
@@ -378,7 +378,7 @@ def test_cases():
     for sequence in gen_cases.sequences():
         stem = os.path.join(CASES, sequence)
         frames = len(open(stem + "_info.hex").read().split())
-        assert 1 <= frames <= 6
+        assert 1 <= frames <= 9
         assert len(open(stem + "_slopes.hex").read().split()) == 1800 * frames
         assert len(open(stem + "_phase.hex").read().split()) == 488 * frames
         with redirect_stdout(io.StringIO()):
