@@ -406,11 +406,12 @@ class WfrModel:
             result.saturations += saturated
             step["x_saturations"] = saturated
             result.sum_x = int(np.sum(self.x))
-            # |alpha q16| scaled stays below 2^q_length, so |r - tq| < 2^(max + 1)
+            # alpha's mantissa has at most 17 bits, so |tq| <= 2^q_length and
+            # |r - tq| < 2^(max(l, q_length) + 1)
             q_length = 0
             if alpha and np.any(q16):
-                q_length = (abs(alpha).bit_length() + int(np.max(np.abs(q16))).bit_length()
-                            + alpha_exponent + p.exponent - 4)
+                q_length = (17 + int(np.max(np.abs(q16))).bit_length()
+                            + min(max(alpha_exponent + p.exponent - 4, -40), 8))
             step["q_length"] = q_length
             r = self._site("F2.r", k, 64, r.internal() - tq, "r", floor=max(self.lead, q_length) - 14, lead=True)
             result.residual_norms.append(norm(r.mantissa, r.exponent))
