@@ -4,14 +4,16 @@
 # Release 1.3's RTL and benches stay as they are. The patches in eco/ go
 # onto a copy of the sources under build/: release 1.4's fix of the lite
 # clock's spacing, release 1.6's mend of the slope port and of the exponent
-# rule, and release 1.7's floors under the exponents, which replace release
-# 1.6's widening. Release 1.4's metal-only ECO stage on release 1.3's routed database
+# rule, release 1.7's floors under the exponents, which replace release
+# 1.6's widening, and release 1.8's bounds under the floors of F0.r and F2.r.
+# Release 1.4's metal-only ECO stage on release 1.3's routed database
 # (eco-layout, eco-views, eco-own-checks, eco-ci) no longer fits the patched
 # function and is out of the build; commit 84c71dd runs it.
 
 ECO_PATCHES := eco/lite_edge_spacing.patch eco/lite_edge_spacing_bench.patch \
                eco/slope_reset_step_recovery.patch eco/slope_reset_step_recovery_bench.patch \
-               eco/exponent_floors.patch eco/exponent_floors_bench.patch
+               eco/exponent_floors.patch eco/exponent_floors_bench.patch \
+               eco/residual_floors.patch
 
 # Release 1.6's function, rebuilt as release 1.6 synthesized it, whose
 # operator choices the current copy is synthesized with

@@ -1,6 +1,6 @@
 # Speed grades; included by the Makefile before anything else
 #
-# Both grades lay out release 1.7's function, which is release 1.3's RTL with
+# Both grades lay out release 1.8's function, which is release 1.3's RTL with
 # the patches in eco/ applied to a copy, and that copy's synthesis, in the
 # same outline and pins. The default GRADE=1100 runs the layout stages in
 # build/huntsman_wfr at 909 ps. GRADE=1200 runs them in the grade's folder,
@@ -12,7 +12,7 @@
 GRADE_NAME      := huntsman_wfr_1200
 GRADE_BUILD     := build/$(GRADE_NAME)
 GRADE_PERIOD_PS := 833
-GRADE_RELEASE   := 1.7
+GRADE_RELEASE   := 1.8
 GRADE_CONFIG    := signoff/$(GRADE_NAME).toml
 GRADE_SDC_DIR   := $(GRADE_BUILD)/constraints
 GRADE_SDCS      := $(GRADE_SDC_DIR)/huntsman_wfr_func.sdc $(GRADE_SDC_DIR)/huntsman_wfr_shift.sdc
@@ -29,7 +29,7 @@ LAYOUT_BUILD    := build/huntsman_wfr
 GRADE_SETTINGS  :=
 SDC_DIR         := constraints
 FLOW_NETLIST    := $(GRADE_NETLIST)
-RELEASE         := 1.7
+RELEASE         := 1.8
 GRADE_LABEL     := , the 1,100 MHz grade (level huntsman_wfr, core clock 909 ps)
 # The own checks of the function take the patched copy, not rtl/.
 RESET_X_DESIGN   = $(GRADE_RTL_DESIGN)
