@@ -13,7 +13,7 @@
 ECO_PATCHES := eco/lite_edge_spacing.patch eco/lite_edge_spacing_bench.patch \
                eco/slope_reset_step_recovery.patch eco/slope_reset_step_recovery_bench.patch \
                eco/exponent_floors.patch eco/exponent_floors_bench.patch \
-               eco/residual_floors.patch
+               eco/residual_floors.patch eco/residual_floors_bench.patch
 
 # Release 1.6's function, rebuilt as release 1.6 synthesized it, whose
 # operator choices the current copy is synthesized with

@@ -134,6 +134,18 @@ patch = "tests/faults/lead_not_followed.patch"
 build = "make eco-sources"
 fails = "bench"
 
+[[fault]]
+name = "ended_lead_lost"
+patch = "tests/faults/ended_lead_lost.patch"
+build = "make eco-sources"
+fails = "bench"
+
+[[fault]]
+name = "alpha_bound_lost"
+patch = "tests/faults/alpha_bound_lost.patch"
+build = "make eco-sources"
+fails = "bench"
+
 # The own checks run with the layout databases marked old (make -o), so that
 # a copy whose sources look newer than its build never redoes a stage.
 [[fault]]
