@@ -105,30 +105,47 @@ thousands of times that of the settled frame before. So every site has a floor
 taken from the frame's *lead*, and narrows at ``max(s, clamp(f, 0, 15))``.
 The lead ``l`` is a bit length. Each frame starts with ``l = bitlen(M)`` of
 intake.b, and F0.r and every F2.r set ``l`` to ``bitlen(M)`` of their own values
-when they end. A pass takes its floor ``f`` from the lead that holds when it
+when they end. The lead that a frame ends with, that of its last F2.r, is kept
+for the next frame's F0.r (0 after a core reset). A pass takes its floor ``f`` from the lead that holds when it
 starts:
 
 ================== ===================================================
 site               f
 ================== ===================================================
-F0.r               ``max(l, s_b + 11) - 14``, where ``s_b`` is the
-                   exponent that b was narrowed with
-F2.r               ``l - 14``
+F0.r               ``bitlen(2^l + 2^(s_b + 11) + 2^e - 1) - 15``,
+                   where ``s_b`` is the exponent that b was narrowed
+                   with and ``e`` the lead that the last frame ended
+                   with
+F2.r               ``max(l, q) - 14``, where
+                   ``q = 17 + bitlen(max |q16|) + k`` if alpha and q16
+                   are not zero, else 0, and ``k`` is the scale shift
+                   of ``alpha q16`` clamped to -40 to 8
 F3.Cb32            ``l + 3 - 15``
 D32.Cb16           ``l + 5 - 15``
 every other site   ``l + 7 - 15``
 ================== ===================================================
+
+The residual sites take their floors from bounds on their own values. F0's r
+is b less ``A x``, and ``A x`` is the last frame's b less the residual that
+frame ended with. These three have lengths of at most ``l``, ``s_b + 11`` and
+``e``, so ``|r|`` stays below ``2^l + 2^(s_b + 11) + 2^e``. In a steady frame
+b and the last frame's b have the same length, so the floor is ``l - 13``.
+F2's r is the residual before it less
+``tq = scale(alpha q16, k)``. Alpha's mantissa has at most 17 bits, so
+``|tq| <= 2^q`` and ``|r - tq| < 2^(max(l, q) + 1)``. The bound takes 17 bits
+rather than alpha's own length because the division ends only after F2 has
+started, while the lengths of its operands, and so ``k``, are known two cycles
+after it starts. Within a frame one iteration can more than double the
+residual, as it does for a cosine that spans the pupil (half period near 30
+columns) at one iteration.
 
 A floor of ``l + g - 15`` leaves room for values of up to ``2^g`` times the lead.
 Each restriction carries a factor of four, so for a smooth residual Cb32, Cb16
 and Cb8 come to about 4, 16 and 64 times r, and the sweeps, the way up, z and
 p stay near Ce8's size. On the model their largest values lie 2, 4 and 6 bits
 above the lead (p up to 8 when beta is large, where p's own exponent covers
-it), and the gains 3, 5 and 7 keep one bit more. F0's r is b less ``A x``, and
-``A x`` is about the previous frame's b, whose length ``s_b + 11`` bounds, so
-its floor leaves room for twice the larger of the two. F2.r leaves room for
-twice the residual before it. The floors also cover the iterations that the
-last frame did not run. In a steady frame the floors lie mostly below the
+it), and the gains 3, 5 and 7 keep one bit more. The floors also cover the
+iterations that the last frame did not run. In a steady frame the floors lie mostly below the
 learned exponents. Where a floor lies above, the pass keeps fewer bits of its
 values than the learned exponent would have kept, and that is the cost of the
 rule (see below). The narrowing of x in F2 and in the output pass counts its

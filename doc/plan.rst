@@ -324,15 +324,19 @@ a step the residual can be thousands of times that of the settled frame
 before, so every pass also narrows at no less than a floor from the frame's
 lead, the bit length of b's largest 16 G and then of the newest residual (F0
 or F2), with 3, 5 and 7 bits of gain for Cb32, Cb16 and the passes after
-them (Huntsman-WFR arithmetic, section Write sites and exponents, gives the
-rule and what it costs). In hardware the intake hands the sequencer b's
-length with its exponent, the sequencer keeps the lead in a 5-bit register
-that F0 and F2 load when their site learns, and the pass settings take the
-larger of the site's exponent and the floor in ST_START, where release 1.6
-added three after a saturation. The 129 flags and the widening at the end of
-a frame that release 1.6 added are gone, the standard-cell area at the
-floorplan is 11,346.4 um2 against release 1.6's 11,498.0, and no cycle
-changes.
+them. F0.r and F2.r take their floors from bounds on their own values, F0.r
+from b, the last frame's b and the residual that frame ended with, F2.r from
+the residual before it and alpha q16 (Huntsman-WFR arithmetic, section Write
+sites and exponents, gives the rule and what it costs). In hardware the
+intake hands the sequencer b's length with its exponent. The sequencer keeps
+the lead in a 5-bit register that F0 and F2 load when their site learns, and
+the lead that the last frame ended with in another. In F1 each lane's
+tracker takes the magnitudes of q16, whose length the sequencer keeps when
+alpha starts, and the scalar unit forms alpha's part of the bound from the
+lengths of the division's operands two cycles after the start. The pass
+settings take the larger of the site's exponent and the floor in ST_START.
+The whole rule costs about 25 flops and no cycle, and the standard-cell area
+at the floorplan is 11,400 um2 of the 11,500 allowed.
 
 Clocks, resets and stall
 ------------------------
