@@ -29,8 +29,9 @@ grade's plan, which got the requirements, the plan's sections on the
 floorplan, clocking, clock tree and Vt mix and its section Speed grade of
 1,200 MHz, and worked the budgets through the measured paths of the
 grade's second attempt. Rows K1 and K2 are faults of release 1.4's function,
-found in both grades after release 1.5 and mended in release 1.6, and row K3
-a fault of release 1.6's exponent rule, mended in release 1.7. Rows 1a,
+found in both grades after release 1.5 and mended in release 1.6, row K3
+a fault of release 1.6's exponent rule, mended in release 1.7, and row K4 a
+fault of release 1.7's floors, mended in release 1.8. Rows 1a,
 1b, 2a and 2b are changes to the arithmetic
 that followed from cases 1 and 2 when the model's tests ran. Each row gives
 the failing case, its severity, what was done and what covers it. Runs of the
@@ -807,3 +808,25 @@ passes, and tb/lite_reset_entry_tb.sv is run by ``make lite-reset-entry``.
        1.6's model), ``tests/model/step_search.py``, the bench's step
        cases in ``steps`` and ``stalls``; faults ``lead_floor_lost``,
        ``b_headroom_fourteen`` and ``lead_not_followed``
+   * - K4
+     - A cosine phase of 1,790 LSB with a half period of 31 columns along
+       x, six frames at one iteration, then 16 times its slopes. In the
+       step frame b's largest 16 G was 13,824 and F0.r's 13,001, so the
+       lead was 14 and F2.r narrowed at 0, while its values reached 34,034
+       and clamped twice. In the next frame x was still far from the last
+       frame's solve, so F0's r, b less ``A x``, reached 34,041 against
+       b's 13,824 and clamped twice at its floor of 0 (85 LSB from the
+       unclamped solve). The same held for 1,812/31 along y, 1,804/31 along
+       x and 2,026/31 along y with a step of 14. Both floors had left room
+       for twice the lead.
+     - serious
+     - F0.r and F2.r take their floors from bounds on their own values:
+       F0.r from b, the last frame's b and the residual that frame ended
+       with, F2.r from the residual before it and ``alpha q16``
+       (Huntsman-WFR arithmetic, section Write sites and exponents). The
+       four cases give SAT_COUNT 0 from the step frame on.
+     - model test ``test_step_recovery`` (the four cases fail on release
+       1.7's model), the pupil-wide cosines of
+       ``tests/model/step_search.py``, recovery_1 and recovery_1y in
+       ``stalls``; faults ``ended_lead_lost``, ``alpha_bound_lost`` and
+       ``lead_floor_lost``

@@ -335,8 +335,9 @@ tracker takes the magnitudes of q16, whose length the sequencer keeps when
 alpha starts, and the scalar unit forms alpha's part of the bound from the
 lengths of the division's operands two cycles after the start. The pass
 settings take the larger of the site's exponent and the floor in ST_START.
-The whole rule costs about 25 flops and no cycle, and the standard-cell area
-at the floorplan is 11,400 um2 of the 11,500 allowed.
+The bounds of F0.r and F2.r take 20 flops (the ended lead, q16's length,
+alpha's part of the bound and a strobe a lane) and no cycle, and the
+standard-cell area at the floorplan is 11,400 um2 of the 11,500 allowed.
 
 Clocks, resets and stall
 ------------------------
