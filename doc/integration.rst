@@ -31,6 +31,16 @@ layouts from a clean checkout, collects the views, runs the sign-off
 command and the project's own checks on each, the three view checks among
 them, and fails if any of them fails.
 
+Release 1.8 changes the floors of F0.r and F2.r against release 1.7
+(Huntsman-WFR arithmetic, section Write sites and exponents), which now
+come from bounds on their own values, so a step of up to 16 no longer
+saturates in the frame after it at one iteration. The phase words and
+SAT_COUNT of frames in which these floors lie above the learned exponents
+differ from release 1.7's. Ports, timing budgets, clocks, resets, scan
+ports, the outline, pins and SDC are those of release 1.7, both grades are
+laid out afresh from one netlist, and every view must replace release
+1.7's.
+
 Release 1.7 changes the exponent rule against release 1.6 (Huntsman-WFR
 arithmetic, section Write sites and exponents). Every pass narrows at no
 less than a floor from the frame's lead, b keeps 11 bits of headroom, and
