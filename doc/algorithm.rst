@@ -176,17 +176,22 @@ does not, the clamped and unclamped solves stay equal bit for bit. The model tes
 1,400 LSB (``cosine_frame`` in the case generator) at 1, 2, 4 and 8
 iterations, cosine phases of 1,086 to 1,793 LSB with half periods of 8 to 12
 columns along x and along y with steps of 8 to 16 at 2, 6 and 8 iterations,
-and the count going from 8 to 4 and back. ``tests/model/step_search.py`` runs
-24,000 random cases of cosines and screens with steps of 2 to 16 at every
-count and over the count change. Of the 23,745 whose unclamped solve stays
-within x's range, none misses, and one saturates in its step frame.
+cosines of 1,790 to 2,026 LSB with a half period of 31 columns along x and
+along y with steps of 14 and 16 at one iteration, and the count going from
+8 to 4 and back. ``tests/model/step_search.py`` runs 24,000 random cases of
+cosines and screens with steps of 2 to 16 at every count and over the count
+change, and 4,000 cosines that span the pupil (1,500 to 2,100 LSB, half
+periods of 26 to 34 columns, steps of 12 to 16) at one iteration. Of the
+26,970 whose unclamped solve stays within x's range (833 of them with an
+unclamped peak of 29,000 or more), none misses and none saturates in its
+step frame.
 
 What the rule costs. Against the same arithmetic with every exponent 0 and no
 clamp, which keeps every bit, ``tests/model/floor_cost.py`` finds the workload
 screens (1,700 LSB) within 2 to 4 LSB and the small screens (16 LSB) within 2
 to 5 LSB at 1 to 8 iterations, as with exponents that are learned alone. Large
 screens (15,000 LSB with a tilt of 40 and 25 LSB) lose more, up to 54 LSB at
-one iteration and 25 LSB at four to eight, against 2 to 6 LSB for learned
+one iteration and 23 LSB at four to eight, against 2 to 6 LSB for learned
 exponents alone. There b keeps three bits fewer, and the floors of the coarse
 passes lie above what the rough residual of a steady frame needs.
 
