@@ -74,6 +74,12 @@ release-1.7, 1,200 attempt 3      final        +15.6  0      +13.4  3,331      0
 release-1.7, 1,100 rec (43716e8)  sign-off     +19.1  0      +13.2  2,492      0     12,335   90,899
 release-1.7, 1,200 rec (43716e8)  sign-off     +15.5  0      +13.4  3,331      0     12,252   90,668
 release-1.7, 1,200 rel (43716e8)  sign-off     +15.5  0      +13.4  3,331      0     12,252   90,668
+release-1.8, 1,100 attempt 1      final        +15.5  0      +13.5  4,089      0     12,329   91,287
+release-1.8, 1,200 attempt 1      final        +16.0  0      +13.0  2,559      0     12,218   90,652
+release-1.8, 1,100 rec (48cf4bc)  sign-off     +15.4  0      +13.5  4,089      0     12,329   91,287
+release-1.8, 1,200 rec (48cf4bc)  sign-off     +16.0  0      +13.0  2,559      0     12,218   90,652
+release-1.8, 1,100 rel (48cf4bc)  sign-off     +15.4  0      +13.5  4,089      0     12,329   91,287
+release-1.8, 1,200 rel (48cf4bc)  sign-off     +16.0  0      +13.0  2,559      0     12,218   90,652
 ================================= ============ ====== ====== ====== ========== ===== ======== ========
 
 Records: synth-1-lanes.rst (the lane count), layout-1-first-pass.rst (the
@@ -109,5 +115,6 @@ release-1.7.rst (the floors under the exponents, laid out at both grades:
 attempt 1 took release 1.3's choices file and stopped at global routes at
 833 ps, attempt 2 took release 1.6's and signed off, but its 1,200 MHz
 grade had 10,610 repair and hold buffers against 10,000, and attempt 3 lets
-that grade's setup repair take SLVT). Synthesis
+that grade's setup repair take SLVT), and release-1.8.rst (bounds under the
+floors of F0.r and F2.r, laid out at both grades in one attempt). Synthesis
 slack is the synthesis estimate; ECO final is the ECO stage's own report.
