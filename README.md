@@ -50,8 +50,8 @@ limit differs between the grades, the 1,200 MHz grade's is given second.
 Release 1.8's figures come from `make signoff` in a clean clone of 48cf4bc,
 which recorded both levels (`--record`), gave SIGNOFF PASS at both and ran
 every own check with status 0. `--release` in the recording clone gave
-SIGNOFF PASS with nothing open at both levels. The release commit adds the
-recorded figures and the documents, and CI on a clean clone of 56bf1e6,
+SIGNOFF PASS with nothing open at both levels. The release commit 2386b5a
+adds the recorded figures and the documents, and CI on a clean clone of 56bf1e6,
 whose later commits change documents only, passed in 18 min 50 s.
 
 | target | limit | 1,100 MHz | 1,200 MHz |
